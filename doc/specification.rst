@@ -1,0 +1,457 @@
+=======================
+gnss_rre specification
+=======================
+
+The block ``gnss_rre`` is the sample engine of a GNSS record-and-replay instrument in IHP SG13G2. It records four time-interleaved bands from the front end in block floating point and streams them to the host DMA. In the other direction it takes host data, resamples it with a polyphase FIR, rotates it by a carrier NCO and drives the DAC interface. Production test is built in: full scan, March C- memory BIST on all 15 macros and an IEEE 1149.1 TAP.
+
+The block is implemented flat as one level. At about 32,000 cells a flat run fits the machine, and a partition would add abstracts, budgets and a shared IR-drop limit without relieving any bottleneck. Ports, registers and the behaviour seen at them are given in *gnss_rre interface*.
+
+Two parameters exist at the top. ``TAPS`` sets the resampler length (6 planned, 4 to 8 accepted). After the first synthesis it is set to the value whose cell count comes nearest 32,000. ``IDCODE`` is the TAP's identification value.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - domain
+   * - ``clk_sample``
+     - 8.4268 ns (118.668 MHz, four times the band rate)
+     - 0.25 ns
+     - datapath, buffers, host streams, register file, BIST, all 15 macros
+   * - ``apb_pclk``
+     - 20 ns
+     - 0.6 ns
+     - APB side of ``apb_bridge``
+   * - ``jtag_tck``
+     - 50 ns
+     - 1.5 ns
+     - ``jtag_tap`` (TDO and the IR and DR update stages on the falling edge)
+
+The three clocks are mutually asynchronous in the functional modes. Hold uncertainty is 0.05 ns everywhere. The host streams run on ``clk_sample``, so the only crossings are the APB bridge, the TAP's BIST request and status paths, and the reset synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - constraints
+     - clocks
+     - case analysis
+   * - ``func``
+     - ``constraints/func.sdc``
+     - all three at their own periods
+     - ``test_mode`` 0, ``scan_en`` 0, BIST select held at functional
+   * - ``bist``
+     - ``constraints/bist.sdc``
+     - as ``func``
+     - ``test_mode`` 0, ``scan_en`` 0, BIST select held at BIST
+   * - ``jtag``
+     - ``constraints/jtag.sdc``
+     - as ``func``
+     - ``test_mode`` 0, ``scan_en`` 0, BIST select free
+   * - ``shift``
+     - ``constraints/shift.sdc``
+     - 40 ns on all three clock ports, one waveform
+     - ``test_mode`` 1, ``scan_en`` 1
+   * - ``capture``
+     - ``constraints/capture.sdc``
+     - as ``shift``
+     - ``test_mode`` 1, ``scan_en`` 0
+
+In ``shift`` and ``capture`` the tester drives one 25 MHz waveform onto the three clock ports. The clocks keep their names and are timed against each other, so chain hops and capture paths between domains are checked for hold. The BIST select is the output of one register, ``u_mbist.bist_select_q``, which the ``bist`` and ``func`` modes hold by case analysis.
+
+Crossings
+---------
+
+Every crossing is a handshake or a qualified copy. The APB bridge carries each access to ``clk_sample`` with a four-phase handshake and holds its request data stable while the request is high. The TAP sends its BIST start as a four-phase request and reads the BIST status from a copy in its own domain, which is taken only while a synchronized status-valid level is high. Synchronizers are ``sync_2ff`` wrappers. Crossing paths are bounded by ``set_max_delay -ignore_clock_latency`` of at most 8.0 ns and cut for hold with ``set_false_path -hold``. Clock groups are never used, because they would hide the data of a handshake from the bound. A synchronized request appears at the second destination edge, at least one ``clk_sample`` period (8.43 ns) after it changes, so data bounded to 8.0 ns has settled when it is taken.
+
+Clock trees
+-----------
+
+``clk_sample`` enters on the north edge just west of the PLL keep-out, next to the PLL that feeds it. Its tree serves every spine, both channels and the east column. In each spine the macros' clock pins are taken from the branch ahead of the last stages that feed the spine's registers, so that the clock reaches each macro about 0.7 ns before the registers beside it. The section Memory timing derives the advance. The ``apb_pclk`` and ``jtag_tck`` trees are small and stay at the north end of the centre channel.
+
+Clock gates are ``clock_gate`` wrappers around ``sg13g2_slgcp_1`` with their test enable on ``scan_en``, so every flip-flop shifts in scan mode.
+
+Resets
+------
+
+``rst_sample_n`` and ``apb_presetn`` are asserted asynchronously and released through a ``reset_sync`` of their own domain (two stages). Each is also synchronized into the other domain for the bridge. ``test_mode`` bypasses every ``reset_sync`` so that the tester controls the resets. ``jtag_trst_n`` resets the TAP directly and is timed against ``jtag_tck`` as a port with recovery and removal checks, because a synchronizer would make the TAP miss the first TMS values after release. The effect of each reset alone, the minimum lengths and the outcome of a reset in each phase of a handshake are given in *gnss_rre interface*, section Resets.
+
+Record path
+===========
+
+Capture samples arrive in the band order 0, 1, 2, 3, one complex sample per cycle, so each band has one slot in four cycles (29.667 MSa/s per band). Record and replay keep separate slot counters. The record slot follows ``cap_band``, and only ``replay_start`` restarts the replay slot.
+
+``capture_in`` registers the west inputs next to the pins and checks the band order. ``bfp_encoder`` then forms blocks of 20 samples per band. A round is one block of each band (80 present samples), and recording starts at a band 0 sample, so every round holds block index k of all four bands.
+
+Block floating point
+--------------------
+
+For a block of one band the exponent e is the smallest s in 0 to 6 for which every I and Q value v of the block satisfies -32 <= (v >>> s) <= 31, with ``>>>`` an arithmetic right shift (floor). For 12-bit input e <= 6 always holds. Each mantissa is (v >>> e) as a 6-bit two's complement value. The block is packed with its header into 256 bits and sent as four 64-bit words. The layout and the header fields are in *gnss_rre interface*, section Block format.
+
+The aligner is the two-port 256x32 macro, addressed {half, band[1:0], index[4:0]}. Samples are written through port A as they arrive, as {8'b0, Q[11:0], I[11:0]}, while each band's exponent is computed. Once a round is complete in one half it is read through port B band by band, one sample a cycle, while the next round is written into the other half. Two rounds use 160 of the 256 words. The record path produces 16 words per 80 cycles, 0.2 words per cycle.
+
+Record buffer
+-------------
+
+The four record macros form two banks of 1024 words (bank 0 is macros 0 and 1, bank 1 is macros 2 and 3). The encoder fills one bank while the host drains the other over ``rec_axis``. A full bank is handed to the host with ``rec_axis_tlast`` on its last word, and a bank is free again once the host has taken that word. At 0.2 words per cycle a bank fills in 5120 cycles (43.1 us), which is the time the host has to drain the other. When the next round finds no free bank the whole round is dropped, the overrun flag and counter are set, and nothing already written is overwritten.
+
+Clearing the record enable closes the current bank at the next round boundary (16 words) and hands it over the same way. The closing rules are in the section Buffer ownership.
+
+Replay path
+===========
+
+The host writes blocks on ``rpl_axis`` with the band in ``tdest``. Each band owns a pair of 512x64 macros (macro 2b is bank 0 of band b, 2b+1 is bank 1), so the host and the datapath never access the same macro. The host fills the bank that the datapath does not hold, and ownership passes to the datapath when the bank is full or ``tlast`` ends it. The bank table, the free-bank count and the host's sending rule are in the section Buffer ownership.
+
+Decoder
+-------
+
+``replay_decoder`` holds the current and the next block of each band in registers and extracts up to two samples per slot. Each sample is x = sat12(m << e) for I and Q, where m is the 6-bit signed mantissa, e is header[3:0] (0 to 15) and sat12 clamps to [-2048, 2047]. An exponent above 6 sets the sticky format flag. The band and sequence fields of the header are not checked. The sample stream of a band is the concatenation of its blocks in the order the host wrote them. The block registers may sit beside their band's macros, and their transport to the resampler is pipelined and counted in the latency budget.
+
+Resampler
+---------
+
+``resampler`` keeps per band a 40-bit timing accumulator ``acc`` (an unsigned fraction of one input sample), a 41-bit step (unsigned, in units of 2^-40 input samples per output, so 1.0 is 2^40) and a history H[0..TAPS-1] of complex samples with H[0] the newest. Before the run the history holds the first TAPS samples of the band, H[t] = x[TAPS-1-t].
+
+Output k of a band uses phase p = acc[39:32] and computes yI = sum over t of c[p][t] * H[t].I at full precision, and yQ likewise. The results are rI = (yI + 1024) >>> 11 and rQ = (yQ + 1024) >>> 11, 16-bit signed, which cannot overflow. Then sum = acc + step (42 bits), n = sum >> 40 (0, 1 or 2), acc = sum mod 2^40, and the next n samples of the band's stream are shifted into H. If the n samples are not there the band underruns.
+
+The coefficients c[p][t] are 12-bit signed, for 256 phases and up to 8 taps. Coefficient macro 0 word p holds taps 0 to 3 at bits [12t +: 12], and macro 1 word p holds taps 4 to 7 at bits [12(t-4) +: 12]. Unused bits are written 0. Both macros are read at one address, and the 72 bits for six taps fan out to the I and the Q multiplier arrays.
+
+Carrier rotator
+---------------
+
+``carrier_rotator`` keeps a 32-bit NCO phase ph per band. Output k uses ph_k, and then ph = ph + inc (mod 2^32). The quarter-wave table is QT[j] = round(8191 * sin(pi/2 * (j + 0.5) / 256)) for j = 0 to 255, 13 bits positive. With q = ph[31:30] and j = ph[29:22], sin is QT[j], QT[255-j], -QT[j] or -QT[255-j] for q = 0, 1, 2 or 3, and cos is the same function of ph + 2^30. The rotated sample is dI = rI*cos - rQ*sin and dQ = rI*sin + rQ*cos at full precision. The outputs are ``dac_i`` = sat14((dI + 1024) >>> 11) and ``dac_q`` = sat14((dQ + 1024) >>> 11), where sat14 clamps to [-8192, 8191]. ``rtl/sine_table.sv`` is generated from the reference model's table generator and committed with it.
+
+Replay control
+--------------
+
+Replay has three states (idle, armed and running). It arms by itself once the decoder of every enabled band holds its first blocks, its history is primed and the coefficients are marked valid. ``replay_start`` then starts the run, so the first DAC sample follows the strobe by the same number of cycles in every run. A stop command or an underrun of any band ends the run for all four bands after the same round and flushes the replay buffers. The state rules and the outcome of every strobe are in *gnss_rre interface*, section Replay control.
+
+Steps, initial phases and NCO increments are written over APB into shadow registers. The initial timing and NCO phases are loaded only at ``replay_start``. The apply command loads only the steps and the NCO increments, for every band at the start of the next slot round, so every band's code and carrier change on the same output and no phase jumps during a run. A per-band quantity that is updated once per slot (accumulators, phases) may take up to four cycles for its update, and long carries are split into registered sections rather than relaxed by multicycle exceptions.
+
+Replay latency budget
+---------------------
+
+The latency counts clock edges from the edge E0 at which the ``replay_start`` input register takes the strobe to the edge at which the DAC output register presents the first valid sample. Sample extraction and the sine and cosine pipeline start from the strobe and run beside the coefficient read, so the chain below is the longest path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - register loads at
+   * - ``replay_start`` input register
+     - E0
+   * - start decode, slot counter restart, accumulator load
+     - E1
+   * - coefficient address taken by the macro
+     - E2
+   * - coefficient read register
+     - E3
+   * - coefficient transport to the multiplier arrays
+     - E4
+   * - FIR multiply
+     - E5, E6
+   * - adder tree and rounding
+     - E7, E8
+   * - complex rotate
+     - E9, E10
+   * - sum, rounding, saturation
+     - E11
+   * - DAC output register
+     - E12
+
+The chain has 13 register stages, the input register included, so the planned latency is 12 cycles. Retiming for closure and the decoder's transport may add stages up to the limit of 18 given in *gnss_rre interface*, section Replay latency, and the latency must not depend on data or on the host's timing. The latency serves the instrument's time alignment, so it cannot be absorbed by deeper pipelining.
+
+Buffer ownership
+================
+
+The buffer manager is the one control-heavy unit. Its ownership protocol is model-checked before its RTL is written, and the models, their sizes and what they leave out are described in *Buffer ownership model*. The decisions below came out of the models and bind the RTL, and each counterexample of the models is a case of ``test=replay_control`` or ``test=record_control``.
+
+Replay banks
+------------
+
+Each replay bank is owned by the host side (free or being filled) or by the datapath side (full or being read). After reset or a flush every bank is host-owned and empty, bank 0 of each band is filled first, and the banks of a band then alternate. A bank passes to the datapath when its 512th word or a word with ``tlast`` is written, and the datapath releases it after reading its last block. Words are used in whole blocks of four, so a trailing part block of a bank closed by ``tlast`` is discarded and the format flag is set.
+
+* A bank closed by ``tlast`` with fewer than four words holds no whole block. It is not handed over, because the datapath would never read a last block from it and so never release it. It stays host-owned and empty, the fill pointer does not advance and the format flag is set.
+* The free-bank count of a band is its host-owned banks less the banks of that band that the port has opened (accepted at least one beat for with loading enabled) and the table has not yet closed or returned. It is decremented at the edge that accepts the opening beat, before the beat reaches the table. A count taken from the table alone reads 2 while a short bank is still in the input register and the skid buffer, and a host that trusts it blocks the stream while keeping its own rule. With this count and the host's rule, no beat ever waits in the skid buffer for a bank.
+* Ownership is looked up when a beat leaves the skid buffer, and the close is written one cycle later. The close and the fill pointer toggle of that beat are forwarded into the lookup of the next beat, so that a beat of the same band in the next cycle never writes into a bank that has just closed.
+* The load enable is sampled with each beat at the port and carried with it through the input register and the skid buffer. A beat accepted while loading was disabled is discarded even if software enables loading while it is still in the pipeline.
+* Stop, underrun, an accepted BIST start and a sample reset flush the skid buffer and the input register, clear the load enable and return every bank to the host, empty. Beats are then discarded until software sets the load enable again, so beats of the old run never enter the next one. The block cannot tell an old beat that arrives after the enable is set from new data, so the host's rule in the interface covers that case.
+* A flush wins over a close, a release or a block read in the same cycle, and block words already on their way to the decoder when the flush comes are dropped.
+* Arming cannot ask for a datapath-owned bank, because reading the last block of a short bank returns it. A band is ready when its decoder holds two blocks, or at least one block with no further whole block available, and its history is primed. The condition is evaluated only in idle. In armed, new data does not disarm, and the decoder goes on filling to two blocks.
+
+A beat whose band has no host-owned bank with room waits in the skid buffer, and ``rpl_axis_tready`` stays low for all bands until that band's bank is released. The ready output comes from a register and depends on no beat's ``tdest`` in the same cycle, because 4.4 ns in and 4.4 ns out leave no logic time in one cycle. In idle and armed nothing releases a bank, so only a stop, BIST or a reset ends such a block. While running, it ends when the blocked band releases a bank or when another band underruns first. Software prevents it by the host's sending rule in *gnss_rre interface*, section Replay stream: a bank is started only for a band with a free bank, and the band nearest to underrun is served first.
+
+Record banks
+------------
+
+* The close of the last bank travels with the final round as a flag on its last word, or as a close request when no round is pending. It is not derived from the enable when the word arrives, because an enable cleared and set again while the final round is still being emitted would then be missed, and the new recording would be appended to the old bank without ``tlast``.
+* An enable cleared while no round is in acquisition or emission makes the encoder send a close request, which closes a bank that holds words at once. With the current bank empty nothing is handed over.
+* Whether a round is written or dropped is decided at its first word and held for the whole round, so a bank that the host frees in mid-round never takes the rest of a dropped round.
+* A second recording can close its final bank before the host has drained the first, so ``REC_LAST_COUNT`` is only valid from the close until the enable is set again.
+* A record enable write that meets an accepted BIST start in the same cycle is refused. In general, a BIST start accepted in a cycle counts as BIST running for every check made in that cycle (record enable, coefficient writes and replay arming), so that BIST never starts beside a recording, a coefficient write or an armed replay.
+
+Memories and BIST
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - use
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - 4
+     - record banks, two pairs
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - 8
+     - replay banks, one pair per band
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - 2
+     - resampler coefficients
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - 1
+     - block aligner
+
+The macros cover 2.084 mm2. Each sits behind a wrapper (``sram_sp_512x64``, ``sram_sp_256x64``, ``sram_tp_256x32``) with ``A_DLY`` and ``B_DLY`` tied to 1. The wrapper drives ``A_BIST_CLK`` from the same net as ``A_CLK`` (and ``B_BIST_CLK`` from ``B_CLK``), because the Liberty times ``A_DOUT`` only from ``A_CLK``. The datasheet allows no access in the cycle before and the cycle after a change of ``A_BIST_EN``. An assertion in every wrapper checks this rule, and the select nets are bounded by ``set_max_delay`` of one period in every mode, since the Liberty has no check on ``A_BIST_EN``.
+
+Memory timing
+-------------
+
+The slow-corner access time is 6.4 to 6.6 ns for 512x64 and 5.2 to 5.4 ns for the other macros. Every read data bit therefore goes straight from the macro pin into the read register of its collar, with no gate in between. The budget of a read at the slow corner, with 5% derate on the access, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term (ns)
+     - 512x64
+     - 256x64 and 2P 256x32
+   * - period
+     - 8.427
+     - 8.427
+   * - setup uncertainty
+     - -0.250
+     - -0.250
+   * - clock advance at the macro
+     - +0.700
+     - +0.700
+   * - access, 6.6 or 5.4 ns with 5% derate
+     - -6.930
+     - -5.670
+   * - left for the wire to the read register and its setup
+     - 1.947
+     - 3.207
+
+Without the advance a 512x64 read would keep 1.247 ns. The advance also serves the macro inputs. Their slow-corner hold time reaches 1.03 ns on ``A_DIN``, so with hold uncertainty an input must arrive 1.08 ns after the macro's clock. With the advance, the path from a spine register needs only 0.38 ns of clock-to-output and wire delay, which an ordinary flip-flop gives. Without it about 2,200 macro inputs would each need about 0.6 ns of delay cells. Inputs lose the same 0.7 ns of setup time, which leaves about 7.5 ns less the macro's setup and is not critical. Hold is repaired at the slow and the fast corner.
+
+Collars
+-------
+
+``mbist_collar`` surrounds each wrapper. It drives the macro's own BIST port (``A_BIST_*``, selected by ``A_BIST_EN``), so no mux sits in the functional address or data path. It holds the read register for functional and BIST reads, the comparator, a fail flag and the first failing address, and it forces the functional memory enable low while the select is high or the controller marks the cycles around its edges.
+
+Controller
+----------
+
+One ``mbist_controller`` in the ``clk_sample`` domain runs March C- over addresses 0 to 511, one operation per cycle, broadcasting address, operation and data background to a group: up w0, up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up r0. Background 0 is all zeros and 1 all ones. The 256-word macros ignore addresses above 255, and their collars block both the access and the compare there. The two-port aligner is written through port A and read through both ports, and both reads are compared.
+
+The groups run one after another so that no group draws more current than concurrent record and replay: group 0 is the record banks and the aligner, group 1 is replay bands 0 and 1 with the coefficient pair, group 2 is replay bands 2 and 3. The macro index of each group is listed in *gnss_rre interface*, section BIST. A group takes 10 operations per address over 512 addresses, so a run takes 15,360 cycles (129.4 us) and a few idle cycles around the select changes. The select rises one idle cycle after an accepted start and falls one idle cycle after the last operation.
+
+A start from APB or the TAP is accepted only when BIST is not running, record is disabled, the encoder, both record banks and the record output stage are empty, and replay is idle. A recording that still waits for the host is therefore never overwritten. While BIST runs, record enable is refused, replay is held in idle, both host streams refuse transfers and coefficient writes fail. At the end every replay bank is returned to the host empty, the record banks are empty and the coefficients are marked invalid, because March C- leaves every macro holding zeros. The request register, the outcomes of starts that meet and the readout are in *gnss_rre interface*, section BIST.
+
+Test access
+===========
+
+TAP
+---
+
+``jtag_tap`` implements the 1149.1 state machine with a 4-bit instruction register: IDCODE (the reset instruction), BYPASS, MBIST_START and MBIST_STATUS. Unused codes select BYPASS. TDO and ``jtag_tdo_en`` change on the falling edge of ``jtag_tck``. The codes and data registers are in *gnss_rre interface*, section JTAG.
+
+Scan
+----
+
+Full scan uses 12 chains with their ports on the north edge. Flip-flops become ``sg13g2_sdfrbpq_1`` before the grid is built, and a project script stitches the chains after global placement in placement order. Each chain is a U through one vertical strip of the die that holds one twelfth of the flip-flops, so chains balance to one flop without long detours across the macro field. A chain whose strip lies under the keep-out has its ports on the north edge just west of it. Stitching must add under 3% to the routed wirelength.
+
+A lockup latch (``sg13g2_dllrq_1``) is placed wherever consecutive cells belong to different clock domains or to different clock-gate branches. The TAP's falling-edge flip-flops are stitched at the head of their chain, since one inside a rising-edge run would add no shift stage, and the chain definition gives each cell's edge. ``scan_out`` is gated by ``test_mode``. Synchronizers are ``sync_2ff`` wrappers, and no chain ends on a first stage.
+
+In ``capture`` exactly one of the three clocks is pulsed in each capture cycle. The three trees have very different insertion delays, so pulsing them together would make every path between domains depend on the skew between the clock ports. The chain definition handed to pattern generation states this rule, and the capture timing checks between the domains stay in ``constraints/capture.sdc``.
+
+Floorplan
+=========
+
+Die size
+--------
+
+The die is a 3:2 rectangle, and the block has no pad ring, so the core is the die. Utilization is counted as macro and standard-cell area (scan flip-flops included) over the core less the keep-out, and must be 52% at RTL freeze. The keep-out takes one twentieth of the core, so with 2.084 mm2 of macros and 0.70 mm2 of cells (the plan's estimate)::
+
+    core = (2.084 + 0.70) mm2 / (0.52 * 0.95) = 5.636 mm2
+    W = sqrt(1.5 * 5.636 mm2) = 2907 um, H = W / 1.5 = 1938 um
+
+The die is set at 2910 x 1940 um, which reads 51.9%. This size is provisional. It is fixed at RTL freeze from the measured cell area by the same formula, and the floorplan script takes every position below from W and H. Sign-off's own ``utilisation_pct`` counts the whole core and reads 0.95 times the plan's figure (49.4% at 52%), so both figures are reported. The core holds 513 rows of 3.78 um (1939.14 um).
+
+The PLL keep-out occupies the north-east corner, one fifth of the width by one quarter of the height (582 x 485 um, from x = 2328 um and y = 1455 um). It gets a hard placement blockage and a routing blockage on every signal layer, and no supply shape enters it (see Power).
+
+Towers and spines
+-----------------
+
+The macros form two towers of one macro width (784.48 um), which leaves three vertical logic regions. Inside each tower the macros face each other in pairs across horizontal spines that hold their collars and bank logic, one macro of each pair mirrored about the x axis so that both pin edges face the spine. The towers block Metal1 to Metal4, so spines and channels carry the low-metal routing and Metal5 and TopMetal1 cross the towers.
+
+Tower A, bottom to top, holds the band 0 pair, the coefficient pair, the band 1 pair and the band 2 pair. The coefficient pair faces the spine at the height of the resampler. Tower B holds the aligner, the two record pairs and the band 3 pair, and the encoder sits in tower B's lowest spine beside the aligner. Each tower has four spines of equal height, taken in whole rows from what its macro stack leaves of the core height:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tower
+     - macro stack (um)
+     - spare height (um)
+     - spine height
+     - left over (um)
+   * - A
+     - 6 x 191.34 + 2 x 118.78 = 1385.60
+     - 553.54
+     - 36 rows, 136.08 um
+     - 9.22
+   * - B
+     - 136.97 + 6 x 191.34 = 1285.01
+     - 654.13
+     - 43 rows, 162.54 um
+     - 3.97
+
+The left-over height is split between the top and the bottom of the tower.
+
+Channels
+--------
+
+Tower B must stay west of the keep-out with a 20 um gap, which holds the macro halo and the end spacing of the supply straps at the keep-out boundary. The west and centre channels together are therefore at most 0.8 W - 2 x 784.48 um - 20 um, which is 739 um at W = 2910 um. The plan uses 730 um, split 500 um west and 230 um centre, because the west channel carries the whole replay datapath. At RTL freeze the bound is recomputed from the frozen W, and if it falls below 730 um both channels shrink in the ratio 500 to 230.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x at W = 2910 um
+     - content
+   * - west channel
+     - 0 to 500
+     - capture input, replay decoder, resampler, rotator, DAC output, replay start
+   * - tower A
+     - 500 to 1284
+     - band 0, coefficient, band 1 and band 2 pairs, four spines of 136.08 um
+   * - centre channel
+     - 1284 to 1515
+     - buffer manager, BIST controller, bridge and register file, TAP at the north end
+   * - tower B
+     - 1515 to 2299
+     - aligner, record pairs, band 3 pair, four spines of 162.54 um
+   * - east column
+     - 2299 to 2910, below the keep-out
+     - host stream interfaces, record read and replay write sides of the buffer manager
+
+Recording flows from west to east and replay from east to west. The decoder's block registers may sit in the spines beside their band's macros, which keeps the west channel's density near the die average.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interfaces
+     - pins
+     - length used (um)
+   * - west
+     - capture, replay start, DAC
+     - 59
+     - 1940
+   * - east, below the keep-out
+     - record and replay streams
+     - 136
+     - 1455
+   * - north, west of the keep-out
+     - clock and reset, APB, JTAG, test
+     - 117
+     - 2328
+   * - south
+     - supply taps only
+     - 0
+     -
+
+``clk_sample`` and ``rst_sample_n`` sit on the north edge just west of the keep-out. APB, JTAG, ``test_mode`` and ``scan_en`` (91 pins) are spread over about 600 um of the north edge centred on the centre channel, a pitch near 6.5 um, and each chain's ``scan_in`` and ``scan_out`` sit at the top of its strip. The stream pins on the east edge have a pitch of about 10.7 um.
+
+Power
+=====
+
+The grid uses Metal1 rails, Metal5 straps at right angles to the macros' Metal4 supply pins, horizontal TopMetal1 straps and vertical TopMetal2 straps. It is fed from the chip's TopMetal2 mesh by five taps per rail, three on the south edge and two on the north edge west of the keep-out. The taps sit at W/6, W/2 and 5W/6 on the south edge and at W/5 and 3W/5 on the north edge (485, 1455, 2425, 582 and 1746 um at W = 2910 um).
+
+Supply shapes on every layer, TopMetal2 included, are excluded from the keep-out and end at its boundary with the layer's spacing, so TopMetal2 straps east of x = 0.8 W stop at y = 0.75 H. IR drop is measured on that grid, not on one that crosses the keep-out. TopMetal2 lines wider than 5 um keep 5 um of spacing where they run side by side for more than 50 um (the kit's TM2.bR), in straps and rings alike, and a project script measures this on the final layout.
+
+IR budget
+---------
+
+The limit is 2% per rail at 1.25 times the power of concurrent full-rate record and replay. Static drop scales with current, so the limit at the workload's own power is 2% / 1.25 = 1.6%, 19.2 mV of the 1.2 V supply on each of VDD and VSS. The block is one level, so the whole 1.6% belongs to its grid, measured from the taps, and the chip's mesh ahead of the taps carries its own share. The activity comes from the workload run of the testbench. BIST runs in three groups so that its current stays below the workload's, and its power on the routed netlist is compared with the workload's.
+
+Port budgets
+============
+
+Budgets count from the mean clock arrival at the registers, every port delay has ``-min 0``, drivers are ``sg13g2_buf_4`` and loads are 20 fF. The time left inside the block is the period less the uncertainty and the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock, mode
+     - budget
+     - left inside the block
+   * - ``cap_*``, ``replay_start``
+     - ``clk_sample``
+     - input 3.4 ns
+     - 4.78 ns from pin to the input register
+   * - ``dac_*``
+     - ``clk_sample``
+     - output 3.8 ns
+     - 4.38 ns from clock to pin
+   * - ``rec_axis_*``, ``rpl_axis_*``
+     - ``clk_sample``
+     - input and output 4.4 ns
+     - 3.78 ns on each side
+   * - ``apb_*``
+     - ``apb_pclk``
+     - input and output 8 ns
+     - 11.4 ns
+   * - ``jtag_*`` inputs
+     - ``jtag_tck`` 50 ns
+     - 40% of the period, 20 ns
+     - 28.5 ns to the rising edge
+   * - ``jtag_tdo``, ``jtag_tdo_en``
+     - ``jtag_tck`` 50 ns
+     - 40% of the period, 20 ns
+     - 3.5 ns from the falling edge
+   * - ``jtag_*`` inputs
+     - ``shift``, ``capture`` (40 ns)
+     - 16 ns
+     - 22.8 ns
+   * - ``jtag_tdo``, ``jtag_tdo_en``
+     - ``shift``, ``capture`` (40 ns)
+     - 16 ns
+     - 2.8 ns from the falling edge
+   * - ``scan_in``, ``scan_out``
+     - ``shift``, ``capture`` (40 ns)
+     - 16 ns
+     - 22.8 ns
+   * - crossings
+     - all
+     - ``set_max_delay`` 8.0 ns
+     -
+
+The capture and DAC streams carry no back-pressure, so those paths take or give one complex sample in every cycle. Stream outputs come from registers, and ``rec_axis_tready`` and ``rpl_axis_tready`` each go into a skid buffer, because an input at 4.4 ns and an output at 4.4 ns (8.8 ns) exceed the 8.18 ns that a cycle leaves after uncertainty. TDO leaves on the falling edge, so the JTAG budget is a share of the period, and the 2.8 ns that the test modes leave keep the TAP's output flip-flops at the north end of the centre channel next to their pins.
+
+Sign-off
+========
+
+``signoff/gnss_rre.toml`` includes the locked ``signoff/gnss_rre.limits.toml``. The workload run prints ``FIGURE record_samples_per_cycle``, ``FIGURE replay_samples_per_cycle`` and ``FIGURE replay_latency_cycles``, and the goals hold them to 1.0, 1.0 and at most 18, identical in every run. Setup and hold must be met in every mode at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners with OCV. BIST must pass on all 15 macros, and IDCODE and BYPASS must read back, in simulation of the routed netlist. Project scripts measure utilization by both definitions, scan chain balance and stitch wirelength, the scan shift simulation, the four-state reset check, TopMetal2 spacing and anything else the command does not. No run has produced a figure yet, so every size and budget above is the plan's estimate.
