@@ -39,13 +39,9 @@ module apb_bridge (
 
   // apb side
 
-  // the sample reset seen here asserts asynchronously, so it is synchronized again
-  sync_2ff u_sync_sample_up (
-    .clk   (apb_pclk),
-    .rst_n (rst_p_n),
-    .d     (s_reset_p_n),
-    .q     (sample_up)
-  );
+  // s_reset_p_n comes from a reset_sync on apb_pclk, so its release is
+  // already synchronous and it is used as it is
+  assign sample_up = s_reset_p_n;
 
   sync_2ff u_sync_ack (
     .clk   (apb_pclk),
@@ -116,14 +112,16 @@ module apb_bridge (
     .q     (req_s)
   );
 
+  // the request fields have been stable for a cycle when req_s rises, so the
+  // register file may take them in the cycle of reg_req
+  assign reg_req = req_s && !busy_s_q && !ack_s_q;
+
   always_ff @(posedge clk or negedge bridge_rst_s_n) begin
     if (!bridge_rst_s_n) begin
-      reg_req <= 1'b0;
       busy_s_q <= 1'b0;
       ack_s_q <= 1'b0;
     end else begin
-      reg_req <= req_s && !busy_s_q && !ack_s_q;
-      if (req_s && !busy_s_q && !ack_s_q) begin
+      if (reg_req) begin
         busy_s_q <= 1'b1;
       end else if (busy_s_q && reg_ack) begin
         busy_s_q <= 1'b0;

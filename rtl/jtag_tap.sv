@@ -45,7 +45,6 @@ module jtag_tap #(
   logic [152:0]   dr_q;
   logic           bypass_q;
   logic           dr_out;
-  logic           pending_q;
   logic           status_valid;
   logic           status_busy;
   logic           status_done;
@@ -147,22 +146,15 @@ module jtag_tap #(
     end
   end
 
-  // bist start request, four-phase towards the sample domain
+  // bist start request, four-phase towards the sample domain. An update
+  // while the previous handshake is still open is ignored.
   always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
-      pending_q <= 1'b0;
       mbist_req <= 1'b0;
-    end else begin
-      if (state_q == UPDATE_IR && ir_q == IR_MBIST_START) begin
-        pending_q <= 1'b1;
-      end else if (pending_q && !mbist_req && !mbist_ack_sync) begin
-        pending_q <= 1'b0;
-      end
-      if (pending_q && !mbist_req && !mbist_ack_sync) begin
-        mbist_req <= 1'b1;
-      end else if (mbist_req && mbist_ack_sync) begin
-        mbist_req <= 1'b0;
-      end
+    end else if (state_q == UPDATE_IR && ir_q == IR_MBIST_START && !mbist_req && !mbist_ack_sync) begin
+      mbist_req <= 1'b1;
+    end else if (mbist_req && mbist_ack_sync) begin
+      mbist_req <= 1'b0;
     end
   end
 

@@ -35,6 +35,7 @@ module mbist_controller (
   } state_t;
 
   state_t     state_q;
+  logic       busy_q;
   logic       request_q;
   logic       accept;
   logic [2:0] element_q;
@@ -61,6 +62,10 @@ module mbist_controller (
   end
 
   assign accept = request_q && (state_q == IDLE) && record_idle && replay_idle;
+
+  // a start counts as running in the cycle it is accepted, so a record enable
+  // or coefficient write or replay arming in that cycle is held off
+  assign bist_busy = busy_q || accept;
 
   // march c- sequencing
   // elements: 0 up w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down r1 w0, 5 up r0
@@ -93,7 +98,7 @@ module mbist_controller (
     if (!rst_n) begin
       state_q <= IDLE;
       bist_select_q <= 1'b0;
-      bist_busy <= 1'b0;
+      busy_q <= 1'b0;
       bist_done <= 1'b0;
       bist_refused <= 1'b0;
       bist_group_active <= 3'b000;
@@ -117,7 +122,8 @@ module mbist_controller (
         IDLE: begin
           if (accept) begin
             state_q <= ARM;
-            bist_busy <= 1'b1;
+            busy_q <= 1'b1;
+            bist_clear <= 1'b1;
             bist_done <= 1'b0;
             bist_refused <= 1'b0;
             bist_group_active <= 3'b111;
@@ -160,9 +166,6 @@ module mbist_controller (
             bist_compare <= !write_next;
             bist_expect <= !element_next[0];
           end
-          // fail flags clear only once the first read is near, so the tap copy
-          // of the old results stays stable well past the fall of status valid
-          bist_clear <= last_addr && (element_q == 3'd0) && bist_group_active[0];
         end
 
         TAIL: begin
@@ -174,7 +177,7 @@ module mbist_controller (
         DISARM: begin
           state_q <= IDLE;
           bist_group_active <= 3'b000;
-          bist_busy <= 1'b0;
+          busy_q <= 1'b0;
           bist_done <= 1'b1;
           bist_end <= 1'b1;
         end
@@ -186,9 +189,9 @@ module mbist_controller (
     end
   end
 
-  // status for the tap, fail fields valid while the run is not busy
+  // status for the tap, from registers only, fail fields valid while not busy
   always_comb begin
-    bist_status[0] = bist_busy;
+    bist_status[0] = busy_q;
     bist_status[1] = bist_done;
     bist_status[2] = bist_refused;
     bist_status[17:3] = fail;
@@ -197,6 +200,6 @@ module mbist_controller (
     end
   end
 
-  assign bist_status_valid = !bist_busy;
+  assign bist_status_valid = !busy_q;
 
 endmodule

@@ -248,8 +248,9 @@ module regfile #(
       end else if (write && page_misc && offset == 6'd8) begin
         load_enable <= reg_wdata[8];
       end
+      // stop wins over apply in one write
       stop_pulse <= write && page_misc && offset == 6'd9 && reg_wdata[0];
-      apply_pulse <= write && page_misc && offset == 6'd9 && reg_wdata[1];
+      apply_pulse <= write && page_misc && offset == 6'd9 && reg_wdata[1] && !reg_wdata[0];
       underrun_q <= (underrun_q && !(write && page_misc && offset == 6'd10 && reg_wdata[4])) || underrun_pulse;
       strobe_ignored_q <= (strobe_ignored_q && !(write && page_misc && offset == 6'd10 && reg_wdata[5])) || strobe_ignored_pulse;
       format_error_q <= (format_error_q && !(write && page_misc && offset == 6'd10 && reg_wdata[6])) || format_error_pulse;
