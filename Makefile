@@ -1,0 +1,43 @@
+TAPS ?= 6
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/gnss_rre.toml
+JOBS ?= 8
+
+.PHONY: all test ci cases model bench mutants coverage early floorplan-check signoff views clean
+
+all: place
+
+# test command of the repository, also run by CI
+test: ci
+
+ci: cases-check bench mutants flow-ci early floorplan-check
+
+cases:
+	$(PYTHON) model/gen_cases.py --taps $(TAPS)
+
+# the committed cases must equal what the model writes today
+cases-check:
+	$(PYTHON) model/gen_cases.py --taps $(TAPS) --out build/cases
+	diff -r -q tests/cases build/cases
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants -j $(JOBS) --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage -j $(JOBS) --out build/signoff/coverage
+
+early: build/gnss_rre/placed.odb
+	$(SIGNOFF) run $(CONFIG) --early build/gnss_rre/placed.odb -j $(JOBS) --out build/signoff/early
+
+floorplan-check: build/gnss_rre/placed.odb
+	$(PYTHON) scripts/check_floorplan.py build/gnss_rre/placed.odb
+
+-include flow.mk
+-include model/ownership/model.mk
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,48 @@
+include = "signoff/gnss_rre.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/gnss_rre/synth.v"
+odb = "build/gnss_rre/final.odb"
+gds = "build/gnss_rre/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "jtag"
+sdc = ["constraints/jtag.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# scan chains are stitched after global placement, so the RTL only declares the ports
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops, chain wiring and the scan_out gating are added by the flow after global placement"
+
+[power]
+workload = "test=workload"
+mode = "func"
