@@ -123,6 +123,7 @@ module buffer_manager (
   logic             skid_last_q;
   logic [1:0]       skid_dest_q;
   logic [63:0]      skid_data_q;
+  logic             clear;
   logic             accept;
   logic             head_free;
   logic             skid_valid_next;
@@ -411,9 +412,13 @@ module buffer_manager (
 
   // replay input
 
+  // A running bist empties the replay side like a flush. Its busy flag is high in the cycle in which
+  // the start is accepted, so the port and the banks are empty from the first bist cycle on.
+  assign clear = flush || bist_busy;
+
   // The load enable is sampled with each beat at the port, so an old beat still queued when
   // software sets it again is discarded rather than written into the new transfer.
-  assign accept = rpl_axis_tvalid && rpl_ready_q && !flush;
+  assign accept = rpl_axis_tvalid && rpl_ready_q && !clear;
   assign room = !rpl_dp_q[head_dest_q][rpl_fill_bank_q[head_dest_q]];
   assign consume = head_valid_q && (!head_keep_q || room);
   assign rpl_write = consume && head_keep_q;
@@ -434,12 +439,11 @@ module buffer_manager (
       skid_dest_q <= 2'd0;
       skid_data_q <= 64'd0;
     end else begin
-      // Tready is low in the cycle after every flush. A bist start comes with a flush, so nothing is
-      // accepted in its first busy cycle, and no beat is taken before the regfile has cleared the
-      // load enable that the flush withdraws.
-      rpl_ready_q <= !flush && !bist_busy && !skid_valid_next;
+      // Tready is low in the cycle after every flush, so no beat is taken before the regfile has
+      // cleared the load enable that the flush withdraws.
+      rpl_ready_q <= !clear && !skid_valid_next;
 
-      if (flush) begin
+      if (clear) begin
         head_valid_q <= 1'b0;
         skid_valid_q <= 1'b0;
       end else if (head_free) begin
@@ -473,7 +477,7 @@ module buffer_manager (
     if (!rst_n) begin
       port_count_q <= '0;
       port_open_q <= '0;
-    end else if (flush) begin
+    end else if (clear) begin
       port_count_q <= '0;
       port_open_q <= '0;
     end else begin
@@ -539,7 +543,7 @@ module buffer_manager (
       seq_block_q <= '0;
       seq_word_q <= '0;
       seq_release_q <= 4'd0;
-    end else if (flush) begin
+    end else if (clear) begin
       rpl_dp_q <= '0;
       rpl_fill_bank_q <= 4'd0;
       rpl_fill_count_q <= '0;
@@ -608,7 +612,7 @@ module buffer_manager (
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       rpl_write_hit[c] = rpl_write && (head_dest_q == 2'(c / 2)) && (write_bank == c[0]);
-      rpl_read_hit[c] = seq_issue[c / 2] && (seq_issue_bank[c / 2] == c[0]) && !flush;
+      rpl_read_hit[c] = seq_issue[c / 2] && (seq_issue_bank[c / 2] == c[0]) && !clear;
     end
   end
 
@@ -621,8 +625,8 @@ module buffer_manager (
       rpl_din_q <= 64'd0;
     end else begin
       for (int c = 0; c < 8; c++) begin
-        rpl_men_q[c] <= (rpl_write_hit[c] && !flush) || rpl_read_hit[c];
-        rpl_wen_q[c] <= rpl_write_hit[c] && !flush;
+        rpl_men_q[c] <= (rpl_write_hit[c] && !clear) || rpl_read_hit[c];
+        rpl_wen_q[c] <= rpl_write_hit[c] && !clear;
         rpl_ren_q[c] <= rpl_read_hit[c];
         rpl_addr_q[c] <= rpl_write_hit[c] ? write_count : seq_issue_addr[c / 2];
       end
@@ -682,13 +686,13 @@ module buffer_manager (
       word_q <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        tag1_valid_q[b] <= seq_issue[b] && !flush;
+        tag1_valid_q[b] <= seq_issue[b] && !clear;
         tag1_bank_q[b] <= seq_issue_bank[b];
-        tag2_valid_q[b] <= tag1_valid_q[b] && !flush;
+        tag2_valid_q[b] <= tag1_valid_q[b] && !clear;
         tag2_bank_q[b] <= tag1_bank_q[b];
-        tag3_valid_q[b] <= tag2_valid_q[b] && !flush;
+        tag3_valid_q[b] <= tag2_valid_q[b] && !clear;
         tag3_bank_q[b] <= tag2_bank_q[b];
-        word_valid_q[b] <= tag3_valid_q[b] && !flush;
+        word_valid_q[b] <= tag3_valid_q[b] && !clear;
         if (tag3_valid_q[b]) begin
           word_q[b] <= tag3_bank_q[b] ? rpl_rdata[2 * b + 1] : rpl_rdata[2 * b];
         end
