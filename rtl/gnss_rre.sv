@@ -366,6 +366,7 @@ module gnss_rre #(
     .blk_req            (blk_req),
     .word_valid_r       (block_word_valid),
     .word_r             (block_word),
+    .bist_busy          (bist_busy),
     .bist_select        (bist_select),
     .bist_group_active  (bist_group_active),
     .bist_valid         (bist_valid),
