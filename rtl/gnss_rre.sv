@@ -285,7 +285,6 @@ module gnss_rre #(
   logic [63:0] word_data;
   logic        word_round_last;
   logic        record_close;
-  logic        record_closing;
 
   capture_in u_capture (
     .clk        (clk_sample),
@@ -314,7 +313,7 @@ module gnss_rre #(
     .word_round_last   (word_round_last),
     .record_close      (record_close),
     .encoder_empty     (encoder_empty),
-    .closing           (record_closing),
+    .closing           (),
     .bist_select       (bist_select),
     .bist_group_active (bist_group_active),
     .bist_valid        (bist_valid),
@@ -396,7 +395,7 @@ module gnss_rre #(
   // replay path
   logic [1:0]  take_band;
   logic [1:0]  take_count;
-  logic [1:0]  sample_count;
+  logic [3:0][1:0] sample_count;
   logic [11:0] sample0_i;
   logic [11:0] sample0_q;
   logic [11:0] sample1_i;
@@ -426,6 +425,7 @@ module gnss_rre #(
   );
 
   logic [1:0]  slot;
+  logic [3:0]  band_active;
   logic        running;
   logic        load_init;
   logic [3:0]  band_started;
@@ -476,6 +476,7 @@ module gnss_rre #(
     .sample1_q            (sample1_q),
     .band_loaded          (band_loaded),
     .slot                 (slot),
+    .band_active          (band_active),
     .running              (running),
     .load_init            (load_init),
     .band_started         (band_started),
@@ -491,7 +492,7 @@ module gnss_rre #(
     .rst_n          (rst_s_n),
     .nco_inc_shadow (nco_inc_shadow),
     .nco_init       (nco_init),
-    .band_enable    (band_enable),
+    .band_active    (band_active),
     .slot           (slot),
     .running        (running),
     .load_init      (load_init),
