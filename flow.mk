@@ -1,0 +1,59 @@
+FLOW_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+
+FLOW_VARIANT ?= base
+FLOW_WORK ?= $(CURDIR)/build/flow
+FLOW_CORES ?= 8
+FLOW_HANDOFF ?= build/gnss_rre
+TAPS ?= 6
+DIE_WIDTH ?= 2910
+DIE_HEIGHT ?= 1940
+
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/gnss_rre/$(FLOW_VARIANT)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/gnss_rre/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(FLOW_CORES) TAPS=$(TAPS) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
+
+.PHONY: synth floorplan place place-timing cts route final flow-ci flow-clean
+
+synth:
+	$(ORFS) synth
+	mkdir -p $(FLOW_HANDOFF)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_HANDOFF)/synth.v
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/cell_count.tcl RUN_LOG_NAME_STEM=1_3_cell_count
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+	mkdir -p $(FLOW_HANDOFF)
+	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_HANDOFF)/placed.odb
+	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) place-timing
+
+place-timing:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/place_timing.tcl RUN_LOG_NAME_STEM=3_6_place_timing
+
+# global placement and legalization only; the stage checks stop the run on a fault
+flow-ci: floorplan
+	$(ORFS) 3_3_place_gp
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/legalize.tcl RUN_LOG_NAME_STEM=3_3_legalize
+	mkdir -p $(FLOW_HANDOFF)
+	cp $(FLOW_RESULTS)/3_3_place_legal.odb $(FLOW_HANDOFF)/placed.odb
+
+$(FLOW_HANDOFF)/placed.odb:
+	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) flow-ci
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_HANDOFF)/final.odb
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_HANDOFF)/final.gds
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/*/ihp-sg13g2/gnss_rre/$(FLOW_VARIANT)

@@ -1,0 +1,76 @@
+export DESIGN_NAME = gnss_rre
+export PLATFORM = ihp-sg13g2
+
+export GNSS_RRE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BLOCK_DIR := $(GNSS_RRE_ROOT)/flow/gnss_rre
+LIBRARY_DIR := $(GNSS_RRE_ROOT)/flow/lib
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# sources and parameters
+TAPS ?= 6
+RTL_FILES ?= $(addprefix $(GNSS_RRE_ROOT)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(GNSS_RRE_ROOT)/design.json))
+export VERILOG_FILES = $(RTL_FILES)
+export VERILOG_TOP_PARAMS = TAPS $(TAPS)
+
+# the flow times the functional mode, with the other modes held by case analysis at sign-off
+export FLOW_MODE ?= func
+export FLOW_SDC = $(GNSS_RRE_ROOT)/constraints/$(FLOW_MODE).sdc
+export SDC_FILE = $(BLOCK_DIR)/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8426.8
+
+# macros, with slow and fast views for the two repair corners
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export CORNERS = slow fast
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# every flop becomes sg13g2_sdfrbpq_1, so its larger twin and the other scan flops stay unused
+export DONT_USE_CELLS += sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1
+
+# floorplan
+DIE_WIDTH ?= 2910
+DIE_HEIGHT ?= 1940
+CORE_MARGIN_X ?= 10.08
+CORE_MARGIN_Y ?= 11.34
+export WEST_CHANNEL ?= 500
+export CENTRE_CHANNEL ?= 230
+export KEEPOUT_FRACTION_X = 0.2
+export KEEPOUT_FRACTION_Y = 0.25
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) \
+  $(shell awk 'BEGIN { print $(DIE_WIDTH) - $(CORE_MARGIN_X), $(DIE_HEIGHT) - $(CORE_MARGIN_Y) }')
+export MAKE_TRACKS = $(LIBRARY_DIR)/tracks.tcl
+export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/scan.tcl
+export FASTROUTE_TCL = $(BLOCK_DIR)/routing.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export POST_PDN_TCL = $(BLOCK_DIR)/check_floorplan.tcl
+
+# placement
+export PLACE_DENSITY ?= 0.50
+export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/pins.tcl
+export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/check_placement.tcl
+
+# clock tree: the kit's fanout limit of 8 holds on clock nets too
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BLOCK_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl

@@ -1,0 +1,54 @@
+source $::env(GNSS_RRE_ROOT)/flow/gnss_rre/setup.tcl
+floorplan::measure
+
+lassign $floorplan::die die_x0 die_y0 width height
+lassign $floorplan::keepout keep_x0 keep_y0
+
+proc ports {args} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $args {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  if {![llength $names]} {
+    error "pins: no port matches $args"
+  }
+  return $names
+}
+
+proc span {side from to} {
+  return [format "%s:%.2f-%.2f" $side $from $to]
+}
+
+# west: capture into the encoder at the foot of tower b, replay start and dac beside the resampler
+set_io_pin_constraint -region [span left [expr {0.03 * $height}] [expr {0.25 * $height}]] \
+  -pin_names [ports cap_*]
+set_io_pin_constraint -region [span left [expr {0.28 * $height}] [expr {0.50 * $height}]] \
+  -pin_names [ports dac_* replay_start]
+
+# east, below the keep-out: the host streams
+set_io_pin_constraint -region [span right [expr {0.08 * $height}] [expr {0.40 * $height}]] \
+  -pin_names [ports rec_axis_*]
+set_io_pin_constraint -region [span right [expr {0.42 * $height}] [expr {$keep_y0 - 0.03 * $height}]] \
+  -pin_names [ports rpl_axis_*]
+
+# north: test and scan, jtag above the tap, apb above the bridge in the centre channel
+set_io_pin_constraint -region [span top [expr {0.05 * $width}] [expr {0.33 * $width}]] \
+  -pin_names [ports test_mode scan_en scan_in* scan_out*]
+set_io_pin_constraint -region [span top [expr {0.34 * $width}] [expr {0.40 * $width}]] \
+  -pin_names [ports jtag_*]
+set_io_pin_constraint -region [span top [expr {0.41 * $width}] [expr {0.70 * $width}]] \
+  -pin_names [ports apb_*]
+
+# sample clock and reset at the keep-out, next to the pll that feeds them
+place_pin -pin_name clk_sample -layer $::env(IO_PLACER_V) -location [list [expr {$keep_x0 - 20.0}] $height] \
+  -pin_size {0.4 1.0} -force_to_die_boundary
+set_io_pin_constraint -region [span top [expr {$keep_x0 - 120.0}] [expr {$keep_x0 - 40.0}]] \
+  -pin_names [ports rst_sample_n]
+
+# no pin on the keep-out's edges
+set ::env(PLACE_PINS_ARGS) [list -exclude [span top $keep_x0 $width] -exclude [span right $keep_y0 $height]]

@@ -1,0 +1,264 @@
+#!/usr/bin/env python3
+"""Hold a placed database and the flow settings to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+try:
+    import odb
+except ImportError:
+    os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", os.path.abspath(__file__)] + sys.argv[1:])
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+PIN_SIDES = [
+    (["cap_*", "replay_start", "dac_*"], "west"),
+    (["rec_axis_*", "rpl_axis_*"], "east"),
+    (["apb_*", "jtag_*", "test_mode", "scan_en", "scan_in*", "scan_out*", "clk_sample", "rst_sample_n"], "north"),
+]
+PLAIN_FLOP = re.compile(r"^sg13g2_dfrbpq?_\d+$")
+SCAN_FLOP = "sg13g2_sdfrbpq_1"
+OTHER_SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+SIGNAL_LAYERS = ("Metal1", "TopMetal1")
+PAIRS = {"rpl": [(0, 1), (2, 3), (4, 5), (6, 7)], "rec": [(0, 1), (2, 3)], "coef": [(0, 1)]}
+TOWERS = {"A": {"rpl": {0, 1, 2, 3, 4, 5}, "coef": {0, 1}}, "B": {"rec": {0, 1, 2, 3}, "rpl": {6, 7}, "aligner": {0}}}
+MIN_SPINE_UM = 100.0
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, ok, name, detail=""):
+        print(f"{'pass' if ok else 'FAIL'}  {name}{': ' + detail if detail else ''}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def flow_settings(path):
+    settings = {}
+    pattern = re.compile(r"^\s*(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[?:]?=\s*(.*?)\s*$")
+    with open(path) as config:
+        for line in config:
+            match = pattern.match(line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def rect_um(box, dbu):
+    return (box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu)
+
+
+def area(rect):
+    return max(0.0, rect[2] - rect[0]) * max(0.0, rect[3] - rect[1])
+
+
+def intersection(a, b):
+    return (max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3]))
+
+
+def overlaps(a, b, tolerance=1e-3):
+    return a[0] < b[2] - tolerance and b[0] < a[2] - tolerance and a[1] < b[3] - tolerance and b[1] < a[3] - tolerance
+
+
+def covers(outer, inner, tolerance=1e-3):
+    return (outer[0] <= inner[0] + tolerance and outer[1] <= inner[1] + tolerance
+            and outer[2] >= inner[2] - tolerance and outer[3] >= inner[3] - tolerance)
+
+
+def sram_role(name):
+    for role in ("rec", "rpl", "coef", "aligner"):
+        if f"{role}_collar" in name:
+            match = (re.search(rf"u_{role}_collar\\?\[(\d+)\\?\]", name)
+                     or re.search(rf"\[(\d+)\\?\][^\[]*u_{role}_collar", name))
+            return role, int(match.group(1)) if match else 0
+    return None, None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("odb", help="placed database")
+    parser.add_argument("--config", default=os.path.join(ROOT, "flow", "gnss_rre", "config.mk"))
+    parser.add_argument("--utilization", type=float, default=52.0, help="planned utilization in percent")
+    parser.add_argument("--tolerance", type=float, default=5.0, help="allowed distance from it in points")
+    args = parser.parse_args()
+
+    settings = flow_settings(args.config)
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.odb)
+    block = db.getChip().getBlock()
+    tech = db.getTech()
+    dbu = block.getDbUnitsPerMicron()
+    die = rect_um(block.getDieArea(), dbu)
+    core = rect_um(block.getCoreArea(), dbu)
+    width, height = die[2] - die[0], die[3] - die[1]
+    report = Report()
+
+    # die
+    report.check(abs(width / height - 1.5) < 0.01, "die is 3:2", f"{width:.2f} x {height:.2f} um")
+
+    # keep-out
+    fraction_x = float(settings.get("KEEPOUT_FRACTION_X", "0.2"))
+    fraction_y = float(settings.get("KEEPOUT_FRACTION_Y", "0.25"))
+    keepout = (die[2] - fraction_x * width, die[3] - fraction_y * height, die[2], die[3])
+    print(f"keep-out {keepout[0]:.2f} {keepout[1]:.2f} {keepout[2]:.2f} {keepout[3]:.2f}")
+    hard = [rect_um(b.getBBox(), dbu) for b in block.getBlockages() if not b.isSoft()]
+    report.check(any(covers(b, keepout) for b in hard), "keep-out has a hard placement blockage")
+    obstructed = {o.getBBox().getTechLayer().getName() for o in block.getObstructions()
+                  if covers(rect_um(o.getBBox(), dbu), keepout)}
+    routing = [layer.getName() for layer in tech.getLayers() if layer.getType() == "ROUTING"]
+    signal = routing[routing.index(SIGNAL_LAYERS[0]):routing.index(SIGNAL_LAYERS[1]) + 1]
+    missing = [name for name in signal if name not in obstructed]
+    report.check(not missing, "keep-out blocks routing on every signal layer", ", ".join(missing))
+
+    cells = [i for i in block.getInsts() if not i.getMaster().isBlock()]
+    macros = [i for i in block.getInsts() if i.getMaster().isBlock()]
+    intruders = [i.getName() for i in block.getInsts() if i.isPlaced() and overlaps(rect_um(i.getBBox(), dbu), keepout)]
+    report.check(not intruders, "keep-out holds no cell or macro", " ".join(intruders[:5]))
+    rows = [r.getName() for r in block.getRows() if overlaps(rect_um(r.getBBox(), dbu), keepout)]
+    report.check(not rows, "keep-out holds no row", " ".join(rows[:5]))
+    shapes = []
+    for net in block.getNets():
+        if not net.isSpecial():
+            continue
+        for swire in net.getSWires():
+            for sbox in swire.getWires():
+                if overlaps(rect_um(sbox, dbu), keepout):
+                    layer = sbox.getTechLayer().getName() if sbox.getTechLayer() else "via"
+                    shapes.append(f"{net.getName()} {layer}")
+    report.check(not shapes, "keep-out holds no supply shape on any layer", ", ".join(sorted(set(shapes))[:5]))
+
+    # utilization: the plan counts cells and macros over the core less the keep-out
+    counted = [i for i in cells if i.getMaster().getType() not in ("CORE_SPACER", "CORE_WELLTAP")
+               and not i.getMaster().getName().startswith(("sg13g2_fill", "sg13g2_decap"))]
+    cell_area = sum(area(rect_um(i.getBBox(), dbu)) for i in counted)
+    macro_area = sum(area(rect_um(i.getBBox(), dbu)) for i in macros)
+    core_area = area(core)
+    plan_area = core_area - area(intersection(core, keepout))
+    plan_utilization = 100.0 * (cell_area + macro_area) / plan_area
+    core_utilization = 100.0 * (cell_area + macro_area) / core_area
+    print(f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2, "
+          f"core less keep-out {plan_area:.0f} um2")
+    report.check(abs(plan_utilization - args.utilization) <= args.tolerance,
+                 f"utilization by the plan {plan_utilization:.1f}% (whole core {core_utilization:.1f}%)",
+                 f"target {args.utilization:.1f} +- {args.tolerance:.1f} points")
+
+    # pin sides by interface
+    misplaced, unplaced = [], []
+    sides = {}
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        placed = [p for p in bterm.getBPins() if p.getPlacementStatus() != "NONE"]
+        if not placed:
+            unplaced.append(name)
+            continue
+        box = rect_um(placed[0].getBBox(), dbu)
+        distances = {"west": box[0] - die[0], "east": die[2] - box[2], "south": box[1] - die[1], "north": die[3] - box[3]}
+        side = min(distances, key=distances.get)
+        sides[name] = (side, box)
+        if overlaps((box[0] - 0.01, box[1] - 0.01, box[2] + 0.01, box[3] + 0.01), keepout, 0.0):
+            misplaced.append(f"{name} on the keep-out")
+        expected = next((s for patterns, s in PIN_SIDES if any(fnmatch.fnmatchcase(name, p) for p in patterns)), None)
+        if expected is None:
+            misplaced.append(f"{name} has no interface")
+        elif side != expected:
+            misplaced.append(f"{name} {side} not {expected}")
+    report.check(not unplaced, "every pin is placed", " ".join(unplaced[:5]))
+    report.check(not misplaced, "pins sit on their interface's side", "; ".join(misplaced[:8]))
+    clock = sides.get("clk_sample")
+    clock_ok = clock is not None and clock[0] == "north" and keepout[0] - 150.0 <= clock[1][0] <= keepout[0]
+    report.check(clock_ok, "clk_sample on the north edge just west of the keep-out",
+                 f"x {clock[1][0]:.2f} um" if clock else "not placed")
+
+    # macros: pins face a spine, pairs across one spine, towers west of the keep-out
+    placed_macros = {}
+    for inst in macros:
+        role, index = sram_role(inst.getName())
+        box = rect_um(inst.getBBox(), dbu)
+        pins = [rect_um(t.getBBox(), dbu) for t in inst.getITerms()
+                if t.getSigType() == "SIGNAL" and t.getMTerm().getMPins()]
+        bottom = sum(1 for p in pins if p[1] - box[1] < 1.0)
+        top = sum(1 for p in pins if box[3] - p[3] < 1.0)
+        facing = "north" if top > bottom else "south"
+        placed_macros[(role, index)] = (inst, box, facing)
+    report.check(len(placed_macros) == 15 and None not in {r for r, _ in placed_macros},
+                 "15 macros, each in a collar of the plan", f"{len(placed_macros)} found")
+    orientations = sorted({str(i.getOrient()) for i, _, _ in placed_macros.values()})
+    report.check(set(orientations) <= {"R0", "MX"}, "macros are upright or mirrored in y", ", ".join(orientations))
+
+    def spine_beyond(box, facing):
+        if facing == "north":
+            spine = (box[0], box[3], box[2], min(box[3] + MIN_SPINE_UM, core[3]))
+        else:
+            spine = (box[0], max(box[1] - MIN_SPINE_UM, core[1]), box[2], box[1])
+        blocked = [o for o, ob, _ in placed_macros.values() if overlaps(ob, spine)]
+        return spine[3] - spine[1] >= MIN_SPINE_UM - 1e-3 and not blocked
+
+    walled = [f"{r}{i}" for (r, i), (_, box, facing) in placed_macros.items() if not spine_beyond(box, facing)]
+    report.check(not walled, f"every macro's pins face a spine of {MIN_SPINE_UM:.0f} um or more", " ".join(walled))
+
+    unpaired = []
+    for role, pairs in PAIRS.items():
+        for low, high in pairs:
+            if (role, low) not in placed_macros or (role, high) not in placed_macros:
+                unpaired.append(f"{role}{low}/{high} missing")
+                continue
+            boxes = sorted([placed_macros[(role, low)], placed_macros[(role, high)]], key=lambda m: m[1][1])
+            (_, lower, lower_facing), (_, upper, upper_facing) = boxes
+            same_column = abs(lower[0] - upper[0]) < 100.0
+            if not (same_column and lower_facing == "north" and upper_facing == "south"):
+                unpaired.append(f"{role}{low}/{high}")
+    report.check(not unpaired, "each pair faces across one spine", " ".join(unpaired))
+
+    strays = []
+    columns = {}
+    for tower, members in TOWERS.items():
+        boxes = [placed_macros[(r, i)][1] for r, indices in members.items() for i in indices if (r, i) in placed_macros]
+        columns[tower] = (min(b[0] for b in boxes), max(b[2] for b in boxes)) if boxes else (0.0, 0.0)
+        for box in boxes:
+            if box[0] < columns[tower][0] - 1e-3 or box[2] - columns[tower][0] > 785.0 + 1e-3:
+                strays.append(tower)
+    report.check(not strays and columns["A"][1] <= columns["B"][0] and columns["B"][1] <= keepout[0],
+                 "two towers, tower B west of the keep-out",
+                 f"A {columns['A'][0]:.2f}-{columns['A'][1]:.2f}, B {columns['B'][0]:.2f}-{columns['B'][1]:.2f} um")
+
+    # routing layers
+    bottom_layer = settings.get("MIN_ROUTING_LAYER", "")
+    top_layer = settings.get("MAX_ROUTING_LAYER", "")
+    report.check(bottom_layer in signal and top_layer == SIGNAL_LAYERS[1],
+                 f"signals routed {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[1]}", f"flow sets {bottom_layer} to {top_layer}")
+    high = set()
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+            continue
+        for shape in net.getWire().getShapes() if hasattr(net.getWire(), "getShapes") else []:
+            layer = shape.getTechLayer()
+            if layer is not None and layer.getName() not in signal:
+                high.add(net.getName())
+    report.check(not high, "no signal wire outside the signal layers", " ".join(sorted(high)[:5]))
+
+    # scan flops
+    masters = {}
+    for inst in cells:
+        masters[inst.getMaster().getName()] = masters.get(inst.getMaster().getName(), 0) + 1
+    plain = {m: n for m, n in masters.items() if PLAIN_FLOP.match(m)}
+    other = {m: n for m, n in masters.items() if OTHER_SCAN_FLOP.match(m) and m != SCAN_FLOP}
+    report.check(masters.get(SCAN_FLOP, 0) > 0, f"flops are {SCAN_FLOP}", f"{masters.get(SCAN_FLOP, 0)} found")
+    report.check(not plain and not other, "no plain or other scan flop",
+                 ", ".join(f"{m} {n}" for m, n in sorted({**plain, **other}.items())))
+
+    print(f"{report.passed} passed, {report.failed} failed")
+    sys.exit(1 if report.failed else 0)
+
+
+if __name__ == "__main__":
+    main()
