@@ -1,4 +1,4 @@
-TAPS ?= 6
+TAPS ?= 4
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/gnss_rre.toml

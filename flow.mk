@@ -4,7 +4,7 @@ FLOW_VARIANT ?= base
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_CORES ?= 8
 FLOW_HANDOFF ?= build/gnss_rre
-TAPS ?= 6
+TAPS ?= 4
 DIE_WIDTH ?= 2910
 DIE_HEIGHT ?= 1940
 

@@ -307,7 +307,7 @@ def format_case(folder, generator, taps, rng):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--taps", type=int, default=6, choices=range(model.MIN_TAPS, model.MAX_TAPS + 1))
+    parser.add_argument("--taps", type=int, default=4, choices=range(model.MIN_TAPS, model.MAX_TAPS + 1))
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases")
     args = parser.parse_args()
 

@@ -1,5 +1,5 @@
 module gnss_rre #(
-  parameter int          TAPS   = 6,
+  parameter int          TAPS   = 4,
   parameter logic [31:0] IDCODE = 32'h10E5A0C3
 ) (
   input  logic        clk_sample,

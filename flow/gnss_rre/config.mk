@@ -8,16 +8,16 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # sources and parameters
-TAPS ?= 6
+TAPS ?= 4
 RTL_FILES ?= $(addprefix $(GNSS_RRE_ROOT)/,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(GNSS_RRE_ROOT)/design.json))
 export VERILOG_FILES = $(RTL_FILES)
 export VERILOG_TOP_PARAMS = TAPS $(TAPS)
 
-# the flow times the functional mode, with the other modes held by case analysis at sign-off
-export FLOW_MODE ?= func
-export FLOW_SDC = $(GNSS_RRE_ROOT)/constraints/$(FLOW_MODE).sdc
+# constraints: the flow's merged mode, and the mode that the placement report shows
 export SDC_FILE = $(BLOCK_DIR)/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export REPORT_MODE ?= func
 export ABC_CLOCK_PERIOD_IN_PS = 8426.8
 
 # macros, with slow and fast views for the two repair corners
@@ -38,7 +38,8 @@ export REMOVE_ABC_BUFFERS = 1
 # every flop becomes sg13g2_sdfrbpq_1, so its larger twin and the other scan flops stay unused
 export DONT_USE_CELLS += sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1
 
-# floorplan
+# floorplan: a 3:2 die sized for the planned utilization of cells and macros over the core less the keep-out
+export PLAN_UTILIZATION = 52
 DIE_WIDTH ?= 2910
 DIE_HEIGHT ?= 1940
 CORE_MARGIN_X ?= 10.08
