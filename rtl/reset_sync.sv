@@ -13,7 +13,8 @@ module reset_sync (
       stage1_q <= 1'b0;
       stage2_q <= 1'b0;
     end else begin
-      stage1_q <= 1'b1;
+      // the raw reset, high here, stands in for a constant so that the first stage has a timed data path
+      stage1_q <= rst_n;
       stage2_q <= stage1_q;
     end
   end
