@@ -36,8 +36,8 @@ early: build/gnss_rre/placed.odb
 floorplan-check: build/gnss_rre/placed.odb
 	$(PYTHON) scripts/check_floorplan.py build/gnss_rre/placed.odb
 
--include flow.mk
--include model/ownership/model.mk
+include flow.mk
+include mk/model.mk
 
 clean:
 	rm -rf build/*
