@@ -97,6 +97,7 @@ module mbist_collar #(
 
     sram_sp_512x64 u_sram (
       .clk       (clk),
+      .rst_n     (rst_n),
       .men       (f_men && !block),
       .wen       (f_wen),
       .ren       (f_ren),
@@ -117,6 +118,7 @@ module mbist_collar #(
 
     sram_sp_256x64 u_sram (
       .clk       (clk),
+      .rst_n     (rst_n),
       .men       (f_men && !block),
       .wen       (f_wen),
       .ren       (f_ren),
@@ -141,6 +143,7 @@ module mbist_collar #(
     // port b is read-only, in bist it reads alongside port a
     sram_tp_256x32 u_sram (
       .clk         (clk),
+      .rst_n       (rst_n),
       .a_men       (f_men && !block),
       .a_wen       (f_wen),
       .a_ren       (f_ren),

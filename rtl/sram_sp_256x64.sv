@@ -1,5 +1,8 @@
 module sram_sp_256x64 (
   input  logic        clk,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        rst_n,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -37,8 +40,10 @@ module sram_sp_256x64 (
     .A_BIST_BM   (bist_bm)
   );
 
-  // no access in the cycle before or after a change of the bist enable
-  assert property (@(posedge clk) !((bist_en != $past(bist_en)) && (men || bist_men || $past(men) || $past(bist_men))))
+  // no access next to a bist enable change
+  // An asynchronous reset during BIST drops the enable between edges, so the rule is checked only while
+  // the reset is released.
+  assert property (@(posedge clk) !(rst_n && $past(rst_n) && (bist_en != $past(bist_en)) && (men || bist_men || $past(men) || $past(bist_men))))
     else $error("sram_sp_256x64: access next to a bist_en change");
 
 endmodule

@@ -1,5 +1,8 @@
 module sram_tp_256x32 (
   input  logic        clk,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        rst_n,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        a_men,
   input  logic        a_wen,
   input  logic        a_ren,
@@ -71,8 +74,10 @@ module sram_tp_256x32 (
 
   assign access = a_men || b_men || a_bist_men || b_bist_men;
 
-  // no access in the cycle before or after a change of the bist enable
-  assert property (@(posedge clk) !((bist_en != $past(bist_en)) && (access || $past(access))))
+  // no access next to a bist enable change
+  // An asynchronous reset during BIST drops the enable between edges, so the rule is checked only while
+  // the reset is released.
+  assert property (@(posedge clk) !(rst_n && $past(rst_n) && (bist_en != $past(bist_en)) && (access || $past(access))))
     else $error("sram_tp_256x32: access next to a bist_en change");
 
 endmodule
