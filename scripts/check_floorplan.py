@@ -86,11 +86,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("odb", help="placed database")
     parser.add_argument("--config", default=os.path.join(ROOT, "flow", "gnss_rre", "config.mk"))
-    parser.add_argument("--utilization", type=float, default=52.0, help="planned utilization in percent")
+    parser.add_argument("--utilization", type=float, help="planned utilization in percent, else the flow's")
     parser.add_argument("--tolerance", type=float, default=5.0, help="allowed distance from it in points")
     args = parser.parse_args()
 
     settings = flow_settings(args.config)
+    if args.utilization is None:
+        args.utilization = float(settings.get("PLAN_UTILIZATION", "52"))
     db = odb.dbDatabase.create()
     odb.read_db(db, args.odb)
     block = db.getChip().getBlock()
@@ -240,9 +242,15 @@ def main():
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
-        for shape in net.getWire().getShapes() if hasattr(net.getWire(), "getShapes") else []:
-            layer = shape.getTechLayer()
-            if layer is not None and layer.getName() not in signal:
+        paths = odb.dbWirePathItr()
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        paths.begin(net.getWire())
+        while paths.getNextPath(path):
+            layers = [path.layer]
+            while paths.getNextShape(shape):
+                layers.append(shape.layer)
+            if any(layer is not None and layer.getName() not in signal for layer in layers):
                 high.add(net.getName())
     report.check(not high, "no signal wire outside the signal layers", " ".join(sorted(high)[:5]))
 

@@ -73,5 +73,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
-# routing
+# routing and fill; the fill after routing leaves out decap cells
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

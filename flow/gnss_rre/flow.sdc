@@ -1,4 +1,18 @@
-# the constraints are read once the flops are scan flops, since a recreated instance drops out of the sdc
+# The flow times one merged mode: the functional clocks with test_mode, scan_en and the
+# bist select left free, so repair sizes their nets and times the shift and bist paths
+# too. Sign-off holds each of them by case analysis in its own mode. Nothing is read
+# until the flops are scan flops, since a recreated instance drops out of the sdc.
 if {![llength [get_cells -quiet -filter "ref_name =~ sg13g2_dfrbp*" *]]} {
-  source $::env(FLOW_SDC)
+  source $::env(GNSS_RRE_ROOT)/constraints/ports.tcl
+
+  define_clocks
+  define_environment
+  define_port_delays
+
+  # the tester's scan controls settle early in a functional cycle, leaving most of it to their buffer trees
+  port_delay input [at_mean_arrival clk_sample] 2.0 [matched ports {test_mode scan_en}]
+
+  bound_resets
+  bound_crossings
+  bound_bist_select
 }

@@ -34,5 +34,25 @@ foreach kind {logic flop buffer tie macro} {
 set counted [expr {$count(logic) + $count(flop)}]
 set counted_area [expr {($area(logic) + $area(flop)) / $dbu2}]
 puts $report [format "counted  %7d cells %12.1f um2 (logic and scan flops, no buffers or ties)" $counted $counted_area]
+
+# 3:2 die at the planned utilization: cells and macros over the core less the keep-out
+set target [expr {$::env(PLAN_UTILIZATION) / 100.0}]
+lassign $::env(CORE_AREA) margin_x margin_y
+set needed [expr {($area(logic) + $area(flop) + $area(macro)) / $dbu2 / $target}]
+set low 1000.0
+set high 4000.0
+while {$high - $low > 0.01} {
+  set height [expr {($low + $high) / 2.0}]
+  set width [expr {1.5 * $height}]
+  set core [expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y)}]
+  set keepout [expr {($::env(KEEPOUT_FRACTION_X) * $width - $margin_x) * ($::env(KEEPOUT_FRACTION_Y) * $height - $margin_y)}]
+  if {$core - $keepout < $needed} {
+    set low $height
+  } else {
+    set high $height
+  }
+}
+puts $report [format "die for %.0f%%: %.0f x %.0f um (DIE_WIDTH, DIE_HEIGHT)" [expr {100 * $target}] \
+  [expr {ceil(1.5 * $high)}] [expr {ceil($high)}]]
 close $report
 puts [exec cat $::env(REPORTS_DIR)/1_3_cell_count.txt]

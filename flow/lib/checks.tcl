@@ -52,6 +52,29 @@ proc checks::timing_setup {} {
   foreach problem $problems {
     set title [lindex $problem 0]
     set objects [lrange $problem 1 end]
+
+    # the timer counts an endpoint that only a set_max_delay from an unclocked port reaches
+    # as unconstrained, though the bound times it
+    if {[regexp -nocase {unconstrained endpoint} $title]} {
+      set bounded {}
+      foreach object $objects {
+        set pin [get_pins -quiet $object]
+        if {![llength $pin]} {
+          set pin [get_ports -quiet $object]
+        }
+        if {[llength $pin] && [llength [find_timing_paths -to $pin -path_delay max]]} {
+          lappend bounded $object
+        }
+      }
+      if {[llength $bounded]} {
+        puts "note: [llength $bounded] endpoints are timed by a set_max_delay alone: [lrange $bounded 0 9]"
+      }
+      set objects [lmap object $objects {expr {$object in $bounded ? [continue] : $object}}]
+      if {![llength $objects]} {
+        continue
+      }
+      set title "There are [llength $objects] unconstrained endpoints."
+    }
     set shown [lrange $objects 0 9]
     if {[llength $objects] > 10} {
       lappend shown "..."
