@@ -7,7 +7,7 @@ source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # macros clocked ahead of their spine registers, for the read path and the macros' input hold
-clock_tree::lead_macros clk_sample 0.7 150.0 $::env(REPORTS_DIR)/4_macro_clock_lead.txt
+clock_tree::lead_macros clk_sample 0.7 0.3 150.0 $::env(REPORTS_DIR)/4_macro_clock_lead.txt
 
 repair_timing_helper
 detailed_placement

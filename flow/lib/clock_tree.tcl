@@ -16,7 +16,11 @@ proc clock_tree::driver_cell {pin} {
 
 proc clock_tree::loads {cell} {
   set output [get_pins -of_objects $cell -filter "direction == output"]
-  return [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  set net [get_nets -quiet -of_objects $output]
+  if {![llength $net]} {
+    return {}
+  }
+  return [get_pins -quiet -of_objects $net -filter "direction == input"]
 }
 
 # true where every sink below a buffer is a macro
@@ -28,6 +32,10 @@ proc clock_tree::feeds_macros_only {cell} {
     foreach load [loads $cell] {
       set sink [get_cells -of_objects $load]
       if {[get_property $sink is_memory]} {
+        continue
+      }
+      # the tree builder's dummy loads drive nothing
+      if {![llength [loads $sink]]} {
         continue
       }
       if {![get_property $sink is_buffer] || ![feeds_macros_only $sink]} {
@@ -104,9 +112,9 @@ proc clock_tree::remove_buffer {cell} {
 # Each macro should see its clock a given lead ahead of the registers in its spine. The
 # tree builder balances the macros against the registers with chains of single-load
 # buffers, and taking those out, from the root down, moves every macro below them early
-# without adding fanout anywhere. A buffer goes while every macro below it stays at or
-# after its target less half the buffer's delay.
-proc clock_tree::lead_macros {clock lead depth report} {
+# without adding fanout anywhere. A buffer goes while some macro below it still arrives
+# late and none would end up more than the tolerance early.
+proc clock_tree::lead_macros {clock lead tolerance depth report} {
   set registers [all_registers -clock [get_clocks $clock] -clock_pins]
   set total 0.0
   foreach pin $registers {
@@ -117,7 +125,7 @@ proc clock_tree::lead_macros {clock lead depth report} {
   set targets [dict create]
   set path [dict create]
   set out [open $report w]
-  puts $out [format "register mean %.3f ns, lead %.3f ns" $overall $lead]
+  puts $out [format "register mean %.3f ns, lead %.3f ns, tolerance %.3f ns" $overall $lead $tolerance]
   foreach macro [get_cells -filter "is_memory == 1" *] {
     set pin [lindex [get_pins -of_objects $macro -filter "name =~ *_CLK"] 0]
     lassign [register_mean $registers [spine_box $macro $depth]] count mean
@@ -156,16 +164,17 @@ proc clock_tree::lead_macros {clock lead depth report} {
     set delay [expr {[arrival [get_pins -of_objects $cell -filter "direction == output"]] \
       - [arrival [get_pins -of_objects $cell -filter "direction == input"]]}]
     set below {}
-    set room 1e9
+    set earliest 1e9
+    set latest -1e9
     dict for {macro chain} $path {
-      foreach link $chain {
-        if {$link eq $name} {
-          lappend below $macro
-          set room [expr {min($room, [lindex [dict get $targets $macro] 2])}]
-        }
+      if {$name in $chain} {
+        lappend below $macro
+        set late [lindex [dict get $targets $macro] 2]
+        set earliest [expr {min($earliest, $late)}]
+        set latest [expr {max($latest, $late)}]
       }
     }
-    if {$room < $delay / 2.0} {
+    if {$latest < $delay / 2.0 || $earliest - $delay < -$tolerance} {
       continue
     }
     foreach macro $below {
