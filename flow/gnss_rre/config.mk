@@ -40,12 +40,14 @@ export DONT_USE_CELLS += sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2
 
 # floorplan: a 3:2 die sized for the planned utilization of cells and macros over the core less the keep-out
 export PLAN_UTILIZATION = 52
-DIE_WIDTH ?= 2910
-DIE_HEIGHT ?= 1940
+# 3024 x 2016 um is the outline that the counted area at TAPS 4 (874,880 um2 of cells) gives for 52%
+DIE_WIDTH ?= 3024
+DIE_HEIGHT ?= 2016
 CORE_MARGIN_X ?= 10.08
 CORE_MARGIN_Y ?= 11.34
-export WEST_CHANNEL ?= 500
-export CENTRE_CHANNEL ?= 230
+# the channels keep the plan's 500:230 ratio and leave tower B about 40 um west of the keep-out
+export WEST_CHANNEL ?= 550
+export CENTRE_CHANNEL ?= 250
 export KEEPOUT_FRACTION_X = 0.2
 export KEEPOUT_FRACTION_Y = 0.25
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
