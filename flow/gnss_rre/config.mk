@@ -45,9 +45,9 @@ DIE_WIDTH ?= 3024
 DIE_HEIGHT ?= 2016
 CORE_MARGIN_X ?= 10.08
 CORE_MARGIN_Y ?= 11.34
-# the channels keep the plan's 500:230 ratio and leave tower B about 40 um west of the keep-out
-export WEST_CHANNEL ?= 550
-export CENTRE_CHANNEL ?= 250
+# the plan's channels; the wider die goes to the east column, which leaves tower B 109 um west of the keep-out
+export WEST_CHANNEL ?= 500
+export CENTRE_CHANNEL ?= 230
 export KEEPOUT_FRACTION_X = 0.2
 export KEEPOUT_FRACTION_Y = 0.25
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
