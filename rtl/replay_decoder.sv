@@ -22,6 +22,8 @@ module replay_decoder (
 
   localparam int BLOCK_SAMPLES = 20;
   localparam int MAX_EXPONENT = 6;
+  localparam int SELECT_WORDS = 4;
+  localparam int SELECT_COPIES = BLOCK_SAMPLES / SELECT_WORDS;
 
   // the block port is ignored for 15 cycles after a flush, longer than a
   // whole block read (word 3 comes 8 cycles after the request), so a read in
@@ -50,7 +52,7 @@ module replay_decoder (
   logic [4:0]             take_pointer;
   logic                   take_current;
 
-  logic [7:0]             pick_block_q;
+  logic [SELECT_COPIES-1:0][7:0] pick_block_q;
   logic [7:0]             pick_other_q;
   logic [19:0]            pick_sample_q;
   logic                   pick_last_q;
@@ -210,20 +212,34 @@ module replay_decoder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pick_band_q <= 2'd0;
-      pick_block_q <= 8'd1;
       pick_other_q <= 8'd2;
       pick_sample_q <= 20'd1;
       pick_last_q <= 1'b0;
     end else begin
       pick_band_q <= take_band;
       for (int i = 0; i < 8; i++) begin
-        pick_block_q[i] <= 3'(i) == {take_band, take_current};
         pick_other_q[i] <= 3'(i) == {take_band, !take_current};
       end
       for (int j = 0; j < BLOCK_SAMPLES; j++) begin
         pick_sample_q[j] <= take_pointer == 5'(j);
       end
       pick_last_q <= take_pointer == 5'(BLOCK_SAMPLES - 1);
+    end
+  end
+
+  // the block select is copied once per four sample words, so that no
+  // register drives the whole 240-bit select. The keep attribute stops
+  // synthesis from merging the equal copies.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_block_q <= {SELECT_COPIES{8'd1}};
+    end else begin
+      for (int c = 0; c < SELECT_COPIES; c++) begin
+        for (int i = 0; i < 8; i++) begin
+          pick_block_q[c][i] <= 3'(i) == {take_band, take_current};
+        end
+      end
     end
   end
 
@@ -235,12 +251,14 @@ module replay_decoder (
     first_valid = 1'b0;
     second_valid = 1'b0;
     for (int i = 0; i < 8; i++) begin
-      current_samples = current_samples | (block[i/2][i%2][255:16] & {240{pick_block_q[i]}});
-      current_exponent = current_exponent | (block[i/2][i%2][3:0] & {4{pick_block_q[i]}});
+      for (int j = 0; j < BLOCK_SAMPLES; j++) begin
+        current_samples[j] = current_samples[j] | (block[i/2][i%2][16 + 12*j +: 12] & {12{pick_block_q[j / SELECT_WORDS][i]}});
+      end
+      current_exponent = current_exponent | (block[i/2][i%2][3:0] & {4{pick_block_q[0][i]}});
       first_next = first_next | (block[i/2][i%2][27:16] & {12{pick_other_q[i]}});
       other_exponent = other_exponent | (block[i/2][i%2][3:0] & {4{pick_other_q[i]}});
-      first_valid = first_valid | (full_q[i/2][i%2] & pick_block_q[i]);
-      second_valid = second_valid | (full_q[i/2][i%2] & (pick_last_q ? pick_other_q[i] : pick_block_q[i]));
+      first_valid = first_valid | (full_q[i/2][i%2] & pick_block_q[0][i]);
+      second_valid = second_valid | (full_q[i/2][i%2] & (pick_last_q ? pick_other_q[i] : pick_block_q[0][i]));
     end
     first_mantissa = 12'd0;
     second_mantissa = 12'd0;
