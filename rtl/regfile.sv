@@ -59,7 +59,13 @@ module regfile #(
   logic        read_only;
   logic        refused;
   logic        error;
-  logic        write;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] misc_hit_q;
+  logic [15:0] misc_write;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0][5:0] band_hit_q;
+  logic [3:0][5:0] band_write;
+  logic        bist_hit_q;
   logic [31:0] misc_rdata;
   logic [31:0] band_rdata;
   logic [31:0] bist_rdata;
@@ -86,6 +92,29 @@ module regfile #(
       end
     end
   end
+
+  // write targets are decoded in the request cycle, so the wide register
+  // enables of the access cycle only wait for reg_write and the refusal rules
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      misc_hit_q <= '0;
+      band_hit_q <= '0;
+      bist_hit_q <= 1'b0;
+    end else begin
+      for (int o = 0; o < 16; o++) begin
+        misc_hit_q[o] <= reg_req && reg_addr[11:2] == 10'(o);
+      end
+      for (int b = 0; b < 4; b++) begin
+        for (int r = 0; r < 6; r++) begin
+          band_hit_q[b][r] <= reg_req && reg_addr[11:2] == {5'b00010, 2'(b), 3'(r)};
+        end
+      end
+      bist_hit_q <= reg_req && reg_addr[11:2] == 10'h080;
+    end
+  end
+
+  assign misc_write = misc_hit_q & {16{reg_write}};
+  assign band_write = band_hit_q & {24{reg_write}};
 
   // address decode
   assign offset = addr_q[5:0];
@@ -134,7 +163,6 @@ module regfile #(
   // refused writes: record enable while bist runs, coefficients outside replay idle or during bist
   assign refused = page_misc && ((offset == 6'd1 && reg_wdata[0] && bist_busy) || (offset == 6'd13 && (replay_state != 2'd0 || bist_busy)));
   assign error = !mapped || (reg_write && (read_only || refused));
-  assign write = access_q && reg_write && !error;
 
   // read data
   always_comb begin
@@ -203,7 +231,7 @@ module regfile #(
   end
 
   // record control and status
-  assign clear_overrun = write && page_misc && offset == 6'd2 && reg_wdata[1];
+  assign clear_overrun = misc_write[2] && reg_wdata[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -213,11 +241,11 @@ module regfile #(
       overrun_count_q <= 16'd0;
       last_count_q <= 11'd0;
     end else begin
-      if (write && page_misc && offset == 6'd1) begin
+      if (misc_write[1] && !refused) begin
         rec_enable <= reg_wdata[0];
       end
       overrun_q <= (overrun_q && !clear_overrun) || overrun_pulse;
-      band_error_q <= (band_error_q && !(write && page_misc && offset == 6'd2 && reg_wdata[2])) || band_error_pulse;
+      band_error_q <= (band_error_q && !(misc_write[2] && reg_wdata[2])) || band_error_pulse;
       if (clear_overrun) begin
         overrun_count_q <= {15'd0, overrun_pulse};
       end else if (overrun_pulse && overrun_count_q != 16'hFFFF) begin
@@ -240,20 +268,20 @@ module regfile #(
       strobe_ignored_q <= 1'b0;
       format_error_q <= 1'b0;
     end else begin
-      if (write && page_misc && offset == 6'd8) begin
+      if (misc_write[8]) begin
         band_enable <= reg_wdata[3:0];
       end
       if (load_disable_pulse) begin
         load_enable <= 1'b0;
-      end else if (write && page_misc && offset == 6'd8) begin
+      end else if (misc_write[8]) begin
         load_enable <= reg_wdata[8];
       end
       // stop wins over apply in one write
-      stop_pulse <= write && page_misc && offset == 6'd9 && reg_wdata[0];
-      apply_pulse <= write && page_misc && offset == 6'd9 && reg_wdata[1] && !reg_wdata[0];
-      underrun_q <= (underrun_q && !(write && page_misc && offset == 6'd10 && reg_wdata[4])) || underrun_pulse;
-      strobe_ignored_q <= (strobe_ignored_q && !(write && page_misc && offset == 6'd10 && reg_wdata[5])) || strobe_ignored_pulse;
-      format_error_q <= (format_error_q && !(write && page_misc && offset == 6'd10 && reg_wdata[6])) || format_error_pulse;
+      stop_pulse <= misc_write[9] && reg_wdata[0];
+      apply_pulse <= misc_write[9] && reg_wdata[1] && !reg_wdata[0];
+      underrun_q <= (underrun_q && !(misc_write[10] && reg_wdata[4])) || underrun_pulse;
+      strobe_ignored_q <= (strobe_ignored_q && !(misc_write[10] && reg_wdata[5])) || strobe_ignored_pulse;
+      format_error_q <= (format_error_q && !(misc_write[10] && reg_wdata[6])) || format_error_pulse;
     end
   end
 
@@ -266,17 +294,17 @@ module regfile #(
       coef_wr_pulse <= 1'b0;
       coef_valid <= 1'b0;
     end else begin
-      if (write && page_misc && offset == 6'd12) begin
+      if (misc_write[12]) begin
         coef_phase <= reg_wdata[7:0];
         coef_tap <= reg_wdata[10:8];
       end
-      if (write && page_misc && offset == 6'd13) begin
+      if (misc_write[13] && !refused) begin
         coef_data <= reg_wdata[11:0];
       end
-      coef_wr_pulse <= write && page_misc && offset == 6'd13;
+      coef_wr_pulse <= misc_write[13] && !refused;
       if (bist_end_pulse) begin
         coef_valid <= 1'b0;
-      end else if (write && page_misc && offset == 6'd14) begin
+      end else if (misc_write[14]) begin
         coef_valid <= reg_wdata[0];
       end
     end
@@ -289,17 +317,27 @@ module regfile #(
       phase_init <= '0;
       nco_inc_shadow <= '0;
       nco_init <= '0;
-    end else if (write && page_band) begin
-      case (band_reg)
-        3'd0: step_shadow[band][31:0] <= reg_wdata;
-        3'd1: step_shadow[band][40:32] <= reg_wdata[8:0];
-        3'd2: phase_init[band][31:0] <= reg_wdata;
-        3'd3: phase_init[band][39:32] <= reg_wdata[7:0];
-        3'd4: nco_inc_shadow[band] <= reg_wdata;
-        3'd5: nco_init[band] <= reg_wdata;
-        default: begin
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (band_write[b][0]) begin
+          step_shadow[b][31:0] <= reg_wdata;
         end
-      endcase
+        if (band_write[b][1]) begin
+          step_shadow[b][40:32] <= reg_wdata[8:0];
+        end
+        if (band_write[b][2]) begin
+          phase_init[b][31:0] <= reg_wdata;
+        end
+        if (band_write[b][3]) begin
+          phase_init[b][39:32] <= reg_wdata[7:0];
+        end
+        if (band_write[b][4]) begin
+          nco_inc_shadow[b] <= reg_wdata;
+        end
+        if (band_write[b][5]) begin
+          nco_init[b] <= reg_wdata;
+        end
+      end
     end
   end
 
@@ -308,7 +346,7 @@ module regfile #(
     if (!rst_n) begin
       bist_start_pulse <= 1'b0;
     end else begin
-      bist_start_pulse <= write && page_bist && offset == 6'd0 && reg_wdata[0];
+      bist_start_pulse <= bist_hit_q && reg_write && reg_wdata[0];
     end
   end
 
