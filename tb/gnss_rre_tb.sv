@@ -1257,15 +1257,16 @@ module gnss_rre_tb;
       fail($sformatf("%0d full record banks in the workload, expected 2", record_full_banks));
     record_rate = 1024.0 * 5.0 / real'(record_full_edges[1] - record_full_edges[0]);
 
-    wait_dac_outputs(dac_lines - 400);
+    // the case holds two spare blocks per band beyond its last compared output, enough to cover the stop
+    wait_dac_outputs(dac_lines);
     if (tready_falls != falls)
       fail($sformatf("rpl_axis_tready fell %0d times while the host kept the sending rule", tready_falls - falls));
     stop_replay();
     wait_run_end(200);
     traffic_end = $realtime;
     note($sformatf("first run gave %0d outputs", dac_outputs));
-    if (dac_outputs < dac_lines - 400)
-      fail($sformatf("first run ended after %0d outputs", dac_outputs));
+    if (dac_outputs < dac_lines)
+      fail($sformatf("first run ended after %0d outputs, the case holds %0d", dac_outputs, dac_lines));
     if (!feed_done)
       fail("host feed had not finished when the run was stopped");
     replay_rate = real'(80 * 180) / real'(dac_mark_edge[181] - dac_mark_edge[1]);
