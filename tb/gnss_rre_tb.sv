@@ -974,7 +974,7 @@ module gnss_rre_tb;
     logic [31:0] status;
     int pick;
     int count;
-    real lead;
+    real margin;
     real best;
     feed_done = 1'b0;
     forever begin
@@ -985,10 +985,10 @@ module gnss_rre_tb;
       reg_read(RPL_STATUS, status);
       for (int b = 0; b < 4; b++) begin
         if (feed_sent[b] < feed_total[b] && free_banks(status, b) > 0) begin
-          lead = feed_sent[b] * 5.0 / feed_rate[b];
-          if (pick < 0 || lead < best) begin
+          margin = feed_sent[b] * 5.0 / feed_rate[b];
+          if (pick < 0 || margin < best) begin
             pick = b;
-            best = lead;
+            best = margin;
           end
         end
       end
@@ -1071,7 +1071,7 @@ module gnss_rre_tb;
     return 100000;
   endfunction
 
-  // bist helpers
+  // bist status and timing
   task automatic bist_wait_done(input int limit_ns, output logic [31:0] status);
     realtime start = $realtime;
     forever begin
