@@ -163,7 +163,7 @@ The latency counts clock edges from the edge E0 at which the ``replay_start`` in
    * - DAC output register
      - E12
 
-The chain has 13 register stages, the input register included, so the planned latency is 12 cycles. Retiming for closure and the decoder's transport may add stages up to the limit of 18 given in *gnss_rre interface*, section Replay latency, and the latency must not depend on data or on the host's timing. The latency serves the instrument's time alignment, so it cannot be absorbed by deeper pipelining.
+The chain has 13 register stages, the input register included, so the planned latency is 12 cycles. The RTL merges the FIR multiply's second stage into the adder tree and measures 11 cycles in every testbench run. Retiming for closure and the decoder's transport may add stages up to the limit of 18 given in *gnss_rre interface*, section Replay latency, and the latency must not depend on data or on the host's timing. The latency serves the instrument's time alignment, so it cannot be absorbed by deeper pipelining.
 
 Buffer ownership
 ================
@@ -294,7 +294,12 @@ The die is a 3:2 rectangle, and the block has no pad ring, so the core is the di
     core = (2.084 + 0.70) mm2 / (0.52 * 0.95) = 5.636 mm2
     W = sqrt(1.5 * 5.636 mm2) = 2907 um, H = W / 1.5 = 1938 um
 
-The die is set at 2910 x 1940 um, which reads 51.9%. This size is provisional. It is fixed at RTL freeze from the measured cell area by the same formula, and the floorplan script takes every position below from W and H. Sign-off's own ``utilisation_pct`` counts the whole core and reads 0.95 times the plan's figure (49.4% at 52%), so both figures are reported. The core holds 513 rows of 3.78 um (1939.14 um).
+The plan's die was 2910 x 1940 um, which reads 51.9%. The first synthesis at ``TAPS`` = 4 counted 0.875 mm2 of cells (45,705 cells, scan flip-flops at their own size, no buffers or ties), and the same formula then gives::
+
+    core = (2.084 + 0.875) mm2 / (0.52 * 0.95) = 5.990 mm2
+    W = sqrt(1.5 * 5.990 mm2) = 2997 um, H = W / 1.5 = 1998 um
+
+The synthesis step solves the same relation with the core margins and the exact keep-out, which gives 3023 x 2016 um, and the die is now 3024 x 2016 um. It stays provisional until RTL freeze, when it is fixed from the measured cell area by the same formula. The floorplan script takes every position below from W and H, and the channels keep the plan's 500 and 230 um, so the extra width goes to the east column. The figures below are still given at the plan's W = 2910 um. Sign-off's own ``utilisation_pct`` counts the whole core and reads 0.95 times the plan's figure (49.4% at 52%), so both figures are reported. The core holds 513 rows of 3.78 um (1939.14 um).
 
 The PLL keep-out occupies the north-east corner, one fifth of the width by one quarter of the height (582 x 485 um, from x = 2328 um and y = 1455 um). It gets a hard placement blockage and a routing blockage on every signal layer, and no supply shape enters it (see Power).
 
@@ -454,4 +459,4 @@ The capture and DAC streams carry no back-pressure, so those paths take or give 
 Sign-off
 ========
 
-``signoff/gnss_rre.toml`` includes the locked ``signoff/gnss_rre.limits.toml``. The workload run prints ``FIGURE record_samples_per_cycle``, ``FIGURE replay_samples_per_cycle`` and ``FIGURE replay_latency_cycles``, and the goals hold them to 1.0, 1.0 and at most 18, identical in every run. Setup and hold must be met in every mode at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners with OCV. BIST must pass on all 15 macros, and IDCODE and BYPASS must read back, in simulation of the routed netlist. Project scripts measure utilization by both definitions, scan chain balance and stitch wirelength, the scan shift simulation, the four-state reset check, TopMetal2 spacing and anything else the command does not. No run has produced a figure yet, so every size and budget above is the plan's estimate.
+``signoff/gnss_rre.toml`` includes the locked ``signoff/gnss_rre.limits.toml``. The workload run prints ``FIGURE record_samples_per_cycle``, ``FIGURE replay_samples_per_cycle`` and ``FIGURE replay_latency_cycles``, and the goals hold them to 1.0, 1.0 and at most 18, identical in every run. Setup and hold must be met in every mode at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners with OCV. BIST must pass on all 15 macros, and IDCODE and BYPASS must read back, in simulation of the routed netlist. Project scripts measure utilization by both definitions, scan chain balance and stitch wirelength, the scan shift simulation, the four-state reset check, TopMetal2 spacing and anything else the command does not. The measured figures, and the run and commit that made each, are kept in ``runs/``. Sizes and budgets above that no run has measured yet are the plan's estimates.
