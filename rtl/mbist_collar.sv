@@ -67,16 +67,26 @@ module mbist_collar #(
       check1_q <= 1'b0;
       expect1_q <= 1'b0;
       addr1_q <= 9'd0;
-      check2_q <= 1'b0;
-      expect2_q <= 1'b0;
       addr2_q <= 9'd0;
     end else begin
       check1_q <= bist_op && bist_compare && !bist_write;
       expect1_q <= bist_expect;
       addr1_q <= bist_addr;
+      addr2_q <= addr1_q;
+    end
+  end
+
+  // every collar has an equal compare stage, which synthesis would merge into
+  // one register that reaches all 15 macros. Keep holds one copy per collar
+  // beside its read register.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check2_q <= 1'b0;
+      expect2_q <= 1'b0;
+    end else begin
       check2_q <= check1_q;
       expect2_q <= expect1_q;
-      addr2_q <= addr1_q;
     end
   end
 
