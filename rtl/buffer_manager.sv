@@ -133,6 +133,9 @@ module buffer_manager (
   // port-side bank count
   logic [3:0][8:0]  port_count_q;
   logic [3:0][1:0]  port_open_q;
+  logic [3:0][1:0]  free_live;
+  logic             free_hold_q;
+  logic [3:0][1:0]  free_shown_q;
 
   // replay bank table
   logic [3:0][1:0]      rpl_dp_q;
@@ -500,9 +503,24 @@ module buffer_manager (
     for (int b = 0; b < 4; b++) begin
       logic [2:0] host_banks;
       host_banks = 3'(!rpl_dp_q[b][0]) + 3'(!rpl_dp_q[b][1]);
-      free_banks[b] = (host_banks > 3'(port_open_q[b])) ? 2'(host_banks - 3'(port_open_q[b])) : 2'd0;
+      free_live[b] = (host_banks > 3'(port_open_q[b])) ? 2'(host_banks - 3'(port_open_q[b])) : 2'd0;
     end
   end
+
+  // The flush at an accepted bist start returns every bank at once, but software reads the counts from
+  // before the start until the run ends. The shown value is taken in the accept cycle and held while
+  // busy stays high, so the counts read 2 again from the cycle in which busy falls.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_hold_q <= 1'b0;
+      free_shown_q <= '0;
+    end else begin
+      free_hold_q <= bist_busy;
+      free_shown_q <= free_banks;
+    end
+  end
+
+  assign free_banks = (bist_busy && free_hold_q) ? free_shown_q : free_live;
 
   // replay bank table
 
