@@ -54,7 +54,7 @@ module buffer_manager (
   logic [9:0]       rec_fill_count_q;
   logic             round_open_q;
   logic             round_keep_q;
-  logic             full_seen_q;
+  logic             full_close_q;
   logic             handover_q;
   logic             handover_bank_q;
   logic [10:0]      handover_length_q;
@@ -198,7 +198,7 @@ module buffer_manager (
       rec_fill_count_q <= 10'd0;
       round_open_q <= 1'b0;
       round_keep_q <= 1'b0;
-      full_seen_q <= 1'b0;
+      full_close_q <= 1'b0;
       handover_q <= 1'b0;
       handover_bank_q <= 1'b0;
       handover_length_q <= 11'd0;
@@ -207,6 +207,7 @@ module buffer_manager (
       last_count_valid_q <= 1'b0;
     end else begin
       overrun_q <= first_word && !keep_word;
+      full_close_q <= bank_full;
       last_count_valid_q <= 1'b0;
       handover_q <= 1'b0;
 
@@ -218,7 +219,6 @@ module buffer_manager (
       if (bank_full) begin
         rec_fill_count_q <= 10'd0;
         rec_fill_bank_q <= !rec_fill_bank_q;
-        full_seen_q <= 1'b1;
         handover_q <= 1'b1;
         handover_bank_q <= rec_fill_bank_q;
         handover_length_q <= 11'd1024;
@@ -226,9 +226,10 @@ module buffer_manager (
         rec_fill_count_q <= rec_fill_count_q + 10'd1;
       end
 
-      // the encoder sends the close only after the last word of the recording
+      // The close follows the last word by one cycle when it travels with the final round. Only a bank
+      // filled by that word gives a count of 1024, so a close behind an earlier full bank or behind a
+      // dropped round keeps the old count.
       if (record_close) begin
-        full_seen_q <= 1'b0;
         if (close_part) begin
           rec_fill_count_q <= 10'd0;
           rec_fill_bank_q <= !rec_fill_bank_q;
@@ -237,7 +238,7 @@ module buffer_manager (
           handover_length_q <= {1'b0, rec_fill_count_q};
           last_count_q <= {1'b0, rec_fill_count_q};
           last_count_valid_q <= 1'b1;
-        end else if (full_seen_q) begin
+        end else if (full_close_q) begin
           last_count_q <= 11'd1024;
           last_count_valid_q <= 1'b1;
         end
