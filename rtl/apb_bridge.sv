@@ -25,6 +25,9 @@ module apb_bridge (
 );
 
   logic        sample_up;
+  logic        sample_down_q;
+  logic        ready_rst_n;
+  logic        respond;
   logic        req_p_q;
   logic        ack_p;
   logic [9:0]  addr_p_q;
@@ -56,32 +59,50 @@ module apb_bridge (
   always_ff @(posedge apb_pclk or negedge rst_p_n) begin
     if (!rst_p_n) begin
       req_p_q <= 1'b0;
-      apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= 32'd0;
     end else if (apb_pready) begin
-      apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
     end else if (req_p_q) begin
       if (!sample_up) begin
         req_p_q <= 1'b0;
-        apb_pready <= 1'b1;
         apb_pslverr <= 1'b1;
         apb_prdata <= 32'd0;
       end else if (ack_p) begin
         req_p_q <= 1'b0;
-        apb_pready <= 1'b1;
         apb_pslverr <= error_s_q;
         apb_prdata <= rdata_s_q;
       end
     end else if (apb_psel) begin
       if (!sample_up) begin
-        apb_pready <= 1'b1;
         apb_pslverr <= 1'b1;
         apb_prdata <= 32'd0;
       end else if (!ack_p) begin
         req_p_q <= 1'b1;
       end
+    end
+  end
+
+  assign respond = !apb_pready && (req_p_q ? (!sample_up || ack_p) : (apb_psel && !sample_up));
+
+  // A sample reset asserted under a presented response withdraws pready at once, because the transfer
+  // would otherwise complete inside the reset without an error. The clear ends at the next edge, and
+  // the transfer then ends with pslverr like any other during the reset.
+  always_ff @(posedge apb_pclk or negedge rst_p_n) begin
+    if (!rst_p_n) begin
+      sample_down_q <= 1'b0;
+    end else begin
+      sample_down_q <= !sample_up;
+    end
+  end
+
+  assign ready_rst_n = rst_p_n && (sample_up || sample_down_q);
+
+  always_ff @(posedge apb_pclk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
+      apb_pready <= 1'b0;
+    end else begin
+      apb_pready <= respond;
     end
   end
 
