@@ -77,12 +77,12 @@ Plan review
      - The towers were 1941 um tall in a 1940 um die, and tower B ended 28 um short of the keep-out, which a smaller measured cell area would have crossed. Sign-off's utilization counts the whole core and the plan the core less the keep-out.
      - blocks the floorplan
      - Spine heights in whole rows from the core height, channel widths bounded so that tower B stays west of the keep-out, both utilization figures reported.
-     - CI floorplan check (macros inside the core and outside the keep-out, utilization by the plan's definition), not built yet
+     - CI floorplan check ``scripts/check_floorplan.py`` (macros inside the core and outside the keep-out, utilization by the plan's definition beside the whole-core figure)
    * - DR-13
      - The west channel held about 0.52 mm2 of logic in 0.83 mm2 (62%) against a die average of 21%.
      - costs a redesign
      - West channel widened to 500 um and centre narrowed to 230 um. Decoder block registers may sit beside their band's macros with a pipelined transport inside the latency budget.
-     - placement density map and layout picture in the first placement run record, not built yet
+     - layout picture of run ``final`` (``doc/figures/placed.png``) and the record *Placement on the plan's die and on the measured outline*; no density map yet
    * - DR-14
      - At the slow corner the macros' input hold reaches 1.03 ns, so with an ordinary tree about 2,200 macro inputs missed hold by some 0.6 ns and needed thousands of delay cells.
      - minor
@@ -130,4 +130,4 @@ Second review
      - The keep-out blocked placement and signal routing, but the TopMetal2 supply straps ran across it to the north edge, so the PLL area held block metal and the IR drop was computed on straps that cannot stay.
      - blocks the floorplan
      - Supply shapes on every layer, TopMetal2 included, are excluded from the keep-out and end at its boundary with legal spacing. IR drop is measured on that grid.
-     - power grid and static IR drop on the final layout, not built yet
+     - ``scripts/check_floorplan.py`` (no supply shape in the keep-out on any layer); static IR drop on the final layout not built yet

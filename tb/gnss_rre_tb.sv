@@ -1473,6 +1473,7 @@ module gnss_rre_tb;
 
     // a band 1 word with both banks held blocks every band until band 1 returns a bank
     dac_expect(dac_lines, 4'hE);
+    drive_point();
     send_beat(1, replay_words[1024 + 80], 1'b0, 200);
     beats = rpl_beats;
     fork
@@ -1544,6 +1545,7 @@ module gnss_rre_tb;
     send_bank(2, 0, 20, 1'b1);
     send_bank(3, 0, replay_lines[3], 1'b1);
     wait_replay_state(1, 20000, "replay_control arming before a blocked word");
+    drive_point();
     send_beat(1, replay_words[1024 + 80], 1'b0, 200);
     rounds = format_rounds(2, 20);
     fork
