@@ -11,7 +11,7 @@ all: place
 # test command of the repository, also run by CI
 test: ci
 
-ci: cases-check bench flow-ci early floorplan-check
+ci: cases-check bench mutants flow-ci early floorplan-check
 
 cases:
 	$(PYTHON) model/gen_cases.py --taps $(TAPS)

@@ -8,7 +8,7 @@ The picture is the placed design of run `final` at commit 2dfb4d2 (3024 x 2016 u
 
 ## Status
 
-The design is not signed off. The full-size RTL, the testbench, the reference model, the ownership models, the constraints of all five modes and the flow through detailed placement are in place, and every bench run passes. Open: placed timing misses the 5% target by 0.2 ns on one path (`bist_busy` to the replay arming, below), and mutants and coverage are not yet part of CI. Clock tree closure, scan stitching, routing and a whole `signoff run` are the next work. Misses of the sign-off command stand in `signoff/pending`.
+The design is not signed off. The full-size RTL, the testbench, the reference model, the ownership models, the constraints of all five modes and the flow through detailed placement are in place, and every bench run passes. Open: placed timing misses the 5% target by 0.2 ns on one path (`bist_busy` to the replay arming, below), and the mutant score over all modules is 83.3% against 85%. Clock tree closure, scan stitching, routing and a whole `signoff run` are the next work. Misses of the sign-off command stand in `signoff/pending`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -16,7 +16,8 @@ The design is not signed off. The full-size RTL, the testbench, the reference mo
 | replay throughput | 1.0 sample per cycle | 1.0 | bench `test=workload`, 2d08801 |
 | replay start to first DAC sample | at most 18 cycles, identical every run | 11 in every replaying run | bench, 2d08801 |
 | bench runs | all pass | 9 of 9 | `make bench`, 2d08801 |
-| mutants, coverage | 85% and 70% caught, 90% lines and branches | not yet in CI (see below) | |
+| mutants | 85% of 30 and 70% of 20 in control logic caught | 83.3% (25 of 30) and 75% (15 of 20); the first is open | `make mutants`, 2d08801 |
+| coverage | 90% of lines and branches, from RTL freeze | not run | |
 | cell count (no buffers or ties) | about 32,000 (estimate), TAPS 4 to 8 | 45,705 at TAPS 4, the nearest of the five values; 46,226 at 2dfb4d2 | `runs/synth_taps_sweep.rst`, 0d78eda |
 | utilization (cells and macros over core less keep-out) | 52% at RTL freeze | 52% synthesized, 55.0% placed (whole core 52.3%) | run `final`, 2dfb4d2 |
 | placed WNS, `func`, slow corner | within 5% of the period (-0.42 ns) | -0.618 ns, TNS -13.5 ns (one path, see `runs/runs.rst`) | run `final`, 2dfb4d2 |
@@ -48,7 +49,7 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 
 | command | what it does |
 |---|---|
-| `make test` | the test command, run by CI (`.ci/run`): cases against the model, `signoff` lock, design and bench, mutants, the flow through global placement, `signoff --early` on the placed database, and the floorplan check |
+| `make test` | the test command, run by CI (`.ci/run`): cases against the model, `signoff` lock, design and bench, mutants, the flow through global placement, `signoff --early` on the placed database, and the floorplan check (about 30 minutes) |
 | `make cases` | writes `tests/cases/` from the model (`TAPS=4`) |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model` | the Murphi ownership models, outside CI |
@@ -60,5 +61,5 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 ## Open items
 
 - Placed timing in `func` at the slow corner is WNS -0.618 ns at commit 2dfb4d2 (run `final`). The failing path starts at the record buffer's credit counter, goes through record empty, record idle and the BIST accept into `bist_busy`, and fans out in the same cycle to the decoder's bookkeeping and the resampler's arming (`u_resampler.band_active`). Its slack moved between -0.62 and +1.87 ns from one placement to the next, and one placement of the same RTL with the last buffer-manager and bridge fixes met every path (+0.038 ns). The fix is to register the BIST accept inputs, which moves the accept cycle by one and needs a line in the interface description first.
-- Mutants and coverage are not in CI yet. The bench passed in full for the first time at 2d08801, and the first mutant run had not ended when this landed.
+- Mutants run in CI from 2d08801, the first commit at which every bench run passes. Five of the 30 mutants over all modules survive (the BIST collar's block term, the TAP's Capture-DR decode, a coefficient macro's BIST enable, the decoder's pick of the other block, the port-open count of band 3), so the score is 83.3% against 85% and stands in `signoff/pending` until the bench has sharper cases for them. Coverage joins CI at RTL freeze.
 - The clock tree was built once, as a trial (WNS -0.54 ns after repair, 386 hold buffers). Scan chains are not stitched, and nothing is routed, so setup and hold in every mode, IR drop, DRC, LVS, the scan shift simulation and the gate-level runs are still to come.
