@@ -72,5 +72,16 @@ Each row is one run of the flow on the full design at ``TAPS`` = 4, at the slow 
      - -
      - 1,048,226
      - *Placed timing after the RTL fixes*
+   * - ``final2``
+     - 2d08801
+     - 3024 x 2016
+     - detailed placement
+     - +0.038
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - *Placed timing after the RTL fixes*
 
 The trial clock tree on ``pd`` (``make cts``) gave WNS -0.54 ns and TNS -25.8 ns after repair at the slow corner, with 386 hold buffers, and macro clock advances of 0.49 to 0.88 ns over their spines against the planned 0.7 ns. Its causes (a 32-buffer rebuffer chain from ``u_buffers.rec_host_q`` to the register file, and a hold delay cell on ``rec_axis_tready``) are open. No run has been routed.
