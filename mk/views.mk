@@ -1,0 +1,115 @@
+# hand-off views of the routed block for chip integration
+
+FLOW_HANDOFF ?= build/gnss_rre
+PYTHON ?= python3
+VIEWS_ODB ?= $(FLOW_HANDOFF)/final.odb
+VIEWS_NETLIST ?= $(FLOW_HANDOFF)/final.v
+VIEWS_GDS ?= $(FLOW_HANDOFF)/final.gds
+VIEWS_CHAINS ?= $(FLOW_HANDOFF)/scan_chains.json
+VIEWS_PARASITICS ?= build/signoff/gnss_rre/parasitics
+VIEWS_DIR ?= $(FLOW_HANDOFF)/views
+VIEWS_WORK ?= build/views
+VIEWS_MODES := func bist jtag shift capture
+VIEWS_CORNERS := slow typ fast
+
+# sign-off's extraction corners, which name the standard-cell views too
+VIEWS_EXTRACTION_slow := slow_1p08V_125C
+VIEWS_EXTRACTION_typ := typ_1p20V_25C
+VIEWS_EXTRACTION_fast := fast_1p32V_m40C
+VIEWS_CELLS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(VIEWS_EXTRACTION_$(1)).lib
+
+# the macros' views of each corner as the flow's configuration lists them
+VIEWS_MACROS = $(shell $(MAKE) -s --no-print-directory -f flow/gnss_rre/config.mk \
+  --eval 'views-macros: ; @echo $$(ADDITIONAL_$(1)_LIBS)' views-macros)
+
+VIEWS_OPENROAD = openroad -no_splash -no_init -threads 1 -exit
+VIEWS_STA = sta -no_splash -exit
+
+VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/gnss_rre_$(corner).lib)
+VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/gnss_rre_$(corner).spef)
+VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(mode).sdc) $(VIEWS_DIR)/ports.tcl
+VIEWS_COPIES := $(VIEWS_DIR)/gnss_rre.v $(VIEWS_DIR)/gnss_rre.gds $(VIEWS_DIR)/scan_chains.json
+
+.PHONY: views views-lef views-liberty views-copies views-bist views-cases
+
+views: views-lef views-liberty views-copies views-bist
+
+views-lef: $(VIEWS_DIR)/gnss_rre.lef
+
+views-liberty: $(VIEWS_WORK)/untimed.txt
+
+views-copies: $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_COPIES)
+
+views-bist: $(VIEWS_DIR)/gnss_rre_bist.json
+
+# abstract, read back into openroad against the database's ports
+$(VIEWS_DIR)/gnss_rre.lef: $(VIEWS_ODB) flow/lib/views_lef.tcl
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$(VIEWS_WORK)/gnss_rre.lef \
+	  $(VIEWS_OPENROAD) flow/lib/views_lef.tcl > $(VIEWS_WORK)/lef.log 2>&1 || { tail -20 $(VIEWS_WORK)/lef.log; exit 1; }
+	grep "^views lef:" $(VIEWS_WORK)/lef.log
+	mv $(VIEWS_WORK)/gnss_rre.lef $@
+
+# one openroad session for each corner, since with several corners loaded the fast model
+# takes the slow clock-to-output; each model is read back by opensta before it is kept
+.SECONDEXPANSION:
+
+$(VIEWS_DIR)/gnss_rre_%.lib: $(VIEWS_ODB) $(VIEWS_PARASITICS)/$$(VIEWS_EXTRACTION_$$*).spef \
+  constraints/func.sdc constraints/ports.tcl flow/lib/views_liberty.tcl flow/lib/views_arcs.tcl
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	VIEWS_LIBERTY="$(call VIEWS_CELLS,$*) $(call VIEWS_MACROS,$(shell echo $* | tr a-z A-Z))" \
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_PARASITICS)/$(VIEWS_EXTRACTION_$*).spef \
+	VIEWS_CONSTRAINTS=constraints/func.sdc VIEWS_SDC=$(VIEWS_WORK)/func_$*.sdc \
+	VIEWS_LIBRARY=gnss_rre_$* VIEWS_MODEL=$(VIEWS_WORK)/gnss_rre_$*.lib \
+	  $(VIEWS_OPENROAD) flow/lib/views_liberty.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/liberty_$*.log; exit 1; }
+	VIEWS_MODEL=$(VIEWS_WORK)/gnss_rre_$*.lib VIEWS_WRAPPER=$(VIEWS_WORK)/wrapper_$*.v \
+	  $(VIEWS_STA) flow/lib/views_arcs.tcl > $(VIEWS_WORK)/arcs_$*.txt 2>&1 \
+	  || { cat $(VIEWS_WORK)/arcs_$*.txt; exit 1; }
+	cat $(VIEWS_WORK)/arcs_$*.txt
+	mv $(VIEWS_WORK)/gnss_rre_$*.lib $@
+
+# every corner's model must time the same ports
+$(VIEWS_WORK)/untimed.txt: $(VIEWS_LIBERTY)
+	for corner in $(VIEWS_CORNERS); do grep "^untimed:" $(VIEWS_WORK)/arcs_$$corner.txt > $(VIEWS_WORK)/untimed_$$corner.txt; done
+	for corner in $(VIEWS_CORNERS); do diff $(VIEWS_WORK)/untimed_slow.txt $(VIEWS_WORK)/untimed_$$corner.txt || exit 1; done
+	cp $(VIEWS_WORK)/untimed_slow.txt $@
+
+$(VIEWS_DIR)/gnss_rre_%.spef: $(VIEWS_PARASITICS)/$$(VIEWS_EXTRACTION_$$*).spef
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/ports.tcl: constraints/ports.tcl
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/gnss_rre.v: $(VIEWS_NETLIST)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/gnss_rre.gds: $(VIEWS_GDS)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/scan_chains.json: $(VIEWS_CHAINS)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# bist definition from the rtl and the final netlist
+$(VIEWS_DIR)/gnss_rre_bist.json: $(VIEWS_NETLIST) scripts/views_bist.py design.json doc/specification.rst doc/interface.rst $(wildcard rtl/*.sv)
+	mkdir -p $(VIEWS_DIR)
+	$(PYTHON) scripts/views_bist.py --netlist $(VIEWS_NETLIST) --out $@
+
+# the bist definition passes on the netlist's macros and stops when one is missing
+views-cases:
+	mkdir -p $(VIEWS_WORK)/cases
+	$(PYTHON) scripts/views_bist.py --netlist tests/cases/views/macros.v --out $(VIEWS_WORK)/cases/bist.json
+	! $(PYTHON) scripts/views_bist.py --netlist tests/cases/views/missing_aligner.v \
+		--out $(VIEWS_WORK)/cases/missing_aligner.json > $(VIEWS_WORK)/cases/missing_aligner.log
+	grep -q "FAIL .*macro instance u_encoder.u_aligner_collar.g_tp256.u_sram.u_macro not in the netlist" \
+		$(VIEWS_WORK)/cases/missing_aligner.log
+	test ! -e $(VIEWS_WORK)/cases/missing_aligner.json
