@@ -60,3 +60,48 @@ Shift holds ``test_mode`` at 1 and ``scan_en`` at 1 and drives one 25 MHz wavefo
 The BIST definition will be produced from the final netlist and handed over with the views.
 
 The BIST definition will give, for each of the 15 macros, its index, instance path and group, the March C- elements and data backgrounds, the run length in ``clk_sample`` cycles, and the two ways to start and read a run: the TAP instructions with the MBIST_STATUS layout, and the APB registers. It will also state the start conditions, so that chip-level test sequences start BIST only with record disabled and empty and replay idle.
+
+Building the hand-off set
+=========================
+
+``make views`` writes the hand-off set of a routed layout to ``build/gnss_rre/views/``. It reads the final database, netlist, GDS and chain definition from ``build/gnss_rre/`` and the parasitics from sign-off's extraction in ``build/signoff/gnss_rre/parasitics/``. ``FLOW_HANDOFF`` names another layout folder, ``VIEWS_PARASITICS`` another extraction, ``VIEWS_DIR`` another output folder and ``VIEWS_WORK`` the folder for logs and intermediate files (``build/views/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - written by
+   * - ``gnss_rre.lef``
+     - abstract of the final database
+     - ``flow/lib/views_lef.tcl``
+   * - ``gnss_rre_slow.lib``, ``gnss_rre_typ.lib``, ``gnss_rre_fast.lib``
+     - timing models at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C
+     - ``flow/lib/views_liberty.tcl``
+   * - ``gnss_rre_slow.spef``, ``gnss_rre_typ.spef``, ``gnss_rre_fast.spef``
+     - sign-off's extraction at each corner
+     - copied
+   * - ``gnss_rre.v``, ``gnss_rre.gds``
+     - final netlist and layout
+     - copied
+   * - ``func.sdc``, ``bist.sdc``, ``jtag.sdc``, ``shift.sdc``, ``capture.sdc``, ``ports.tcl``
+     - the constraints of every mode as committed
+     - copied
+   * - ``scan_chains.json``
+     - chain definition of the stitch
+     - copied
+   * - ``gnss_rre_bist.json``
+     - BIST definition
+     - ``scripts/views_bist.py``
+
+The abstract is OpenROAD's ``write_abstract_lef`` of the final database. Obstructions follow the macros and the routing on Metal1 to TopMetal2, and the keep-out is obstructed on every layer, as in the database. The script reads the abstract back into OpenROAD and stops unless every port of the database is a pin with its direction and shapes, and every signal pin reaches the die edge.
+
+Each timing model comes from an OpenROAD session of its own, which reads only that corner's Liberty (standard cells and the three SRAM masters of the flow configuration) and that corner's parasitics. With several corners in one session, the fast model would take the slow clock-to-output and hide hold misses at the chip. The constraints are those of ``func`` with every ``set_driving_cell`` left out, because ``write_timing_model`` would otherwise add the input driver's delay to every arc. The script builds this variant at run time from ``constraints/func.sdc`` and ``constraints/ports.tcl`` and stops if either no longer has the expected form. Port delays, output loads and derates do not enter the model. Inputs carry setup and hold arcs and outputs clock-to-output arcs, all against the clock ports, and each clock port carries the tree's insertion delay. The supply ports are Liberty supply pins. Note that the SRAM views of the fast corner are characterized at -55 C.
+
+Every model is read back into OpenSTA, which reports a few arcs at 20 fF per output and lists the ports without any arc. That list must be the same at all three corners. In ``func`` it holds ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``apb_penable`` and ``apb_paddr[1:0]``.
+
+The mode constraints are copied as committed. Each sources ``ports.tcl`` from its own folder, and ``ports.tcl`` sources the sign-off tool's ``sdc.tcl`` for the mean clock arrival at the registers, so the chip's timing needs that file as well.
+
+The BIST definition is written from the RTL, ``design.json``, the specification, the register table of the interface and the final netlist. The macro of each index is traced from the controller's fail bus through the units to its collar, and from the collar's parameters to the wrapper and the SRAM master. The definition gives for every macro its instance path in the final netlist, master, words and bits and group, together with the group order, the March C- elements, the run length, the start conditions, the TAP instructions with the MBIST_STATUS fields and the APB registers. The script stops if a fact cannot be found, if a macro of the netlist is missing or has another master, or if the run length differs from the specification's. ``make views-cases`` runs it on the netlist's macro list and on the same list without the aligner, where it must stop.
+
+A run takes 15,364 ``clk_sample`` cycles (129.47 us) from the cycle in which the start is accepted to the cycle in which ``done`` rises, which is 15,360 operations and one cycle each for arming, settling, the tail and disarming.
