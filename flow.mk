@@ -11,12 +11,13 @@ DIE_HEIGHT ?= 2037.42
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/gnss_rre/$(FLOW_VARIANT)
 
 # stages follow their inputs' content, not their dates
-ORFS = python3 $(CURDIR)/scripts/flow_inputs.py $(FLOW_WORK)/inputs.json && \
+ORFS_MAKE = python3 $(CURDIR)/scripts/flow_inputs.py $(FLOW_WORK)/inputs.json && \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/gnss_rre/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+  DESIGN_CONFIG=$(CURDIR)/flow/gnss_rre/config.mk WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_CORES) TAPS=$(TAPS) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
+ORFS = $(ORFS_MAKE) FLOW_VARIANT=$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place place-timing cts route final flow-ci flow-clean eco
+.PHONY: synth floorplan place place-timing cts route final flow-ci flow-clean eco eco-round
 
 synth:
 	$(ORFS) synth
@@ -64,21 +65,32 @@ final: route
 flow-clean:
 	rm -rf $(FLOW_WORK)/*/ihp-sg13g2/gnss_rre/$(FLOW_VARIANT)
 
-# timing ECO on a routed database: ECO_FROM names the routed variant, ECO_PARASITICS holds
-# sign-off's slow.spef and fast.spef of it, and the result is this variant's final layout
-ECO_FROM ?= base
-ECO_PARASITICS ?= $(CURDIR)/build/signoff/gnss_rre/parasitics
-ECO_SOURCE = $(FLOW_WORK)/results/ihp-sg13g2/gnss_rre/$(ECO_FROM)
+# timing ECO on the routed database: sign-off's parasitics of the final layout drive one round
+# of repair in a variant of its own, whose layout becomes the hand-off
+SIGNOFF ?= signoff
+CONFIG ?= signoff/gnss_rre.toml
+JOBS ?= 8
+ECO_VARIANT ?= $(FLOW_VARIANT)_eco
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/gnss_rre/$(ECO_VARIANT)
+ECO_PARASITICS ?= $(CURDIR)/build/signoff/eco-parasitics/parasitics
+ORFS_ECO = $(ORFS_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
+# repair_design's margins in percent, against the kit's slew and capacitance limits
+ECO_SLEW_MARGIN ?= 10
+ECO_CAP_MARGIN ?= 10
 
-eco:
-	mkdir -p $(FLOW_RESULTS) $(FLOW_HANDOFF)
-	cp $(ECO_SOURCE)/6_final.odb $(FLOW_RESULTS)/6_eco_start.odb
-	cp $(ECO_SOURCE)/6_final.sdc $(FLOW_RESULTS)/6_eco_start.sdc
-	cp $(ECO_SOURCE)/scan_chains.json $(ECO_SOURCE)/1_2_yosys.v $(FLOW_RESULTS)/
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/gnss_rre/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_PARASITICS=$(ECO_PARASITICS)
-	$(ORFS) do-6_report $(FLOW_RESULTS)/6_final.gds
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_HANDOFF)/synth.v
-	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_HANDOFF)/final.odb
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_HANDOFF)/final.gds
-	cp $(FLOW_RESULTS)/6_final.v $(FLOW_HANDOFF)/final.v
-	cp $(FLOW_RESULTS)/scan_chains.json $(FLOW_HANDOFF)/scan_chains.json
+eco: final
+	$(SIGNOFF) run $(CONFIG) --only parasitics -j $(JOBS) --out $(dir $(ECO_PARASITICS))
+	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) eco-round
+
+eco-round:
+	mkdir -p $(ECO_RESULTS) $(FLOW_HANDOFF)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
+	cp $(FLOW_RESULTS)/scan_chains.json $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/gnss_rre/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_PARASITICS=$(ECO_PARASITICS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN)
+	$(ORFS_ECO) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.odb $(FLOW_HANDOFF)/final.odb
+	cp $(ECO_RESULTS)/6_final.gds $(FLOW_HANDOFF)/final.gds
+	cp $(ECO_RESULTS)/6_final.v $(FLOW_HANDOFF)/final.v
+	cp $(ECO_RESULTS)/scan_chains.json $(FLOW_HANDOFF)/scan_chains.json
