@@ -14,7 +14,7 @@ test: ci
 ci: cases-check bench mutants coverage flow-ci early floorplan-check own-check-cases
 
 # the own checks fail on their bad inputs
-own-check-cases: scan-shift-cases checks-cases
+own-check-cases: scan-shift-cases checks-cases views-cases
 
 cases:
 	$(PYTHON) model/gen_cases.py --taps $(TAPS)
@@ -43,11 +43,11 @@ early: build/gnss_rre/placed.odb
 floorplan-check: build/gnss_rre/placed.odb
 	$(PYTHON) scripts/check_floorplan.py build/gnss_rre/placed.odb
 
-# the design from its sources to GDS, then sign-off and the own checks; every check runs,
-# and the target fails at the end if one did
+# the design from its sources to GDS and through the timing ECO, then sign-off and the own
+# checks; every check runs, and the target fails at the end if one did
 OWN_CHECKS := utilization-freeze utilization tm2-spacing reset-xcheck scan-check scan-shift
 
-signoff: final
+signoff: eco
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/gnss_rre || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -59,6 +59,7 @@ include flow.mk
 include mk/model.mk
 include mk/scan.mk
 include mk/checks.mk
+include mk/views.mk
 
 clean:
 	rm -rf build/*
