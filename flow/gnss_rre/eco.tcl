@@ -1,9 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(GNSS_RRE_ROOT)/flow/lib/geometry.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
 
 # the flow's merged constraints on the built tree, with sign-off's parasitics for each corner
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+
 foreach {corner extraction} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
   read_spef -corner $corner $::env(ECO_PARASITICS)/$extraction.spef
 }
@@ -50,10 +52,104 @@ set before [pin_sets]
 set old_masters [masters]
 global_route -start_incremental
 
-# slew and capacitance first: sign-off's wires load some drivers beyond what global routing
-# estimated; then setup, and hold last, so that no setup move undoes a hold buffer
+# The resizer gives a net that it changes no wire at all, since the other nets carry sign-off's
+# extraction (EST-0027), and it left drivers whose routed wire detours round a macro tower. So
+# every net over the slew or capacitance limit, and every net that a weak driver on a failing
+# path charges slowly, first gets a strong buffer at its driver, or beside a macro input.
+proc violating_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# drivers on failing setup paths that take over 0.8 ns to charge more than 100 fF of wire
+proc slow_drivers {} {
+  set_cmd_units -capacitance fF -time ns
+  sta::redirect_string_begin
+  report_checks -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 \
+    -fields {cap slew fanout} -digits 4
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s+\d+\s+([\d.]+)\s+[\d.]+\s+([\d.]+)\s+[\d.]+\s+[v^]\s+(\S+)\s+\(sg13g2_} $line -> cap delay name]
+        && $cap > 100.0 && $delay > 0.8} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# a macro pin's buffer goes in the row just outside the macro edge that holds the pin
+proc buffer_site {iterm} {
+  set inst [$iterm getInst]
+  lassign [geometry::rect_um [$iterm getBBox]] px0 py0 px1 py1
+  set x [expr {($px0 + $px1) / 2.0}]
+  set y [expr {($py0 + $py1) / 2.0}]
+  if {[[$inst getMaster] isBlock]} {
+    lassign [geometry::rect_um [$inst getBBox]] mx0 my0 mx1 my1
+    set y [expr {$py0 - $my0 < $my1 - $py1 ? $my0 - 3.78 : $my1}]
+  }
+  return [list $x $y]
+}
+
+proc overload_buffers {} {
+  set block [ord::get_db_block]
+  set macro_inputs {}
+  set others {}
+  foreach name [concat [violating_pins] [slow_drivers]] {
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_inputs $iterm
+    } else {
+      lappend others $iterm
+    }
+  }
+
+  # macro inputs first, each with a buffer of its own at the pin
+  set count 0
+  foreach iterm $macro_inputs {
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location [buffer_site $iterm] \
+      -buffer_name eco_pin_buffer -net_name eco_pin_net
+    incr count
+  }
+
+  # then one strong buffer at each overloaded driver, which takes all of its loads
+  set done {}
+  foreach iterm $others {
+    foreach driver [[$iterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+      if {![dict exists $done $name] && ![string match eco_* $name]} {
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [[$iterm getNet] getName] -location [buffer_site $driver] \
+          -buffer_name eco_drive_buffer -net_name eco_drive_net
+        dict set done $name 1
+        incr count
+      }
+      break
+    }
+  }
+  utl::info FLW 922 "ECO: $count buffers on overloaded nets, [llength $macro_inputs] of them at macro inputs."
+}
+
+overload_buffers
+
+# then the resizer's own slew and capacitance repair, setup, and hold last, so that no setup
+# move undoes a hold buffer
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin 0 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # only new and resized cells move: every other placed cell is locked for the legalization
