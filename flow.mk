@@ -74,9 +74,6 @@ ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/gnss_rre/$(ECO_VARIANT)
 ECO_PARASITICS ?= $(CURDIR)/build/signoff/eco-parasitics/parasitics
 ORFS_ECO = $(ORFS_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
-# repair_design's margins in percent, against the kit's slew and capacitance limits
-ECO_SLEW_MARGIN ?= 10
-ECO_CAP_MARGIN ?= 10
 # setup margin in ns, for the nets whose routed length the round can only estimate
 ECO_SETUP_MARGIN ?= 0.2
 
@@ -90,8 +87,7 @@ eco-round:
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
 	cp $(FLOW_RESULTS)/scan_chains.json $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/gnss_rre/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_PARASITICS=$(ECO_PARASITICS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	  ECO_PARASITICS=$(ECO_PARASITICS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	$(ORFS_ECO) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.odb $(FLOW_HANDOFF)/final.odb
 	cp $(ECO_RESULTS)/6_final.gds $(FLOW_HANDOFF)/final.gds

@@ -69,11 +69,12 @@ proc violating_pins {} {
   return [lsort -unique $pins]
 }
 
-# drivers on failing setup paths that take over 0.8 ns to charge more than 100 fF of wire
+# drivers that take over 0.8 ns to charge more than 100 fF of wire, on setup paths that fail or
+# come within the repair margin
 proc slow_drivers {} {
   set_cmd_units -capacitance fF -time ns
   sta::redirect_string_begin
-  report_checks -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 \
+  report_checks -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 3000 -endpoint_path_count 1 \
     -fields {cap slew fanout} -digits 4
   set text [sta::redirect_string_end]
   set pins {}
@@ -104,7 +105,9 @@ proc overload_buffers {} {
   set macro_inputs {}
   set others {}
   foreach name [concat [violating_pins] [slow_drivers]] {
-    set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+    set slash [string last / $name]
+    set inst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+    set iterm [$block findITerm $inst/[string range $name [expr {$slash + 1}] end]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
       continue
     }
@@ -146,9 +149,8 @@ proc overload_buffers {} {
 
 overload_buffers
 
-# then the resizer's own slew and capacitance repair, setup, and hold last, so that no setup
-# move undoes a hold buffer
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+# setup, then hold, so that no setup move undoes a hold buffer. repair_design is left out, since
+# on r1 its fanout buffers, sized for nets without wire, came out as buf_1 into 375 fF.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
