@@ -46,10 +46,11 @@ floorplan-check: build/gnss_rre/placed.odb
 # the design from its sources to GDS and through the timing ECO, then sign-off and the own
 # checks; every check runs, and the target fails at the end if one did
 OWN_CHECKS := utilization-freeze utilization tm2-spacing reset-xcheck scan-check scan-shift
+SIGNOFF_FLAGS ?=
 
 signoff: eco
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/gnss_rre || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(JOBS) --out build/signoff/gnss_rre || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
