@@ -88,6 +88,7 @@ eco-round:
 	cp $(FLOW_RESULTS)/scan_chains.json $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/gnss_rre/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_PARASITICS=$(ECO_PARASITICS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.odb $(FLOW_HANDOFF)/final.odb
 	cp $(ECO_RESULTS)/6_final.gds $(FLOW_HANDOFF)/final.gds

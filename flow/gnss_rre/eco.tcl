@@ -13,6 +13,10 @@ foreach {corner extraction} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
 set block [ord::get_db_block]
 source $::env(FASTROUTE_TCL)
 
+# the flow's stages set the cells that repair must not use, and so must the round: on r2 setup
+# repair turned a flop into sg13g2_sdfrbpq_2, which the shift mode's scan exceptions don't name
+set_dont_use $::env(DONT_USE_CELLS)
+
 proc eco_report {label} {
   puts "eco $label"
   report_worst_slack -max
@@ -149,10 +153,25 @@ proc overload_buffers {} {
 
 overload_buffers
 
-# setup, then hold, so that no setup move undoes a hold buffer. repair_design is left out, since
-# on r1 its fanout buffers, sized for nets without wire, came out as buf_1 into 375 fF.
+# the ports keep their buffers, so no repair touches a net that reaches a port: on r1 hold
+# repair put delay cells between 16 scan ports and their buffers
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+    $net setDoNotTouch 1
+    lappend port_nets $net
+  }
+}
+
+# setup, then hold, so that no setup move undoes a hold buffer, and hold keeps the setup margin.
+# repair_design is left out, since on r1 its fanout buffers, sized for nets without wire, came
+# out as buf_1 into 375 fF.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
 
 # only new and resized cells move: every other placed cell is locked for the legalization
 set locked {}
