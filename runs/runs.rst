@@ -116,5 +116,16 @@ Each row is one run of the flow on the full design at ``TAPS`` = 4, at the slow 
      - 0 router; 3 deck markers
      - 1,194,316
      - *First full pass, run r1*
+   * - ``r2``
+     - ce3fced to the tree, a8432ba to the final layout, 4ad7976 ECO round and sign-off
+     - 3056.16 x 2037.42
+     - GDS, ECO round, whole sign-off run
+     - -0.159 (sign-off)
+     - -0.22 (sign-off)
+     - -0.846 shift, +0.028 fast in the other modes (sign-off)
+     - 0
+     - 0 router; 5 deck markers
+     - 1,199,821
+     - *Second full pass with the timing ECO, run r2*
 
-The trial clock tree on ``pd`` gave WNS -0.54 ns at the slow corner with 386 hold buffers. The tree that replaced it is described in *Clock tree and route preparation*. Run ``r1`` is the first routed run and the first whole sign-off run (*First full pass, run r1*, and *BIST power against the workload*). Its figures after routing come from sign-off's own extraction and timing, one mode and corner at a time, and the worst mode is given.
+The trial clock tree on ``pd`` gave WNS -0.54 ns at the slow corner with 386 hold buffers. The tree that replaced it is described in *Clock tree and route preparation*. Run ``r1`` is the first routed run and the first whole sign-off run (*First full pass, run r1*, and *BIST power against the workload*). Run ``r2`` is the first to go through the timing ECO on the routed database (*Second full pass with the timing ECO, run r2*). The figures of both after routing come from sign-off's own extraction and timing, one mode and corner at a time, and the worst mode is given.

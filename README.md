@@ -4,28 +4,28 @@
 
 ![routed gnss_rre](doc/figures/final.png)
 
-The picture is the routed design of run `r1` (3056.16 x 2037.42 um, drawn by `scripts/plot_layout.py`, fill cells left out): the two macro towers in blue with their pin edges in red facing the spines, standard cells in green, and the PLL keep-out at the north-east corner in pink.
+The picture is the routed design of run `r2` after its ECO round (3056.16 x 2037.42 um, drawn by `scripts/plot_layout.py`, fill cells left out): the two macro towers in blue with their pin edges in red facing the spines, standard cells in green, and the PLL keep-out at the north-east corner in pink.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 65b9e62, and the die is fixed at 3056.16 x 2037.42 um (3:2), the outline that 52% utilization gives for the measured cell area with the scan flip-flops (0.937 mm2) and the macros (2.084 mm2), with the keep-out of one fifth of the width by one quarter of the height at the north-east corner. Run `r1` reached GDS and went through a whole `signoff run` in all five modes at three corners: 21 checks pass and six fail (slack, electrical, routing, lvs, drc, crossings). Their causes are in `runs/r1.rst` and their figures in `signoff/pending`. The fixes for the short, the abutted macros, the crossing and the scan port hold are committed and have not been through a routed run yet; setup, hold and the electrical limits need an ECO round on the routed database. The layout of `r1` was built from a checkout that moved forward between stages, as its record states.
+The design is not signed off. The RTL is frozen at commit 65b9e62, and the die is fixed at 3056.16 x 2037.42 um (3:2), the outline that 52% utilization gives for the measured cell area with the scan flip-flops (0.937 mm2) and the macros (2.084 mm2), with the keep-out of one fifth of the width by one quarter of the height at the north-east corner. Run `r2` went from the sources through GDS, one timing ECO round on the routed database and a whole `signoff run` in all five modes at three corners, all from `make signoff` in one checkout (`runs/r2.rst` gives the commits). Sign-off failed with 22 checks passed: setup misses by 0.159 ns on 3 endpoints, one flop that the ECO round resized misses hold in `shift`, and a few slew, capacitance, port, skew and DRC items are left. Their figures are in `signoff/pending`. The ECO fixes that this run called for are committed (42fae48) and have not yet been run on it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | record throughput | 1.0 sample per cycle | 1.0 | bench `test=workload`, bd24e31 |
 | replay throughput | 1.0 sample per cycle | 1.0 | bench `test=workload`, bd24e31 |
 | replay start to first DAC sample | at most 18 cycles, identical every run | 11 in every replaying run | bench, bd24e31 |
-| bench runs | all pass | 10 of 10 | sign-off of `r1`, bd24e31 |
-| mutants | 85% of 30 and 70% of 20 in control logic | 86.7% (26 of 30) and 85% | sign-off of `r1`, bd24e31 |
-| coverage | 90% of lines and branches | 100% and 100%, five unreachable points excluded with reasons | sign-off of `r1`, bd24e31 |
-| gate-level runs | every run on both netlists, BIST of all 15 macros, IDCODE and BYPASS | pass, from three random starts and from all ones | sign-off of `r1` |
-| utilization at RTL freeze (cells and macros over core less keep-out) | 52% | 51.94% (sign-off's whole-core count 49.39%) | `make utilization-freeze`, `r1` |
-| setup, every mode and corner | met | -1.655 ns in `func`, `bist`, `jtag` at the slow corner (128 endpoints); met in `shift` and `capture` | sign-off of `r1` |
-| hold, every mode and corner | met | -0.196 ns at the slow corner (17 macro enable pins), -0.030 ns at the fast corner | sign-off of `r1` |
-| static IR drop | 1.6% per rail at the workload's power | 0.63% at 110.0 mW | sign-off of `r1` |
-| DRC and LVS | clean | 3 NW.b1 markers and one VDD to VSS short, both at the aligner's abutment with record macro 0 | sign-off of `r1` |
-| scan chains | 12, balanced to one flop, stitching under 3% of routed wire | 700 and 701 flops; 3.10% | `make scan-check`, `r1` |
-| scan shift simulation of the final netlist | every chain flushes at its defined length | pass, 12 chains | `make scan-shift`, `r1` |
+| bench runs | all pass | 15 of 15 items | sign-off of `r2` |
+| mutants | 85% of 30 and 70% of 20 in control logic | 86.7% (26 of 30) and 90% | sign-off of `r2` |
+| coverage | 90% of lines and branches | 100% and 100%, five unreachable points excluded with reasons | sign-off of `r2` |
+| gate-level runs | every run on both netlists, BIST of all 15 macros, IDCODE and BYPASS | pass, from three random starts and from all ones | sign-off of `r2` |
+| utilization at RTL freeze (cells and macros over core less keep-out) | 52% | 51.94% (sign-off's whole-core count 49.39%) | `make utilization-freeze`, `r2` |
+| setup, every mode and corner | met | -0.159 ns in `func`, `bist`, `jtag` at the slow corner (3 endpoints); met in `shift` and `capture` | sign-off of `r2` |
+| hold, every mode and corner | met | -0.846 ns in `shift` on one flop that the ECO round resized; met elsewhere, +0.028 ns at the fast corner | sign-off of `r2` |
+| static IR drop | 1.6% per rail at the workload's power | 0.63% at 109.4 mW | sign-off of `r2` |
+| DRC and LVS | clean | LVS clean; 4 M2.b markers on the north edge and 1 NW.b1 marker in tower B | sign-off of `r2` |
+| scan chains | 12, balanced to one flop, stitching under 3% of routed wire | 700 and 701 flops; 3.18% | `make scan-check`, `r2` |
+| scan shift simulation of the final netlist | every chain flushes at its defined length | pass, 12 chains | `make scan-shift`, `r2` |
 | cell count (no buffers or ties) | about 32,000 (estimate) | 45,689 at synthesis for TAPS 4, the nearest of TAPS 4 to 8 | `runs/synth_taps_sweep.rst`, 0d78eda |
 
 ## Layout of the repository
@@ -68,9 +68,11 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 
 ## Open items
 
-- Setup misses by 1.655 ns at the slow corner in `func`, `bist` and `jtag` (128 endpoints into `rec_axis_tdata` behind `u_buffers.issue3_macro_q`), hold by 0.196 ns at the slow corner on 17 macro enable pins and by 0.030 ns at the fast corner, and 169 pins exceed the slew limit after routing (run `r1`). The flow repaired hold only inside its 0.05 ns margin. These call for an ECO round on the routed database (`flow/gnss_rre/eco.tcl`, not yet run).
-- The layout of `r1` has a VDD to VSS short where the aligner abutted record macro 0, and the deck found spacing markers along the abutted macro edges. The floorplan now keeps 2 um between macros stacked back to back (862e953).
-- Two synchronizer first stages fed lockup latches in `r1`, and seven chains ended on `apb_pclk` or `jtag_tck` flops, which failed `scan_out` hold in the scan modes. The stitch now follows each first stage with its own second stage and ends every chain on `clk_sample` (f8b0443, 8453c11), checked on the placement only.
-- The stitch adds 3.10% to the routed signal wire against 3%. The count includes the wire that scan loads add to functional nets, and the scan enable tree (4.40%) is reported beside it.
-- The BIST run draws 115.26 mW against the workload's 110.01 mW on the routed netlist of `r1` (`runs/bist_power.rst`), 1.048 times, where the specification expects it below the workload. The hand-off views (LEF, Liberty, SPEF, SDC per mode) and the BIST definition are not yet built.
-- Four mutants survive over all modules: the TAP's Capture-DR decode (captured one state earlier, within the status age the interface allows), a coefficient macro's BIST enable (that macro holds only unused taps at TAPS 4), the band 3 port-open count (visible only in the cycle a bank returns), and a collar's BIST activity term.
+- Setup misses by 0.159 ns at the slow corner in `func`, `bist` and `jtag` on 3 endpoints from `rec_axis_tready` (run `r2`). A second ECO round from the routed database of `r2` is next.
+- The ECO round of `r2` resized one flop to `sg13g2_sdfrbpq_2`, which the shift mode's exceptions don't name (hold -0.846 ns in `shift`) and the chain trace of `make scan-check` doesn't follow, and its hold repair put delay cells between 14 scan ports and their buffers, which fails the port buffer rule and the `scan_out` crossing. The round of 42fae48 keeps the flow's unused cells out and leaves the port nets alone; it has not been run on `r2`.
+- Four pins exceed the slew limit and one the capacitance limit at the slow corner after the ECO round, all at aligner pins (run `r2`).
+- One `cap_i` port register is clocked 0.587 ns after the mean of its group at the slow corner, against 0.5 ns, and the deck finds 4 M2.b markers on the north die edge and one NW.b1 marker in tower B (run `r2`). Their causes are not traced yet.
+- The stitch adds 3.18% to the routed signal wire against 3% (run `r2`). The count includes the wire that scan loads add to functional nets, and the scan enable tree is reported beside it.
+- The BIST run draws 115.26 mW against the workload's 110.01 mW on the routed netlist of `r1` (`runs/bist_power.rst`), 1.048 times, where the specification expects it below the workload. It has not been measured on `r2`.
+- `make views` builds the hand-off set, but no set from a signed-off layout exists yet. The abstract obstructs the keep-out on every layer as the database does, which the integration notes must reconcile with the PLL placed there.
+- Four mutants survive over all modules in sign-off of `r2`, as in `r1`: the TAP's Capture-DR decode (captured one state earlier, within the status age the interface allows), a coefficient macro's BIST enable (that macro holds only unused taps at TAPS 4), the band 3 port-open count (visible only in the cycle a bank returns), and a collar's BIST activity term. Two survive in control logic: `apb_psel` held at 1 in the bridge's response term, and no reset on the first stage of the TAP request synchronizer. Each needs a sharper bench case.
