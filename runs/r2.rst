@@ -163,7 +163,31 @@ Own checks (``make signoff``):
    * - ``scan-check``
      - balance passes (700 to 701); the database trace of 5 chains stops at a flop that the ECO round resized to ``sg13g2_sdfrbpq_2``, which the trace does not take as a scan flop (a miss, with the resizing fixed in 42fae48); stitch wire share 3.18% of the routed signal wire (0.53% scan-only nets, 2.65% added to functional nets) against 3%, a miss
 
-Next
-----
+Second round
+------------
 
-A second ECO round from ``r2_eco`` with the round of 42fae48 (``make eco-round FLOW_VARIANT=r2_eco``, with sign-off's parasitics of this run) is the next step for slack, electrical and crossings. The port skew, the DRC markers and the stitch share need causes first.
+A second round ran on ``r2_eco`` with the round of c24fa7d (``make eco-round FLOW_VARIANT=r2_eco ECO_VARIANT=r2_eco2``, 16 minutes at 8 threads, with sign-off's parasitics of this run and the round's ``6_final.sdc`` written by hand from its ``6_1_fill.sdc``, which the make rule of 42fae48 now does). It placed 5 buffers and routed 32 nets again. Only sign-off's slack, electrical, crossings and clocks checks were run on it, which is no sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``r2``
+     - second round
+   * - setup, slow, ``func``, ``bist``, ``jtag``
+     - -0.159 ns, 3 endpoints
+     - -0.098 ns, 1 endpoint
+   * - hold, ``shift``, slow
+     - -0.846 ns
+     - -0.844 ns
+   * - slew and capacitance misses, slow
+     - 4 and 1
+     - none
+   * - ports behind delay cells
+     - 14
+     - 14
+   * - port skew, ``cap_i`` registers, slow
+     - 0.587 ns
+     - 0.585 ns
+
+The round leaves the port nets and the resized flop as the first round left them, so those misses stay until the round of 42fae48 runs again from ``r2``'s final layout. The setup path from ``rec_axis_tready`` reads +0.16 ns in the flow's merged mode with the same parasitics, so the round does not see it, and the mean clock arrival that the merged mode's port budgets count from needs comparing with sign-off's. The port skew, the DRC markers and the stitch share need causes first.

@@ -68,7 +68,7 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 
 ## Open items
 
-- Setup misses by 0.159 ns at the slow corner in `func`, `bist` and `jtag` on 3 endpoints from `rec_axis_tready` (run `r2`). A second ECO round from the routed database of `r2` is next.
+- Setup misses by 0.159 ns at the slow corner in `func`, `bist` and `jtag` on 3 endpoints from `rec_axis_tready` (run `r2`), and by 0.098 ns on one after a second ECO round, whose slew and capacitance misses are gone (checked by sign-off's timing groups only, `runs/r2.rst`). The flow's merged mode reads that path as met, so its port budgets need comparing with sign-off's.
 - The ECO round of `r2` resized one flop to `sg13g2_sdfrbpq_2`, which the shift mode's exceptions don't name (hold -0.846 ns in `shift`) and the chain trace of `make scan-check` doesn't follow, and its hold repair put delay cells between 14 scan ports and their buffers, which fails the port buffer rule and the `scan_out` crossing. The round of 42fae48 keeps the flow's unused cells out and leaves the port nets alone; it has not been run on `r2`.
 - Four pins exceed the slew limit and one the capacitance limit at the slow corner after the ECO round, all at aligner pins (run `r2`).
 - One `cap_i` port register is clocked 0.587 ns after the mean of its group at the slow corner, against 0.5 ns, and the deck finds 4 M2.b markers on the north die edge and one NW.b1 marker in tower B (run `r2`). Their causes are not traced yet.
