@@ -169,7 +169,48 @@ foreach bterm [$block getBTerms] {
 # repair_design is left out, since on r1 its fanout buffers, sized for nets without wire, came
 # out as buf_1 into 375 fF.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -max_passes 4 -max_buffer_percent 3 -verbose
+
+# repair_timing can leave hold endpoints that it keeps buffering without gain (RSZ-0064): on r3 at
+# global route, g_rpl[4]/A_ADDR[0] stayed at -0.225 ns for 30 minutes. Each endpoint left under the
+# margin, with setup slack for it, gets a delay cell of its own at the pin, for at most three rounds.
+proc hold_leftovers {} {
+  set ends {}
+  foreach end [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    lappend ends [list [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]]]
+  }
+  return $ends
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set mended 0
+  set left 0
+  foreach item [hold_leftovers] {
+    lassign $item name slack
+    set slash [string last / $name]
+    set inst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+    set iterm [$block findITerm $inst/[string range $name [expr {$slash + 1}] end]]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    # a delay cell takes up to 1 ns of setup at the slow corner
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"
+        || [get_property [get_pins $name] slack_max] < $::env(ECO_SETUP_MARGIN) + 1.0} {
+      utl::warn FLW 924 "ECO: hold endpoint $name left at [format %.3f $slack] ns."
+      incr left
+      continue
+    }
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] -location [buffer_site $iterm] \
+      -buffer_name eco_hold_delay -net_name eco_hold_net
+    utl::info FLW 923 "ECO: delay cell at $name, hold [format %.3f $slack] ns before."
+    incr mended
+  }
+  utl::info FLW 925 "ECO: hold round $round, $mended delay cells, $left endpoints left."
+  if {$mended == 0} {
+    break
+  }
+}
 foreach net $port_nets {
   $net setDoNotTouch 0
 }
