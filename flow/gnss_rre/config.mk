@@ -85,6 +85,10 @@ export HOLD_SLACK_MARGIN = 0.05
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 # global_route.tcl repairs on a global route of its own, hold on other wire figures than setup
 export SKIP_INCREMENTAL_REPAIR = 1
+# In r4 the stage's route ended with 2 gcells one track over on Metal5 at tower A's east edge, the
+# count swinging between 4 and 11 over the 30 extra iterations, and the stage stopped after its hour
+# of repair. The detailed router clears such overflow and must end with no violations.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # final database and netlist
