@@ -45,8 +45,11 @@ floorplan-check: build/gnss_rre/placed.odb
 
 # the design from its sources to GDS and through the timing ECO, then sign-off and the own
 # checks; every check runs, and the target fails at the end if one did
-OWN_CHECKS := utilization-freeze utilization tm2-spacing reset-xcheck scan-check scan-shift scan-capture bist-power
+OWN_CHECKS := utilization-freeze utilization tm2-spacing reset-xcheck scan-check scan-shift scan-capture bist-power-compare
 SIGNOFF_FLAGS ?=
+
+# the BIST run's power and IR drop take about 25 minutes beside the whole run, and are compared with
+# the workload's once both have ended
 
 # at 1 the hand-off views are built from the final layout ahead of the whole run, which holds them to
 # the committed ones; this needs the committed views and their entries in the configuration
@@ -57,7 +60,12 @@ signoff: eco
 	if [ "$(VIEWS_BEFORE_SIGNOFF)" = 1 ]; then \
 		$(MAKE) --no-print-directory views-signoff || { echo "make signoff: views-signoff failed"; status=1; }; \
 	fi; \
+	mkdir -p build/signoff; rm -f build/signoff/bist-power.rc; \
+	{ $(MAKE) --no-print-directory bist-power-run > build/signoff/bist-power.log 2>&1; echo $$? > build/signoff/bist-power.rc; } & \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(JOBS) --out build/signoff/gnss_rre || status=1; \
+	wait; \
+	tail -3 build/signoff/bist-power.log; \
+	[ "$$(cat build/signoff/bist-power.rc)" = 0 ] || { echo "make signoff: bist-power-run failed"; status=1; }; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \

@@ -18,15 +18,20 @@ tm2-spacing: $(DB)
 # four-state reset check of a gate-level netlist, the final one unless NETLIST names another
 NETLIST ?= build/gnss_rre/final.v
 
-.PHONY: reset-xcheck bist-power
+.PHONY: reset-xcheck bist-power bist-power-run bist-power-compare
 
 reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py $(NETLIST)
 
 # power and IR drop of the BIST run's March C- window on the layout of the whole run, against the workload's
-bist-power:
+bist-power: bist-power-run
+	$(MAKE) --no-print-directory bist-power-compare
+
+bist-power-run:
 	$(SIGNOFF) run $(CONFIG) --only power,ir -D powerrun="test=bist" -D powerfrom=bist_start_ns \
 		-D powerto=bist_end_ns -j $(JOBS) --out build/signoff/bist-power
+
+bist-power-compare:
 	$(PYTHON) scripts/bist_power.py build/signoff/gnss_rre/report.json build/signoff/bist-power/report.json
 
 # each own check fails on its bad input, and the TopMetal2 spacing passes on the placed database
