@@ -57,6 +57,141 @@ set before [pin_sets]
 set old_masters [masters]
 global_route -start_incremental
 
+# clock nets over the library's fanout of 8: on r3 the tree builder's jtag_tck root drove its 16
+# level-4 buffers directly, since no level in between was as long as the buffer distance
+proc split_clock_fanout {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+      }
+    }
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    set loads [lsort -integer -index 1 $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set xs [lmap load $group {lindex $load 1}]
+      set ys [lmap load $group {lindex $load 2}]
+      set x [geometry::um [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+      set y [geometry::um [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap load $group {lindex $load 0}] -location [list $x $y] \
+        -buffer_name eco_clock_split -net_name eco_clock_split_net
+      incr count
+    }
+    utl::info FLW 926 "ECO: [$net getName] drove [llength $loads] clock loads, now $groups buffers."
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match eco_clock_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  return $count
+}
+
+split_clock_fanout
+
+# The port subtrees are tapped where the flow's estimate puts their mean at the clock's register
+# mean. On r3's extraction the record ready subtree came 0.53 ns before that mean, beyond sign-off's
+# 0.5 ns port skew, so each subtree early on the extraction gets buffers ahead of its root
+# until its mean lies within half a buffer of the clock's.
+source $::env(GNSS_RRE_ROOT)/flow/lib/clock_tree.tcl
+
+proc subtree_sinks {root} {
+  set sinks {}
+  set pins [get_pins $root/X]
+  while {[llength $pins]} {
+    set pins [lassign $pins pin]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[string match clkport_* [get_full_name $cell]]} {
+        lappend pins [get_pins -of_objects $cell -filter "direction == output"]
+      } else {
+        lappend sinks $load
+      }
+    }
+  }
+  return $sinks
+}
+
+proc balance_port_subtrees {} {
+  set block [ord::get_db_block]
+  set clocks [lmap clock [all_clocks] {get_full_name $clock}]
+  set roots [dict create]
+  foreach inst [$block getInsts] {
+    foreach clock $clocks {
+      if {[regexp "^(clkport_.*_${clock})_(\\d+)_0\$" [$inst getName] -> name level]
+          && (![dict exists $roots $name] || [lindex [dict get $roots $name] 1] < $level)} {
+        dict set roots $name [list $clock $level [$inst getName]]
+      }
+    }
+  }
+  set means [dict create]
+  dict for {name entry} $roots {
+    lassign $entry clock level root
+    if {![dict exists $means $clock]} {
+      dict set means $clock [clock_tree::mean_arrival [all_registers -clock [get_clocks $clock] -clock_pins]]
+    }
+    set target [dict get $means $clock]
+    set sinks [subtree_sinks $root]
+    set start [clock_tree::mean_arrival $sinks]
+    set root_pin [get_pins $root/A]
+    set driver [get_pins -of_objects [get_nets -of_objects $root_pin] -filter "direction == output"]
+    lassign [[$block findInst $root] getLocation] x y
+
+    # the tap net loses its extracted wire once a buffer is on it, so the wire delay to each of
+    # its loads is annotated as extracted, the first buffer taking the root's
+    set wire [dict create]
+    foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      foreach corner {slow fast} {
+        dict set wire [get_full_name $load] $corner \
+          [expr {[clock_tree::corner_arrival $load $corner] - [clock_tree::corner_arrival $driver $corner]}]
+      }
+    }
+    set mean $start
+    set step 0.1
+    set added 0
+    while {$target - $mean > $step / 2.0 && $added < 10} {
+      set before [clock_tree::corner_arrival $root_pin slow]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $root/A] \
+        -location [list [geometry::um $x] [expr {[geometry::um $y] + 3.78 * ($added + 1)}]] \
+        -buffer_name eco_clock_delay -net_name eco_clock_delay_net
+      incr added
+      if {$added == 1} {
+        foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+          set key [get_full_name $load]
+          if {![dict exists $wire $key]} {
+            set key $root/A
+          }
+          foreach corner {slow fast} {
+            sta::set_assigned_delay -net -corner $corner -from $driver -to $load [dict get $wire $key $corner]
+          }
+        }
+      }
+      set step [expr {[clock_tree::corner_arrival $root_pin slow] - $before}]
+      set mean [clock_tree::mean_arrival $sinks]
+    }
+    foreach net [$block getNets] {
+      if {[string match eco_clock_* [$net getName]]} {
+        $net setSigType CLOCK
+      }
+    }
+    utl::info FLW 927 [format "ECO: %s, %d registers, mean %.3f ns against %.3f ns, %.3f ns after %d buffers." \
+      $name [llength $sinks] $start $target $mean $added]
+  }
+}
+
+balance_port_subtrees
+
 # The resizer gives a net that it changes no wire at all, since the other nets carry sign-off's
 # extraction (EST-0027), and it left drivers whose routed wire detours round a macro tower. So
 # every net over the slew or capacitance limit, and every net that a weak driver on a failing
