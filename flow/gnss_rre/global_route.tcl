@@ -78,10 +78,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
+# the stage's own route comes later, so overflow left here is only reported (GRT-0116 stopped r4)
 proc reroute_changed {} {
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 }
 
