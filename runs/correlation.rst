@@ -769,3 +769,230 @@ The global-route stage ran from ``r2``'s ``4_cts.odb`` with ``wire_rc.tcl`` as t
 The hold pass stalled on ``u_buffers.g_rec[1]``, the macro clocked through ``clkbuf_macro_1_delay``: TNS stayed at -2.29 ns from iteration 480 on while buffers were still being added. Detailed routing and sign-off of a layout repaired this way were not run.
 
 For the next full run the macro branch with a delay cell was changed at its cause. ``clock_tree::build_branch`` now puts the buffer at the tap, where it drives the long wire, and the delay cell beside the macro's clock pins, so no delay cell drives the wire to a macro. The hold pass at global route keeps 0.1 ns more hold uncertainty at the macros' clock pins in place of 0.3 ns, and ``-max_iterations 300`` bounds it. The ECO round on sign-off's extraction repairs what hold the routed layout still misses.
+
+After the new figures (run r3)
+------------------------------
+
+Run ``r3`` timed every estimate on ``wire_rc.tcl`` and repaired at global route with ``flow/gnss_rre/global_route.tcl`` (*Third full pass, run r3*). It was measured as ``r2`` was, in one session on ``r3``'s ``6_final.odb`` before the ECO round, with the stage's ``route.guide`` for the lengths and sign-off's slow and fast SPEF files of that database, which the ``eco`` target extracts into ``build/signoff/eco-parasitics``. On ``r2``'s database the same session gives ``r2``'s tables above to the last digit. Two more sessions timed ``5_1_grt.odb``, the stage's result, on a fresh global route with the setup figures, once with the uniform 0.3 layer adjustment of ``routing.tcl`` that the measuring session uses and once with the stage's own adjustments.
+
+Per class, extraction over estimate, on ``r3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - nets
+     - setup figures, slow (C)
+     - setup figures, slow (R)
+     - hold figures, fast (C)
+     - hold figures, fast (R)
+     - ``r2``, setup figures, slow (C)
+   * - within spine
+     - 22,283
+     - 0.88
+     - 0.72
+     - 1.24
+     - 0.78
+     - 0.86
+   * - spine to spine
+     - 415
+     - 1.03
+     - 0.81
+     - 1.22
+     - 1.03
+     - 1.03
+   * - spine to outside
+     - 3,067
+     - 1.01
+     - 0.80
+     - 1.23
+     - 0.95
+     - 1.00
+   * - round a tower
+     - 153
+     - 0.80
+     - 0.76
+     - 0.93
+     - 1.00
+     - 0.77
+   * - macro input
+     - 3,244
+     - 0.92
+     - 0.76
+     - 1.16
+     - 0.89
+     - 0.92
+   * - macro output
+     - 960
+     - 0.92
+     - 0.77
+     - 1.28
+     - 0.90
+     - 0.93
+   * - clock
+     - 2,104
+     - 0.94
+     - 0.76
+     - 1.29
+     - 0.85
+     - 0.95
+   * - short local
+     - 28,868
+     - 0.68
+     - 0.69
+     - 1.02
+     - 0.72
+     - 0.68
+   * - long open
+     - 6,273
+     - 0.92
+     - 0.78
+     - 1.27
+     - 0.87
+     - 0.91
+
+Every class reads within 0.03 of ``r2``, so the figures fitted to one layout hold for the next. A fit by layer of ``r3``'s extraction to its routed lengths gives 0.132, 0.152, 0.183, 0.193 and 0.128 fF/um from Metal2 to TopMetal1, 0.44 ohm/um and 20 ohm per cut, within 4% of ``r2``. Spine to spine is still 3% kinder for setup in capacitance, and Metal4 and Metal5 carry 84% of its estimate. Per um of the global route the extraction stays below the setup figures on every layer (Metal5 0.196 against 0.205 fF/um), so the 3% lies in the vias and pin access of these nets, which have 20.6 routed cuts each against 12.6 in the global route. Its resistance is 19% above the extraction. One net in twenty of the spine and tower classes has 1.24 to 1.28 times its estimated capacitance (1.25 to 1.33 on ``r2``). With the hold figures every class but round a tower (0.93) reads below the extraction, as on ``r2``.
+
+The 20 worst setup endpoints of sign-off's extraction of ``r3`` (``func``, slow corner), with data arrival and slack in ns:
+
+=================================================== ======== ======== ========== ======== ======== ==========
+endpoint                                            arrival  arrival  arrival    slack    slack    slack
+                                                    platform setup    extraction platform setup    extraction
+=================================================== ======== ======== ========== ======== ======== ==========
+``u_decoder.first_mantissa_q[8]$_DFF_P_/D``            8.526    9.402      9.923    1.468    0.455     -0.277
+``u_buffers.rec_axis_tdata[47]$_DFFE_PN0P_/D``         9.274    9.407      9.590    0.649    0.240     -0.174
+``u_buffers.rec_axis_tdata[11]$_DFFE_PN0P_/D``         8.878    9.400      9.556    1.048    0.239     -0.148
+``u_buffers.rec_axis_tdata[31]$_DFFE_PN0P_/D``         8.912    9.401      9.457    1.025    0.253     -0.032
+``u_buffers.rec_axis_tdata[32]$_DFFE_PN0P_/D``         9.263    9.196      9.410    0.659    0.352      0.001
+``u_buffers.port_open_q[3]$_DFF_PN0_/D``               9.552    9.507      9.182    0.396    0.144      0.207
+``u_decoder.second_mantissa_q[5]$_DFF_P_/D``           8.494    9.663      9.643    1.564    0.318      0.211
+``u_buffers.rec_axis_tdata[44]$_DFFE_PN0P_/D``         9.039    8.983      9.183    0.890    0.556      0.227
+``u_buffers.skid_data_q[34]$_DFFE_PN0P_/D``            9.393    9.306      9.035    0.455    0.182      0.230
+``u_buffers.skid_data_q[47]$_DFFE_PN0P_/D``            9.390    9.300      9.038    0.482    0.197      0.230
+``u_buffers.skid_data_q[23]$_DFFE_PN0P_/D``            9.366    9.283      9.033    0.497    0.211      0.231
+``u_buffers.skid_data_q[7]$_DFFE_PN0P_/D``             9.416    9.325      9.031    0.441    0.168      0.234
+``u_buffers.fifo_data_q[227]$_DFFE_PN0P_/D``           9.494    9.389      9.110    0.428    0.171      0.235
+``u_buffers.fifo_data_q[209]$_DFFE_PN0P_/D``           9.499    9.394      9.103    0.426    0.167      0.236
+``u_buffers.skid_data_q[58]$_DFFE_PN0P_/D``            9.372    9.285      9.033    0.505    0.216      0.237
+``u_buffers.fifo_data_q[224]$_DFFE_PN0P_/D``           9.493    9.390      9.102    0.428    0.170      0.239
+``u_buffers.fifo_data_q[239]$_DFFE_PN0P_/D``           9.519    9.413      9.095    0.399    0.143      0.239
+``u_decoder.first_mantissa_q[1]$_DFF_P_/D``            8.597    9.431      9.451    1.413    0.465      0.239
+``u_buffers.fifo_data_q[175]$_DFFE_PN0P_/D``           9.463    9.364      9.183    0.457    0.195      0.240
+``u_buffers.skid_data_q[11]$_DFFE_PN0P_/D``            9.398    9.308      9.027    0.464    0.190      0.240
+=================================================== ======== ======== ========== ======== ======== ==========
+
+The worst path reads +0.455 ns on the setup figures and -0.277 ns on the extraction. Its data path is 0.67 ns longer on the extraction, mostly in two nets on Metal5 driven by small cells. ``_118400_`` (``sg13g2_nand4_1``) drives ``_038658_``, 298 um routed with 280 um on Metal5, at 82 fF against 62 fF estimated, so its slew is 1.63 ns against 1.27 ns and its delay 0.31 ns longer. ``place26979`` (``sg13g2_buf_1``) drives ``net26978``, 503 of 620 um on Metal5, at 165 fF against 125 fF, for 0.15 ns more. Both nets extract at about 0.27 fF/um of routed length, against 0.205 fF/um for Metal5 in the figures. The clock gives the estimate 0.04 ns. The four ``rec_axis_tdata`` endpoints start at ``u_buffers.issue3_macro_q[1]``, an ``sg13g2_sdfrbpq_1`` that drives 865 um of wire (202 fF against 165 fF).
+
+Over the 583 endpoints with less than 1 ns of extracted slack, extraction less estimate averages +0.075 ns, with 5% of the endpoints below -0.217 ns and 5% above +0.290 ns. On ``r2`` the same figures were -0.059, -0.609 and +0.618 ns. The 0.3 ns setup margin at global route now covers all but the tail, and the worst endpoint lies in it.
+
+Slack and electrical misses over the whole design (``func`` unless noted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - corner
+     - setup (ns)
+     - TNS (ns)
+     - hold (ns)
+     - slew and capacitance misses
+   * - repair's last estimate at global route (``5_1_grt.log``, merged mode)
+     - both
+     - +0.26
+     - not reported
+     - -0.01
+     - 11
+   * - stage's report on its own route (``5_global_route.rpt``, merged mode)
+     - both
+     - -0.34
+     - -2.75
+     - not reported
+     - 69
+   * - ``5_1_grt.odb``, fresh route with the 0.3 adjustment, setup figures
+     - slow
+     - +0.217
+     - 0.00
+     - +0.092
+     - 13
+   * - ``5_1_grt.odb``, fresh route with the stage's adjustments, setup figures
+     - slow
+     - -0.229
+     - -0.50
+     - +0.125
+     - 16
+   * - ``6_final.odb``, setup figures
+     - slow
+     - +0.014
+     - 0.00
+     - -0.006
+     - 71
+   * - ``6_final.odb``, hold figures
+     - fast
+     - +2.346
+     - 0.00
+     - -0.029
+     - 5
+   * - sign-off extraction
+     - slow
+     - -0.277
+     - -0.63
+     - +0.001
+     - 51
+   * - sign-off extraction
+     - fast
+     - +2.277
+     - 0.00
+     - -0.051
+     - 15
+
+The aim at global route was sign-off slack within about 0.15 ns of the estimate there and no slew or capacitance miss before the ECO round. ``r3`` meets neither. Sign-off's extraction reads -0.277 ns with TNS -0.63 ns on four endpoints (``r2`` -2.399 ns and -70.88 ns), 0.54 ns below the repair's last estimate and 0.29 ns below the estimate of ``6_final.odb``. It has 51 slew misses at the slow corner and 15 at the fast corner (``r2`` 240 and 30), and no capacitance miss. Hold is met at the slow corner, and at the fast corner the worst is -0.051 ns at the ``rec_axis_tvalid`` port.
+
+Two fresh global routes of the same ``5_1_grt.odb`` differ by 0.45 ns in worst setup, so an estimate at global route is only as close to sign-off as its route is to the routed wire. The misses arose after the repair. The stage routes again once its repair is done and inserts antenna diodes, and its report on that route already lists 68 slew misses and one capacitance miss. They include every large miss of the extraction: ``A_DIN[26]`` of ``g_rec[2]`` and ``g_rec[3]``, ``A_BIST_ADDR[7]`` of ``g_rpl[4]``, and the input pins of ``fanout28073`` and of the diodes from ``ANTENNA_114`` on, against their 2.5 ns limit. The repair's last read had 11, all on ``A_BIST_DIN`` pins, and seven of them remain in the extraction.
+
+Hold of the 2,284 timed macro inputs of ``r3``, each against its own slack on the extraction at the same corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - corner
+     - worst (ns)
+     - extraction worst (ns)
+     - estimate kinder by over 0.05 ns
+     - estimate kinder by over 0.15 ns
+     - kinder by up to (ns)
+     - estimate harsher by over 0.15 ns
+     - harsher by up to (ns)
+   * - setup figures
+     - slow
+     - -0.006
+     - +0.001
+     - 1,765
+     - 1,213
+     - 0.601
+     - 47
+     - 0.386
+   * - hold figures
+     - slow
+     - -0.044
+     - +0.001
+     - 12
+     - 0
+     - 0.099
+     - 1,443
+     - 0.957
+   * - hold figures
+     - fast
+     - -0.029
+     - -0.024
+     - 0
+     - 0
+     - 0.037
+     - 316
+     - 0.446
+
+On ``r2`` the hold figures were kinder by more than 0.15 ns on 101 inputs at the slow corner, 97 of them behind ``clkbuf_macro_1_delay``. With the long macro branches now driven by buffers none is, and the input they flatter most is the aligner's ``B_ADDR[0]`` (0.099 ns). The other way, the hold figures read up to 0.957 ns less hold slack than the extraction at the slow corner (``A_BIST_ADDR[4]`` of coefficient macro 1), so the hold pass at global route repairs for more delay than the routed layout needs.
+
+Raising Metal4 and Metal5 by 3% in the setup figures (``variable setup_capacitance {0.145 0.165 0.201 0.211 0.140}``) brings spine to spine to 1.00 and spine to outside to 0.98. On ``6_final.odb`` it moves the estimate from +0.014 to -0.047 ns and the worst path from +0.455 to +0.366 ns, which closes less than 0.1 ns of that path's 0.73 ns. ``wire_rc.tcl`` is unchanged.
+
+Not measured were the merged, ``jtag`` and ``scan`` modes on the extraction, the typical corner, and sign-off after the ECO round, which had not run. The stage's own route cannot be timed again in a session, since an estimate after ``read_guides`` carries no wire, so its estimate is known only from the stage's report in the merged mode.
