@@ -851,7 +851,7 @@ Per class, extraction over estimate, on ``r3``:
      - 0.87
      - 0.91
 
-Every class reads within 0.03 of ``r2``, so the figures fitted to one layout hold for the next. A fit by layer of ``r3``'s extraction to its routed lengths gives 0.132, 0.152, 0.183, 0.193 and 0.128 fF/um from Metal2 to TopMetal1, 0.44 ohm/um and 20 ohm per cut, within 4% of ``r2``. Spine to spine is still 3% kinder for setup in capacitance, and Metal4 and Metal5 carry 84% of its estimate. Per um of the global route the extraction stays below the setup figures on every layer (Metal5 0.196 against 0.205 fF/um), so the 3% lies in the vias and pin access of these nets, which have 20.6 routed cuts each against 12.6 in the global route. Its resistance is 19% above the extraction. One net in twenty of the spine and tower classes has 1.24 to 1.28 times its estimated capacitance (1.25 to 1.33 on ``r2``). With the hold figures every class but round a tower (0.93) reads below the extraction, as on ``r2``.
+In setup capacitance every class reads within 0.03 of ``r2``, so the figures fitted to one layout hold for the next. A fit by layer of ``r3``'s extraction to its routed lengths gives 0.132, 0.152, 0.183, 0.193 and 0.128 fF/um from Metal2 to TopMetal1, 0.44 ohm/um and 20 ohm per cut, within 4% of ``r2``. Spine to spine is still 3% kinder for setup in capacitance, and Metal4 and Metal5 carry 84% of its estimate. Per um of the global route the extraction stays below the setup figures on every layer (Metal5 0.196 against 0.205 fF/um), so the 3% lies in the vias and pin access of these nets, which have 20.6 routed cuts each against 12.6 in the global route. Its estimated resistance is 24% above the extraction. One net in twenty of the spine and tower classes has 1.24 to 1.28 times its estimated capacitance (1.25 to 1.33 on ``r2``). With the hold figures every class but round a tower (0.93) reads below the extraction, as on ``r2``.
 
 The 20 worst setup endpoints of sign-off's extraction of ``r3`` (``func``, slow corner), with data arrival and slack in ns:
 
@@ -883,7 +883,7 @@ endpoint                                            arrival  arrival  arrival   
 
 The worst path reads +0.455 ns on the setup figures and -0.277 ns on the extraction. Its data path is 0.67 ns longer on the extraction, mostly in two nets on Metal5 driven by small cells. ``_118400_`` (``sg13g2_nand4_1``) drives ``_038658_``, 298 um routed with 280 um on Metal5, at 82 fF against 62 fF estimated, so its slew is 1.63 ns against 1.27 ns and its delay 0.31 ns longer. ``place26979`` (``sg13g2_buf_1``) drives ``net26978``, 503 of 620 um on Metal5, at 165 fF against 125 fF, for 0.15 ns more. Both nets extract at about 0.27 fF/um of routed length, against 0.205 fF/um for Metal5 in the figures. The clock gives the estimate 0.04 ns. The four ``rec_axis_tdata`` endpoints start at ``u_buffers.issue3_macro_q[1]``, an ``sg13g2_sdfrbpq_1`` that drives 865 um of wire (202 fF against 165 fF).
 
-Over the 583 endpoints with less than 1 ns of extracted slack, extraction less estimate averages +0.075 ns, with 5% of the endpoints below -0.217 ns and 5% above +0.290 ns. On ``r2`` the same figures were -0.059, -0.609 and +0.618 ns. The 0.3 ns setup margin at global route now covers all but the tail, and the worst endpoint lies in it.
+Over the 583 endpoints with less than 1 ns of extracted slack, extraction less setup figures averages +0.075 ns, with 5% of the endpoints below -0.217 ns and 5% above +0.290 ns. On ``r2`` the same figures were -0.059, -0.609 and +0.618 ns. The 0.3 ns setup margin at global route now covers all but the tail, and the worst endpoint lies in it.
 
 Slack and electrical misses over the whole design (``func`` unless noted):
 
@@ -944,10 +944,16 @@ Slack and electrical misses over the whole design (``func`` unless noted):
      - 0.00
      - -0.051
      - 15
+   * - sign-off extraction, merged mode (first report of ``6_0_eco.log``)
+     - both
+     - -0.28
+     - -0.63
+     - -0.03
+     - 51
 
-The aim at global route was sign-off slack within about 0.15 ns of the estimate there and no slew or capacitance miss before the ECO round. ``r3`` meets neither. Sign-off's extraction reads -0.277 ns with TNS -0.63 ns on four endpoints (``r2`` -2.399 ns and -70.88 ns), 0.54 ns below the repair's last estimate and 0.29 ns below the estimate of ``6_final.odb``. It has 51 slew misses at the slow corner and 15 at the fast corner (``r2`` 240 and 30), and no capacitance miss. Hold is met at the slow corner, and at the fast corner the worst is -0.051 ns at the ``rec_axis_tvalid`` port.
+The aim at global route was sign-off slack within about 0.15 ns of the estimate there and no slew or capacitance miss before the ECO round. ``r3`` meets neither. Sign-off's extraction reads -0.277 ns with TNS -0.63 ns on four endpoints (``r2`` -2.399 ns and -70.88 ns), 0.29 ns below the estimate of ``6_final.odb``. In the merged mode the ECO round reads -0.28 ns on the extraction, 0.54 ns below the repair's last estimate. The extraction has 51 slew misses at the slow corner and 15 at the fast corner (``r2`` 240 and 30), and no capacitance miss. Hold is met at the slow corner, and at the fast corner the worst is -0.051 ns at the ``rec_axis_tvalid`` port.
 
-Two fresh global routes of the same ``5_1_grt.odb`` differ by 0.45 ns in worst setup, so an estimate at global route is only as close to sign-off as its route is to the routed wire. The misses arose after the repair. The stage routes again once its repair is done and inserts antenna diodes, and its report on that route already lists 68 slew misses and one capacitance miss. They include every large miss of the extraction: ``A_DIN[26]`` of ``g_rec[2]`` and ``g_rec[3]``, ``A_BIST_ADDR[7]`` of ``g_rpl[4]``, and the input pins of ``fanout28073`` and of the diodes from ``ANTENNA_114`` on, against their 2.5 ns limit. The repair's last read had 11, all on ``A_BIST_DIN`` pins, and seven of them remain in the extraction.
+Two fresh global routes of the same ``5_1_grt.odb`` differ by 0.45 ns in worst setup, so an estimate at global route is only as close to sign-off as its route is to the routed wire. The misses arose after the repair. The stage routes again once its repair is done and inserts antenna diodes, and its report on that route already lists 68 slew misses and one capacitance miss. They include 47 of the extraction's 51 and every large one: ``A_DIN[26]`` of ``g_rec[2]`` and ``g_rec[3]``, ``A_BIST_ADDR[7]`` of ``g_rpl[4]``, and the input pins of ``fanout28073`` and of the diodes from ``ANTENNA_114`` on, against their 2.5 ns limit. The repair's last read had 11, all on ``A_BIST_DIN`` pins, and seven of them remain in the extraction.
 
 Hold of the 2,284 timed macro inputs of ``r3``, each against its own slack on the extraction at the same corner:
 
@@ -995,4 +1001,4 @@ On ``r2`` the hold figures were kinder by more than 0.15 ns on 101 inputs at the
 
 Raising Metal4 and Metal5 by 3% in the setup figures (``variable setup_capacitance {0.145 0.165 0.201 0.211 0.140}``) brings spine to spine to 1.00 and spine to outside to 0.98. On ``6_final.odb`` it moves the estimate from +0.014 to -0.047 ns and the worst path from +0.455 to +0.366 ns, which closes less than 0.1 ns of that path's 0.73 ns. ``wire_rc.tcl`` is unchanged.
 
-Not measured were the merged, ``jtag`` and ``scan`` modes on the extraction, the typical corner, and sign-off after the ECO round, which had not run. The stage's own route cannot be timed again in a session, since an estimate after ``read_guides`` carries no wire, so its estimate is known only from the stage's report in the merged mode.
+Not measured were the ``jtag`` and ``scan`` modes on the extraction, the typical corner, and sign-off after the ECO round, which had not finished when this record was written. The stage's own route cannot be timed again in a session, since an estimate after ``read_guides`` carries no wire, so its estimate is known only from the stage's report in the merged mode.
