@@ -135,7 +135,7 @@ The stage ran again from the same tree with the hold pass bounded to two passes 
 
 The pin that stalled the hold pass is driven straight from ``u_buffers.rpl_addr_q[36]``, whose output also feeds the scan data pin of ``rpl_addr_q[44]``, and after the tree it read hold +0.053 ns at the fast corner on placement parasitics (``report_checks -path_delay min`` on ``4_cts.odb``).
 
-The pass did not stall on it. ``repair_timing -hold`` in this OpenROAD counts each endpoint it visits as one pass, so with 646 failing endpoints both ``-max_iterations 300`` and ``-max_passes 2`` allow a single sweep, and the iteration column of its log counts endpoints. The sweep visited the pin once and put one ``sg13g2_dlygate4sd3_1`` on the load side (``hold30958`` in ``5_1_grt.odb``), which took it from -0.799 ns to -0.225 ns. The rest of the sweep repaired endpoints between 0 and the 0.05 ns margin, which TNS does not count, and its buffer column restarts from 1 whenever an insertion is backed out, so the log's 131 hold buffers are about 464 in the database. The pin needs about 0.85 ns at the slow corner: the macro's hold time there is 0.83 to 0.92 ns, the pass adds 0.15 ns of uncertainty, and on the routed clock the macro is clocked 0.24 ns after its address register, where the tree had set a lead of 0.78 ns on placement parasitics. On a copy of the tree database with the stage's route, one delay cell at the pin leaves -0.231 ns and two give +0.492 ns, with 7.0 ns of setup left. The ECO round now gives each hold endpoint that its repair leaves a delay cell of its own, and a sweep loop at global route is left for a later run, since each sweep takes about 20 minutes on the whole design.
+The pass did not stall on it. ``repair_timing -hold`` in this OpenROAD counts each endpoint it visits as one pass, so with 646 failing endpoints both ``-max_iterations 300`` and ``-max_passes 2`` allow a single sweep, and the iteration column of its log counts endpoints. The sweep visited the pin once and put one ``sg13g2_dlygate4sd3_1`` on the load side (``hold30958`` in ``5_1_grt.odb``), which took it from -0.799 ns to -0.225 ns. The rest of the sweep repaired endpoints between 0 and the 0.05 ns margin, which TNS does not count, and its buffer column restarts from 1 whenever an insertion is backed out, so the log's 131 hold buffers are about 464 in the database. The pin needs about 0.85 ns at the slow corner: the macro's hold time there is 0.83 to 0.92 ns, the pass adds 0.15 ns of uncertainty, and on the routed clock the macro is clocked 0.24 ns after its address register, where the tree had set a lead of 0.78 ns on placement parasitics. On a copy of the tree database with the stage's route, one delay cell at the pin leaves -0.231 ns and two give +0.492 ns, with 7.0 ns of setup left. The ECO round now gives each hold endpoint that its repair leaves a delay cell of its own, and a loop of sweeps at global route, which would add the time of a sweep over the whole design for each round, is left for a later run.
 
 The detailed route began with 19,869 violations at its first iteration and had none after the fifth, 18 minutes in, against 29 iterations for ``r2``. Its antenna check then found 36 nets, and the antenna round was running when this record was written. The ECO round, sign-off and the own checks have not run, so ``r3`` has no figure at sign-off yet.
 
