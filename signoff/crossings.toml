@@ -94,9 +94,3 @@ from = ["rst_sample_n", "apb_presetn"]
 modes = ["shift", "capture"]
 reason = "test_mode passes each port straight through its reset_sync so that the tester controls the resets. The port then clears every register that it resets, in either domain, and reaches the bridge's reset-state logic as data. The SDC bounds it with set_max_delay and cuts its hold and removal checks, so the tester must change it only while the clocks are stopped."
 
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["shift", "capture"]
-reason = "a chain that ends on an apb_pclk or jtag_tck flip-flop reaches its scan_out port, which the SDC times against clk_sample; the tester reads scan_out only in shift, where the three clock ports carry one waveform and the SDC times the path for setup and hold"
