@@ -1,7 +1,7 @@
 Third full pass, run r3
 =======================
 
-Run ``r3`` is the first full run with the closure changes made after ``r2``. It runs ``make signoff FLOW_VARIANT=r3 FLOW_CORES=8 JOBS=8 SIGNOFF_FLAGS=--record`` in one clean checkout, and it was still running when this record was written.
+Run ``r3`` is the first full run with the closure changes made after ``r2``. It ran ``make signoff FLOW_VARIANT=r3 FLOW_CORES=8 JOBS=8 SIGNOFF_FLAGS=--record`` in one clean checkout, resumed by the same command after the machine was stopped during its antenna round, and reached a whole sign-off run and every own check. Its sign-off failed on three real misses, all at the clock tree or in the configuration, with setup, hold, IR drop, DRC and LVS clean.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +137,62 @@ The pin that stalled the hold pass is driven straight from ``u_buffers.rpl_addr_
 
 The pass did not stall on it. ``repair_timing -hold`` in this OpenROAD counts each endpoint it visits as one pass, so with 646 failing endpoints both ``-max_iterations 300`` and ``-max_passes 2`` allow a single sweep, and the iteration column of its log counts endpoints. The sweep visited the pin once and put one ``sg13g2_dlygate4sd3_1`` on the load side (``hold30958`` in ``5_1_grt.odb``), which took it from -0.799 ns to -0.225 ns. The rest of the sweep repaired endpoints between 0 and the 0.05 ns margin, which TNS does not count, and its buffer column restarts from 1 whenever an insertion is backed out, so the log's 131 hold buffers are about 464 in the database. The pin needs about 0.85 ns at the slow corner: the macro's hold time there is 0.83 to 0.92 ns, the pass adds 0.15 ns of uncertainty, and on the routed clock the macro is clocked 0.24 ns after its address register, where the tree had set a lead of 0.78 ns on placement parasitics. On a copy of the tree database with the stage's route, one delay cell at the pin leaves -0.231 ns and two give +0.492 ns, with 7.0 ns of setup left. The ECO round now gives each hold endpoint that its repair leaves a delay cell of its own, and a loop of sweeps at global route, which would add the time of a sweep over the whole design for each round, is left for a later run.
 
-The detailed route began with 19,869 violations at its first iteration and had none after the fifth, 18 minutes in, against 29 iterations for ``r2``. Its antenna check then found 36 nets, and the antenna round was running when this record was written. The ECO round, sign-off and the own checks have not run, so ``r3`` has no figure at sign-off yet.
+The detailed route began with 19,869 violations at its first iteration and had none after the fifth, 18 minutes in, against 29 iterations for ``r2``. Its antenna check then found 36 nets, then 6 and then 1, each round routed to no violation, and the last check found none.
+
+ECO round and sign-off
+----------------------
+
+The flow's own extraction of the routed layout read setup +0.31 ns, 26 slew misses and no capacitance miss (``6_finish.rpt``, merged mode). Sign-off's extraction of the same layout, which the ECO round reads, gave setup -0.28 ns (TNS -0.63 ns), hold -0.03 ns and 51 slew misses, against -2.40 ns, TNS -70.9 ns and 240 slew and capacitance misses for ``r2``. The round then had little to do: 34 buffers on overloaded nets (23 at macro inputs), 8 cells resized for setup on 3 endpoints, 26 hold buffers for 29 endpoints, no endpoint left for a delay cell of its own, and 131 nets routed again. It read setup +0.26 ns and hold +0.05 ns at its end, with 4 pins 0.04 ns over the slew limit on its own estimate.
+
+.. list-table:: Sign-off of ``r3``, worst over every mode
+   :header-rows: 1
+
+   * - check
+     - ``r2``
+     - ``r3``
+   * - setup, slow corner
+     - -0.159 ns
+     - +0.248 ns (``u_decoder.first_mantissa_q[8]``)
+   * - hold
+     - -0.846 ns (``shift``, slow corner)
+     - +0.043 ns (fast corner)
+   * - slew and capacitance
+     - 4 and 1 pins
+     - none
+   * - fanout
+     - not among the misses
+     - ``clkbuf_0_jtag_tck`` drives 16 clock buffers against 8, every mode and corner
+   * - port skew, ``clk_sample``
+     - 0.587 ns
+     - 0.543 ns, 137 of 580 port registers over 0.5 ns
+   * - crossings
+     - ``scan_out`` behind delay cells
+     - the entry into ``scan_out`` matches nothing
+   * - DRC
+     - 4 M2.b, 1 NW.b1
+     - none (862 rules of the kit's deck)
+   * - LVS
+     - clean
+     - clean
+   * - IR drop at the workload's power
+     - 0.63% at 109.4 mW
+     - 0.66% at 111.1 mW
+   * - stitch share, routed
+     - 3.18%
+     - 2.79% (0.53% scan-only, 2.26% added)
+   * - BIST power over the workload's
+     - 1.048 (``r1``)
+     - 0.990, IR 0.63% at 109.9 mW
+
+Every own check passed: utilization 51.94% by the plan at the floorplan, the chain trace and balance (28 items), the flush of all 12 chains, one capture on each clock with no mismatch among 24,267 compared bits, the four-state reset run, TopMetal2 spacing and the BIST power. The verdict was SIGNOFF FAIL: the pending rows for setup, hold, M2.b and NW.b1 no longer covered a miss, which sign-off counts as a failure, and crossings, clocks and electrical were open on their rows.
+
+Each of the three misses has its cause:
+
+- Port skew. Sign-off holds each port register within 0.5 ns of the mean arrival of all registers of its clock (2.058 ns at the slow corner), not of the port registers alone. The record ready and replay stream subtrees were tapped where the flow's estimate put their mean at that mean, and on the extraction they came 0.49 and 0.52 ns early (``skid_data_q`` at 1.533 ns on average, ``port_count_q`` at 1.548 ns), so 137 registers fell outside. The capture registers, on the ordinary tree, lay between 1.936 and 2.334 ns and passed.
+- Fanout. With trunk buffers 400 um apart, no level of the small ``jtag_tck`` tree was long enough for a buffer, so its root drove the 16 buffers of level 4 directly.
+- Crossings. Every chain ends on a ``clk_sample`` flip-flop, as the specification requires and the restitch orders them, so nothing crosses into ``scan_out`` and the entry written for ``r2``'s chains matched nothing.
+
+The ECO round now splits clock nets over 8 loads and brings each port subtree to its clock's register mean on the extraction with buffers ahead of its root (0160fe6). The tap net loses its extracted wire once a buffer is on it, so its wire delays are annotated from the extraction for the round. On ``r3``'s routed layout the record ready subtree then moves from 1.675 to 2.169 ns against 2.160 ns and the replay stream subtree from 1.641 to 2.128 ns, four buffers each, in the round's merged mode. The scan_out entry is dropped from the crossing list. Run ``r3b`` repeats ``r3``'s ECO round with these changes on the same routed layout.
 
 Run r4
 ------

@@ -130,13 +130,13 @@ Each row is one run of the flow on the full design at ``TAPS`` = 4, at the slow 
    * - ``r3``
      - 1570076 to the tree, 41238bc from global route
      - 3056.16 x 2037.42
-     - detailed route (no router violation; antenna round running)
-     - +0.26 (estimate, new wire figures)
-     - -
-     - -0.01 (estimate)
+     - sign-off after the ECO round (FAIL: port skew, one clock fanout, a stale crossing entry)
+     - +0.248
+     - 0.00
+     - +0.043
      - 0
-     - -
-     - -
+     - 0
+     - 1,193,080
      - *Third full pass, run r3*
    * - ``r4``
      - 3a5fc70
