@@ -4,30 +4,32 @@
 
 ![routed gnss_rre](doc/figures/final.png)
 
-The picture is the routed design of run `r2` after its ECO round (3056.16 x 2037.42 um, drawn by `scripts/plot_layout.py`, fill cells left out): the two macro towers in blue with their pin edges in red facing the spines, standard cells in green, and the PLL keep-out at the north-east corner in pink.
+The picture is the routed design of run `r3` after its ECO round (3056.16 x 2037.42 um, drawn by `scripts/plot_layout.py`, fill cells left out): the two macro towers in blue with their pin edges in red facing the spines, standard cells in green, and the PLL keep-out at the north-east corner in pink.
 
 ## Status
 
 The design is not signed off. The die is fixed at 3056.16 x 2037.42 um (3:2), the outline that 52% utilization gives for the measured cell area with the scan flip-flops (0.937 mm2) and the macros (2.084 mm2), with the keep-out of one fifth of the width by one quarter of the height at the north-east corner. The RTL was frozen at 65b9e62, and two changes came after the freeze, each for a finding of run `r2` (`runs/rtl_freeze.rst`): the coefficient taps are interleaved over the two macros, and `rec_axis_tready` only selects between next values formed from registers.
 
-Run `r2` is the last run that reached sign-off. It went from the sources through GDS, one timing ECO round and a whole `signoff run` in all five modes at three corners, and failed with 22 checks passed (`runs/r2.rst`). Its misses, with the changes that answer them, are in `signoff/pending`. Run `r3` takes both RTL changes and the flow's changes since `r2` (`runs/r3.rst`): wire figures fitted to sign-off's extraction, a repair at global route on its own route, the merged mode's port budgets, port registers on clock subtrees of their own, the chains ordered again on the built tree, and the row and pin fixes for the DRC markers. It reached detailed routing, which cleared every router violation in five iterations: after the tree the chains read 2.97% of the wire by pin boxes, and global routing ended with no overflow at setup +0.26 ns and hold -0.01 ns on the new estimate, after a hold pass that first stalled and is now bounded. Run `r4` adds the capture registers beside their pins, which brought their clock spread from 0.815 ns in `r3` to 0.009 ns, and had reached global routing. Neither run has reached the ECO round or sign-off.
+Run `r3` is the last run that reached sign-off (`runs/r3.rst`). It went from the sources through GDS, one timing ECO round and a whole `signoff run` in all five modes at three corners, and every own check passed. Setup and hold are met in every mode and corner, with no slew or capacitance miss, DRC and LVS are clean, and the IR drop, stitch share and BIST power are within their limits. The run failed on three misses that the flow has since answered: two port clock subtrees came 0.49 and 0.52 ns before the clock's register mean on the extraction (port skew 0.543 ns against 0.5 ns), the `jtag_tck` root drove 16 clock buffers against a fanout of 8, and the crossing entry written for `r2`'s chains into `scan_out` matched nothing. Its verdict was SIGNOFF FAIL, partly because four pending rows no longer covered a miss. Run `r4` carries the capture registers placed beside their pins and the new ECO round, and had not reached sign-off when this was written.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| record throughput | 1.0 sample per cycle | 1.0 | bench `test=workload`, bd24e31 |
-| replay throughput | 1.0 sample per cycle | 1.0 | bench `test=workload`, bd24e31 |
-| replay start to first DAC sample | at most 18 cycles, identical every run | 11 in every replaying run | bench, bd24e31 |
-| bench runs | all pass | 16 of 16 items (11 runs, the interleaved coefficient map's `coef_map` among them) | `make bench`, clean clone of 53cc7bc |
+| record throughput | 1.0 sample per cycle | 1.0 | bench `test=workload`, sign-off of `r3` |
+| replay throughput | 1.0 sample per cycle | 1.0 | bench `test=workload`, sign-off of `r3` |
+| replay start to first DAC sample | at most 18 cycles, identical every run | 11 in every replaying run | bench, sign-off of `r3` |
+| bench runs | all pass | 16 of 16 items (11 runs, the interleaved coefficient map's `coef_map` among them) | sign-off of `r3` |
 | mutants | 85% of 30 and 70% of 20 in control logic | 93.3% (28 of 30) and 95% (19 of 20) | `make mutants`, clean clone of cb91913 |
-| coverage | 90% of lines and branches | 100% and 100%, six unreachable points excluded with reasons | `make coverage`, clean clone of cb91913 |
-| gate-level runs | every run on both netlists, BIST of all 15 macros, IDCODE and BYPASS | pass, from three random starts and from all ones | sign-off of `r2` |
-| utilization at RTL freeze (cells and macros over core less keep-out) | 52% | 51.94% (sign-off's whole-core count 49.39%) | `make utilization-freeze`, `r2` |
-| setup, every mode and corner | met | -0.159 ns in `func`, `bist`, `jtag` at the slow corner (3 endpoints); met in `shift` and `capture` | sign-off of `r2` |
-| hold, every mode and corner | met | -0.846 ns in `shift` on one flop that the ECO round resized; met elsewhere, +0.028 ns at the fast corner | sign-off of `r2` |
-| static IR drop | 1.6% per rail at the workload's power | 0.63% at 109.4 mW | sign-off of `r2` |
-| DRC and LVS | clean | LVS clean; 4 M2.b markers on the north edge and 1 NW.b1 marker in tower B | sign-off of `r2` |
-| scan chains | 12, balanced to one flop, stitching under 3% of routed wire | 700 and 701 flops; 3.18% routed in `r2`; 2.97% by pin boxes after the tree in `r3`, not yet routed | `make scan-check`, `r2`; `check_scan.py --estimate hpwl`, `r3` |
-| scan shift simulation of the final netlist | every chain flushes at its defined length | pass, 12 chains | `make scan-shift`, `r2` |
+| coverage | 90% of lines and branches | 100% and 100%, six unreachable points excluded with reasons | sign-off of `r3` |
+| gate-level runs | every run on both netlists, BIST of all 15 macros, IDCODE and BYPASS | pass, 22 items | sign-off of `r3` |
+| utilization at RTL freeze (cells and macros over core less keep-out) | 52% | 51.94% (sign-off's whole-core count 49.39%) | `make utilization-freeze`, `r3` |
+| setup, every mode and corner | met | +0.248 ns (`func`, `bist`, `jtag` at the slow corner) | sign-off of `r3` |
+| hold, every mode and corner | met | +0.043 ns (fast corner) | sign-off of `r3` |
+| port skew | each port register within 0.5 ns of its clock's register mean | 0.543 ns on `clk_sample` (137 of 580 registers over) | sign-off of `r3` |
+| static IR drop | 1.6% per rail at the workload's power | 0.66% at 111.1 mW | sign-off of `r3` |
+| DRC and LVS | clean | clean, 862 rules of the kit's deck | sign-off of `r3` |
+| scan chains | 12, balanced to one flop, stitching under 3% of routed wire | 700 and 701 flops, 2.79% routed | `make scan-check`, `r3` |
+| scan shift and capture of the final netlist | every chain flushes at its length, every captured bit matches | pass, 12 chains; 24,267 bits compared, 0 mismatches | `make scan-shift`, `make scan-capture`, `r3` |
+| BIST power | at most 1.25 times the workload's | 0.990, IR 0.63% | `make bist-power`, `r3` |
 | cell count (no buffers or ties) | about 32,000 (estimate) | 45,689 at synthesis for TAPS 4, the nearest of TAPS 4 to 8; 46,733 with the RTL of `r3` | `runs/synth_taps_sweep.rst`, 0d78eda; `r3` |
 
 ## Layout of the repository
@@ -72,12 +74,10 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 
 ## Open items
 
-- Sign-off of the changes since `r2`: none of the fixes for `r2`'s misses (setup on `rec_axis_tready`, the resized flop in `shift`, slew and capacitance at the aligner, the scan ports behind delay cells, the capture port skew, the M2.b and NW.b1 markers, the stitch share) has reached sign-off. Run `r3` carries all but the capture placement.
-- Port register skew: in `r3` the capture registers were spread over 2,212 um by timing-driven placement and their clock spread read 0.815 ns after the tree, against sign-off's 0.5 ns. Placed beside their pins since 46fb390, they read 0.009 ns after the tree of `r4`; sign-off has not judged it.
-- Hold repair at global route stalled in `r3` on one macro address pin (`g_rpl[4]/A_ADDR[0]`, -0.225 ns on the smaller wire figures with 0.1 ns more at the macros), adding buffers without gain; it is now bounded, and the ECO round repairs what is left on the extraction. The cause of that one pin is not traced.
-- The routed wire against the estimate is measured on `r2` only (`runs/correlation.rst`); the table after the new figures needs `r3`'s routed layout.
+- Port skew and the `jtag_tck` fanout: the ECO round now brings each port subtree to its clock's register mean on the extraction and splits clock nets over 8 loads. On `r3`'s routed layout the two early subtrees land within 0.03 ns of the mean in the round's own timing; sign-off has not yet judged a layout with these changes. The cause lies at the tree stage, where subtrees are tapped on the flow's estimate, and is not yet fixed there.
+- Hold repair at global route makes one sweep over the failing endpoints whatever its pass bound, since the repair counts each endpoint as a pass, so a macro address pin that needs two delay cells keeps one (`runs/r3.rst`). The ECO round gives such endpoints a delay cell of its own; a loop of sweeps at global route is not yet tried.
+- The routed layout against the estimate: on `r3` the extraction reads 0.29 ns below the estimate at the end of global routing, not the 0.15 ns aimed for, and there are 51 slew misses before the ECO round (`runs/correlation.rst`, *After the new figures*). Most of the gap comes from the stage's own route and antenna diodes after its repair and from small cells driving long Metal5 nets.
 - The merged mode remains kinder than `capture` on the scan inputs whose chain head sits on `apb_pclk` (+0.632 ns against +0.392 ns in `r2`), and it does not time hold between the clocks, which `shift` checks on its one waveform.
-- The BIST run drew 1.048 times the workload's power on `r1`; `make bist-power` measures it and the IR drop at that power, and has not yet run on a final layout.
 - Two mutants survive over all modules in the mutant run of cb91913: the TAP's Capture-DR decode, which captures one state earlier within the status age the interface allows, and a replay collar's BIST activity term, whose equivalence proof did not finish in its time limit. In control logic `!block` held at 1 in a replay collar's enable survives there for the same reason, where another run proved it equivalent. All three leave every port unchanged, as the specification's collar section and the interface's JTAG section state.
-- Hand-off: `make views` builds and checks the abstract (notch drawn in OVERLAP rectangles) and the three timing models against the layout's own port timing, and `make views-commit` keeps the small views in `views/`; no release set exists, since no layout is signed off. The committed views are not yet named in `signoff/gnss_rre.toml`.
 - The chip-level TopMetal2 lines to the supply taps: VDD's outermost south strap lies north of VSS's and VSS's north strap under VDD's, so a line from the edge crosses the other rail to reach an inner tap. The specification fixes the taps on the outermost straps; this needs a decision there.
+- Hand-off and release: `make views` builds and checks the abstract (notch drawn in OVERLAP rectangles) and the three timing models against the layout's own port timing, and `make views-commit` keeps the small views in `views/`. No release set exists, since no layout is signed off, and the committed views are not yet named in `signoff/gnss_rre.toml`.
