@@ -76,7 +76,7 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 
 - Port skew and the `jtag_tck` fanout: the ECO round now brings each port subtree to its clock's register mean on the extraction and splits clock nets over 8 loads. On `r3`'s routed layout the two early subtrees land within 0.03 ns of the mean in the round's own timing; sign-off has not yet judged a layout with these changes. The cause lies at the tree stage, where subtrees are tapped on the flow's estimate, and is not yet fixed there.
 - Hold repair at global route makes one sweep over the failing endpoints whatever its pass bound, since the repair counts each endpoint as a pass, so a macro address pin that needs two delay cells keeps one (`runs/r3.rst`). The ECO round gives such endpoints a delay cell of its own; a loop of sweeps at global route is not yet tried.
-- The routed layout against the estimate: on `r3` the extraction reads 0.29 ns below the estimate at the end of global routing, not the 0.15 ns aimed for, and there are 51 slew misses before the ECO round (`runs/correlation.rst`, *After the new figures*). Most of the gap comes from the stage's own route and antenna diodes after its repair and from small cells driving long Metal5 nets.
+- The routed layout against the estimate: on `r3` the extraction before the ECO round reads setup 0.54 ns below the last estimate of the repair at global route and 0.29 ns below an estimate on the routed layout, against the 0.15 ns aimed for, and there are 51 slew misses before the ECO round (`runs/correlation.rst`, *After the new figures*). Most of the gap comes from the stage's own route and antenna diodes after its repair and from small cells driving long Metal5 nets.
 - The merged mode remains kinder than `capture` on the scan inputs whose chain head sits on `apb_pclk` (+0.632 ns against +0.392 ns in `r2`), and it does not time hold between the clocks, which `shift` checks on its one waveform.
 - Two mutants survive over all modules in the mutant run of cb91913: the TAP's Capture-DR decode, which captures one state earlier within the status age the interface allows, and a replay collar's BIST activity term, whose equivalence proof did not finish in its time limit. In control logic `!block` held at 1 in a replay collar's enable survives there for the same reason, where another run proved it equivalent. All three leave every port unchanged, as the specification's collar section and the interface's JTAG section state.
 - The chip-level TopMetal2 lines to the supply taps: VDD's outermost south strap lies north of VSS's and VSS's north strap under VDD's, so a line from the edge crosses the other rail to reach an inner tap. The specification fixes the taps on the outermost straps; this needs a decision there.
