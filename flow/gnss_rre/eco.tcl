@@ -289,6 +289,58 @@ proc overload_buffers {} {
 
 overload_buffers
 
+# Every port that switches needs a buffer of its own. The scan ports come from the stitch after the
+# floorplan has buffered the others, so in r3 each scan_in met its flop's scan input and each scan_out
+# its gate directly (24 ports).
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  lassign [geometry::rect_um [$block getCoreArea]] cx0 cy0 cx1 cy1
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set loads {}
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master getName] eq "sg13g2_antennanp"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set logic 0
+    foreach iterm [concat $loads $drivers] {
+      if {![regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+        incr logic
+      }
+    }
+    if {$logic == 0} {
+      continue
+    }
+    lassign [geometry::rect_um [$bterm getBBox]] px0 py0 px1 py1
+    set x [expr {min(max(($px0 + $px1) / 2.0, $cx0 + 5.0), $cx1 - 5.0)}]
+    set y [expr {min(max(($py0 + $py1) / 2.0, $cy0 + 5.0), $cy1 - 5.0)}]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
+        -buffer_name eco_port_buffer -net_name eco_port_net
+    } else {
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list $x $y] \
+        -buffer_name eco_port_buffer -net_name eco_port_net
+    }
+    incr count
+  }
+  utl::info FLW 929 "ECO: $count ports without a buffer of their own now have one."
+}
+
+buffer_bare_ports
+
 # the ports keep their buffers, so no repair touches a net that reaches a port: on r1 hold
 # repair put delay cells between 16 scan ports and their buffers
 set port_nets {}
