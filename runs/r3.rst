@@ -1,7 +1,7 @@
 Third full pass, run r3
 =======================
 
-Run ``r3`` is the first full run with the closure changes made after ``r2``. It ran ``make signoff FLOW_VARIANT=r3 FLOW_CORES=8 JOBS=8 SIGNOFF_FLAGS=--record`` in one clean checkout, resumed by the same command after the machine was stopped during its antenna round, and reached a whole sign-off run and every own check. Its sign-off failed on three real misses, all at the clock tree or in the configuration, with setup, hold, IR drop, DRC and LVS clean.
+Run ``r3`` is the first full run with the closure changes made after ``r2``. It ran ``make signoff FLOW_VARIANT=r3 FLOW_CORES=8 JOBS=8 SIGNOFF_FLAGS=--record`` in one clean checkout, resumed by the same command after the machine was stopped during its antenna round, and reached a whole sign-off run and every own check. Its sign-off failed on four real misses, at the clock tree, the scan ports and in the configuration, with setup, hold, IR drop, DRC and LVS clean.
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +162,9 @@ The flow's own extraction of the routed layout read setup +0.31 ns, 26 slew miss
    * - fanout
      - not among the misses
      - ``clkbuf_0_jtag_tck`` drives 16 clock buffers against 8, every mode and corner
+   * - port buffers
+     - the 14 scan ports behind delay cells passed
+     - the 12 ``scan_in`` and 12 ``scan_out`` ports meet a flop and a gate directly
    * - port skew, ``clk_sample``
      - 0.587 ns
      - 0.543 ns, 137 of 580 port registers over 0.5 ns
@@ -186,13 +189,14 @@ The flow's own extraction of the routed layout read setup +0.31 ns, 26 slew miss
 
 Every own check passed: utilization 51.94% by the plan at the floorplan, the chain trace and balance (28 items), the flush of all 12 chains, one capture on each clock with no mismatch among 24,267 compared bits, the four-state reset run, TopMetal2 spacing and the BIST power. The verdict was SIGNOFF FAIL: the pending rows for setup, hold, M2.b and NW.b1 no longer covered a miss, which sign-off counts as a failure, and crossings, clocks and electrical were open on their rows.
 
-Each of the three misses has its cause:
+Each of the four misses has its cause:
 
 - Port skew. Sign-off holds each port register within 0.5 ns of the mean arrival of all registers of its clock (2.058 ns at the slow corner), not of the port registers alone. The record ready and replay stream subtrees were tapped where the flow's estimate put their mean at that mean, and on the extraction they came 0.49 and 0.52 ns early (``skid_data_q`` at 1.533 ns on average, ``port_count_q`` at 1.548 ns), so 137 registers fell outside. The capture registers, on the ordinary tree, lay between 1.936 and 2.334 ns and passed.
 - Fanout. With trunk buffers 400 um apart, no level of the small ``jtag_tck`` tree was long enough for a buffer, so its root drove the 16 buffers of level 4 directly.
+- Port buffers. Sign-off wants a buffer or pad at each port that switches. The stitch adds the scan ports after the floorplan has buffered the others, and the ECO round of ``r2`` had put delay cells on 14 of them, which counted as buffers; since that round leaves port nets alone, none has one.
 - Crossings. Every chain ends on a ``clk_sample`` flip-flop, as the specification requires and the restitch orders them, so nothing crosses into ``scan_out`` and the entry written for ``r2``'s chains matched nothing.
 
-The ECO round now splits clock nets over 8 loads and brings each port subtree to its clock's register mean on the extraction with buffers ahead of its root (0160fe6). The tap net loses its extracted wire once a buffer is on it, so its wire delays are annotated from the extraction for the round. On ``r3``'s routed layout the record ready subtree then moves from 1.675 to 2.169 ns against 2.160 ns and the replay stream subtree from 1.641 to 2.128 ns, four buffers each, in the round's merged mode. The scan_out entry is dropped from the crossing list. Run ``r3b`` repeats ``r3``'s ECO round with these changes on the same routed layout.
+The ECO round now splits clock nets over 8 loads and brings each port subtree to its clock's register mean on the extraction with buffers ahead of its root (0160fe6). The tap net loses its extracted wire once a buffer is on it, so its wire delays are annotated from the extraction for the round. On ``r3``'s routed layout the record ready subtree then moves from 1.675 to 2.169 ns against 2.160 ns and the replay stream subtree from 1.641 to 2.128 ns, four buffers each, in the round's merged mode. The round also gives each port whose net meets logic a buffer of its own, 24 on a copy of ``r3``'s layout. The ``scan_out`` entry is dropped from the crossing list. Run ``r3b`` repeats ``r3``'s ECO round with these changes on the same routed layout.
 
 Run r4
 ------

@@ -10,7 +10,7 @@ The picture is the routed design of run `r3` after its ECO round (3056.16 x 2037
 
 The design is not signed off. The die is fixed at 3056.16 x 2037.42 um (3:2), the outline that 52% utilization gives for the measured cell area with the scan flip-flops (0.937 mm2) and the macros (2.084 mm2), with the keep-out of one fifth of the width by one quarter of the height at the north-east corner. The RTL was frozen at 65b9e62, and two changes came after the freeze, each for a finding of run `r2` (`runs/rtl_freeze.rst`): the coefficient taps are interleaved over the two macros, and `rec_axis_tready` only selects between next values formed from registers.
 
-Run `r3` is the last run that reached sign-off (`runs/r3.rst`). It went from the sources through GDS, one timing ECO round and a whole `signoff run` in all five modes at three corners, and every own check passed. Setup and hold are met in every mode and corner, with no slew or capacitance miss, DRC and LVS are clean, and the IR drop, stitch share and BIST power are within their limits. The run failed on three misses that the flow has since answered: two port clock subtrees came 0.49 and 0.52 ns before the clock's register mean on the extraction (port skew 0.543 ns against 0.5 ns), the `jtag_tck` root drove 16 clock buffers against a fanout of 8, and the crossing entry written for `r2`'s chains into `scan_out` matched nothing. Its verdict was SIGNOFF FAIL, partly because four pending rows no longer covered a miss. Run `r4` carries the capture registers placed beside their pins and the new ECO round, and had not reached sign-off when this was written.
+Run `r3` is the last run that reached sign-off (`runs/r3.rst`). It went from the sources through GDS, one timing ECO round and a whole `signoff run` in all five modes at three corners, and every own check passed. Setup and hold are met in every mode and corner, with no slew or capacitance miss, DRC and LVS are clean, and the IR drop, stitch share and BIST power are within their limits. The run failed on four misses that the flow has since answered: two port clock subtrees came 0.49 and 0.52 ns before the clock's register mean on the extraction (port skew 0.543 ns against 0.5 ns), the `jtag_tck` root drove 16 clock buffers against a fanout of 8, the 24 scan ports had no buffer, and the crossing entry written for `r2`'s chains into `scan_out` matched nothing. Its verdict was SIGNOFF FAIL, partly because four pending rows no longer covered a miss. Run `r4` carries the capture registers placed beside their pins and the new ECO round, and had not reached sign-off when this was written.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
