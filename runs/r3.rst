@@ -163,7 +163,7 @@ The flow's own extraction of the routed layout read setup +0.31 ns, 26 slew miss
      - not among the misses
      - ``clkbuf_0_jtag_tck`` drives 16 clock buffers against 8, every mode and corner
    * - port buffers
-     - the 14 scan ports behind delay cells passed
+     - 14 scan ports meet logic directly
      - the 12 ``scan_in`` and 12 ``scan_out`` ports meet a flop and a gate directly
    * - port skew, ``clk_sample``
      - 0.587 ns
@@ -193,7 +193,7 @@ Each of the four misses has its cause:
 
 - Port skew. Sign-off holds each port register within 0.5 ns of the mean arrival of all registers of its clock (2.058 ns at the slow corner), not of the port registers alone. The record ready and replay stream subtrees were tapped where the flow's estimate put their mean at that mean, and on the extraction they came 0.49 and 0.52 ns early (``skid_data_q`` at 1.533 ns on average, ``port_count_q`` at 1.548 ns), so 137 registers fell outside. The capture registers, on the ordinary tree, lay between 1.936 and 2.334 ns and passed.
 - Fanout. With trunk buffers 400 um apart, no level of the small ``jtag_tck`` tree was long enough for a buffer, so its root drove the 16 buffers of level 4 directly.
-- Port buffers. Sign-off wants a buffer or pad at each port that switches. The stitch adds the scan ports after the floorplan has buffered the others, and the ECO round of ``r2`` had put delay cells on 14 of them, which counted as buffers; since that round leaves port nets alone, none has one.
+- Port buffers. Sign-off wants a buffer or pad at each port that switches. The stitch adds the scan ports after the floorplan has buffered the others, so none has one. In ``r2`` the ECO round's hold repair had put delay cells on 10 of them, which count as buffers, and 14 failed; since the round leaves port nets alone, all 24 failed in ``r3``.
 - Crossings. Every chain ends on a ``clk_sample`` flip-flop, as the specification requires and the restitch orders them, so nothing crosses into ``scan_out`` and the entry written for ``r2``'s chains matched nothing.
 
 The ECO round now splits clock nets over 8 loads and brings each port subtree to its clock's register mean on the extraction with buffers ahead of its root (0160fe6). The tap net loses its extracted wire once a buffer is on it, so its wire delays are annotated from the extraction for the round. On ``r3``'s routed layout the record ready subtree then moves from 1.675 to 2.169 ns against 2.160 ns and the replay stream subtree from 1.641 to 2.128 ns, four buffers each, in the round's merged mode. The round also gives each port whose net meets logic a buffer of its own, 24 on a copy of ``r3``'s layout. The ``scan_out`` entry is dropped from the crossing list. Run ``r3b`` repeats ``r3``'s ECO round with these changes on the same routed layout.
