@@ -202,3 +202,41 @@ Run r4
 ------
 
 Run ``r4`` started from 3a5fc70 on the same flow with the capture registers placed beside their pins. Its tree holds the 27 capture registers within 0.009 ns of each other at the slow corner (0.170 ns from the port mean), against 0.815 ns in ``r3``, and every ``clk_sample`` interface within 0.33 ns of spread, the scan ports aside, whose chain heads and tails lie at opposite ends of their strips (``scan_out`` 0.876 ns, timed only at the test modes' 40 ns). Placed WNS read -0.955 ns, the tree's setup repair ended at 0.00 ns with 467 hold buffers, and the chains were ordered again with 647 lockups. It was in global routing when this record was written.
+
+Run r3b
+-------
+
+Run ``r3b`` took ``r3``'s routed layout (databases copied, 6_final.odb before the ECO round) and ran the ECO round and sign-off again with the clock fanout split and the port subtree balance (``make signoff FLOW_VARIANT=r3``, branch of 2f0311b with those changes and the crossing list without the ``scan_out`` entry). The round split ``clknet_0_jtag_tck`` into two buffers and put four buffers ahead of each of the record ready and replay stream subtrees, one ahead of the DAC subtree and three ahead of the replay start register.
+
+.. list-table:: Sign-off of ``r3b`` against ``r3``
+   :header-rows: 1
+
+   * - check
+     - ``r3``
+     - ``r3b``
+   * - setup, worst mode and corner
+     - +0.248 ns
+     - +0.143 ns
+   * - hold, worst mode and corner
+     - +0.043 ns
+     - +0.013 ns
+   * - port skew, ``clk_sample``, slow corner
+     - 0.543 ns, 137 of 580 over
+     - 0.202 ns (``u_capture.smp_band[0]`` at 2.29 ns, mean 2.088 ns), none over
+   * - port skew, ``jtag_tck`` and ``apb_pclk``
+     - pass
+     - 0.066 and 0.094 ns
+   * - clock fanout
+     - 16 on ``clkbuf_0_jtag_tck``
+     - none over 8
+   * - crossings
+     - the ``scan_out`` entry matches nothing
+     - every item passes
+   * - port buffers
+     - 24 scan ports
+     - 24 scan ports
+   * - DRC, LVS, IR, gate-level runs
+     - pass
+     - pass
+
+Every check but the port buffers passed. Its verdict was SIGNOFF FAIL because ``r3b`` kept ``r3``'s pending rows, under which nothing failed any more. The buffers at the scan ports came into the ECO round after ``r3b`` had started, and are first in ``r4``.
