@@ -138,6 +138,17 @@ Each row is one run of the flow on the full design at ``TAPS`` = 4, at the slow 
      - 0
      - 1,193,080
      - *Third full pass, run r3*
+   * - ``r3b``
+     - ``r3``'s routed layout, ECO round of 0160fe6
+     - 3056.16 x 2037.42
+     - sign-off after the ECO round (FAIL: 24 scan ports without a buffer, stale pending rows)
+     - +0.143
+     - 0.00
+     - +0.013
+     - 0
+     - 0
+     - -
+     - *Third full pass, run r3*
    * - ``r4``
      - 3a5fc70
      - 3056.16 x 2037.42
