@@ -39,7 +39,7 @@ VIEWS_SMALL := gnss_rre.lef $(notdir $(VIEWS_LIBERTY) $(VIEWS_SDC)) scan_chains.
 VIEWS_HANDOFF := $(VIEWS_SMALL) $(notdir $(VIEWS_SPEF)) gnss_rre.v gnss_rre.gds
 
 .PHONY: views views-lef views-liberty views-copies views-bist views-cases views-liberty-cases views-abstract-cases \
-  views-signoff views-commit views-release views-release-cases
+  views-signoff views-commit views-release views-release-cases views-notes views-notes-cases
 
 views: views-lef views-liberty views-copies views-bist
 
@@ -194,6 +194,24 @@ views-release-cases:
 	grep -q "^release_files: FAIL tests/cases/release_files/missing_lef/gnss_rre.lef missing$$" \
 		$(VIEWS_WORK)/cases/release_missing_lef.log
 	test ! -e $(VIEWS_WORK)/cases/release_missing_lef.rst
+
+# model check table of the integration notes, from the model checks of the last make views
+views-notes: $(VIEWS_WORK)/untimed.txt
+	$(PYTHON) scripts/model_check_table.py --work $(VIEWS_WORK) --run $(VIEWS_RUN) --out doc/generated/model_check.rst
+
+# the table is written from all three corners and not from two
+views-cases: views-notes-cases
+
+views-notes-cases:
+	mkdir -p $(VIEWS_WORK)/cases
+	$(PYTHON) scripts/model_check_table.py --work tests/cases/model_check/complete --run case \
+	  --out $(VIEWS_WORK)/cases/model_check.rst
+	diff tests/cases/model_check/complete.rst $(VIEWS_WORK)/cases/model_check.rst
+	! $(PYTHON) scripts/model_check_table.py --work tests/cases/model_check/missing_typ --run case \
+	  --out $(VIEWS_WORK)/cases/model_check_missing.rst > $(VIEWS_WORK)/cases/model_check_missing.log
+	grep -q "^model_check_table: FAIL tests/cases/model_check/missing_typ/liberty_check_typ.tsv missing$$" \
+	  $(VIEWS_WORK)/cases/model_check_missing.log
+	test ! -e $(VIEWS_WORK)/cases/model_check_missing.rst
 
 # the bist definition passes on the netlist's macros and stops when one is missing
 views-cases:
