@@ -538,72 +538,9 @@ The block's figures count from the edge at the clock port, as the model's arcs d
 
 ``scripts/check_liberty.py`` compares every arc on its own, for each port and data edge. The tolerance is 2% of the clock period or 20 ps, whichever is larger, which is 0.169 ns for ``clk_sample``, 0.400 ns for ``apb_pclk`` and 1.000 ns for ``jtag_tck``. The check fails if an arc differs by more, if either side has an arc that the other lacks, if a port that the mode holds constant has an arc, if a port belongs to no group, or if a file cannot be read to its end. A figure that rests on an SRAM whose view at that corner is the typical one is marked as an estimate. In run r2 every SRAM master has a view of its own at each corner (the fast one at -55 C), no port path passes through an SRAM, and the block contains no abstract, so no figure is an estimate.
 
-In run r2's hand-off every arc of the three models is within 3 ps of the block's own figure. The largest differences are on clock-to-output, where the model's table is interpolated over the load. The table gives, for each port group and corner, the largest model value and the largest block value of the group, and the largest difference between a model arc and the block's figure for the same arc.
+On the layout of run r4 every arc of the three models is within 3 ps of the block's own figure (852 arcs at each corner). The largest differences are on clock-to-output, where the model's table is interpolated over the load. The table gives, for each port group and corner, the largest model value and the largest block value of the group, and the largest difference between a model arc and the block's figure for the same arc.
 
-==============  ===============  ==============  ======  ==========  ==========  ===============  ======
-group           check            clock           corner  model (ns)  block (ns)  difference (ns)  result
-==============  ===============  ==============  ======  ==========  ==========  ===============  ======
-capture in      hold             ``clk_sample``  slow    1.294       1.294       0.000            pass
-capture in      hold             ``clk_sample``  typ     0.968       0.968       0.000            pass
-capture in      hold             ``clk_sample``  fast    0.766       0.766       0.000            pass
-capture in      setup            ``clk_sample``  slow    -0.452      -0.452      0.000            pass
-capture in      setup            ``clk_sample``  typ     -0.453      -0.453      0.000            pass
-capture in      setup            ``clk_sample``  fast    -0.431      -0.431      0.000            pass
-replay start    hold             ``clk_sample``  slow    1.187       1.187       0.000            pass
-replay start    hold             ``clk_sample``  typ     0.842       0.842       0.000            pass
-replay start    hold             ``clk_sample``  fast    0.627       0.627       0.000            pass
-replay start    setup            ``clk_sample``  slow    -1.025      -1.025      0.000            pass
-replay start    setup            ``clk_sample``  typ     -0.748      -0.748      0.000            pass
-replay start    setup            ``clk_sample``  fast    -0.588      -0.588      0.000            pass
-DAC out         clock-to-output  ``clk_sample``  slow    3.551       3.551       -0.001           pass
-DAC out         clock-to-output  ``clk_sample``  typ     2.301       2.302       -0.001           pass
-DAC out         clock-to-output  ``clk_sample``  fast    1.598       1.598       -0.001           pass
-rec stream in   hold             ``clk_sample``  slow    1.234       1.234       0.000            pass
-rec stream in   hold             ``clk_sample``  typ     0.871       0.871       0.000            pass
-rec stream in   hold             ``clk_sample``  fast    0.702       0.702       0.000            pass
-rec stream in   setup            ``clk_sample``  slow    0.784       0.784       0.000            pass
-rec stream in   setup            ``clk_sample``  typ     0.350       0.350       0.000            pass
-rec stream in   setup            ``clk_sample``  fast    0.120       0.120       0.000            pass
-rec stream out  clock-to-output  ``clk_sample``  slow    3.686       3.689       -0.003           pass
-rec stream out  clock-to-output  ``clk_sample``  typ     2.353       2.356       -0.003           pass
-rec stream out  clock-to-output  ``clk_sample``  fast    1.639       1.639       -0.003           pass
-rpl stream in   hold             ``clk_sample``  slow    1.477       1.477       0.000            pass
-rpl stream in   hold             ``clk_sample``  typ     1.037       1.037       0.000            pass
-rpl stream in   hold             ``clk_sample``  fast    0.787       0.787       0.000            pass
-rpl stream in   setup            ``clk_sample``  slow    0.590       0.590       0.000            pass
-rpl stream in   setup            ``clk_sample``  typ     0.211       0.211       0.000            pass
-rpl stream in   setup            ``clk_sample``  fast    0.039       0.039       0.000            pass
-rpl stream out  clock-to-output  ``clk_sample``  slow    3.275       3.275       0.000            pass
-rpl stream out  clock-to-output  ``clk_sample``  typ     2.121       2.122       0.000            pass
-rpl stream out  clock-to-output  ``clk_sample``  fast    1.476       1.476       0.000            pass
-APB in          hold             ``apb_pclk``    slow    0.247       0.247       0.000            pass
-APB in          hold             ``apb_pclk``    typ     0.191       0.191       0.000            pass
-APB in          hold             ``apb_pclk``    fast    0.152       0.152       0.000            pass
-APB in          setup            ``apb_pclk``    slow    2.362       2.362       0.000            pass
-APB in          setup            ``apb_pclk``    typ     1.334       1.334       0.000            pass
-APB in          setup            ``apb_pclk``    fast    0.830       0.830       0.000            pass
-APB out         clock-to-output  ``apb_pclk``    slow    1.614       1.616       -0.002           pass
-APB out         clock-to-output  ``apb_pclk``    typ     1.026       1.028       -0.002           pass
-APB out         clock-to-output  ``apb_pclk``    fast    0.689       0.691       -0.002           pass
-JTAG in         hold             ``jtag_tck``    slow    0.359       0.359       0.000            pass
-JTAG in         hold             ``jtag_tck``    typ     0.266       0.266       0.000            pass
-JTAG in         hold             ``jtag_tck``    fast    0.188       0.188       0.000            pass
-JTAG in         setup            ``jtag_tck``    slow    1.476       1.476       0.000            pass
-JTAG in         setup            ``jtag_tck``    typ     0.873       0.873       0.000            pass
-JTAG in         setup            ``jtag_tck``    fast    0.533       0.533       0.000            pass
-JTAG out        clock-to-output  ``jtag_tck``    slow    3.112       3.114       -0.001           pass
-JTAG out        clock-to-output  ``jtag_tck``    typ     1.926       1.927       -0.002           pass
-JTAG out        clock-to-output  ``jtag_tck``    fast    1.233       1.234       -0.002           pass
-resets          setup            ``apb_pclk``    slow    0.128       0.128       0.000            pass
-resets          setup            ``apb_pclk``    typ     0.043       0.043       0.000            pass
-resets          setup            ``apb_pclk``    fast    0.005       0.005       0.000            pass
-resets          setup            ``clk_sample``  slow    -1.888      -1.888      0.000            pass
-resets          setup            ``clk_sample``  typ     -1.283      -1.283      0.000            pass
-resets          setup            ``clk_sample``  fast    -0.935      -0.935      0.000            pass
-test ports      no arc                           slow    none        none                         pass
-test ports      no arc                           typ     none        none                         pass
-test ports      no arc                           fast    none        none                         pass
-==============  ===============  ==============  ======  ==========  ==========  ===============  ======
+.. include:: generated/model_check.rst
 
 The models are written after the extraction has been read a second time. The port delays of ``func`` ask for arrivals while the 20 fF loads are set, and the nets keep the reduced parasitic model of that moment. Without the second read, every clock-to-output table counted the 20 fF twice, which in run r2 put ``dac_i[0]`` at 3.37 ns at the slow corner against the flat layout's 3.28 ns.
 
@@ -614,39 +551,37 @@ The models assume ideal edges at the ports. With an ``sg13g2_buf_4`` on every in
 Checks on the layout
 ====================
 
-Run r2 took the frozen RTL (65b9e62) to GDS, ran the timing ECO round and then one whole ``signoff run`` and the project's own checks on the ECO round's layout, which is the current hand-off. Its verdict is SIGNOFF FAIL with 22 checks passed, so it is not a released layout. The run, its commits and the causes of its misses are in *Second full pass with the timing ECO, run r2*.
+Run r4 took the current RTL and flow from an empty build to GDS, ran the timing ECO round and then one whole ``signoff run`` and the project's own checks on the ECO round's layout, which is the current hand-off. Its verdict is SIGNOFF FAIL on hold and port skew, so it is not a released layout. The run and the causes of its misses are in *Fourth full pass, run r4*.
 
 .. list-table::
    :header-rows: 1
 
    * - area
-     - result in run r2
+     - result in run r4
    * - function
-     - bench (15 items), coverage (100% of lines and branches), mutants (86.7%, 90% in control logic) and equivalence pass. Record and replay move 1.0 sample per cycle, and the replay latency is 11 cycles in every run
+     - bench (16 items), coverage (100% of lines and branches), mutants and equivalence pass. Record and replay move 1.0 sample per cycle, and the replay latency is 11 cycles in every run
    * - routed netlist in simulation
-     - 20 of 20 cases pass, with BIST on all 15 macros and IDCODE and BYPASS read back
+     - 22 of 22 items pass, with BIST on all 15 macros and IDCODE and BYPASS read back
    * - setup and hold
-     - setup misses by 0.159 ns at the slow corner in ``func``, ``bist`` and ``jtag`` on 3 endpoints, from ``rec_axis_tready`` into ``u_buffers.rec_axis_tdata``, and hold misses by 0.846 ns in ``shift`` on ``u_regfile.addr_q[3]``. Output hold is at least +0.130 ns and recovery and removal at least +0.169 ns in every mode
+     - setup is met in every mode and corner, by +0.122 ns at the slow corner. Hold misses by 0.117 ns at the fast corner in every mode, on 17 endpoints in ``func``, the worst into the record ready and replay stream subtrees, and by 0.085 ns on 2 endpoints at the slow corner
    * - electrical
-     - 4 pins over the slew limit and 1 over the capacitance limit at the slow corner, all on the aligner, and 14 scan ports behind a delay cell
+     - no slew, capacitance or fanout miss, and every port has a buffer
    * - clocks
-     - latency 2.75 ns and skew 0.90 ns. ``u_capture.smp_q[2]`` is clocked 0.587 ns after the mean of the ``cap_i`` port registers at the slow corner, against 0.5 ns
+     - ``u_resampler.start_q``, the replay start register, is clocked 0.552 ns after the mean of all ``clk_sample`` registers (2.315 ns) at the slow corner, against 0.5 ns. Every other port register is within it
    * - crossings
-     - ``scan_out`` no longer matches its listed scheme, after the hold repair put delay cells on its nets
+     - every crossing matches its listed scheme
    * - DRC
-     - 4 M2.b markers on the north edge between x = 1333 and 1615 um and 1 NW.b1 marker at (1907.6, 520.4) um in tower B
+     - no marker from the 862 rules of the kit's deck, and the GDS holds every shape and cell of the database
    * - LVS, routing, antenna
-     - no router violation and antenna clean. LVS and routing fail only on the pending-list row of run r1's short, which is gone
+     - LVS clean, no router violation, antenna clean
    * - power and IR
-     - 109.4 mW, static IR drop 0.63% against 1.6%
+     - 112.3 mW over the workload's window, static IR drop 0.63% against 1.6%. The BIST run draws 111.1 mW, 0.989 times the workload's, with 0.65% of drop
    * - scan
-     - chains balance (700 to 701) and ``make scan-shift`` passes. The database trace of 5 chains stops at a flop that the ECO round resized to ``sg13g2_sdfrbpq_2``, and the stitch adds 3.18% to the routed signal wire against 3%
+     - chains balance (700 to 701) and trace in the database, the stitch adds 2.67% to the routed signal wire against 3%, ``make scan-shift`` flushes all 12 chains and ``make scan-capture`` compares 24,267 captured bits with no mismatch
    * - other own checks
      - TopMetal2 spacing passes (46 lines of 4.80 um), the four-state reset check passes, utilization 51.94% by the plan on the floorplan database
 
-The flow has since given the fixed scan pins the io placer's own Metal2 shape and ended the rows the N-well spacing short of the keep-out and of each macro's N-well, for the DRC markers. The ECO round of 42fae48 leaves every net that reaches a port alone and keeps the flow's unused cells out, for the scan ports behind delay cells and the resized flop. The shift constraints and the chain trace now find scan flops by function, so that a resized flop keeps its hold exception and stays in its traced chain, and the chains are ordered again once the clock tree is built, for the stitch share. No full run has checked these changes yet.
-
-Worst slack in ns by sign-off of run r2 (extraction at each corner, 5% derates, propagated clocks):
+Worst slack in ns by sign-off of run r4 (extraction at each corner, 5% derates, propagated clocks):
 
 .. list-table::
    :header-rows: 1
@@ -658,44 +593,27 @@ Worst slack in ns by sign-off of run r2 (extraction at each corner, 5% derates, 
      - hold slow
      - hold typical
      - hold fast
-   * - ``func``, ``jtag``
-     - -0.159
-     - +1.379
-     - +2.231
-     - +0.060
-     - +0.092
-     - +0.028
-   * - ``bist``
-     - -0.159
-     - +1.379
-     - +2.231
-     - +0.161
-     - +0.120
-     - +0.028
-   * - ``shift``
-     - +0.392
-     - +1.215
-     - +1.710
-     - -0.846
-     - -0.640
-     - -0.523
-   * - ``capture``
-     - +0.392
-     - +1.215
-     - +1.710
-     - +0.060
-     - +0.092
-     - +0.028
+   * - ``func``, ``bist``, ``jtag``
+     - +0.122
+     - +1.947
+     - +2.601
+     - -0.085
+     - -0.108
+     - -0.117
+   * - ``shift``, ``capture``
+     - +0.834
+     - +1.498
+     - +1.874
+     - -0.085
+     - -0.108
+     - -0.117
 
-The following were not run or not checked on the layout of run r2:
+The following were not run or not checked on the layout of run r4:
 
 * DRC and LVS inside the three SRAM masters, which are the kit's and were read as black boxes, and metal density.
 * The router's own checker skips some LEF58_ENCLOSURE rules, and nets with a non-default rule were held to the LEF's spacing instead of that rule's.
 * The crossing search in ``shift``, and the shift mode's hold exception on the scan flops' data pins, which ``make scan-shift`` stands in for.
 * Equivalence and the RTL comparison with ``test_mode`` or ``scan_en`` at 1. Neither compares ``scan_out``.
 * Glitch power, since the activity comes from a run without cell delays, and any dynamic IR drop.
-* The power of the BIST run, which was measured on run r1 only, and the IR drop at that power, which no run has measured.
 * The current of each supply tap.
 * Extraction corners other than nominal. The kit's extraction rules are nominal only, and sign-off takes the slow and fast capacitance as 1.12 and 0.88 times it.
-
-A second ECO round on r2's layout reached setup -0.098 ns on one endpoint and cleared the slew and capacitance misses, but only sign-off's slack, electrical, crossings and clocks checks were run on it, which is no sign-off. Its layout is not the hand-off.

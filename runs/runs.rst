@@ -150,15 +150,15 @@ Each row is one run of the flow on the full design at ``TAPS`` = 4, at the slow 
      - -
      - *Third full pass, run r3*
    * - ``r4``
-     - 3a5fc70
+     - 3a5fc70 to 652b4e6
      - 3056.16 x 2037.42
-     - clock tree (global route started)
-     - 0.00 (estimate)
-     - 0.00 (estimate)
-     - -
-     - -
-     - -
-     - -
-     - *Third full pass, run r3*
+     - sign-off after the ECO round (FAIL: hold, port skew of one register)
+     - +0.122
+     - 0.00
+     - -0.117
+     - 0
+     - 0
+     - 1,199,306
+     - *Fourth full pass, run r4*
 
 The trial clock tree on ``pd`` gave WNS -0.54 ns at the slow corner with 386 hold buffers. The tree that replaced it is described in *Clock tree and route preparation*. Run ``r1`` is the first routed run and the first whole sign-off run (*First full pass, run r1*, and *BIST power against the workload*). Run ``r2`` is the first to go through the timing ECO on the routed database (*Second full pass with the timing ECO, run r2*). The figures of both after routing come from sign-off's own extraction and timing, one mode and corner at a time, and the worst mode is given. Runs ``r3`` and ``r4`` time every estimate on the wire figures fitted to ``r2``'s extraction, so their figures before routing read harsher than those of earlier runs.
