@@ -57,7 +57,7 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 | command | what it does |
 |---|---|
 | `make test` | the test command, run by CI (`.ci/run`): cases against their generators, `signoff` lock, design and bench, mutants, coverage, the flow through global placement with the scan stitch, `signoff --early` on the placed database, the floorplan and scan check, and the own checks and the BIST definition on their bad inputs |
-| `make signoff` | the flow from the sources to GDS, the timing ECO, the whole `signoff run`, and the own checks below; every step runs and the target fails at the end if one failed (hours) |
+| `make signoff` | the flow from the sources to GDS, the timing ECO, the whole `signoff run` with the BIST power run beside it, and the own checks below; every step runs and the target fails at the end if one failed (about five hours at 8 threads) |
 | `make utilization-freeze`, `utilization` | utilization by the plan and by sign-off's count, held to 52% on the floorplan database |
 | `make tm2-spacing` | TopMetal2 spacing of lines wider than 5 um on the final database |
 | `make reset-xcheck` | four-state Icarus run of the final netlist; no control output unknown in or after reset |
@@ -69,7 +69,7 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 | `make model` | the Murphi ownership models, outside CI |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, databases under `build/flow/`, hand-off files under `build/gnss_rre/` |
 | `make eco` | sign-off's extraction of the routed layout, then one round of slew, setup and hold repair with those parasitics and an incremental route, in the variant `FLOW_VARIANT_eco`, whose layout becomes the hand-off; `make eco-round` repeats the round on existing parasitics (`ECO_PARASITICS`) |
-| `make views` | the hand-off set of the routed layout under `build/gnss_rre/views/`: abstract, a timing model per corner, parasitics, netlist, GDS, constraints per mode, chain and BIST definitions |
+| `make views` | the hand-off set of the routed layout under `build/gnss_rre/views/`: abstract, a timing model per corner, parasitics, netlist, GDS, constraints per mode, chain and BIST definitions; `make views-notes` then writes the integration notes' model check table (`doc/generated/model_check.rst`) |
 
 `build/` may be a link to a cache folder. Every stage rebuilds from the committed files, and a stage is redone when the content of its inputs changes, not their dates.
 
