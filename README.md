@@ -57,7 +57,7 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 | command | what it does |
 |---|---|
 | `make test` | the test command, run by CI (`.ci/run`): cases against their generators, `signoff` lock, design and bench, mutants, coverage, the flow through global placement with the scan stitch, `signoff --early` on the placed database, the floorplan and scan check, and the own checks and the BIST definition on their bad inputs |
-| `make signoff` | the flow from the sources to GDS, the timing ECO, the whole `signoff run` with the BIST power run beside it, and the own checks below; every step runs and the target fails at the end if one failed (about five hours at 8 threads) |
+| `make signoff` | the flow from the sources to GDS, the timing ECO, the whole `signoff run` with the BIST power run beside it, and the own checks below; every step runs and the target fails at the end if one failed (about four hours at 8 threads in run `r4`) |
 | `make utilization-freeze`, `utilization` | utilization by the plan and by sign-off's count, held to 52% on the floorplan database |
 | `make tm2-spacing` | TopMetal2 spacing of lines wider than 5 um on the final database |
 | `make reset-xcheck` | four-state Icarus run of the final netlist; no control output unknown in or after reset |
