@@ -101,3 +101,5 @@ Both misses come from the ECO round's clock edits:
 - Port skew. The replay start subtree, one register, was tapped where the flow's estimate put it at the clock's register mean, and on the extraction it lies 0.552 ns after it. The round only delays subtrees that come early, so it left this one. A late subtree needs a tap nearer the root, or its register on the ordinary tree.
 
 The DAC subtree lies 0.39 ns after the mean on the round's own timing and passed. The three subtrees that the round delayed land within 0.06 ns of the mean there.
+
+A second ECO round was started on ``r4``'s hand-off with a fresh extraction of it (``make eco-round FLOW_VARIANT=r4_eco ECO_VARIANT=r4_eco2``, its hand-off in a folder of its own). On that extraction the round's merged mode read setup +0.12 ns and hold -0.12 ns, the figures of sign-off, so the round's timing agrees with sign-off once the edited clock is extracted. Its hold repair took the design to +0.010 ns with 65 hold buffers and three delay cells, and it gave the capture subtree one more buffer (2.328 to 2.449 ns against a mean of 2.433 ns). The replay start register still read 0.577 ns late. That round's routing and sign-off had not ended when this record was written, so it has no sign-off figure.
