@@ -279,14 +279,14 @@ Power taps
 
 The block's grid is fed from the chip's TopMetal2 mesh through five taps per rail, three on the south edge and two on the north edge west of the keep-out, at the positions given in the specification's section Power. Their shapes in run r2 are listed under Abstract. The chip's mesh must land on every tap. Where the chip's TopMetal2 lines meet the block's, lines wider than 5 um need 5 um of spacing where they run side by side for more than 50 um (the kit's TM2.bR).
 
-Sign-off of run r2 put the block's power over the workload's window (concurrent full-rate record and replay, typical corner at 1.2 V and 25 C, extracted parasitics, no glitch power) at 109.4 mW, which is 91.2 mA into ``VDD`` and out of ``VSS``. No current was measured per tap. Split evenly over the five taps of a rail, as an estimate, each carries about 18 mA. The grid is sized for 1.25 times the workload's power, which is 114 mA per rail or about 23 mA per tap. The BIST run drew 1.048 times the workload's power on run r1 (*BIST power against the workload*) and has not been measured on r2.
+Sign-off of run r4 put the block's power over the workload's window (concurrent full-rate record and replay, typical corner at 1.2 V and 25 C, extracted parasitics, no glitch power) at 112.3 mW, which is 93.6 mA into ``VDD`` and out of ``VSS``. No current was measured per tap. Split evenly over the five taps of a rail, as an estimate, each carries about 19 mA. The grid is sized for 1.25 times the workload's power, which is 117 mA per rail or about 23 mA per tap. The BIST run drew 0.989 times the workload's power on run r4 (``make bist-power``).
 
 IR budget
 ---------
 
 The block's static IR-drop limit is 1.6% of the supply (19.2 mV) on each rail at the workload's power, which is the specification's 2% at 1.25 times that power. The whole 1.6% belongs to the block's grid and counts from the taps. The drop in the chip's mesh ahead of the taps is the chip's own share. It is not part of the block's figure and adds to it, so the chip must budget it at the chip level with the currents above.
 
-Sign-off of run r2 measured 0.63% at 109.4 mW (7.51 mV on ``VDD``, 7.56 mV on ``VSS``), static, with every tap of a rail held at one ideal voltage. A difference between the tap voltages of one rail in the chip's mesh drives current through the block's grid and is not covered by that figure.
+Sign-off of run r4 measured 0.63% at 112.3 mW (7.60 mV on ``VDD``, 7.47 mV on ``VSS``), static, with every tap of a rail held at one ideal voltage. A difference between the tap voltages of one rail in the chip's mesh drives current through the block's grid and is not covered by that figure.
 
 Test
 ====
