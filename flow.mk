@@ -17,7 +17,7 @@ ORFS_MAKE = python3 $(CURDIR)/scripts/flow_inputs.py $(FLOW_WORK)/inputs.json &&
   NUM_CORES=$(FLOW_CORES) TAPS=$(TAPS) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
 ORFS = $(ORFS_MAKE) FLOW_VARIANT=$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place place-timing cts route final flow-ci flow-clean eco eco-round
+.PHONY: synth floorplan place place-timing cts route final flow-ci flow-clean eco eco-round eco-handoff
 
 synth:
 	$(ORFS) synth
@@ -65,31 +65,63 @@ final: route
 flow-clean:
 	rm -rf $(FLOW_WORK)/*/ihp-sg13g2/gnss_rre/$(FLOW_VARIANT)
 
-# timing ECO on the routed database: sign-off's parasitics of the final layout drive one round
-# of repair in a variant of its own, whose layout becomes the hand-off
+# timing ECO on the routed database, in two rounds of repair, each in a variant of its own. The
+# first takes sign-off's parasitics of the final layout, edits the clock (fanout, port subtrees,
+# port buffers) and repairs; the second takes an extraction of the first's routed layout, since
+# on r4 the first round's hold repair read +0.05 ns on its estimate of the edited clock and
+# sign-off -0.117 ns. The second round's layout becomes the hand-off.
 SIGNOFF ?= signoff
 CONFIG ?= signoff/gnss_rre.toml
 JOBS ?= 8
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/gnss_rre/$(ECO_VARIANT)
+ECO_START ?= $(FLOW_RESULTS)
 ECO_PARASITICS ?= $(CURDIR)/build/signoff/eco-parasitics/parasitics
+ECO2_PARASITICS = $(CURDIR)/build/signoff/eco2-parasitics/parasitics
 ORFS_ECO = $(ORFS_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
 # setup margin in ns, for the nets whose routed length the round can only estimate
 ECO_SETUP_MARGIN ?= 0.2
+# a port subtree whose mean clock arrival lies more than this many ns after the clock's register
+# mean gets a new tap; sign-off's port skew allows 0.5 ns
+ECO_RETAP_LATE ?= 0.25
+
+# The rounds are redone when the content of their inputs changes: the final layout, the flow's
+# scripts and constraints, sign-off's configuration of the extraction and its version, and the
+# settings; otherwise the hand-off takes the second round's layout again.
+ECO_KEY = $(FLOW_WORK)/eco_$(FLOW_VARIANT).key
+ECO_KEY_INPUTS = $(FLOW_RESULTS)/6_final.odb flow.mk design.json signoff/gnss_rre.toml signoff/gnss_rre.limits.toml \
+  $(sort $(wildcard flow/*/* constraints/*))
+ECO_SETTINGS = $(FLOW_CORES) $(ECO_SETUP_MARGIN) $(ECO_RETAP_LATE) $(ECO_VARIANT)
 
 eco: final
-	$(SIGNOFF) run $(CONFIG) --only parasitics -j $(JOBS) --out $(dir $(ECO_PARASITICS))
-	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) eco-round
+	key=$$( { $(SIGNOFF) --version; echo $(ECO_SETTINGS); cat $(ECO_KEY_INPUTS); } | sha256sum | cut -d' ' -f1) \
+	  && test -n "$$key" || exit 1; \
+	if [ -f $(ECO_KEY) ] && [ "$$(cat $(ECO_KEY))" = "$$key" ]; then \
+	  echo "eco: inputs unchanged since the rounds of $(ECO_VARIANT)"; \
+	  $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) eco-handoff ECO_VARIANT=$(ECO_VARIANT)2; \
+	else \
+	  rm -f $(ECO_KEY) \
+	  && $(SIGNOFF) run $(CONFIG) --only parasitics -j $(JOBS) --out $(dir $(ECO_PARASITICS)) \
+	  && $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) eco-round \
+	  && $(SIGNOFF) run $(CONFIG) --only parasitics -j $(JOBS) --out $(dir $(ECO2_PARASITICS)) \
+	  && $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) eco-round ECO_START=$(ECO_RESULTS) \
+	    ECO_VARIANT=$(ECO_VARIANT)2 ECO_PARASITICS=$(ECO2_PARASITICS) \
+	  && echo $$key > $(ECO_KEY); \
+	fi
 
 eco-round:
 	mkdir -p $(ECO_RESULTS) $(FLOW_HANDOFF)
-	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
-	cp $(FLOW_RESULTS)/scan_chains.json $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
+	cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
+	cp $(ECO_START)/scan_chains.json $(ECO_START)/1_2_yosys.v $(ECO_RESULTS)/
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/gnss_rre/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_PARASITICS=$(ECO_PARASITICS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	  ECO_PARASITICS=$(ECO_PARASITICS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_RETAP_LATE=$(ECO_RETAP_LATE)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
+	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) eco-handoff
+
+eco-handoff:
+	mkdir -p $(FLOW_HANDOFF)
 	cp $(ECO_RESULTS)/6_final.odb $(FLOW_HANDOFF)/final.odb
 	cp $(ECO_RESULTS)/6_final.gds $(FLOW_HANDOFF)/final.gds
 	cp $(ECO_RESULTS)/6_final.v $(FLOW_HANDOFF)/final.v

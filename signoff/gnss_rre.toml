@@ -1,4 +1,4 @@
-include = ["signoff/gnss_rre.limits.toml", "signoff/crossings.toml"]
+include = ["signoff/gnss_rre.limits.toml", "signoff/crossings.toml", "signoff/views.toml"]
 design = "design.json"
 patience = 4
 

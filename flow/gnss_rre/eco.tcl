@@ -123,11 +123,11 @@ proc subtree_sinks {root} {
   return $sinks
 }
 
-proc balance_port_subtrees {} {
-  set block [ord::get_db_block]
+# each port subtree's root buffer, by subtree name: the clock and the root's level and instance
+proc port_roots {} {
   set clocks [lmap clock [all_clocks] {get_full_name $clock}]
   set roots [dict create]
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     foreach clock $clocks {
       if {[regexp "^(clkport_.*_${clock})_(\\d+)_0\$" [$inst getName] -> name level]
           && (![dict exists $roots $name] || [lindex [dict get $roots $name] 1] < $level)} {
@@ -135,6 +135,117 @@ proc balance_port_subtrees {} {
       }
     }
   }
+  return $roots
+}
+
+# wire delay from a net's driver to each of its loads in each corner, to be annotated again
+# after an edit of the net drops its extracted parasitics
+proc net_wire {driver} {
+  set wire [dict create]
+  foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    foreach corner {slow fast} {
+      dict set wire [get_full_name $load] $corner \
+        [expr {[clock_tree::corner_arrival $load $corner] - [clock_tree::corner_arrival $driver $corner]}]
+    }
+  }
+  return $wire
+}
+
+proc annotate_wire {driver wire} {
+  foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    set key [get_full_name $load]
+    if {[dict exists $wire $key]} {
+      foreach corner {slow fast} {
+        sta::set_assigned_delay -net -corner $corner -from $driver -to $load [dict get $wire $key $corner]
+      }
+    }
+  }
+}
+
+# A subtree late on the extraction can only be moved by a new tap. On r4 the one replay start
+# register came 0.58 ns after the clock's register mean: the tree stage had tapped its one-buffer
+# subtree on a leaf 815 um away, where the estimate of that wire was 0.5 ns short. On that
+# layout every tree net within 700 um of the west port subtrees came 0.2 ns or more after the
+# mean, and the early ones lay 1000 um off, on the macros' branches. So a subtree more than
+# ECO_RETAP_LATE after the mean moves to the tree net within 300 um, off the macro branches,
+# whose predicted mean comes nearest the clock's mean and at least 0.1 ns before its own. The new
+# tap wire gets the tree stage's wire estimate until it is routed and extracted; the fast corner
+# takes 0.6 of it.
+proc retap_late_subtrees {late} {
+  set block [ord::get_db_block]
+  set means [dict create]
+  set moved 0
+  dict for {name entry} [port_roots] {
+    lassign $entry clock level root
+    if {![dict exists $means $clock]} {
+      dict set means $clock [clock_tree::mean_arrival [all_registers -clock [get_clocks $clock] -clock_pins]]
+    }
+    set target [dict get $means $clock]
+    set sinks [subtree_sinks $root]
+    set mean [clock_tree::mean_arrival $sinks]
+    if {$mean - $target <= $late} {
+      continue
+    }
+    set root_pin [get_pins $root/A]
+    set old_net [get_nets -of_objects $root_pin]
+    set old_driver [get_pins -of_objects $old_net -filter "direction == output"]
+    if {[string match eco_clock_delay* [get_full_name [get_cells -of_objects $old_driver]]]} {
+      utl::warn FLW 932 [format "ECO: %s, %d registers, mean %.3f ns against %.3f ns, behind the delay buffers of a round before." \
+        $name [llength $sinks] $mean $target]
+      continue
+    }
+    set inside [expr {$mean - [clock_tree::corner_arrival $root_pin slow]}]
+    lassign [clock_tree::location $root_pin] rx ry
+    set best {}
+    foreach tap [clock_tree::trunk_nets $clock] {
+      lassign $tap net driver
+      if {![llength $driver] || [regexp {^(clkport_|eco_clock_|clkbuf_macro_)} [get_full_name $net]]
+          || [get_full_name $net] eq [get_full_name $old_net]
+          || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] >= 8} {
+        continue
+      }
+      lassign [clock_tree::location $driver] dx dy
+      set distance [expr {abs($dx - $rx) + abs($dy - $ry)}]
+      if {$distance > 300.0} {
+        continue
+      }
+      set predicted [expr {[clock_tree::corner_arrival $driver slow] + [clock_tree::wire_delay $distance] + $inside}]
+      if {$predicted > $mean - 0.1} {
+        continue
+      }
+      set score [expr {abs($predicted - $target) + 0.0002 * $distance}]
+      if {![llength $best] || $score < [lindex $best 0]} {
+        set best [list $score $net $driver $predicted $distance]
+      }
+    }
+    if {![llength $best]} {
+      utl::warn FLW 930 [format "ECO: %s, %d registers, mean %.3f ns against %.3f ns, no tap within reach." \
+        $name [llength $sinks] $mean $target]
+      continue
+    }
+    lassign $best score net driver predicted distance
+    set old_wire [net_wire $old_driver]
+    set new_wire [net_wire $driver]
+    set wire [clock_tree::wire_delay $distance]
+    dict set new_wire [get_full_name $root_pin] slow $wire
+    dict set new_wire [get_full_name $root_pin] fast [expr {0.6 * $wire}]
+    set iterm [sta::sta_to_db_pin $root_pin]
+    $iterm disconnect
+    $iterm connect [sta::sta_to_db_net $net]
+    annotate_wire $old_driver $old_wire
+    annotate_wire $driver $new_wire
+    utl::info FLW 931 [format "ECO: %s, %d registers, mean %.3f ns against %.3f ns, tapped on %s %.0f um away, %.3f ns predicted, %.3f ns estimated." \
+      $name [llength $sinks] $mean $target [get_full_name $net] $distance $predicted [clock_tree::mean_arrival $sinks]]
+    incr moved
+  }
+  return $moved
+}
+
+retap_late_subtrees $::env(ECO_RETAP_LATE)
+
+proc balance_port_subtrees {} {
+  set block [ord::get_db_block]
+  set roots [port_roots]
   set means [dict create]
   dict for {name entry} $roots {
     lassign $entry clock level root
