@@ -173,9 +173,9 @@ views-commit: $(addprefix $(VIEWS_DIR)/,$(VIEWS_SMALL)) $(VIEWS_WORK)/untimed.tx
 	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_SMALL)) $(VIEWS_COMMITTED)/
 
 # file table of the hand-off for the release document
+VIEWS_RELEASE_TABLE ?= doc/generated/release_files.rst
 views-release:
-	mkdir -p $(VIEWS_WORK)
-	$(PYTHON) scripts/release_files.py --folder $(VIEWS_DIR) --run $(VIEWS_RUN) --out $(VIEWS_WORK)/release_files.rst \
+	$(PYTHON) scripts/release_files.py --folder $(VIEWS_DIR) --run $(VIEWS_RUN) --out $(VIEWS_RELEASE_TABLE) \
 	  $(VIEWS_HANDOFF)
 
 # the file table is written for a complete hand-off and not for one without its abstract
