@@ -6,17 +6,17 @@ gnss_rre,bench_replay_latency_cycles,11
 gnss_rre,bench_replay_samples_per_cycle,1
 gnss_rre,bench_workload_end_ns,479856
 gnss_rre,bench_workload_start_ns,344755
-gnss_rre,cell_area_um2,1.19931e+06
+gnss_rre,cell_area_um2,1.20049e+06
 gnss_rre,core_area_um2,6.11675e+06
 gnss_rre,die_area_um2,6.22668e+06
 gnss_rre,excepted_endpoints,27513
 gnss_rre,exceptions,54
-gnss_rre,hold_slack_ns,-0.11663
+gnss_rre,hold_slack_ns,0.007427
 gnss_rre,max_delays_ns,8
 gnss_rre,period_ns,8.4268
-gnss_rre,power_mw,112.291
+gnss_rre,power_mw,112.312
 gnss_rre,replay_latency_spread_cycles,0
-gnss_rre,setup_slack_ns,0.121478
+gnss_rre,setup_slack_ns,0.243252
 gnss_rre,synth_cells,92836
 gnss_rre,timed_endpoints,114658
-gnss_rre,wire_length_um,5.06111e+06
+gnss_rre,wire_length_um,5.06227e+06
