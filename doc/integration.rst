@@ -2,7 +2,7 @@
 gnss_rre integration notes
 ===========================
 
-``gnss_rre`` is delivered as one hard block of 3056.16 x 2037.42 um for the instrument's chip. Its neighbours are the front end and the DAC interface on the west, the host DMA on the east and the chip's control and test logic on the north. The sample-clock PLL belongs to the chip and sits in a keep-out at the block's north-east corner. The block runs from one 1.2 V supply on ``VDD`` and ``VSS``. Sizes, positions and budgets are derived in *gnss_rre specification*, and every port and register is described in *gnss_rre interface*. Figures measured on a layout name their run. Run r2 (*Second full pass with the timing ECO, run r2*) is the last full run, and its figures will be replaced by those of the release run.
+``gnss_rre`` is delivered as one hard block of 3056.16 x 2037.42 um for the instrument's chip. Its neighbours are the front end and the DAC interface on the west, the host DMA on the east and the chip's control and test logic on the north. The sample-clock PLL belongs to the chip and sits in a keep-out at the block's north-east corner. The block runs from one 1.2 V supply on ``VDD`` and ``VSS``. Sizes, positions and budgets are derived in *gnss_rre specification*, and every port and register is described in *gnss_rre interface*. Figures measured on a layout name their run. The released layout is that of release 1.0 (*Release 1.0 of gnss_rre*), the layout of run r5 signed off from a clean checkout of the release commit, and figures without a run name come from its sign-off.
 
 Ports and budgets
 =================
@@ -42,7 +42,7 @@ Capture and replay start
      - 3.4 ns
      - ``sg13g2_buf_4``
 
-The block keeps 4.78 ns from the pin to its input register. In run r2 the capture pins lie between y = 106 and 202 um, and ``replay_start`` at y = 997.5 um among the DAC pins.
+The block keeps 4.78 ns from the pin to its input register. In the released layout the capture pins lie between y = 90 and 205 um, and ``replay_start`` at y = 755.6 um, just south of the DAC pins.
 
 DAC
 ---
@@ -63,7 +63,7 @@ DAC
      - 3.8 ns
      - 20 fF
 
-The block keeps 4.38 ns from the clock to the pin. In run r2 the DAC pins lie between y = 992 and 1019 um.
+The block keeps 4.38 ns from the clock to the pin. In the released layout the DAC pins lie between y = 789 and 1019 um.
 
 Record stream
 -------------
@@ -90,7 +90,7 @@ Record stream
      - 4.4 ns
      - ``sg13g2_buf_4``
 
-The block keeps 3.78 ns on each side. ``rec_axis_tready`` acts in the cycle in which it is sampled, and the host may take one word in every cycle. In run r2 the record pins lie between y = 759 and 815 um.
+The block keeps 3.78 ns on each side. ``rec_axis_tready`` acts in the cycle in which it is sampled, and the host may take one word in every cycle. In the released layout the record pins lie between y = 740 and 814 um.
 
 Replay stream
 -------------
@@ -117,7 +117,7 @@ Replay stream
      - 4.4 ns
      - 20 fF
 
-``rpl_axis_tready`` comes from a register and does not depend on the band of the word offered in the same cycle. In run r2 the replay pins lie between y = 856 and 1179 um.
+``rpl_axis_tready`` comes from a register and does not depend on the band of the word offered in the same cycle. In the released layout the replay pins lie between y = 856 and 1137 um.
 
 APB
 ---
@@ -144,7 +144,7 @@ APB
      - 8.0 ns
      - 20 fF
 
-The block keeps 11.4 ns on each side. ``apb_penable`` and ``apb_paddr[1:0]`` are not read, so they have no timing arc. Every transfer completes after 1 to 8 wait states. In run r2 the APB pins lie between x = 1291 and 2139 um.
+The block keeps 11.4 ns on each side. ``apb_penable`` and ``apb_paddr[1:0]`` are not read, so they have no timing arc. Every transfer completes after 1 to 8 wait states. In the released layout the APB pins lie between x = 1253 and 2138 um.
 
 JTAG
 ----
@@ -177,7 +177,7 @@ JTAG
      - 20 ns
      - 20 fF
 
-The inputs keep 28.5 ns to the rising edge. TDO leaves on the falling edge, so an output budget of 20 ns leaves the block 3.5 ns from the falling edge (2.8 ns in ``shift`` and ``capture``). In run r2 the six JTAG pins lie together at x = 1217 to 1222 um.
+The inputs keep 28.5 ns to the rising edge. TDO leaves on the falling edge, so an output budget of 20 ns leaves the block 3.5 ns from the falling edge (2.8 ns in ``shift`` and ``capture``). In the released layout the six JTAG pins lie together at x = 1217 to 1222 um.
 
 Test ports
 ----------
@@ -210,7 +210,7 @@ Test ports
      - 16 ns
      - 20 fF
 
-Every mode holds ``test_mode`` and ``scan_en`` by case analysis, so no path from them is timed. The functional, BIST and JTAG modes also hold ``scan_in`` at 0, and ``scan_out`` is 0 while ``test_mode`` is 0. The scan ports of every chain count from ``clk_sample``, because every chain ends on a ``clk_sample`` flip-flop. A ``scan_in`` that changes 16 ns after the falling edge leaves 2.8 ns to the next rising edge, and ``scan_out`` keeps 22.8 ns from the rising edge. In run r2 ``test_mode`` is at x = 1008 um, ``scan_en`` at x = 511 um and the scan ports between x = 178 and 2301 um, each chain's pair at the top of its strip, or just west of the keep-out for a strip under it.
+Every mode holds ``test_mode`` and ``scan_en`` by case analysis, so no path from them is timed. The functional, BIST and JTAG modes also hold ``scan_in`` at 0, and ``scan_out`` is 0 while ``test_mode`` is 0. The scan ports of every chain count from ``clk_sample``, because every chain ends on a ``clk_sample`` flip-flop. A ``scan_in`` that changes 16 ns after the falling edge leaves 2.8 ns to the next rising edge, and ``scan_out`` keeps 22.8 ns from the rising edge. In the released layout ``test_mode`` is at x = 1008.5 um, ``scan_en`` at x = 1007.5 um and the scan ports between x = 106 and 2301 um, each chain's pair at the top of its strip, or just west of the keep-out for a strip under it.
 
 Clocks and the PLL keep-out
 ===========================
@@ -221,31 +221,31 @@ Clocks and the PLL keep-out
    * - clock
      - frequency
      - setup uncertainty
-     - mean arrival in r2, slow, typical, fast (ns)
-     - load on the pin's net in r2 (fF)
+     - mean arrival, slow, typical, fast (ns)
+     - load on the pin, fast to slow (fF)
    * - ``clk_sample``
      - 118.668 MHz (8.4268 ns)
      - 0.25 ns
-     - 2.75, 1.78, 1.24
-     - 104 to 125
+     - 2.32, 1.55, 1.11
+     - 101 to 121
    * - ``apb_pclk``
      - 50 MHz (20 ns)
      - 0.6 ns
-     - 0.89, 0.57, 0.38
-     - 119 to 144
+     - 1.02, 0.65, 0.44
+     - 111 to 134
    * - ``jtag_tck``
      - 20 MHz (50 ns)
      - 1.5 ns
-     - 1.09, 0.70, 0.48
-     - 133 to 162
+     - 1.09, 0.71, 0.49
+     - 139 to 169
 
-The mean arrival is the clock's insertion delay from its pin to the block's registers, as sign-off of run r2 measured it with the extraction of each corner, and it is the same in every mode. The load is the capacitance of the net from the pin to the first tree buffer at the fast and slow corners. Hold uncertainty is 0.05 ns on every clock. The block is timed at these frequencies, so none of the clocks may run faster.
+The mean arrival is the clock's insertion delay from its pin to the block's registers, as sign-off of the released layout measured it with the extraction of each corner, and it is the same in every mode. The load is the clock pin's capacitance in the timing models of the fast and slow corners. Hold uncertainty is 0.05 ns on every clock. The block is timed at these frequencies, so none of the clocks may run faster.
 
 ``clk_sample`` is four times the band rate and must run for record, replay and BIST. ``apb_pclk`` must run for register access and ``jtag_tck`` for the TAP, and the sample and APB domains need their clocks running to leave reset. The three clocks are asynchronous to each other in the functional modes, and the block needs no phase or frequency relation between them. Every crossing inside the block is a handshake or a qualified copy, bounded to 8.0 ns. In ``shift`` and ``capture`` the tester drives one 25 MHz waveform (40 ns, edges at 0 and 20 ns) onto all three clock ports, timed with 1.2 ns of setup uncertainty.
 
-The keep-out is one fifth of the die width by one quarter of its height at the north-east corner, and its exact position in run r2 is given under Abstract. The block has no cells, macros, signal routing or supply shapes there on any layer, TopMetal2 included, and its own shapes end at the boundary with the layer's spacing. The chip may place the PLL there and route the PLL's supply and its output to the ``clk_sample`` pin, which sits on the north edge 20.16 um west of the keep-out in run r2 (x = 2424.48 um), with ``rst_sample_n`` at x = 2325.60 um. The chip should keep its own TopMetal2 mesh out of the keep-out too, since the block's grid and its IR figures assume none there.
+The keep-out is one fifth of the die width by one quarter of its height at the north-east corner, and its exact position in the released layout is given under Abstract. The block has no cells, macros, signal routing or supply shapes there on any layer, TopMetal2 included, and its own shapes end at the boundary with the layer's spacing. The chip may place the PLL there and route the PLL's supply and its output to the ``clk_sample`` pin, which sits on the north edge 20.16 um west of the keep-out in the released layout (x = 2424.48 um), with ``rst_sample_n`` at x = 2325.60 um. The chip should keep its own TopMetal2 mesh out of the keep-out too, since the block's grid and its IR figures assume none there.
 
-Rows, and so taps and fill, end short of the keep-out's west and south edges by the kit's N-well spacing (NW.b1, 1.8 um) beyond the cells' own N-well, so that the PLL may draw its wells up to the keep-out's edge. The layout of run r2 predates this rule, and its rows beside the keep-out run up to the west edge, so against that layout the PLL's wells must keep the spacing themselves.
+Rows, and so taps and fill, end short of the keep-out's west and south edges by the kit's N-well spacing (NW.b1, 1.8 um) beyond the cells' own N-well, so that the PLL may draw its wells up to the keep-out's edge. The released layout keeps this rule, and ``scripts/check_floorplan.py`` holds it on the floorplan (``make floorplan-check``).
 
 Resets
 ======
@@ -277,16 +277,16 @@ The minimum lengths are those of the interface's section Resets, where the effec
 Power taps
 ==========
 
-The block's grid is fed from the chip's TopMetal2 mesh through five taps per rail, three on the south edge and two on the north edge west of the keep-out, at the positions given in the specification's section Power. Their shapes in run r2 are listed under Abstract. The chip's mesh must land on every tap. Where the chip's TopMetal2 lines meet the block's, lines wider than 5 um need 5 um of spacing where they run side by side for more than 50 um (the kit's TM2.bR).
+The block's grid is fed from the chip's TopMetal2 mesh through five taps per rail, three on the south edge and two on the north edge west of the keep-out, at the positions given in the specification's section Power. Their shapes in the released layout are listed under Abstract. The chip's mesh must land on every tap. Where the chip's TopMetal2 lines meet the block's, lines wider than 5 um need 5 um of spacing where they run side by side for more than 50 um (the kit's TM2.bR).
 
-Sign-off of run r4 put the block's power over the workload's window (concurrent full-rate record and replay, typical corner at 1.2 V and 25 C, extracted parasitics, no glitch power) at 112.3 mW, which is 93.6 mA into ``VDD`` and out of ``VSS``. No current was measured per tap. Split evenly over the five taps of a rail, as an estimate, each carries about 19 mA. The grid is sized for 1.25 times the workload's power, which is 117 mA per rail or about 23 mA per tap. The BIST run drew 0.989 times the workload's power on run r4 (``make bist-power``).
+Sign-off of the released layout put the block's power over the workload's window (concurrent full-rate record and replay, typical corner at 1.2 V and 25 C, extracted parasitics, no glitch power) at 112.3 mW, which is 93.6 mA into ``VDD`` and out of ``VSS``. No current was measured per tap. Split evenly over the five taps of a rail, as an estimate, each carries about 19 mA. The grid is sized for 1.25 times the workload's power, which is 117 mA per rail or about 23 mA per tap. The BIST run drew 111.1 mW, 0.989 times the workload's power, on the released layout (``make bist-power``).
 
 IR budget
 ---------
 
 The block's static IR-drop limit is 1.6% of the supply (19.2 mV) on each rail at the workload's power, which is the specification's 2% at 1.25 times that power. The whole 1.6% belongs to the block's grid and counts from the taps. The drop in the chip's mesh ahead of the taps is the chip's own share. It is not part of the block's figure and adds to it, so the chip must budget it at the chip level with the currents above.
 
-Sign-off of run r4 measured 0.63% at 112.3 mW (7.60 mV on ``VDD``, 7.47 mV on ``VSS``), static, with every tap of a rail held at one ideal voltage. A difference between the tap voltages of one rail in the chip's mesh drives current through the block's grid and is not covered by that figure.
+Sign-off of the released layout measured 0.63% at 112.3 mW (7.60 mV on ``VDD``, 7.47 mV on ``VSS``), and the BIST run 0.65%, static, with every tap of a rail held at one ideal voltage. A difference between the tap voltages of one rail in the chip's mesh drives current through the block's grid and is not covered by that figure.
 
 Test
 ====
@@ -307,7 +307,7 @@ Chain definition
 
 The flow writes the chain definition when it stitches the chains, and ``make final`` copies it to ``build/gnss_rre/scan_chains.json`` beside the final netlist. It is a JSON file with the scan enable and test mode pins, the shift period (40 ns) and the capture rule, and for each of the 12 chains its ``scan_in`` and ``scan_out`` pin, its length in shift cycles and its cells in shift order from ``scan_in``. Each cell entry gives the instance name as in the final netlist, its kind (``flop`` or ``lockup``), the clock port it is clocked from, its active edge (``rise``, ``fall``, or ``low`` for a lockup latch, which is transparent while its clock is low) and its clock-gate branch. A chain's length counts its flip-flops, since lockup latches add no shift stage.
 
-In run r2 the chains hold 8,409 flip-flops, 700 or 701 in each chain, and 766 lockup latches. ``make scan-shift`` flushes every chain of the final netlist with the conditions above and the lengths from the definition, and it passed on run r2.
+In the released layout the chains hold 8,409 flip-flops, 700 or 701 in each chain, and 647 lockup latches. ``make scan-shift`` flushes every chain of the final netlist with the conditions above and the lengths from the definition, and ``make scan-capture`` loads a pattern, pulses one capture clock at a time and compares every captured bit with the flop's D input before the pulse. Both passed on the released layout (24,267 bits compared, no mismatch; 960 flops behind macro outputs are not compared).
 
 BIST definition
 ---------------
@@ -319,7 +319,7 @@ BIST definition
 
    * - m
      - macro
-     - instance in the final netlist of run r2
+     - instance in the released final netlist
      - master
      - group
    * - 0 to 3
@@ -484,11 +484,11 @@ The small text views of a release (the abstract, the three timing models, the co
 Abstract
 --------
 
-The abstract starts from OpenROAD's ``write_abstract_lef`` of the final database, whose obstructions follow the macros and the routing on Metal1 to TopMetal2. The PLL keep-out is then cut out of it as a notch, so that no obstruction, pin or supply shape of any layer lies inside the keep-out and the chip can place the PLL there and route to it. The keep-out is read from the database's hard placement blockage at the north-east corner, which in run r2 is 611.52 x 510.30 um from x = 2444.64 um and y = 1527.12 um. Obstructions that reached into it end at its edge, and the block's own shapes already end short of it by the layer's spacing.
+The abstract starts from OpenROAD's ``write_abstract_lef`` of the final database, whose obstructions follow the macros and the routing on Metal1 to TopMetal2. The PLL keep-out is then cut out of it as a notch, so that no obstruction, pin or supply shape of any layer lies inside the keep-out and the chip can place the PLL there and route to it. The keep-out is read from the database's hard placement blockage at the north-east corner, which in the released layout is 611.52 x 510.30 um from x = 2444.64 um and y = 1527.12 um. Obstructions that reached into it end at its edge, and the block's own shapes already end short of it by the layer's spacing.
 
 The macro's ``SIZE`` is the whole die (3056.16 x 2037.42 um) and still covers the keep-out, so the outline is drawn in the ``OBS`` section on the kit's overlap layer, ``OVERLAP``, as two rectangles: the die south of the keep-out, and the die west of it above that. A placer takes the union of the overlap rectangles as the block's footprint and checks overlaps against it instead of the ``SIZE`` rectangle, which then serves only as the bounding box. Other instances, the PLL among them, can therefore be placed in the notch. A tool that ignores the overlap layer treats the whole ``SIZE`` rectangle as occupied.
 
-``VDD`` and ``VSS`` are pins of five TopMetal2 taps each, at the feed points of the specification's section Power. A tap is the square of the rail's outermost TopMetal2 strap at its edge, as wide as the strap is high (4.8 um), and it is a port of its own. The rest of the grid is obstruction, and the TopMetal2 obstructions leave the taps open. In run r2 the taps are:
+``VDD`` and ``VSS`` are pins of five TopMetal2 taps each, at the feed points of the specification's section Power. A tap is the square of the rail's outermost TopMetal2 strap at its edge, as wide as the strap is high (4.8 um), and it is a port of its own. The rest of the grid is obstruction, and the TopMetal2 obstructions leave the taps open. In the released layout the taps are:
 
 .. list-table::
    :header-rows: 1
@@ -514,7 +514,7 @@ The macro's ``SIZE`` is the whole die (3056.16 x 2037.42 um) and still covers th
      - 611.23, 1833.70
      - 2008.94 to 2013.74
 
-The script reads the abstract back into OpenROAD and stops unless every port of the database is a pin with its direction and shapes (the supply ports with their taps), and every signal pin reaches the die edge. ``scripts/check_abstract.py`` then holds the abstract to the database of its floorplan. It stops unless the overlap rectangles cover exactly the die less the keep-out, no shape of any layer lies inside the keep-out, every routing layer has obstructions, every signal pin lies on its edge in the pin plan of ``flow/gnss_rre/pins.tcl``, and each rail has its five taps on the outermost straps, each tap holding one of sign-off's IR feed points. On run r2's hand-off all nine checks pass. ``make views-abstract-cases`` runs the check on a cut-down abstract of the frozen floorplan, which passes, and on copies of it with one fault each (an obstruction in the keep-out, a pin in the keep-out, a missing overlap rectangle, a pin on the wrong edge and a missing tap), each of which must fail.
+The script reads the abstract back into OpenROAD and stops unless every port of the database is a pin with its direction and shapes (the supply ports with their taps), and every signal pin reaches the die edge. ``scripts/check_abstract.py`` then holds the abstract to the database of its floorplan. It stops unless the overlap rectangles cover exactly the die less the keep-out, no shape of any layer lies inside the keep-out, every routing layer has obstructions, every signal pin lies on its edge in the pin plan of ``flow/gnss_rre/pins.tcl``, and each rail has its five taps on the outermost straps, each tap holding one of sign-off's IR feed points. On the released hand-off all nine checks pass. ``make views-abstract-cases`` runs the check on a cut-down abstract of the frozen floorplan, which passes, and on copies of it with one fault each (an obstruction in the keep-out, a pin in the keep-out, a missing overlap rectangle, a pin on the wrong edge and a missing tap), each of which must fail.
 
 Timing models
 -------------
@@ -536,9 +536,9 @@ The three timing models describe the block in the ``func`` mode. Every input car
 
 The block's figures count from the edge at the clock port, as the model's arcs do, and not from the mean clock arrival at the registers that the port budgets use. For an input and each register it reaches, the setup requirement is the data delay from the port to the register plus the register's setup time, less the clock insertion delay from the clock port to that register. The hold requirement is the insertion delay plus the register's hold time, less the shortest data delay. Recovery and removal checks count as setup and hold, as in the model. The port's figure is the largest over its registers, for each data edge and clock edge. For an output, the figure is the latest arrival at the port after the edge at the clock port, with the 20 fF load of ``constraints/ports.tcl``. The model's table is read at the output pin's capacitance plus 20 fF, which is the load OpenSTA gives the pin at the chip.
 
-``scripts/check_liberty.py`` compares every arc on its own, for each port and data edge. The tolerance is 2% of the clock period or 20 ps, whichever is larger, which is 0.169 ns for ``clk_sample``, 0.400 ns for ``apb_pclk`` and 1.000 ns for ``jtag_tck``. The check fails if an arc differs by more, if either side has an arc that the other lacks, if a port that the mode holds constant has an arc, if a port belongs to no group, or if a file cannot be read to its end. A figure that rests on an SRAM whose view at that corner is the typical one is marked as an estimate. In run r2 every SRAM master has a view of its own at each corner (the fast one at -55 C), no port path passes through an SRAM, and the block contains no abstract, so no figure is an estimate.
+``scripts/check_liberty.py`` compares every arc on its own, for each port and data edge. The tolerance is 2% of the clock period or 20 ps, whichever is larger, which is 0.169 ns for ``clk_sample``, 0.400 ns for ``apb_pclk`` and 1.000 ns for ``jtag_tck``. The check fails if an arc differs by more, if either side has an arc that the other lacks, if a port that the mode holds constant has an arc, if a port belongs to no group, or if a file cannot be read to its end. A figure that rests on an SRAM whose view at that corner is the typical one is marked as an estimate. In the released layout every SRAM master has a view of its own at each corner (the fast one at -55 C), no port path passes through an SRAM, and the block contains no abstract, so no figure is an estimate.
 
-On the layout of run r4 every arc of the three models is within 3 ps of the block's own figure (852 arcs at each corner). The largest differences are on clock-to-output, where the model's table is interpolated over the load. The table gives, for each port group and corner, the largest model value and the largest block value of the group, and the largest difference between a model arc and the block's figure for the same arc.
+On the released layout every arc of the three models is within 3 ps of the block's own figure (852 arcs at each corner, ``make views`` of the release run). The largest differences are on clock-to-output, where the model's table is interpolated over the load. The table gives, for each port group and corner, the largest model value and the largest block value of the group, and the largest difference between a model arc and the block's figure for the same arc.
 
 .. include:: generated/model_check.rst
 
@@ -551,37 +551,37 @@ The models assume ideal edges at the ports. With an ``sg13g2_buf_4`` on every in
 Checks on the layout
 ====================
 
-Run r4 took the current RTL and flow from an empty build to GDS, ran the timing ECO round and then one whole ``signoff run`` and the project's own checks on the ECO round's layout, which is the current hand-off. Its verdict is SIGNOFF FAIL on hold and port skew, so it is not a released layout. The run and the causes of its misses are in *Fourth full pass, run r4*.
+The released layout is that of run r5: the flow stages to the final layout of run r4 and the two ECO rounds of run r5 (*Fifth pass, run r5: two ECO rounds on r4's routed layout*). From a clean checkout of the release commit, ``make signoff`` built the hand-off views, ran one whole ``signoff run`` with the BIST power run beside it and then the project's own checks, and ``signoff run --release`` ran beside it. Both verdicts are SIGNOFF PASS (*Release 1.0 of gnss_rre*).
 
 .. list-table::
    :header-rows: 1
 
    * - area
-     - result in run r4
+     - result on the released layout
    * - function
-     - bench (16 items), coverage (100% of lines and branches), mutants and equivalence pass. Record and replay move 1.0 sample per cycle, and the replay latency is 11 cycles in every run
+     - bench (16 items), coverage (100% of lines and branches), mutants (93.3% of 30, 95% of 20 in control logic) and equivalence pass. Record and replay move 1.0 sample per cycle, and the replay latency is 11 cycles in every run
    * - routed netlist in simulation
      - 22 of 22 items pass, with BIST on all 15 macros and IDCODE and BYPASS read back
    * - setup and hold
-     - setup is met in every mode and corner, by +0.122 ns at the slow corner. Hold misses by 0.117 ns at the fast corner in every mode, on 17 endpoints in ``func``, the worst into the record ready and replay stream subtrees, and by 0.085 ns on 2 endpoints at the slow corner
+     - met in every mode and corner: setup by +0.243 ns at the slow corner, hold by +0.007 ns at the fast corner (``u_decoder.first_mantissa_q[2]``)
    * - electrical
      - no slew, capacitance or fanout miss, and every port has a buffer
    * - clocks
-     - ``u_resampler.start_q``, the replay start register, is clocked 0.552 ns after the mean of all ``clk_sample`` registers (2.315 ns) at the slow corner, against 0.5 ns. Every other port register is within it
+     - every port register within 0.5 ns of its clock's register mean; the latest is ``u_rotator.dac_i[5]``, 0.314 ns after the ``clk_sample`` mean of 2.316 ns at the slow corner
    * - crossings
      - every crossing matches its listed scheme
    * - DRC
-     - no marker from the 862 rules of the kit's deck, and the GDS holds every shape and cell of the database
+     - no marker from the 862 rules of the kit's deck in the whole run (590 in the release run, which leaves out the kit's extra rules for a design of over 10,000 cells), and the GDS holds every shape and cell of the database
    * - LVS, routing, antenna
-     - LVS clean, no router violation, antenna clean
+     - LVS clean (284,407 instances, 68,637 nets, 314 ports), no router violation, antenna clean
    * - power and IR
      - 112.3 mW over the workload's window, static IR drop 0.63% against 1.6%. The BIST run draws 111.1 mW, 0.989 times the workload's, with 0.65% of drop
    * - scan
-     - chains balance (700 to 701) and trace in the database, the stitch adds 2.67% to the routed signal wire against 3%, ``make scan-shift`` flushes all 12 chains and ``make scan-capture`` compares 24,267 captured bits with no mismatch
+     - chains balance (700 to 701) and trace in the database, the stitch adds 2.68% to the routed signal wire against 3%, ``make scan-shift`` flushes all 12 chains and ``make scan-capture`` compares 24,267 captured bits with no mismatch
    * - other own checks
      - TopMetal2 spacing passes (46 lines of 4.80 um), the four-state reset check passes, utilization 51.94% by the plan on the floorplan database
 
-Worst slack in ns by sign-off of run r4 (extraction at each corner, 5% derates, propagated clocks):
+Worst slack in ns by sign-off of the released layout (extraction at each corner, 5% derates, propagated clocks):
 
 .. list-table::
    :header-rows: 1
@@ -593,22 +593,38 @@ Worst slack in ns by sign-off of run r4 (extraction at each corner, 5% derates, 
      - hold slow
      - hold typical
      - hold fast
-   * - ``func``, ``bist``, ``jtag``
+   * - ``func``, ``jtag``
+     - +0.243
+     - +1.948
+     - +2.602
+     - +0.204
+     - +0.104
+     - +0.007
+   * - ``bist``
+     - +0.243
+     - +1.948
+     - +2.602
+     - +0.204
      - +0.122
-     - +1.947
-     - +2.601
-     - -0.085
-     - -0.108
-     - -0.117
-   * - ``shift``, ``capture``
-     - +0.834
-     - +1.498
-     - +1.874
-     - -0.085
-     - -0.108
-     - -0.117
+     - +0.007
+   * - ``shift``
+     - +0.831
+     - +1.496
+     - +1.872
+     - +0.204
+     - +0.104
+     - +0.050
+   * - ``capture``
+     - +0.831
+     - +1.496
+     - +1.872
+     - +0.204
+     - +0.104
+     - +0.007
 
-The following were not run or not checked on the layout of run r4:
+The hold margin of 0.007 ns at the fast corner is small: the ECO round's repair held that endpoint above zero but under its own 0.05 ns margin. The chip's clock to ``clk_sample`` adds no hold risk to it, since the path lies inside the block on one clock.
+
+The following were not run or not checked on the released layout:
 
 * DRC and LVS inside the three SRAM masters, which are the kit's and were read as black boxes, and metal density.
 * The router's own checker skips some LEF58_ENCLOSURE rules, and nets with a non-default rule were held to the LEF's spacing instead of that rule's.

@@ -1,0 +1,134 @@
+==========================
+Release 1.0 of gnss_rre
+==========================
+
+:version: 1.0
+:release commit: 97911ff
+:layout: run r5 (*Fifth pass, run r5: two ECO rounds on r4's routed layout*)
+:verdicts: ``make signoff``: SIGNOFF PASS, 30 checks passed, every own check passed; ``signoff run --release``: SIGNOFF PASS, 31 checks passed
+
+Release 1.0 is the hand-off of ``gnss_rre`` to chip integration: the routed block at 118.668 MHz in all five modes, with its abstract, a timing model per corner, constraints per mode, chain and BIST definitions, netlist, parasitics and GDS. *gnss_rre integration notes* say how to use them.
+
+How it was built
+================
+
+The release run took a clean checkout of 97911ff, with the build folder of run r5 copied in and the hand-off and sign-off folders removed from it:
+
+1. ``make signoff FLOW_VARIANT=r5 FLOW_CORES=8 JOBS=8 VIEWS_BEFORE_SIGNOFF=1 SIGNOFF_FLAGS=--record``. The flow stages follow the content of their inputs, which is the same in 97911ff as in the runs that built them, so synthesis to the final layout and the two ECO rounds reported nothing to do and the hand-off took the second round's layout. The target then built the hand-off views from an extraction of that layout, ran one whole ``signoff run`` with the BIST power run beside it, and ran every own check. It took 90 minutes and ended with exit status 0.
+2. ``signoff run signoff/gnss_rre.toml --release -j 5``, started beside the whole run once the views were built (44 minutes).
+3. ``make views FLOW_VARIANT=r5`` from the same layout with the whole run's extraction, then ``make views-release`` and ``make views-notes``, which wrote the file table below and the integration notes' model check table.
+
+The stages up to the final layout ran in run r4 from an empty build folder, and the ECO rounds in run r5; their records give each stage's time and result. A ``make signoff`` of 97911ff from an empty build folder has not been run to its end (see *Open items*).
+
+Verdicts
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - checks
+   * - ``make signoff`` (whole run, ``--record``)
+     - SIGNOFF PASS
+     - 30 passed; not applicable: frozen (nothing frozen), levels (no hardened sub-block), faults (none listed), record (written with ``--record``); own checks: utilization, TopMetal2 spacing, four-state reset, scan check, scan shift, scan capture and BIST power pass
+   * - ``signoff run --release``
+     - SIGNOFF PASS
+     - 31 passed, the record check among them (every figure within 2% of ``runs/signoff.csv`` as committed in 97911ff); not applicable: frozen, levels, faults
+
+The committed views under ``views/`` equal the views that the release run built from the layout: the ``rebuilt`` check passed on all 12 files, and the Liberty models agree entry by entry.
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 1.0
+   * - record throughput
+     - 1.0 sample per cycle
+     - 1.0
+   * - replay throughput
+     - 1.0 sample per cycle
+     - 1.0
+   * - replay start to first DAC sample
+     - at most 18 cycles, identical every run
+     - 11 in every replaying run
+   * - bench runs
+     - all pass
+     - 16 of 16 items
+   * - mutants
+     - 85% of 30 and 70% of 20 in control logic
+     - 93.3% (28 of 30) and 95% (19 of 20)
+   * - coverage
+     - 90% of lines and branches
+     - 100% (1,693 lines) and 100% (873 branches), six unreachable points excluded with reasons
+   * - gate-level runs
+     - every run on both netlists, BIST of all 15 macros, IDCODE and BYPASS
+     - 22 of 22 items pass
+   * - clock
+     - 118.668 MHz (8.4268 ns) on ``clk_sample``
+     - met
+   * - setup, every mode and corner
+     - met
+     - +0.243 ns (slow corner, ``func``, ``bist``, ``jtag``)
+   * - hold, every mode and corner
+     - met
+     - +0.007 ns (fast corner)
+   * - port skew
+     - each port register within 0.5 ns of its clock's register mean
+     - 0.314 ns (``u_rotator.dac_i[5]``)
+   * - slew, capacitance, fanout, port buffers
+     - met
+     - met (46 of 46 items)
+   * - static IR drop
+     - 1.6% per rail at the workload's power
+     - 0.63% at 112.3 mW
+   * - DRC and LVS
+     - clean
+     - clean (862 rules of the kit's deck in the whole run, 590 in the release run)
+   * - die
+     - 3056.16 x 2037.42 um with the keep-out at the north-east corner
+     - as specified
+   * - utilization at RTL freeze
+     - 52%
+     - 51.94% by the plan's definition
+   * - scan chains
+     - 12, balanced to one flop, stitching under 3% of routed wire
+     - 700 and 701 flops, 647 lockup latches, 2.68% of routed wire
+   * - scan shift and capture of the final netlist
+     - every chain flushes at its length, every captured bit matches
+     - 12 chains; 24,267 bits compared, no mismatch
+   * - BIST power
+     - at most 1.25 times the workload's
+     - 0.989 (111.1 mW), IR 0.65%
+   * - cell count (no buffers or ties)
+     - about 32,000 (estimate)
+     - 46,733 at synthesis
+
+The cell count is above the plan's estimate of about 32,000. The estimate is not a bar, and nothing was cut or padded to meet it; *Synthesis at every accepted TAPS* gives the count for each value of ``TAPS``.
+
+Hand-off files
+==============
+
+``make views`` writes the hand-off set under ``build/gnss_rre/views/``. The small text views (abstract, timing models, constraints, chain and BIST definitions) are also committed under ``views/``, each marked with its generator; the netlist, GDS and parasitics are rebuilt by ``make views`` and not committed. The table is written by ``scripts/release_files.py`` (``make views-release``) from the release run's hand-off folder.
+
+.. include:: generated/release_files.rst
+
+Open items
+==========
+
+None of these is a miss of a sign-off bar.
+
+* Hold is met by 0.007 ns at the fast corner, on ``u_decoder.first_mantissa_q[2]``, which the ECO round's repair left above zero and under its own 0.05 ns margin.
+* Port skew is met by the ECO rounds' new taps for two west port subtrees; the DAC registers sit 0.31 ns after the clock's mean. The cause lies at the tree stage, where every tree net near the west port subtrees comes 0.2 ns or more after the mean, and it is not fixed there.
+* The routed layout against the flow's estimate: the aim of sign-off slack within 0.15 ns of the estimate at global route is not met (*Wire estimate against extraction*), and the ECO rounds carry that gap.
+* Hold repair at global route makes one sweep over the failing endpoints; a loop of sweeps is not tried.
+* The flow's merged mode stays kinder than ``capture`` on the scan inputs whose chain head sits on ``apb_pclk``, and it does not time hold between the clocks, which ``shift`` checks on its one waveform.
+* Two mutants survive over all modules and one in control logic, each shown to leave every port unchanged or not proved within its time limit (the README's open items).
+* The chip-level TopMetal2 lines to the supply taps need a decision in the specification, since an outermost tap of one rail lies behind the other rail's strap.
+* The mode constraints source the sign-off tool's ``sdc.tcl`` for the mean clock arrival, so the chip's timing needs that file as well.
+* The stages to the final layout were not run again for the release: they ran in run r4, and the release run found their inputs unchanged by content. A run of the stages from an empty build folder of 97911ff is recorded in *Release 1.0 run* as far as it got.
+* Not run on the released layout: DRC and LVS inside the kit's SRAM masters, metal density, glitch power, dynamic IR drop, the current of each tap, extraction corners other than nominal (*gnss_rre integration notes*, section Checks on the layout).
