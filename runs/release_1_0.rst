@@ -129,3 +129,14 @@ Each stage's result file was compared by SHA-256 with the file of the same name 
    * - clock tree, with the chains ordered again
      - ``4_cts.odb``, ``scan_chains.json``
      - equal
+   * - global route with its repairs
+     - ``5_1_grt.odb``, ``route.guide``
+     - equal
+   * - detailed route, antenna repair and fill
+     - ``5_2_route.odb``, ``5_route.odb``
+     - equal
+   * - final layout
+     - ``6_final.odb``, ``6_final.v``, ``6_final.def``
+     - equal
+
+The clone ran the stages in 162 minutes to detailed route, beside the release run, and went on to the final stage and the ECO rounds (``make eco FLOW_VARIANT=r5 FLOW_CORES=8 JOBS=8``). Every stage up to the final layout gave the same files as the build that the release reused, so at 8 threads the flow rebuilds the released layout's stages from the committed files of 97911ff bit for bit. The ECO rounds of that clone had not ended when this record was written, so the second round's layout, the hand-off, is shown equal only through the rounds' own content key and not by a rebuild.
