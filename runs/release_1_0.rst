@@ -138,5 +138,11 @@ Each stage's result file was compared by SHA-256 with the file of the same name 
    * - final layout
      - ``6_final.odb``, ``6_final.v``, ``6_final.def``
      - equal
+   * - sign-off's extraction for the first ECO round
+     - the three SPEF files
+     - equal but for the ``*DATE`` header line
+   * - first ECO round
+     - ``r5_eco/6_1_fill.odb``, ``r5_eco/6_1_fill.sdc``
+     - equal
 
-The clone ran the stages in 162 minutes to detailed route, beside the release run, and went on to the final stage and the ECO rounds (``make eco FLOW_VARIANT=r5 FLOW_CORES=8 JOBS=8``). Every stage up to the final layout gave the same files as the build that the release reused, so at 8 threads the flow rebuilds the released layout's stages from the committed files of 97911ff bit for bit. The ECO rounds of that clone had not ended when this record was written, so the second round's layout, the hand-off, is shown equal only through the rounds' own content key and not by a rebuild.
+The clone ran the stages in 162 minutes to detailed route, beside the release run, and went on to the final stage and the ECO rounds (``make eco FLOW_VARIANT=r5 FLOW_CORES=8 JOBS=8``). Every stage up to the final layout gave the same files as the build that the release reused, so at 8 threads the flow rebuilds the released layout's stages from the committed files of 97911ff bit for bit. The first ECO round of that clone also gave the same layout; its second round had not ended when this record was written, so the second round's layout, the hand-off, is shown equal only through the rounds' content key and not by a rebuild.
