@@ -18,7 +18,7 @@ The release run took a clean checkout of 97911ff, with the build folder of run r
 2. ``signoff run signoff/gnss_rre.toml --release -j 5``, started beside the whole run once the views were built (44 minutes).
 3. ``make views FLOW_VARIANT=r5`` from the same layout with the whole run's extraction, then ``make views-release`` and ``make views-notes``, which wrote the file table below and the integration notes' model check table.
 
-The stages up to the final layout ran in run r4 from an empty build folder, and the ECO rounds in run r5; their records give each stage's time and result. A second clone of 97911ff rebuilt the stages from an empty build folder beside the release run, and every stage's files up to the final layout and the first ECO round's layout came out bit for bit equal to those the release reused; its second ECO round had not ended when the release notes were written (*Release 1.0 run*, section Rebuild from an empty build folder).
+The stages up to the final layout ran in run r4 from an empty build folder, and the ECO rounds in run r5; their records give each stage's time and result. A second clone of 97911ff rebuilt the stages from an empty build folder beside the release run, and every stage's files, the hand-off layout after both ECO rounds included, came out bit for bit equal to those the release reused; that clone's own sign-off run was not made (*Release 1.0 run*, section Rebuild from an empty build folder).
 
 Verdicts
 ========
@@ -130,5 +130,5 @@ None of these is a miss of a sign-off bar.
 * Two mutants survive over all modules and one in control logic, each shown to leave every port unchanged or not proved within its time limit (the README's open items).
 * The chip-level TopMetal2 lines to the supply taps need a decision in the specification, since an outermost tap of one rail lies behind the other rail's strap.
 * The mode constraints source the sign-off tool's ``sdc.tcl`` for the mean clock arrival, so the chip's timing needs that file as well.
-* The stages were not run again inside the release checkout: they ran in run r4 and the ECO rounds in run r5, and the release run found their inputs unchanged by content. A rebuild of 97911ff from an empty build folder matched every stage up to the final layout and the first ECO round bit for bit; its second round was not compared.
+* The stages were not run again inside the release checkout: they ran in run r4 and the ECO rounds in run r5, and the release run found their inputs unchanged by content. A rebuild of 97911ff from an empty build folder matched every stage bit for bit, the hand-off layout included, but was not signed off itself.
 * Not run on the released layout: DRC and LVS inside the kit's SRAM masters, metal density, glitch power, dynamic IR drop, the current of each tap, extraction corners other than nominal (*gnss_rre integration notes*, section Checks on the layout).

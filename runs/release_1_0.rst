@@ -144,5 +144,8 @@ Each stage's result file was compared by SHA-256 with the file of the same name 
    * - first ECO round
      - ``r5_eco/6_1_fill.odb``, ``r5_eco/6_1_fill.sdc``
      - equal
+   * - second ECO round, the hand-off layout
+     - ``r5_eco2/6_eco_start.odb``, ``r5_eco2/6_1_fill.odb``, ``r5_eco2/6_1_fill.sdc``; the release run's ``build/gnss_rre/final.odb``
+     - equal
 
-The clone ran the stages in 162 minutes to detailed route, beside the release run, and went on to the final stage and the ECO rounds (``make eco FLOW_VARIANT=r5 FLOW_CORES=8 JOBS=8``). Every stage up to the final layout gave the same files as the build that the release reused, so at 8 threads the flow rebuilds the released layout's stages from the committed files of 97911ff bit for bit. The first ECO round of that clone also gave the same layout; its second round had not ended when this record was written, so the second round's layout, the hand-off, is shown equal only through the rounds' content key and not by a rebuild.
+The clone ran the stages in 162 minutes to detailed route, beside the release run, and went on to the final stage and the ECO rounds (``make eco FLOW_VARIANT=r5 FLOW_CORES=8 JOBS=8``, 62 minutes for the final stage and both rounds). Every stage up to the final layout gave the same files as the build that the release reused, so at 8 threads the flow rebuilds the released layout's stages from the committed files of 97911ff bit for bit. Both ECO rounds of that clone gave the same layouts too, so the hand-off layout that the release signed off is rebuilt bit for bit from an empty build folder. That clone's own sign-off run was not made; its layout is the same file as the one the release run signed off.

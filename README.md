@@ -86,4 +86,4 @@ None of these is a miss of a sign-off bar; `doc/release.rst` lists them with the
 - Two mutants survive over all modules in the release run's mutant check: the TAP's Capture-DR decode, which captures one state earlier within the status age the interface allows, and a replay collar's BIST activity term, whose equivalence proof did not finish in its time limit. In control logic `!block` held at 1 in a replay collar's enable survives for the same reason, where another run proved it equivalent. All three leave every port unchanged, as the specification's collar section and the interface's JTAG section state.
 - The chip-level TopMetal2 lines to the supply taps: VDD's outermost south strap lies north of VSS's and VSS's north strap under VDD's, so a line from the edge crosses the other rail to reach an inner tap. The specification fixes the taps on the outermost straps; this needs a decision there.
 - The mode constraints, in `constraints/` and `views/`, source the sign-off tool's `sdc.tcl` for the mean clock arrival at the registers, so timing them at the chip needs that file.
-- The release reused the flow stages of `r4` and the ECO rounds of `r5` by content. A run of the release commit from an empty build folder at 8 threads gave every stage's files bit for bit equal up to the final layout and through the first ECO round (`runs/release_1_0.rst`, *Rebuild from an empty build folder*); its second ECO round had not ended at the time of the record, so the hand-off layout itself was not rebuilt from an empty folder.
+- The release reused the flow stages of `r4` and the ECO rounds of `r5` by content. A run of the release commit from an empty build folder at 8 threads gave every stage's files bit for bit equal, the hand-off layout after both ECO rounds included (`runs/release_1_0.rst`, *Rebuild from an empty build folder*); that clone's own sign-off run was not made.
