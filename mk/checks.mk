@@ -27,12 +27,15 @@ reset-xcheck:
 bist-power: bist-power-run
 	$(MAKE) --no-print-directory bist-power-compare
 
+# both runs follow CONFIG, so that release 1.1's BIST run is fed from its own taps
+BIST_WORKLOAD_REPORT = build/signoff/$(if $(filter $(TAPS_CONFIG),$(CONFIG)),gnss_rre_taps,gnss_rre)/report.json
+
 bist-power-run:
 	$(SIGNOFF) run $(CONFIG) --only power,ir -D powerrun="test=bist" -D powerfrom=bist_start_ns \
 		-D powerto=bist_end_ns -j $(JOBS) --out build/signoff/bist-power
 
 bist-power-compare:
-	$(PYTHON) scripts/bist_power.py build/signoff/gnss_rre/report.json build/signoff/bist-power/report.json
+	$(PYTHON) scripts/bist_power.py $(BIST_WORKLOAD_REPORT) build/signoff/bist-power/report.json
 
 # each own check fails on its bad input, and the TopMetal2 spacing passes on the placed database
 PLACED ?= build/gnss_rre/placed.odb

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Feed points of VDD and VSS on their own TopMetal2 straps, as sources lines for the sign-off [power] table."""
+"""Feed points of VDD and VSS, as sources lines for the sign-off [power] table.
+
+Release 1.0 feeds each rail at five points on its own outermost TopMetal2 straps. With --pins the
+points are the die-edge ends of the rails' TopMetal2 block pins, the stubs of release 1.1, each
+half a stub width in from the edge.
+"""
 
 import argparse
 import os
@@ -35,9 +40,54 @@ def edge_points(straps, targets, north):
     return points
 
 
+def pin_points(block, layer, dbu, die):
+    lines = []
+    failed = False
+    for name in NETS:
+        bterm = block.findBTerm(name)
+        if not bterm:
+            print(f"FAIL  no block pin {name}")
+            failed = True
+            continue
+        shapes = [rect_um(box, dbu) for pin in bterm.getBPins() for box in pin.getBoxes()]
+        if box_layer_mismatch(bterm, layer):
+            print(f"FAIL  {name} has a pin shape off {LAYER}")
+            failed = True
+        points = []
+        for shape in shapes:
+            x0, y0, x1, y1 = shape
+            half = (x1 - x0) / 2.0
+            if abs(y0 - die[1]) < 1e-3:
+                y = y0 + half
+            elif abs(y1 - die[3]) < 1e-3:
+                y = y1 - half
+            else:
+                print(f"FAIL  {name} pin {x0:.2f} {y0:.2f} {x1:.2f} {y1:.2f} touches neither the south nor the north edge")
+                failed = True
+                continue
+            points.append((round(x0 + half, 3), round(y, 3)))
+            print(f"{name} at {x0 + half:.3f} {y:.3f} on pin {x0:.2f} {y0:.2f} {x1:.2f} {y1:.2f}")
+        if len(points) != SOUTH_TAPS + NORTH_TAPS:
+            print(f"FAIL  {name} has {len(points)} edge pins, not {SOUTH_TAPS + NORTH_TAPS}")
+            failed = True
+        text = ", ".join(f'["{LAYER}", {x!r}, {y!r}]' for x, y in sorted(points, key=lambda p: (p[1], p[0])))
+        lines.append(f"sources.{name} = [{text}]")
+
+    print()
+    print("[power]")
+    for line in lines:
+        print(line)
+    return 1 if failed else 0
+
+
+def box_layer_mismatch(bterm, layer):
+    return any(box.getTechLayer() != layer for pin in bterm.getBPins() for box in pin.getBoxes())
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("odb", help="database with its grid")
+    parser.add_argument("--pins", action="store_true", help="feed each rail at the edge end of its block pins")
     args = parser.parse_args()
 
     if not os.path.isfile(args.odb):
@@ -54,6 +104,9 @@ def main():
     if not corner:
         sys.exit("power_sources: no hard placement blockage at the north-east corner")
     keepout_x = min(b[0] for b in corner)
+
+    if args.pins:
+        sys.exit(pin_points(block, layer, dbu, die))
 
     lines = []
     failed = False
