@@ -166,3 +166,73 @@ The changes made for closure (the coefficient map, the keep-out in the abstract,
      - blocks function
      - ``rec_axis_tready`` acts in its own cycle but drives only a final select on the output and FIFO registers, whose other inputs are computed a cycle ahead, through a buffer tree of its own beside the east pins.
      - sign-off setup on every endpoint of the port in the next full run, not run yet; ``test=record_control`` back-pressure cases unchanged, and the equivalence proof in *RTL freeze and the frozen die*
+
+Review of the hand-off of release 1.0
+=====================================
+
+The hand-off set of release 1.0 was read as a chip team takes it, and release 1.0 was rebuilt from a clean checkout. Four faults were found, and release 1.1 fixes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 10 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-14
+     - Half of the supply taps cannot be reached. The abstract's ``VDD`` taps on the south edge are 4.8 um squares on the inner strap (506.96 to 511.76 um by 38.94 to 43.74 um), behind the ``VSS`` strap at y = 28.94 to 33.74 um that runs the whole width. A chip TopMetal2 line from the edge to such a tap crosses ``VSS``, and TopMetal2 is the top layer. The ``VSS`` taps on the north edge sit behind ``VDD`` in the same way.
+     - blocks integration
+     - Each tap becomes a TopMetal2 stub from its strap to the die edge, made by a metal-only ECO on release 1.0's layout (RV-14 to RV-17 are the faults, DR-19 to DR-22 the review of the fix).
+     - ``signoff/gnss_rre_taps.toml`` on the ECO's layout, and the ECO's abstract check
+   * - RV-15
+     - The hand-off constraints need the sign-off tool. ``views/ports.tcl`` sources the tool's ``sdc.tcl``, and every mode's SDC takes its port budgets from that file's ``at_mean_arrival``, which a chip team's STA does not have.
+     - blocks integration
+     - The hand-off SDC of each mode is written as plain SDC by ``scripts/views_sdc.tcl``, with every port delay's reference register resolved and every exception's reason as a comment. ``constraints/`` keeps the helper for sign-off.
+     - ``make sdc-check``, which times each mode and corner in OpenSTA from the views alone against sign-off's slack, and fails on release 1.0's SDCs (``make sdc-check-cases``)
+   * - RV-16
+     - ``make signoff`` as typed fails from a clean checkout. With the default ``VIEWS_BEFORE_SIGNOFF=0`` sign-off's ``rebuilt`` check found no ``build/gnss_rre/views/gnss_rre.lef``, while the release notes gave ``make signoff`` as the command that passed.
+     - blocks sign-off
+     - ``make signoff`` always builds the hand-off views of the layout it signs off before the whole run, and takes no variable.
+     - the release 1.1 run, ``make signoff`` from a clean checkout
+   * - RV-17
+     - The checksums of the hand-off GDS and SPEF cannot be reproduced, because both files carry the time they were written (the GDS library's and structures' time stamps, the SPEF's ``*DATE`` line). The mutant figures moved from 93.3% and 95% to 96.7% and 100% between two runs of the same commit, because the equivalence proofs of two survivors end at their time limit.
+     - minor
+     - The hand-off copies of the GDS and the SPEF carry a fixed date (``scripts/fixed_date.py``), and the release notes give the checksums of those copies. The README gives the range of the mutant figures seen and says that they depend on the proof time limit.
+     - two builds of one layout give equal GDS copies (*Tap access ECO* run record)
+
+Review of the tap access change
+===============================
+
+The change that makes every supply tap reachable from its die edge was read against the requirements, the grid script and the abstract of release 1.0. The fixes below are part of the change as built, which the specification's section Power describes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 10 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-19
+     - The grid makes every TopMetal2 strap a block pin over its whole length. Opening the ``VSS`` strap on the south edge around a ``VDD`` stub cuts the wire but leaves the ``VSS`` pin across the opening over the stub, so sign-off's trace finds a ``VDD`` to ``VSS`` short at every position. If the pins are split with the straps instead, every piece is a pin of its own and the grid check counts it fed whatever lies beneath.
+     - blocks sign-off
+     - The ECO removes every ``VDD`` and ``VSS`` block pin and creates ten, one per stub from the die edge to its strap. Sign-off's feed points move to the stub ends, and the ``[frozen]`` table excepts the supply nets with the reason.
+     - sign-off ``routing``, ``grid`` and ``ir`` on the ECO's layout
+   * - DR-20
+     - Release 1.0's abstract writer and its check place each tap as a square on the outermost strap at W/6, W/2, 5W/6, W/5 and 3W/5. Under the new taps the writer would ship the unreachable squares again, and the check would refuse every inner stub as off the outermost strap.
+     - blocks integration
+     - The ECO has its own abstract writer (``eco/views_lef.tcl``), which takes the database's own supply pins, and its own abstract check (``scripts/check_abstract.py --taps stubs``): each stub touches its die edge and its own strap, no other shape or net's TopMetal2 lies within the layer's spacing, and each holds one feed point.
+     - ``make views-taps`` on the ECO's layout, and ``make views-abstract-taps-cases``, which fails on release 1.0's abstract
+   * - DR-21
+     - With the two stubs of a position 20 um apart, a stub or an opening can land on the other rail's TopMetal1 via array (the north centre ``VSS`` stub 10 um east of 1833.48 um sits over ``VDD``'s vias at 1837 to 1843 um), the opening's edge can cut a via array and break the TopVia2 enclosure, or a tap can end 60 um along the strap from its nearest crossing.
+     - blocks sign-off
+     - Each stub is centred on its own rail's strap of the nearest TopMetal1 pair, the two 10 um apart, so it runs over its own TopMetal1 with TopVia2 to it, and the opening lies over the inner rail's TopMetal1, which the outer strap has no via to. ``eco/taps.tcl`` stops if an opening meets a via or TopMetal1 of the outer rail.
+     - the kit's DRC deck and LVS on the ECO's GDS
+   * - DR-22
+     - ``make bist-power`` ran on release 1.0's configuration, so the BIST run's IR drop would stay on the old layout and feed points.
+     - minor
+     - The BIST power and IR run follows the configuration it is given, and ``make signoff`` gives it the ECO's.
+     - the BIST run of the release 1.1 run

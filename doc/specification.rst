@@ -405,14 +405,57 @@ Pins
 Power
 =====
 
-The grid uses Metal1 rails, Metal5 straps at right angles to the macros' Metal4 supply pins, vertical TopMetal1 straps and horizontal TopMetal2 straps. It is fed from the chip's TopMetal2 mesh by five taps per rail, three on the south edge and two on the north edge west of the keep-out. The taps sit at W/6, W/2 and 5W/6 on the south edge and at W/5 and 3W/5 on the north edge (509, 1528, 2547, 611 and 1833 um at the frozen W = 3056.16 um). Each tap lands on the rail's outermost TopMetal2 strap at that edge.
+The grid uses Metal1 rails, Metal5 straps at right angles to the macros' Metal4 supply pins, vertical TopMetal1 straps and horizontal TopMetal2 straps. The TopMetal1 straps come in pairs of ``VSS`` and ``VDD``, 6 um wide and 10 um apart centre to centre, at a 90 um pitch. The TopMetal2 straps are 4.8 um wide and also run in pairs 10 um apart, with ``VSS`` outermost on the south edge and ``VDD`` outermost on the north edge. The grid is fed from the chip's TopMetal2 mesh by five taps per rail, three on the south edge and two on the north edge west of the keep-out, near W/6, W/2 and 5W/6 on the south edge and W/5 and 3W/5 on the north edge (509, 1528, 2547, 611 and 1833 um at the frozen W = 3056.16 um).
+
+Taps
+----
+
+Each tap is a TopMetal2 stub, as wide as the straps, from its own rail's strap to the die edge, so that the chip's TopMetal2 line meets it at the edge and crosses no other net. At each position the ``VDD`` and the ``VSS`` stub stand side by side. Each is centred on its own rail's strap of the TopMetal1 pair nearest the position, so the two stubs are 10 um apart centre to centre, and each lies over its own TopMetal1 all the way to the edge with a TopVia2 array to it. The outer rail's stub runs from its strap to the edge. The inner rail's stub runs from its strap across the outer strap's line to the edge, and the outer strap is opened there by the stub's width plus the layer's spacing (2.0 um) on each side. The opening lies over the inner rail's TopMetal1, which has no via to the outer strap, so no via array is cut. The stubs stay below the 5 um width that calls for wide spacing, and none enters the keep-out.
+
+The ten stubs are the block's only supply pins. Sign-off feeds each rail at the die-edge end of its five stubs, and the IR budget below counts from there. The stubs and the currents they carry at the workload's power (release 1.1 run, from sign-off's static IR run) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - position
+     - ``VDD`` stub, x by y (um)
+     - ``VSS`` stub, x by y (um)
+     - ``VDD`` current
+     - ``VSS`` current
+   * - south, W/6
+     - 487.68 to 492.48 by 0 to 43.74
+     - 477.68 to 482.48 by 0 to 33.74
+     - 18.9 mA
+     - 14.6 mA
+   * - south, W/2
+     - 1567.68 to 1572.48 by 0 to 43.74
+     - 1557.68 to 1562.48 by 0 to 33.74
+     - 19.3 mA
+     - 17.1 mA
+   * - south, 5W/6
+     - 2557.68 to 2562.48 by 0 to 43.74
+     - 2547.68 to 2552.48 by 0 to 33.74
+     - 15.8 mA
+     - 14.8 mA
+   * - north, W/5
+     - 577.68 to 582.48 by 2018.94 to 2037.42
+     - 567.68 to 572.48 by 2008.94 to 2037.42
+     - 19.5 mA
+     - 23.5 mA
+   * - north, 3W/5
+     - 1837.68 to 1842.48 by 2018.94 to 2037.42
+     - 1827.68 to 1832.48 by 2008.94 to 2037.42
+     - 20.0 mA
+     - 23.6 mA
+
+Release 1.0 drew each tap as a 4.8 um square on its rail's outermost strap at the edge, so the ``VDD`` taps on the south edge and the ``VSS`` taps on the north edge lay behind the other rail's strap and could not be reached. Release 1.1 makes the stubs by a metal-only ECO on release 1.0's layout (*Tap access ECO*), which changes only TopMetal2, TopVia2 and the supply pins.
 
 Supply shapes on every layer, TopMetal2 included, are excluded from the keep-out and end at its boundary with the layer's spacing, so TopMetal2 straps above y = 0.75 H stop at x = 0.8 W. IR drop is measured on that grid, not on one that crosses the keep-out. TopMetal2 lines wider than 5 um keep 5 um of spacing where they run side by side for more than 50 um (the kit's TM2.bR), in straps and rings alike, and a project script measures this on the final layout.
 
 IR budget
 ---------
 
-The limit is 2% per rail at 1.25 times the power of concurrent full-rate record and replay. Static drop scales with current, so the limit at the workload's own power is 2% / 1.25 = 1.6%, 19.2 mV of the 1.2 V supply on each of VDD and VSS. The block is one level, so the whole 1.6% belongs to its grid, measured from the taps, and the chip's mesh ahead of the taps carries its own share. The activity comes from the workload run of the testbench. BIST runs in three groups, which keeps its power near the workload's. On the routed netlist of run ``r1`` the BIST run drew 1.048 times the workload's power, because the macros' share rises by more than the idle datapath saves, so BIST is held to the grid's margin of 1.25 times the workload's power instead, and the static drop is checked at the BIST run's own power against the same 1.6% (``make bist-power``).
+The limit is 2% per rail at 1.25 times the power of concurrent full-rate record and replay. Static drop scales with current, so the limit at the workload's own power is 2% / 1.25 = 1.6%, 19.2 mV of the 1.2 V supply on each of VDD and VSS. The block is one level, so the whole 1.6% belongs to its grid, measured from the stub ends at the die edge, and the chip's mesh ahead of the taps carries its own share. The activity comes from the workload run of the testbench. BIST runs in three groups, which keeps its power near the workload's. On the routed netlist of run ``r1`` the BIST run drew 1.048 times the workload's power, because the macros' share rises by more than the idle datapath saves, so BIST is held to the grid's margin of 1.25 times the workload's power instead, and the static drop is checked at the BIST run's own power against the same 1.6% (``make bist-power``).
 
 Port budgets
 ============

@@ -57,8 +57,9 @@ TAPS_VIEWS_MODES := func bist jtag shift capture
 # and their checksums repeat from build to build
 TAPS_DATE ?= 2026-12-27T00:00:00
 
-TAPS_VIEWS_SMALL := gnss_rre.lef gnss_rre_slow.lib gnss_rre_typ.lib gnss_rre_fast.lib \
-  $(addsuffix .sdc,$(TAPS_VIEWS_MODES)) scan_chains.json gnss_rre_bist.json
+TAPS_VIEWS_SDC := $(foreach mode,$(TAPS_VIEWS_MODES),$(foreach corner,slow typ fast,$(mode)_$(corner).sdc))
+TAPS_VIEWS_SMALL := gnss_rre.lef gnss_rre_slow.lib gnss_rre_typ.lib gnss_rre_fast.lib $(TAPS_VIEWS_SDC) \
+  scan_chains.json gnss_rre_bist.json
 TAPS_VIEWS_HANDOFF := $(TAPS_VIEWS_SMALL) gnss_rre_slow.spef gnss_rre_typ.spef gnss_rre_fast.spef gnss_rre.v gnss_rre.gds
 
 # plain mode constraints of the hand-off, written by mk/sdc.mk on this layout and checked against its sign-off
@@ -76,12 +77,19 @@ TAPS_VIEWS_MAKE = $(MAKE) --no-print-directory VIEWS_ODB=$(TAPS_ODB) VIEWS_NETLI
 .PHONY: views-taps views-taps-extraction views-taps-dated views-taps-commit views-taps-release views-taps-notes
 
 views-taps: views-taps-extraction
-	$(TAPS_VIEWS_MAKE) views-liberty views-bist $(TAPS_VIEWS_DIR)/gnss_rre.v $(TAPS_VIEWS_DIR)/scan_chains.json
-	$(MAKE) --no-print-directory $(TAPS_VIEWS_DIR)/gnss_rre.lef views-taps-dated
+	$(TAPS_VIEWS_MAKE) views-liberty views-bist $(TAPS_VIEWS_DIR)/scan_chains.json
+	$(MAKE) --no-print-directory $(TAPS_VIEWS_DIR)/gnss_rre.lef $(TAPS_VIEWS_DIR)/gnss_rre.v views-taps-dated
 	$(MAKE) --no-print-directory sdc-views SDC_PARASITICS=$(TAPS_PARASITICS)
 
 views-taps-extraction:
 	$(SIGNOFF) run $(TAPS_CONFIG) --only parasitics -j $(JOBS) --out $(TAPS_EXTRACTION)
+
+$(TAPS_VIEWS_DIR)/gnss_rre.v: $(TAPS_ODB) eco/views_netlist.tcl
+	mkdir -p $(TAPS_VIEWS_DIR) $(TAPS_VIEWS_WORK)
+	VIEWS_ODB=$(TAPS_ODB) VIEWS_NETLIST=$@.part $(VIEWS_OPENROAD) eco/views_netlist.tcl > $(TAPS_VIEWS_WORK)/netlist.log 2>&1 \
+	  || { tail -20 $(TAPS_VIEWS_WORK)/netlist.log; exit 1; }
+	grep "^views netlist:" $(TAPS_VIEWS_WORK)/netlist.log
+	mv $@.part $@
 
 views-taps-dated: $(TAPS_VIEWS_DIR)/gnss_rre.gds $(foreach corner,slow typ fast,$(TAPS_VIEWS_DIR)/gnss_rre_$(corner).spef)
 
@@ -101,7 +109,7 @@ $(TAPS_VIEWS_DIR)/gnss_rre_fast.spef: $(TAPS_PARASITICS)/fast_1p32V_m40C.spef sc
 # the committed views of release 1.1; release 1.0's views stay in its release commit
 views-taps-commit:
 	mkdir -p $(VIEWS_COMMITTED)
-	rm -f $(VIEWS_COMMITTED)/ports.tcl
+	rm -f $(VIEWS_COMMITTED)/ports.tcl $(VIEWS_COMMITTED)/*.sdc
 	cp $(addprefix $(TAPS_VIEWS_DIR)/,$(TAPS_VIEWS_SMALL)) $(VIEWS_COMMITTED)/
 
 views-taps-release:

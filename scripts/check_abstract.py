@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Hold the block's LEF abstract to its notch at the PLL keep-out, its pin edges and its supply taps."""
+"""Hold the block's LEF abstract to its notch at the PLL keep-out, its pin edges and its supply taps.
+
+With --taps stubs the taps are those of the tap ECO: each supply pin is a TopMetal2 stub from its own
+strap to the south or north die edge.
+"""
 
 import argparse
 import os
@@ -16,6 +20,7 @@ TAP_LAYER = "TopMetal2"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 # tap x as a share of the die width
 TAP_SHARES = {"south": (1 / 6, 1 / 2, 5 / 6), "north": (1 / 5, 3 / 5)}
+SOURCES = {"squares": "signoff/gnss_rre.toml", "stubs": "signoff/gnss_rre_taps.toml"}
 SIDES = {"left": "west", "right": "east", "top": "north", "bottom": "south"}
 SKIPPED_PIN_STATEMENTS = {"DIRECTION", "USE", "SHAPE", "MUSTJOIN", "NETEXPR", "SUPPLYSENSITIVITY",
                           "GROUNDSENSITIVITY", "TAPERRULE", "PROPERTY"}
@@ -252,15 +257,185 @@ def area(rect):
     return (rect[2] - rect[0]) * (rect[3] - rect[1])
 
 
+def touches(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def closer(a, b, distance):
+    dx = max(0, a[0] - b[2], b[0] - a[2])
+    dy = max(0, a[1] - b[3], b[1] - a[3])
+    return dx * dx + dy * dy < distance * distance
+
+
+def database_metal(db, block, layer):
+    """Shapes of every net on one layer: special wiring with its vias, and block pins.
+
+    Routed signal wiring and cell geometry on the layer are returned as a list of owners, since their
+    shapes are not read here.
+    """
+    shapes = []
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if not box.isVia():
+                    if box.getTechLayer() == layer:
+                        shapes.append((net.getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+                    continue
+                via = box.getBlockVia() or box.getTechVia()
+                x, y = box.getViaXY()
+                shapes += [(net.getName(), (b.xMin() + x, b.yMin() + y, b.xMax() + x, b.yMax() + y))
+                           for b in via.getBoxes() if b.getTechLayer() == layer]
+    for bterm in block.getBTerms():
+        net = bterm.getNet()
+        shapes += [(net.getName() if net else bterm.getName(), (b.xMin(), b.yMin(), b.xMax(), b.yMax()))
+                   for pin in bterm.getBPins() for b in pin.getBoxes() if b.getTechLayer() == layer]
+
+    unread = []
+    decoder = odb.dbWireDecoder()
+    layered = (decoder.PATH, decoder.JUNCTION, decoder.SHORT, decoder.VWIRE, decoder.VIA, decoder.TECH_VIA)
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None:
+            continue
+        decoder.begin(wire)
+        while True:
+            operation = decoder.next()
+            if operation == decoder.END_DECODE:
+                break
+            if operation in layered and decoder.getLayer() == layer:
+                unread.append(f"routing of {net.getName()}")
+                break
+    for library in db.getLibs():
+        for master in library.getMasters():
+            geometry = list(master.getObstructions())
+            geometry += [g for term in master.getMTerms() for pin in term.getMPins() for g in pin.getGeometry()]
+            if any(g.getTechLayer() == layer for g in geometry):
+                unread.append(f"master {master.getName()}")
+    return list(dict.fromkeys(shapes)), unread
+
+
+def grid_metal(path, layer_name, dbu):
+    """Shapes of the nets from a file of lines: net, layer, x0, y0, x1, y1 in um."""
+    shapes = []
+    with open(path) as grid:
+        for number, line in enumerate(grid, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            try:
+                if len(words) != 6:
+                    raise ValueError
+                rect = tuple(round(float(value) * dbu) for value in words[2:])
+            except ValueError:
+                raise LefError(f"{path} line {number}: not a net, a layer and a rectangle: {line.strip()}")
+            if words[1] == layer_name:
+                shapes.append((words[0], rect))
+    if not shapes:
+        raise LefError(f"{path}: no {layer_name} shape")
+    return shapes
+
+
+def microns(rect, dbu):
+    return "(" + ", ".join(f"{value / dbu}" for value in rect) + ")"
+
+
+def check_stubs(report, macro, metal, unread, sources, spacing, die, dbu):
+    """Each rail's pin is five stubs from its own strap to the die edge, clear of every other shape."""
+    height = die[3]
+    abstract = [("OBS", rect) for layer, rect in macro.obstructions if layer == TAP_LAYER]
+    abstract += [(f"PIN {pin.name}", rect) for pin in macro.pins.values() for port in pin.ports
+                 for layer, rect in port if layer == TAP_LAYER]
+    for name, use in SUPPLIES.items():
+        pin = macro.pins.get(name)
+        if pin is None:
+            report.check(False, f"{name} is a pin")
+            continue
+        rects = [(layer, rect) for port in pin.ports for layer, rect in port]
+        stubs = [rect for layer, rect in rects if layer == TAP_LAYER]
+        south = [stub for stub in stubs if stub[1] == die[1]]
+        north = [stub for stub in stubs if stub[3] == height]
+
+        # shapes and edges
+        faults = []
+        if pin.use != use:
+            faults.append(f"USE {pin.use}")
+        if len(rects) != len(stubs):
+            faults.append(f"{len(rects) - len(stubs)} shapes off {TAP_LAYER}")
+        if len(stubs) != sum(len(shares) for shares in TAP_SHARES.values()):
+            faults.append(f"{len(stubs)} shapes")
+        faults += [f"{microns(stub, dbu)} not on the die edge" for stub in stubs
+                   if not inside(stub, die) or (stub not in south and stub not in north)]
+        if len(south) != len(TAP_SHARES["south"]) or len(north) != len(TAP_SHARES["north"]):
+            faults.append(f"{len(south)} on the south edge and {len(north)} on the north edge")
+        report.check(not faults, f"{name} is five {TAP_LAYER} stubs, three on the south edge and two on the north edge",
+                     "; ".join(faults))
+
+        # own straps
+        straps = [rect for net, rect in metal if net == name and rect[2] - rect[0] > rect[3] - rect[1]]
+        faults = [f"{microns(stub, dbu)} touches no {name} strap" for stub in stubs
+                  if not any(touches(stub, strap) for strap in straps)]
+        report.check(stubs and not faults, f"{name} stubs reach their own {TAP_LAYER} straps",
+                     "; ".join(faults[:5]))
+
+        # spacing to the abstract's other shapes, where a stub's own strap may abut it
+        faults = []
+        for stub in stubs:
+            others = list(abstract)
+            others.remove((f"PIN {name}", stub))
+            for owner, rect in others:
+                if not closer(stub, rect, spacing):
+                    continue
+                if touches(stub, rect) and not overlaps(stub, rect) and any(inside(rect, strap) for strap in straps):
+                    continue
+                faults.append(f"{owner} {microns(rect, dbu)} by {microns(stub, dbu)}")
+        report.check(stubs and not faults,
+                     f"{name} stubs clear of the abstract's other {TAP_LAYER} shapes by {spacing / dbu} um",
+                     f"{len(faults)} too close: " + "; ".join(faults[:5]) if faults else "")
+
+        # spacing to other nets in the database
+        faults = [f"{net} {microns(rect, dbu)} by {microns(stub, dbu)}" for stub in stubs for net, rect in metal
+                  if net != name and closer(stub, rect, spacing)]
+        faults = [f"{len(faults)} too close: " + "; ".join(faults[:5])] if faults else []
+        if unread:
+            faults.append(f"{TAP_LAYER} not read: " + ", ".join(unread[:5]))
+        report.check(stubs and not faults,
+                     f"{name} stubs clear of other nets' {TAP_LAYER} in the database by {spacing / dbu} um",
+                     "; ".join(faults))
+
+        # sign-off feed points
+        points = sources.get(name, [])
+        faults = []
+        for layer, x, y in points:
+            point = (round(x * dbu), round(y * dbu))
+            holders = [stub for stub in stubs if stub[0] <= point[0] <= stub[2] and stub[1] <= point[1] <= stub[3]]
+            if layer != TAP_LAYER or len(holders) != 1:
+                faults.append(f"sign-off feed point {layer} ({x}, {y}) in {len(holders)} stubs")
+        for stub in stubs:
+            held = [(x, y) for layer, x, y in points if layer == TAP_LAYER
+                    and stub[0] <= round(x * dbu) <= stub[2] and stub[1] <= round(y * dbu) <= stub[3]]
+            if len(held) != 1:
+                faults.append(f"{microns(stub, dbu)} holds {len(held)} sign-off feed points")
+        report.check(stubs and not faults, f"{name} stubs hold one sign-off feed point each", "; ".join(faults[:5]))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef", help="abstract of the block")
     parser.add_argument("--odb", required=True, help="database of the same floorplan: keep-out, straps, layers")
     parser.add_argument("--pins", default="flow/gnss_rre/pins.tcl", help="pin script with the edge of every port")
-    parser.add_argument("--sources", default="signoff/gnss_rre.toml", help="sign-off configuration with the IR feed points")
+    parser.add_argument("--sources", help="sign-off configuration with the IR feed points (default "
+                        + ", ".join(f"{path} for {taps}" for taps, path in SOURCES.items()) + ")")
+    parser.add_argument("--taps", choices=SOURCES, default="squares",
+                        help="squares on the outermost straps (release 1.0) or stubs to the die edge (tap ECO)")
+    parser.add_argument("--grid", help="with --taps stubs, the nets' TopMetal2 shapes from this file instead of "
+                        "the database, for a database whose grid is not the abstract's")
     args = parser.parse_args()
+    if args.sources is None:
+        args.sources = SOURCES[args.taps]
+    if args.grid and args.taps != "stubs":
+        sys.exit("check_abstract: --grid needs --taps stubs")
 
-    for path in (args.lef, args.odb, args.pins, args.sources):
+    for path in (args.lef, args.odb, args.pins, args.sources) + ((args.grid,) if args.grid else ()):
         if not os.path.isfile(path):
             sys.exit(f"check_abstract: no file {path}")
     try:
@@ -348,8 +523,21 @@ def main():
     unused = [pattern for pattern, _ in plan if pattern not in matched]
     report.check(not unused, f"every group of the pin plan has a pin ({len(plan)} groups)", ", ".join(unused))
 
-    # supply taps
     tap_layer = tech.findLayer(TAP_LAYER)
+    if args.taps == "stubs":
+        if args.grid:
+            try:
+                metal, unread = grid_metal(args.grid, TAP_LAYER, dbu), []
+            except LefError as error:
+                sys.exit(f"check_abstract: {error}")
+        else:
+            metal, unread = database_metal(db, block, tap_layer)
+        print(f"{TAP_LAYER} of the nets from {args.grid or args.odb}: {len(metal)} shapes")
+        check_stubs(report, macro, metal, unread, sources, tap_layer.getSpacing(), die, dbu)
+        print(f"{report.passed} passed, {report.failed} failed")
+        sys.exit(1 if report.failed else 0)
+
+    # supply taps
     for name, use in SUPPLIES.items():
         pin = macro.pins.get(name)
         if pin is None:
