@@ -2,12 +2,12 @@
 gnss_rre integration notes
 ===========================
 
-``gnss_rre`` is delivered as one hard block of 3056.16 x 2037.42 um for the instrument's chip. Its neighbours are the front end and the DAC interface on the west, the host DMA on the east and the chip's control and test logic on the north. The sample-clock PLL belongs to the chip and sits in a keep-out at the block's north-east corner. The block runs from one 1.2 V supply on ``VDD`` and ``VSS``. Sizes, positions and budgets are derived in *gnss_rre specification*, and every port and register is described in *gnss_rre interface*. Figures measured on a layout name their run. The released layout is that of release 1.0 (*Release 1.0 of gnss_rre*), the layout of run r5 signed off from a clean checkout of the release commit, and figures without a run name come from its sign-off.
+``gnss_rre`` is delivered as one hard block of 3056.16 x 2037.42 um for the instrument's chip. Its neighbours are the front end and the DAC interface on the west, the host DMA on the east and the chip's control and test logic on the north. The sample-clock PLL belongs to the chip and sits in a keep-out at the block's north-east corner. The block runs from one 1.2 V supply on ``VDD`` and ``VSS``. Sizes, positions and budgets are derived in *gnss_rre specification*, and every port and register is described in *gnss_rre interface*. Figures measured on a layout name their run. The released layout is that of release 1.1 (*Release 1.1 of gnss_rre*): the layout of release 1.0 (run r5) with its supply taps drawn as TopMetal2 stubs to the die edge by a metal-only ECO (run r6), signed off from a clean checkout of the release commit. Figures without a run name come from its sign-off.
 
 Ports and budgets
 =================
 
-Pins sit on three edges. The west edge carries capture, the replay start strobe and the DAC outputs, and the east edge carries both host streams below the keep-out, all on Metal3. The north edge, west of the keep-out, carries the clocks and resets, APB, JTAG and the test pins on Metal2. The south edge carries only supply taps. The pin counts and the placement of each group are in the specification's section Pins, and the abstract gives the shape of every pin.
+Pins sit on three edges. The west edge carries capture, the replay start strobe and the DAC outputs, and the east edge carries both host streams below the keep-out, all on Metal3. The north edge, west of the keep-out, carries the clocks and resets, APB, JTAG and the test pins on Metal2. The south edge carries only supply taps, and the north edge carries two taps of each rail beside its signal pins. The pin counts and the placement of each group are in the specification's section Pins, and the abstract gives the shape of every pin.
 
 Every budget counts from the mean clock arrival at the block's registers of that clock, which is listed under Clocks and the PLL keep-out. An input budget is the latest time after the clock edge at which the chip's signal may arrive at the pin. The block checks hold as if an input could change at the edge itself (minimum delay 0), so the chip must hold an input until that edge. An output budget is the time that the chip's path from the pin to its own register may take, setup included, and an output keeps its value until after the edge (minimum delay 0). The block is timed with an ``sg13g2_buf_4`` driving every input, the clock ports included, 20 fF on every output and derates of 5% early and late on cells and nets.
 
@@ -277,16 +277,52 @@ The minimum lengths are those of the interface's section Resets, where the effec
 Power taps
 ==========
 
-The block's grid is fed from the chip's TopMetal2 mesh through five taps per rail, three on the south edge and two on the north edge west of the keep-out, at the positions given in the specification's section Power. Their shapes in the released layout are listed under Abstract. The chip's mesh must land on every tap. Where the chip's TopMetal2 lines meet the block's, lines wider than 5 um need 5 um of spacing where they run side by side for more than 50 um (the kit's TM2.bR).
+The block's grid is fed from the chip's TopMetal2 mesh through five taps per rail, three on the south edge and two on the north edge west of the keep-out. Each tap is a TopMetal2 stub, 4.8 um wide, that runs from the rail's own strap to the die edge, and the ten stubs are the block's only ``VDD`` and ``VSS`` pins. The chip's TopMetal2 line must meet each stub at the die edge, no wider than the stub where it enters the block's outline, and it must cross no other net's shape on the way. At each position the ``VDD`` and ``VSS`` stubs stand 10 um apart centre to centre, 5.2 um apart edge to edge, so the chip's two lines keep the layer's 2.0 um spacing if each is centred on its stub. The layout of the stubs is derived in the specification's section Power, and the abstract gives their shapes (see Abstract below).
 
-Sign-off of the released layout put the block's power over the workload's window (concurrent full-rate record and replay, typical corner at 1.2 V and 25 C, extracted parasitics, no glitch power) at 112.3 mW, which is 93.6 mA into ``VDD`` and out of ``VSS``. No current was measured per tap. Split evenly over the five taps of a rail, as an estimate, each carries about 19 mA. The grid is sized for 1.25 times the workload's power, which is 117 mA per rail or about 23 mA per tap. The BIST run drew 111.1 mW, 0.989 times the workload's power, on the released layout (``make bist-power``).
+.. list-table::
+   :header-rows: 1
+
+   * - position
+     - ``VDD`` stub, x by y (um)
+     - ``VSS`` stub, x by y (um)
+     - ``VDD`` current
+     - ``VSS`` current
+   * - south, W/6
+     - 487.68 to 492.48 by 0 to 43.74
+     - 477.68 to 482.48 by 0 to 33.74
+     - 18.9 mA
+     - 14.6 mA
+   * - south, W/2
+     - 1567.68 to 1572.48 by 0 to 43.74
+     - 1557.68 to 1562.48 by 0 to 33.74
+     - 19.3 mA
+     - 17.1 mA
+   * - south, 5W/6
+     - 2557.68 to 2562.48 by 0 to 43.74
+     - 2547.68 to 2552.48 by 0 to 33.74
+     - 15.8 mA
+     - 14.8 mA
+   * - north, W/5
+     - 577.68 to 582.48 by 2018.94 to 2037.42
+     - 567.68 to 572.48 by 2008.94 to 2037.42
+     - 19.5 mA
+     - 23.5 mA
+   * - north, 3W/5
+     - 1837.68 to 1842.48 by 2018.94 to 2037.42
+     - 1827.68 to 1832.48 by 2008.94 to 2037.42
+     - 20.0 mA
+     - 23.6 mA
+
+The currents are those of the workload's window (concurrent full-rate record and replay, typical corner at 1.2 V and 25 C, extracted parasitics, no glitch power), at which sign-off of the released layout puts the block's power at 112.3 mW, 93.6 mA into ``VDD`` and out of ``VSS``. ``make tap-currents`` takes each tap's current from the segment currents of sign-off's static IR run, and the five taps of each rail add up to the rail's current. The grid is sized for 1.25 times the workload's power, which is 117 mA per rail, and the largest tap carries 23.6 mA at the workload's power. The BIST run drew BISTPOWER on the released layout (``make bist-power``).
+
+Release 1.0 drew each tap as a 4.8 um square on its rail's outermost strap at the edge, so half of them lay behind the other rail's strap, which a TopMetal2 line cannot cross. Where the chip's TopMetal2 lines meet the block's, lines wider than 5 um need 5 um of spacing where they run side by side for more than 50 um (the kit's TM2.bR). The stubs and the block's straps are 4.8 um wide.
 
 IR budget
 ---------
 
-The block's static IR-drop limit is 1.6% of the supply (19.2 mV) on each rail at the workload's power, which is the specification's 2% at 1.25 times that power. The whole 1.6% belongs to the block's grid and counts from the taps. The drop in the chip's mesh ahead of the taps is the chip's own share. It is not part of the block's figure and adds to it, so the chip must budget it at the chip level with the currents above.
+The block's static IR-drop limit is 1.6% of the supply (19.2 mV) on each rail at the workload's power, which is the specification's 2% at 1.25 times that power. The whole 1.6% belongs to the block's grid and counts from the stub ends at the die edge. The drop in the chip's mesh ahead of the taps is the chip's own share. It is not part of the block's figure and adds to it, so the chip must budget it at the chip level with the currents above.
 
-Sign-off of the released layout measured 0.63% at 112.3 mW (7.60 mV on ``VDD``, 7.47 mV on ``VSS``), and the BIST run 0.65%, static, with every tap of a rail held at one ideal voltage. A difference between the tap voltages of one rail in the chip's mesh drives current through the block's grid and is not covered by that figure.
+Sign-off of the released layout measured 0.69% on each rail at 112.3 mW (8.25 mV on ``VDD``, 8.30 mV on ``VSS``), and the BIST run BISTIR, static, with the end of every stub of a rail held at one ideal voltage. Release 1.0, fed on its strap squares, read 0.63% and 0.62%. A difference between the tap voltages of one rail in the chip's mesh drives current through the block's grid and is not covered by that figure.
 
 Test
 ====
@@ -447,7 +483,7 @@ The busy, done and refused bits are never older than 4 TCK periods. The fail fla
 Hand-off views
 ==============
 
-``make views`` writes the hand-off set of a routed layout to ``build/gnss_rre/views/``. It reads the final database, netlist, GDS and chain definition from ``build/gnss_rre/`` and the parasitics from sign-off's extraction in ``build/signoff/gnss_rre/parasitics/``. ``FLOW_HANDOFF`` names another layout folder, ``VIEWS_PARASITICS`` another extraction, ``VIEWS_DIR`` another output folder and ``VIEWS_WORK`` the folder for logs and intermediate files (``build/views/``).
+``make views-taps`` writes the hand-off set of release 1.1 to ``build/gnss_rre_taps/views/`` from the tap ECO's layout in ``build/gnss_rre_taps/`` and an extraction of its own (``build/signoff/taps-views-parasitics/``). ``make views`` still writes release 1.0's set from ``build/gnss_rre/``, as its release built it.
 
 .. list-table::
    :header-rows: 1
@@ -456,20 +492,23 @@ Hand-off views
      - content
      - written by
    * - ``gnss_rre.lef``
-     - abstract of the final database
-     - ``flow/lib/views_lef.tcl``
+     - abstract of the final database, with the ten supply stubs as ``VDD`` and ``VSS`` pins
+     - ``eco/views_lef.tcl``
    * - ``gnss_rre_slow.lib``, ``gnss_rre_typ.lib``, ``gnss_rre_fast.lib``
      - timing models at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C
      - ``flow/lib/views_liberty.tcl``
    * - ``gnss_rre_slow.spef``, ``gnss_rre_typ.spef``, ``gnss_rre_fast.spef``
-     - sign-off's extraction at each corner
-     - copied
-   * - ``gnss_rre.v``, ``gnss_rre.gds``
-     - final netlist with scan stitched, and final layout
-     - copied
-   * - ``func.sdc``, ``bist.sdc``, ``jtag.sdc``, ``shift.sdc``, ``capture.sdc``, ``ports.tcl``
-     - the constraints of every mode as committed
-     - copied
+     - sign-off's extraction at each corner, with a fixed ``*DATE`` line
+     - ``scripts/fixed_date.py``
+   * - ``gnss_rre.v``
+     - final netlist with scan stitched and the antenna diodes that the extraction names, without fill
+     - ``eco/views_netlist.tcl``
+   * - ``gnss_rre.gds``
+     - final layout, with fixed time stamps
+     - ``scripts/fixed_date.py``
+   * - ``MODE_CORNER.sdc`` for the modes ``func``, ``bist``, ``jtag``, ``shift`` and ``capture`` and the corners ``slow``, ``typ`` and ``fast``
+     - plain constraints of each mode, with the port budgets of that corner
+     - ``scripts/views_sdc.tcl``
    * - ``scan_chains.json``
      - chain definition of the stitch
      - copied
@@ -479,7 +518,9 @@ Hand-off views
 
 The ``IDCODE`` parameter is set to the chip's value before synthesis, since the netlist fixes it.
 
-The small text views of a release (the abstract, the three timing models, the constraints with ``ports.tcl``, and the chain and BIST definitions) are kept in the repository under ``views/``. ``make views-commit`` copies them there from a build. With ``VIEWS_BEFORE_SIGNOFF=1``, ``make signoff`` first extracts the final layout on its own (``make views-signoff``) and builds the views from it, and sign-off's rebuilt check then compares the committed set with the one just built. ``make views-release`` lists every hand-off file with its size and SHA-256 for the release notes. No release set is committed yet, because no layout is signed off.
+The GDS and SPEF writers stamp the time of writing into their files, so two builds of one layout differ there and nowhere else. The hand-off copies carry the fixed date 2026-12-27 00:00:00 instead, and the checksums in the release notes are those of the copies, which a rebuild of the same layout gives again.
+
+The small text views of release 1.1 (the abstract, the three timing models, the 15 mode constraints, and the chain and BIST definitions) are kept in the repository under ``views/``. ``make views-taps-commit`` copies them there from a build, and sign-off's rebuilt check in ``signoff/gnss_rre_taps.toml`` compares the committed set with the one that ``make signoff`` builds. ``make views-taps-release`` lists every hand-off file with its size and SHA-256 for the release notes. Release 1.0's views are those of its release commit.
 
 Abstract
 --------
@@ -488,7 +529,7 @@ The abstract starts from OpenROAD's ``write_abstract_lef`` of the final database
 
 The macro's ``SIZE`` is the whole die (3056.16 x 2037.42 um) and still covers the keep-out, so the outline is drawn in the ``OBS`` section on the kit's overlap layer, ``OVERLAP``, as two rectangles: the die south of the keep-out, and the die west of it above that. A placer takes the union of the overlap rectangles as the block's footprint and checks overlaps against it instead of the ``SIZE`` rectangle, which then serves only as the bounding box. Other instances, the PLL among them, can therefore be placed in the notch. A tool that ignores the overlap layer treats the whole ``SIZE`` rectangle as occupied.
 
-``VDD`` and ``VSS`` are pins of five TopMetal2 taps each, at the feed points of the specification's section Power. A tap is the square of the rail's outermost TopMetal2 strap at its edge, as wide as the strap is high (4.8 um), and it is a port of its own. The rest of the grid is obstruction, and the TopMetal2 obstructions leave the taps open. In the released layout the taps are:
+``VDD`` and ``VSS`` are pins of five TopMetal2 stubs each, the database's own supply pins, whose shapes are listed under Power taps. Each stub is a port of its own. The rest of the grid is obstruction, and the TopMetal2 obstructions leave every stub open with the layer's spacing of 2.0 um around it, apart from the stub's own strap, which abuts it. Between each die edge and its outermost strap no obstruction remains beside the stubs, so the chip's line can reach each stub from the edge. Release 1.0's abstract had these taps instead, which ``eco/views_lef.tcl`` no longer writes:
 
 .. list-table::
    :header-rows: 1
@@ -514,7 +555,7 @@ The macro's ``SIZE`` is the whole die (3056.16 x 2037.42 um) and still covers th
      - 611.23, 1833.70
      - 2008.94 to 2013.74
 
-The script reads the abstract back into OpenROAD and stops unless every port of the database is a pin with its direction and shapes (the supply ports with their taps), and every signal pin reaches the die edge. ``scripts/check_abstract.py`` then holds the abstract to the database of its floorplan. It stops unless the overlap rectangles cover exactly the die less the keep-out, no shape of any layer lies inside the keep-out, every routing layer has obstructions, every signal pin lies on its edge in the pin plan of ``flow/gnss_rre/pins.tcl``, and each rail has its five taps on the outermost straps, each tap holding one of sign-off's IR feed points. On the released hand-off all nine checks pass. ``make views-abstract-cases`` runs the check on a cut-down abstract of the frozen floorplan, which passes, and on copies of it with one fault each (an obstruction in the keep-out, a pin in the keep-out, a missing overlap rectangle, a pin on the wrong edge and a missing tap), each of which must fail.
+The script reads the abstract back into OpenROAD and stops unless every port of the database is a pin with its direction and shapes, and every signal pin reaches the die edge. ``scripts/check_abstract.py --taps stubs`` then holds the abstract to the database. It stops unless the overlap rectangles cover exactly the die less the keep-out, no shape of any layer lies inside the keep-out, every routing layer has obstructions, every signal pin lies on its edge in the pin plan of ``flow/gnss_rre/pins.tcl``, and each rail has five TopMetal2 stubs (three on the south edge, two on the north edge) that touch their die edge and their own strap, keep the layer's spacing to every other shape of the abstract and to every other net's TopMetal2 in the database, and hold one of sign-off's IR feed points each. On the released hand-off all 17 checks pass. ``make views-abstract-taps-cases`` runs the check on a cut-down abstract of the released layout, which passes, and fails it on release 1.0's abstract (no ``VDD`` tap on the south edge reaches the edge, and no tap holds a feed point), on the cut-down abstract with an obstruction between two stubs, and on the cut-down abstract against release 1.0's unopened grid. ``make views-abstract-cases`` keeps release 1.0's check (``--taps squares``) and its cases.
 
 Timing models
 -------------
@@ -525,7 +566,7 @@ Each timing model comes from an OpenROAD session of its own, which reads only th
 
 Every model is read back into OpenSTA, which reports a few arcs at 20 fF per output and lists the ports without any arc. That list must be the same at all three corners. In ``func`` it holds ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``apb_penable`` and ``apb_paddr[1:0]``.
 
-The mode constraints are copied as committed. Each sources ``ports.tcl`` from its own folder, and ``ports.tcl`` sources the sign-off tool's ``sdc.tcl`` for the mean clock arrival at the registers, so the chip's timing needs that file as well.
+The models take the port budgets of ``constraints/func.sdc``, which counts them from the mean clock arrival at the registers. The hand-off mode constraints below give the same budgets in plain SDC.
 
 Model check
 ~~~~~~~~~~~
@@ -548,10 +589,19 @@ The models assume ideal edges at the ports. With an ``sg13g2_buf_4`` on every in
 
 ``make views-cases`` runs the check on a model and port timing cut down to 17 ports from the slow corner of run r2 by ``tests/cases/liberty/cut.py``, which pass on 38 arcs. It then runs the check on a copy of that model whose ``dac_i[0]`` clock-to-output tables ``tests/cases/liberty/scale_arc.py`` has scaled by 1.2. The copy must fail, and it fails on both edges (3.937 ns against the block's 3.281 ns on the rising edge).
 
+Mode constraints
+----------------
+
+Each mode has one plain SDC file for each corner, ``MODE_CORNER.sdc``, for timing the block flat at the chip or on its own. A file holds the clocks, their uncertainty and propagation, the case analysis of the mode, the drivers and loads, the 5% derates, the port delays and every exception with its reason as a comment, with every object named or found by a standard query (``get_ports``, ``get_pins``, ``get_cells``, ``all_registers``). It sources no file and defines no procedure. ``set_units`` and on-chip-variation analysis are stated, since sign-off times every mode that way.
+
+Every port budget counts from the mean clock arrival at the block's registers of its clock. The block's own constraints find that register at run time with the sign-off tool's helper. In the hand-off files it is resolved to the register nearest the mean at that corner, named by ``-reference_pin`` on each ``set_input_delay`` and ``set_output_delay``, and the header of each file lists the three registers with their offsets from the mean. The register differs between corners (for ``clk_sample`` in the released layout ``u_decoder.pick_block_q[20]`` at the slow corner, ``u_mbist.start_tap_ack`` at the typical one and ``u_regfile.phase_init[20]`` at the fast one), and one register for all corners moved port paths by up to 8.9 ps, so the chip's STA reads the file of the corner it analyses (for example ``func_slow.sdc`` in the scenario of the ``func`` mode at the slow corner) with that corner's Liberty and ``gnss_rre_CORNER.spef``. In OpenSTA this is a ``read_sdc`` in the session of that corner.
+
+``make sdc-check`` reads each of the 15 files in an OpenSTA session of its own with that corner's Liberty (standard cells and the three SRAM masters), the hand-off netlist ``gnss_rre.v`` and sign-off's extraction of that corner, and nothing else. The session stops if the file sources anything outside the views folder, names the sign-off tool's helper or defines a procedure, and a text check first refuses every command that is no plain SDC. The worst setup and hold slack of each mode and corner must equal sign-off's within 2 ps. On the released layout all 15 pairs are equal to sign-off's to the picosecond, with no warning from the extraction. The netlist must carry the antenna diodes for this: with the flow's final netlist, which leaves them out, the extraction's 5,025 diode pins find no instance and hold moves by up to 8.1 ps. ``make sdc-check-cases`` runs the text check on release 1.0's mode constraints, which source the helper, and it fails on every file.
+
 Checks on the layout
 ====================
 
-The released layout is that of run r5: the flow stages to the final layout of run r4 and the two ECO rounds of run r5 (*Fifth pass, run r5: two ECO rounds on r4's routed layout*). From a clean checkout of the release commit, ``make signoff`` built the hand-off views, ran one whole ``signoff run`` with the BIST power run beside it and then the project's own checks, and ``signoff run --release`` ran beside it. Both verdicts are SIGNOFF PASS (*Release 1.0 of gnss_rre*).
+The released layout is that of run r5: the flow stages to the final layout of run r4 and the two ECO rounds of run r5 (*Fifth pass, run r5: two ECO rounds on r4's routed layout*). From a clean checkout of the release commit, ``make signoff`` built the hand-off views, ran one whole ``signoff run`` with the BIST power run beside it and then the project's own checks, and ``signoff run --release`` ran beside it. Both verdicts are SIGNOFF PASS (*gnss_rre releases*, section Release 1.0).
 
 .. list-table::
    :header-rows: 1

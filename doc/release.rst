@@ -1,6 +1,14 @@
-==========================
-Release 1.0 of gnss_rre
-==========================
+=================
+gnss_rre releases
+=================
+
+Release 1.1
+===========
+
+RELEASE_1_1_PLACEHOLDER
+
+Release 1.0
+===========
 
 :version: 1.0
 :release commit: 97911ff
@@ -10,7 +18,7 @@ Release 1.0 of gnss_rre
 Release 1.0 is the hand-off of ``gnss_rre`` to chip integration: the routed block at 118.668 MHz in all five modes, with its abstract, a timing model per corner, constraints per mode, chain and BIST definitions, netlist, parasitics and GDS. *gnss_rre integration notes* say how to use them.
 
 How it was built
-================
+----------------
 
 The release run took a clean checkout of 97911ff, with the build folder of run r5 copied in and the hand-off and sign-off folders removed from it:
 
@@ -21,7 +29,7 @@ The release run took a clean checkout of 97911ff, with the build folder of run r
 The stages up to the final layout ran in run r4 from an empty build folder, and the ECO rounds in run r5; their records give each stage's time and result. A second clone of 97911ff rebuilt the stages from an empty build folder beside the release run, and every stage's files, the hand-off layout after both ECO rounds included, came out bit for bit equal to those the release reused; that clone's own sign-off run was not made (*Release 1.0 run*, section Rebuild from an empty build folder).
 
 Verdicts
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +47,7 @@ Verdicts
 The committed views under ``views/`` equal the views that the release run built from the layout: the ``rebuilt`` check passed on all 12 files, and the Liberty models agree entry by entry.
 
 Targets
-=======
+-------
 
 .. list-table::
    :header-rows: 1
@@ -111,14 +119,14 @@ Targets
 The cell count is above the plan's estimate of about 32,000. The estimate is not a bar, and nothing was cut or padded to meet it; *Synthesis at every accepted TAPS* gives the count for each value of ``TAPS``.
 
 Hand-off files
-==============
+--------------
 
 ``make views`` writes the hand-off set under ``build/gnss_rre/views/``. The small text views (abstract, timing models, constraints, chain and BIST definitions) are also committed under ``views/``, each marked with its generator; the netlist, GDS and parasitics are rebuilt by ``make views`` and not committed. The table is written by ``scripts/release_files.py`` (``make views-release``) from the release run's hand-off folder.
 
-.. include:: generated/release_files.rst
+.. include:: generated/release_files_1_0.rst
 
 Open items
-==========
+----------
 
 None of these is a miss of a sign-off bar.
 

@@ -113,7 +113,7 @@ views-taps-commit:
 	cp $(addprefix $(TAPS_VIEWS_DIR)/,$(TAPS_VIEWS_SMALL)) $(VIEWS_COMMITTED)/
 
 views-taps-release:
-	$(PYTHON) scripts/release_files.py --folder $(TAPS_VIEWS_DIR) --run $(VIEWS_RUN) --out $(VIEWS_RELEASE_TABLE) \
+	$(PYTHON) scripts/release_files.py --folder $(TAPS_VIEWS_DIR) --run $(VIEWS_RUN) --out doc/generated/release_files_1_1.rst \
 	  $(TAPS_VIEWS_HANDOFF)
 
 views-taps-notes:

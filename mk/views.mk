@@ -173,7 +173,7 @@ views-commit: $(addprefix $(VIEWS_DIR)/,$(VIEWS_SMALL)) $(VIEWS_WORK)/untimed.tx
 	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_SMALL)) $(VIEWS_COMMITTED)/
 
 # file table of the hand-off for the release document
-VIEWS_RELEASE_TABLE ?= doc/generated/release_files.rst
+VIEWS_RELEASE_TABLE ?= doc/generated/release_files_1_0.rst
 views-release:
 	$(PYTHON) scripts/release_files.py --folder $(VIEWS_DIR) --run $(VIEWS_RUN) --out $(VIEWS_RELEASE_TABLE) \
 	  $(VIEWS_HANDOFF)

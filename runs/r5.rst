@@ -1,7 +1,7 @@
 Fifth pass, run r5: two ECO rounds on r4's routed layout
 ========================================================
 
-Run ``r5`` takes ``r4``'s flow stages as they stand and replaces the ECO round with the two rounds of 444b499: the first edits the clock and repairs on sign-off's extraction of the final layout, as before, and also moves a port subtree that lies late on the extraction to a new tap; the second repairs on an extraction of the first round's routed layout. Its layout is the layout of release 1.0 (*Release 1.0 of gnss_rre*).
+Run ``r5`` takes ``r4``'s flow stages as they stand and replaces the ECO round with the two rounds of 444b499: the first edits the clock and repairs on sign-off's extraction of the final layout, as before, and also moves a port subtree that lies late on the extraction to a new tap; the second repairs on an extraction of the first round's routed layout. Its layout is the layout of release 1.0 (*gnss_rre releases*, section Release 1.0).
 
 The build folder of ``r4`` was copied, with its variant renamed ``r5``, and ``make eco FLOW_VARIANT=r5 FLOW_CORES=8 JOBS=8`` ran in a checkout of 444b499. The stages from synthesis to the final layout follow their inputs' content (``scripts/flow_inputs.py``), and their inputs are the same in 444b499 as in ``r4``'s last commit, so each reported nothing to do; only the final stage's GDS merge ran again, on a file date. The ECO rounds ran in full. ``make views-signoff`` then built the hand-off views from an extraction of the second round's layout, and ``signoff run --only slack,clocks,electrical`` read the layout beside it.
 
@@ -58,6 +58,6 @@ Early reading by sign-off
      - 46 of 46
      - 46 of 46
 
-Both items of the pending list then had nothing under them, and sign-off asks for such rows to be removed, so the list was emptied for the release. The whole sign-off run of this layout is the release run (*Release 1.0 of gnss_rre*).
+Both items of the pending list then had nothing under them, and sign-off asks for such rows to be removed, so the list was emptied for the release. The whole sign-off run of this layout is the release run (*gnss_rre releases*, section Release 1.0).
 
 Still open from this run: hold is met by 0.007 ns, on an endpoint that the second round's repair left above zero and under its 0.05 ns margin, and the DAC subtree's 0.31 ns leaves 0.19 ns of the port skew limit. Both rest on ECO edits after the routed layout, while the cause of the late west subtrees lies at the tree stage, where every tree net near them is late; a tree-stage change has not been run.

@@ -1,7 +1,7 @@
 Release 1.0 run
 ===============
 
-The release run signed off the layout of run r5 from a clean checkout of the release commit 97911ff (*Release 1.0 of gnss_rre*). The checkout was a fresh clone, and its build folder a copy of run r5's with the hand-off views and every sign-off folder removed, so that the views and all sign-off results were made again by the release run.
+The release run signed off the layout of run r5 from a clean checkout of the release commit 97911ff (*gnss_rre releases*, section Release 1.0). The checkout was a fresh clone, and its build folder a copy of run r5's with the hand-off views and every sign-off folder removed, so that the views and all sign-off results were made again by the release run.
 
 .. list-table::
    :header-rows: 1
