@@ -200,7 +200,7 @@ The hand-off set of release 1.0 was read as a chip team takes it, and release 1.
      - The checksums of the hand-off GDS and SPEF cannot be reproduced, because both files carry the time they were written (the GDS library's and structures' time stamps, the SPEF's ``*DATE`` line). The mutant figures moved from 93.3% and 95% to 96.7% and 100% between two runs of the same commit, because the equivalence proofs of two survivors end at their time limit.
      - minor
      - The hand-off copies of the GDS and the SPEF carry a fixed date (``scripts/fixed_date.py``), and the release notes give the checksums of those copies. The README gives the range of the mutant figures seen and says that they depend on the proof time limit.
-     - two builds of one layout give equal GDS copies (*Tap access ECO* run record)
+     - two builds of one layout give equal GDS copies (*Tap access ECO, run r6*)
 
 Review of the tap access change
 ===============================
@@ -222,7 +222,7 @@ The change that makes every supply tap reachable from its die edge was read agai
      - The ECO removes every ``VDD`` and ``VSS`` block pin and creates ten, one per stub from the die edge to its strap. Sign-off's feed points move to the stub ends, and the ``[frozen]`` table excepts the supply nets with the reason.
      - sign-off ``routing``, ``grid`` and ``ir`` on the ECO's layout
    * - DR-20
-     - Release 1.0's abstract writer and its check place each tap as a square on the outermost strap at W/6, W/2, 5W/6, W/5 and 3W/5. Under the new taps the writer would ship the unreachable squares again, and the check would refuse every inner stub as off the outermost strap.
+     - Release 1.0's abstract writer and its check place each tap as a square on the rail's strap nearest the edge at W/6, W/2, 5W/6, W/5 and 3W/5. Under the new taps the writer would ship the unreachable squares again, and the check would refuse every inner stub as off the outermost strap.
      - blocks integration
      - The ECO has its own abstract writer (``eco/views_lef.tcl``), which takes the database's own supply pins, and its own abstract check (``scripts/check_abstract.py --taps stubs``): each stub touches its die edge and its own strap, no other shape or net's TopMetal2 lies within the layer's spacing, and each holds one feed point.
      - ``make views-taps`` on the ECO's layout, and ``make views-abstract-taps-cases``, which fails on release 1.0's abstract

@@ -315,7 +315,7 @@ The block's grid is fed from the chip's TopMetal2 mesh through five taps per rai
 
 The currents are those of the workload's window (concurrent full-rate record and replay, typical corner at 1.2 V and 25 C, extracted parasitics, no glitch power), at which sign-off of the released layout puts the block's power at 112.3 mW, 93.6 mA into ``VDD`` and out of ``VSS``. ``make tap-currents`` takes each tap's current from the segment currents of sign-off's static IR run, and the five taps of each rail add up to the rail's current. The grid is sized for 1.25 times the workload's power, which is 117 mA per rail, and the largest tap carries 23.6 mA at the workload's power. The BIST run drew BISTPOWER on the released layout (``make bist-power``).
 
-Release 1.0 drew each tap as a 4.8 um square on its rail's outermost strap at the edge, so half of them lay behind the other rail's strap, which a TopMetal2 line cannot cross. Where the chip's TopMetal2 lines meet the block's, lines wider than 5 um need 5 um of spacing where they run side by side for more than 50 um (the kit's TM2.bR). The stubs and the block's straps are 4.8 um wide.
+Release 1.0 drew each tap as a 4.8 um square on the rail's own strap nearest the edge, so half of them lay behind the other rail's strap, which a TopMetal2 line cannot cross. Where the chip's TopMetal2 lines meet the block's, lines wider than 5 um need 5 um of spacing where they run side by side for more than 50 um (the kit's TM2.bR). The stubs and the block's straps are 4.8 um wide.
 
 IR budget
 ---------

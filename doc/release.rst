@@ -5,7 +5,57 @@ gnss_rre releases
 Release 1.1
 ===========
 
-RELEASE_1_1_PLACEHOLDER
+:version: 1.1
+:release commit: RELEASE_COMMIT
+:layout: run r6, release 1.0's layout (run r5) with the tap ECO (*Tap access ECO, run r6*)
+:verdicts: ``make signoff``: SIGNOFF PASS for ``gnss_rre`` and for ``gnss_rre-taps``, every own check passed; ``signoff run signoff/gnss_rre_taps.toml --release``: SIGNOFF PASS
+
+Release 1.1 is the hand-off of ``gnss_rre`` with every supply tap reachable from the die edge and constraints that a chip team's STA reads as delivered. The block's function, netlist, placement, clock tree and signal routing are those of release 1.0. Each tap is now a TopMetal2 stub from its strap to the die edge, made by a metal-only ECO on release 1.0's layout, and the mode constraints are plain SDC with every port delay resolved. *gnss_rre integration notes* say how to use the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding on release 1.0
+     - change in release 1.1
+   * - half of the supply taps lie behind the other rail's TopMetal2 strap
+     - ten TopMetal2 stubs, each from its strap to the die edge, are the only supply pins
+   * - the hand-off constraints source the sign-off tool's ``sdc.tcl``
+     - one plain SDC per mode and corner, held to sign-off's slack in OpenSTA
+   * - ``make signoff`` as typed fails from a clean checkout
+     - ``make signoff`` takes no variable and builds the views it compares
+   * - the GDS and SPEF checksums change with the date of the build
+     - the hand-off copies carry a fixed date
+   * - the hand-off netlist leaves out the antenna diodes that the SPEF names
+     - the hand-off netlist keeps every cell with a signal pin
+
+How it was built
+----------------
+
+HOW_BUILT_PLACEHOLDER
+
+Verdicts
+--------
+
+VERDICTS_PLACEHOLDER
+
+Targets
+-------
+
+Every timing, function and scan figure is that of release 1.0, since the ECO changes no cell and no signal wire, and the release run measured each of them again on release 1.1's layout.
+
+TARGETS_PLACEHOLDER
+
+Hand-off files
+--------------
+
+``make views-taps`` writes the hand-off set under ``build/gnss_rre_taps/views/``. The small text views are committed under ``views/``, each marked with its generator. The GDS and the SPEF files carry the fixed date 2026-12-27 00:00:00 in place of the time of writing, so the checksums below are those of files that a rebuild of the same layout gives again. The table is written by ``scripts/release_files.py`` (``make views-taps-release``) from the release run's hand-off folder.
+
+.. include:: generated/release_files_1_1.rst
+
+Open items
+----------
+
+OPEN_PLACEHOLDER
 
 Release 1.0
 ===========

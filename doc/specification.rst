@@ -448,7 +448,7 @@ The ten stubs are the block's only supply pins. Sign-off feeds each rail at the 
      - 20.0 mA
      - 23.6 mA
 
-Release 1.0 drew each tap as a 4.8 um square on its rail's outermost strap at the edge, so the ``VDD`` taps on the south edge and the ``VSS`` taps on the north edge lay behind the other rail's strap and could not be reached. Release 1.1 makes the stubs by a metal-only ECO on release 1.0's layout (*Tap access ECO*), which changes only TopMetal2, TopVia2 and the supply pins.
+Release 1.0 drew each tap as a 4.8 um square on the rail's own strap nearest the edge, so the ``VDD`` taps on the south edge and the ``VSS`` taps on the north edge lay behind the other rail's strap and could not be reached. Release 1.1 makes the stubs by a metal-only ECO on release 1.0's layout (*Tap access ECO, run r6*), which changes only TopMetal2, TopVia2 and the supply pins.
 
 Supply shapes on every layer, TopMetal2 included, are excluded from the keep-out and end at its boundary with the layer's spacing, so TopMetal2 straps above y = 0.75 H stop at x = 0.8 W. IR drop is measured on that grid, not on one that crosses the keep-out. TopMetal2 lines wider than 5 um keep 5 um of spacing where they run side by side for more than 50 um (the kit's TM2.bR), in straps and rings alike, and a project script measures this on the final layout.
 

@@ -64,7 +64,7 @@ TAPS_VIEWS_HANDOFF := $(TAPS_VIEWS_SMALL) gnss_rre_slow.spef gnss_rre_typ.spef g
 
 # plain mode constraints of the hand-off, written by mk/sdc.mk on this layout and checked against its sign-off
 SDC_ODB ?= $(TAPS_ODB)
-SDC_NETLIST ?= $(TAPS_HANDOFF)/final.v
+SDC_NETLIST ?= $(TAPS_VIEWS_DIR)/gnss_rre.v
 SDC_PARASITICS ?= build/signoff/gnss_rre_taps/parasitics
 SDC_REPORT ?= build/signoff/gnss_rre_taps/report.json
 SDC_VIEWS_DIR ?= $(TAPS_VIEWS_DIR)

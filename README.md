@@ -4,19 +4,19 @@
 
 ![routed gnss_rre](doc/figures/final.png)
 
-The picture is the routed design of release 1.0, the layout of run `r5` (3056.16 x 2037.42 um, drawn by `scripts/plot_layout.py`, fill cells left out): the two macro towers in blue with their pin edges in red facing the spines, standard cells in green, and the PLL keep-out at the north-east corner in pink.
+The picture is the routed design of release 1.1 (3056.16 x 2037.42 um, drawn by `scripts/plot_layout.py`, fill cells left out): the two macro towers in blue with their pin edges in red facing the spines, standard cells in green, and the PLL keep-out at the north-east corner in pink. Release 1.1 is release 1.0's layout with its supply taps drawn as TopMetal2 stubs to the die edge; `doc/figures/tap.png` shows one tap position.
 
 ## Status
 
-Release 1.0 is signed off (`doc/release.rst`). From a clean checkout of the release commit 97911ff, `make signoff` gave SIGNOFF PASS in all five modes at three corners, with 30 checks passed and every own check passed, and `signoff run signoff/gnss_rre.toml --release` gave SIGNOFF PASS with 31 checks passed (`runs/release_1_0.rst`). The released layout is that of run `r5`: the flow stages of run `r4` and the two ECO rounds of `r5` (`runs/r5.rst`), reused in the release checkout because their inputs' content is unchanged. The hand-off views under `views/` equal the views that the release run built from the layout. The die is fixed at 3056.16 x 2037.42 um (3:2) with the keep-out of one fifth of the width by one quarter of the height at the north-east corner. The RTL was frozen at 65b9e62, with two changes after the freeze, each for a finding of run `r2` (`runs/rtl_freeze.rst`).
+Release 1.1 is signed off (`doc/release.rst`). From a clean checkout of the release commit RELEASE_COMMIT with an empty build folder, `make signoff` rebuilt release 1.0's layout, ran the timing ECO and the tap ECO, built the hand-off views, and gave SIGNOFF PASS for `gnss_rre` (release 1.0's layout) and for `gnss_rre-taps` (release 1.1's) with every own check passing; `signoff run signoff/gnss_rre_taps.toml --release` gave SIGNOFF PASS (`runs/release_1_1.rst`). Release 1.0's layout stays buildable with `make eco`, and `signoff/gnss_rre.toml` still signs it off. Release 1.1 is that layout with the tap ECO of `eco/taps.tcl` (`runs/eco_taps.rst`), which changes only TopMetal2, TopVia2 and the supply pins, so every timing figure is release 1.0's. The hand-off views under `views/` are release 1.1's and equal the views that the release run built. The die is fixed at 3056.16 x 2037.42 um (3:2) with the keep-out of one fifth of the width by one quarter of the height at the north-east corner. The RTL was frozen at 65b9e62, with two changes after the freeze, each for a finding of run `r2` (`runs/rtl_freeze.rst`).
 
-| target | specification | release 1.0 |
+| target | specification | release 1.1 |
 |---|---|---|
 | record throughput | 1.0 sample per cycle | 1.0 |
 | replay throughput | 1.0 sample per cycle | 1.0 |
 | replay start to first DAC sample | at most 18 cycles, identical every run | 11 in every replaying run |
 | bench runs | all pass | 16 of 16 items (11 runs) |
-| mutants | 85% of 30 and 70% of 20 in control logic | 93.3% (28 of 30) and 95% (19 of 20) |
+| mutants | 85% of 30 and 70% of 20 in control logic | MUTANTS_FIGURE |
 | coverage | 90% of lines and branches | 100% and 100%, six unreachable points excluded with reasons |
 | gate-level runs | every run on both netlists, BIST of all 15 macros, IDCODE and BYPASS | pass, 22 items |
 | utilization at RTL freeze (cells and macros over core less keep-out) | 52% | 51.94% (sign-off's whole-core count 49.39%) |
@@ -24,14 +24,16 @@ Release 1.0 is signed off (`doc/release.rst`). From a clean checkout of the rele
 | hold, every mode and corner | met | +0.007 ns (fast corner) |
 | port skew | each port register within 0.5 ns of its clock's register mean | 0.314 ns (`u_rotator.dac_i[5]`) |
 | slew, capacitance, fanout, port buffers | met | met |
-| static IR drop | 1.6% per rail at the workload's power | 0.63% at 112.3 mW |
+| supply taps | five per rail from the chip's TopMetal2 mesh | ten TopMetal2 stubs, each from its strap to the die edge |
+| static IR drop | 1.6% per rail at the workload's power, from the taps | 0.69% per rail at 112.3 mW, from the stub ends |
 | DRC and LVS | clean | clean, 862 rules of the kit's deck |
 | scan chains | 12, balanced to one flop, stitching under 3% of routed wire | 700 and 701 flops, 2.68% routed |
 | scan shift and capture of the final netlist | every chain flushes at its length, every captured bit matches | pass, 12 chains; 24,267 bits compared, 0 mismatches |
-| BIST power | at most 1.25 times the workload's | 0.989, IR 0.65% |
+| BIST power | at most 1.25 times the workload's | 0.989, IR 0.69% |
+| hand-off constraints | plain SDC, read with no file outside the views | 15 files, each mode at each corner equal to sign-off's slack in OpenSTA (`make sdc-check`) |
 | cell count (no buffers or ties) | about 32,000 (estimate) | 46,733 at synthesis for TAPS 4, the nearest of TAPS 4 to 8 (`runs/synth_taps_sweep.rst`) |
 
-Every figure in the table comes from the release run (`runs/release_1_0.rst`) unless it names another source.
+Every figure in the table comes from the release 1.1 run (`runs/release_1_1.rst`) unless it names another source. The mutant figures depend on the time limit of the equivalence proofs of two survivors, which end at that limit, so they move between runs of the same commit: 93.3% to 96.7% over all modules and 95% to 100% in control logic have been seen (release 1.0's run, a rebuild of its release commit, and the runs of release 1.1).
 
 ## Layout of the repository
 
@@ -42,10 +44,11 @@ Every figure in the table comes from the release run (`runs/release_1_0.rst`) un
 | `model/` | the bit-exact Python reference model, the case generator, and the Murphi models of bank ownership (`model/ownership/`) |
 | `tests/cases/` | cases written by the model and the bench case generator (generated, do not edit), and the own checks' bad inputs |
 | `constraints/` | one SDC per mode (`func`, `bist`, `jtag`, `shift`, `capture`) and the shared port and clock definitions |
-| `flow/` | the flow settings by stage and the block's Tcl scripts: floorplan, pins, power grid, scan flip-flops and stitching, clock tree, routing, final netlist, timing ECO |
-| `signoff/` | the sign-off configuration, the crossing schemes, the specification's locked limits, the rebuilt entries of the hand-off views and the pending list of open items |
-| `views/` | the committed hand-off views of release 1.0 (abstract, a timing model per corner, constraints per mode, chain and BIST definitions), generated by `make views` and copied by `make views-commit` |
-| `scripts/` | the project's own checks and the layout picture |
+| `flow/` | the flow settings by stage and the block's Tcl scripts: floorplan, pins, power grid, scan flip-flops and stitching, clock tree, routing, final netlist, timing ECO; frozen at release 1.0 |
+| `eco/` | the tap ECO of release 1.1 on release 1.0's layout, and the abstract and netlist writers of its hand-off |
+| `signoff/` | the sign-off configurations of release 1.0's layout (`gnss_rre.toml`) and of the tap ECO's (`gnss_rre_taps.toml`), the crossing schemes, the specification's locked limits, the rebuilt entries of the hand-off views and the pending list of open items |
+| `views/` | the committed hand-off views of release 1.1 (abstract, a timing model per corner, plain constraints per mode and corner, chain and BIST definitions), generated by `make views-taps` and copied by `make views-taps-commit` |
+| `scripts/` | the project's own checks, the hand-off constraint writer, the tap currents and the layout pictures |
 | `doc/` | specification, interface, design review, ownership model, integration notes, release notes |
 | `runs/` | the run table and a record of each run that decided something |
 
@@ -58,19 +61,23 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 | command | what it does |
 |---|---|
 | `make test` | the test command, run by CI (`.ci/run`): cases against their generators, `signoff` lock, design and bench, mutants, coverage, the flow through global placement with the scan stitch, `signoff --early` on the placed database, the floorplan and scan check, and the own checks and the BIST definition on their bad inputs |
-| `make signoff` | the flow from the sources to GDS, the timing ECO, the whole `signoff run` with the BIST power run beside it, and the own checks below; every step runs and the target fails at the end if one failed (about four and a half hours at 8 threads from an empty build folder, from `r4`'s stage times and `r5`'s ECO rounds; 90 minutes in the release run, whose stages were up to date). `VIEWS_BEFORE_SIGNOFF=1` builds the hand-off views from the layout first, so that sign-off holds the committed ones to them |
+| `make signoff` | takes no variable: the flow from the sources to GDS (release 1.0's layout), the timing ECO, the tap ECO, the hand-off views of the tap ECO's layout, the whole `signoff run` of `signoff/gnss_rre.toml` and of `signoff/gnss_rre_taps.toml` side by side with the BIST power run of the tap ECO's layout, and the own checks below on that layout; every step runs and the target fails at the end if one failed. From an empty build folder at 8 threads the flow and the timing ECO take MAKE_ECO_TIME, and the rest MAKE_SIGNOFF_TIME (`runs/release_1_1.rst`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from release 1.1's run |
 | `make utilization-freeze`, `utilization` | utilization by the plan and by sign-off's count, held to 52% on the floorplan database |
-| `make tm2-spacing` | TopMetal2 spacing of lines wider than 5 um on the final database |
+| `make tm2-spacing` | TopMetal2 spacing of lines wider than 5 um on the final database (`DB` names another) |
 | `make reset-xcheck` | four-state Icarus run of the final netlist; no control output unknown in or after reset |
 | `make scan-check`, `scan-shift` | chain balance and stitch wire share on the routed database; flush of every chain of the final netlist |
 | `make scan-capture`, `scan-capture-cases` | one capture on each clock of the final netlist, each flop's unloaded bit against its D before the pulse; the same on a small netlist and on faulty definitions |
-| `make bist-power` | power and IR drop of the BIST run on the final layout, against the workload's |
+| `make bist-power` | power and IR drop of the BIST run on the layout of `CONFIG`, against the workload's; `make signoff` runs it with `CONFIG=signoff/gnss_rre_taps.toml` |
 | `make cases` | writes `tests/cases/` from the model (`TAPS=4`) |
 | `make bench`, `mutants`, `coverage` | `signoff run --only` those checks |
 | `make model` | the Murphi ownership models, outside CI |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, databases under `build/flow/`, hand-off files under `build/gnss_rre/` |
+| `make taps` | the tap ECO (`eco/taps.tcl`) on the timing ECO's second round, in the variant `FLOW_VARIANT_taps`, with its report and GDS; its layout goes to `build/gnss_rre_taps/`. It is redone only when its inputs' content changes |
+| `make views-taps` | release 1.1's hand-off set under `build/gnss_rre_taps/views/` from an extraction of the tap ECO's layout: abstract with its stub check, timing models, plain SDC per mode and corner, netlist with its antenna diodes, GDS and SPEF with a fixed date, chain and BIST definitions; `make views-taps-commit` copies the small views into `views/`, `make views-taps-release` writes the release notes' file table |
+| `make sdc-check`, `sdc-check-cases` | each hand-off SDC read in OpenSTA with only the views, the netlist and the extraction, against sign-off's worst setup and hold slack of its mode and corner within 2 ps; the text check on release 1.0's constraints, which must fail |
+| `make tap-currents` | the current of each tap from sign-off's IR run, the taps of a rail added up against its current |
 | `make eco` | two ECO rounds on the routed layout, each on sign-off's extraction of the layout before it: clock fanout, port subtree taps and delays, port buffers, slew, setup and hold repair and an incremental route, in the variants `FLOW_VARIANT_eco` and `FLOW_VARIANT_eco2`; the second round's layout becomes the hand-off. The rounds are redone only when their inputs' content changes; `make eco-round` runs one round on existing parasitics (`ECO_PARASITICS`) |
-| `make views` | the hand-off set of the routed layout under `build/gnss_rre/views/`: abstract, a timing model per corner, parasitics, netlist, GDS, constraints per mode, chain and BIST definitions; `make views-notes` then writes the integration notes' model check table (`doc/generated/model_check.rst`), `make views-commit` copies the small views into `views/`, and `make views-release` writes the release notes' file table with SHA-256 (`doc/generated/release_files.rst`) |
+| `make views` | release 1.0's hand-off set of its routed layout under `build/gnss_rre/views/`: abstract, a timing model per corner, parasitics, netlist, GDS, constraints per mode, chain and BIST definitions; `make views-notes` then writes the integration notes' model check table (`doc/generated/model_check.rst`), `make views-commit` copies the small views into `views/`, and `make views-release` writes the release notes' file table with SHA-256 (`doc/generated/release_files.rst`) |
 
 `build/` may be a link to a cache folder. Every stage rebuilds from the committed files, and a stage is redone when the content of its inputs changes, not their dates.
 
@@ -78,12 +85,12 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 
 None of these is a miss of a sign-off bar; `doc/release.rst` lists them with the release.
 
-- Hold is met by 0.007 ns at the fast corner on `u_decoder.first_mantissa_q[2]`, which the second ECO round's repair left above zero and under its 0.05 ns margin.
+- Hold is met by 0.007 ns at the fast corner on `u_decoder.first_mantissa_q[2]`, which the second ECO round's repair left above zero and under its 0.05 ns margin. The tap ECO changed no slack.
 - Port skew is met through the ECO round's new taps for the replay start and DAC subtrees (0.58 ns late in `r4`, 0.17 and 0.31 ns in `r5`). The cause lies at the tree stage: every tree net within 700 um of the west port subtrees comes 0.2 ns or more after the clock's mean, and the tree stage tapped the one-register replay start subtree 815 um away on its estimate. No tree-stage change has been run.
 - Hold repair at global route makes one sweep over the failing endpoints whatever its pass bound, since the repair counts each endpoint as a pass, so a macro address pin that needs two delay cells keeps one (`runs/r3.rst`). The ECO rounds give such endpoints a delay cell of their own; a loop of sweeps at global route is not tried.
 - The routed layout against the estimate: on `r3` the extraction before the ECO round reads setup 0.54 ns below the last estimate of the repair at global route and 0.29 ns below an estimate on the routed layout, against the 0.15 ns aimed for, and there are 51 slew misses before the ECO round (`runs/correlation.rst`, *After the new figures*). Most of the gap comes from the stage's own route and antenna diodes after its repair and from small cells driving long Metal5 nets; the ECO rounds close it.
 - The merged mode remains kinder than `capture` on the scan inputs whose chain head sits on `apb_pclk` (+0.632 ns against +0.392 ns in `r2`), and it does not time hold between the clocks, which `shift` checks on its one waveform.
-- Two mutants survive over all modules in the release run's mutant check: the TAP's Capture-DR decode, which captures one state earlier within the status age the interface allows, and a replay collar's BIST activity term, whose equivalence proof did not finish in its time limit. In control logic `!block` held at 1 in a replay collar's enable survives for the same reason, where another run proved it equivalent. All three leave every port unchanged, as the specification's collar section and the interface's JTAG section state.
-- The chip-level TopMetal2 lines to the supply taps: VDD's outermost south strap lies north of VSS's and VSS's north strap under VDD's, so a line from the edge crosses the other rail to reach an inner tap. The specification fixes the taps on the outermost straps; this needs a decision there.
-- The mode constraints, in `constraints/` and `views/`, source the sign-off tool's `sdc.tcl` for the mean clock arrival at the registers, so timing them at the chip needs that file.
-- The release reused the flow stages of `r4` and the ECO rounds of `r5` by content. A run of the release commit from an empty build folder at 8 threads gave every stage's files bit for bit equal, the hand-off layout after both ECO rounds included (`runs/release_1_0.rst`, *Rebuild from an empty build folder*); that clone's own sign-off run was not made.
+- Two mutants survive over all modules in release 1.0's mutant check: the TAP's Capture-DR decode, which captures one state earlier within the status age the interface allows, and a replay collar's BIST activity term, whose equivalence proof did not finish in its time limit. In control logic `!block` held at 1 in a replay collar's enable survives for the same reason, where another run proved it equivalent. All three leave every port unchanged, as the specification's collar section and the interface's JTAG section state. Which of them survive depends on the proof time limit (see the table above).
+- The hand-off constraints come as one file per mode and corner, because the register nearest a clock's mean arrival differs between corners and one register for all three moved port paths by up to 8.9 ps against sign-off. The block's own `constraints/` still take the sign-off tool's `sdc.tcl` for the mean arrival, as sign-off asks.
+- Release 1.0's hand-off netlist (the flow's `6_final.v`) leaves out the antenna diodes that its SPEF names; release 1.1's keeps them. The own checks of the final netlist (scan shift and capture, reset check) still read the flow's netlist, which has the same logic.
+- The stages of the release run were built from an empty build folder by `make eco` in a clone of dae337c, whose flow inputs equal the release commit's, and `make signoff` in the clean checkout of the release commit found them up to date by content (`runs/release_1_1.rst`).
