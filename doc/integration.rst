@@ -2,7 +2,7 @@
 gnss_rre integration notes
 ===========================
 
-``gnss_rre`` is delivered as one hard block of 3056.16 x 2037.42 um for the instrument's chip. Its neighbours are the front end and the DAC interface on the west, the host DMA on the east and the chip's control and test logic on the north. The sample-clock PLL belongs to the chip and sits in a keep-out at the block's north-east corner. The block runs from one 1.2 V supply on ``VDD`` and ``VSS``. Sizes, positions and budgets are derived in *gnss_rre specification*, and every port and register is described in *gnss_rre interface*. Figures measured on a layout name their run. The released layout is that of release 1.1 (*Release 1.1 of gnss_rre*): the layout of release 1.0 (run r5) with its supply taps drawn as TopMetal2 stubs to the die edge by a metal-only ECO (run r6), signed off from a clean checkout of the release commit. Figures without a run name come from its sign-off.
+``gnss_rre`` is delivered as one hard block of 3056.16 x 2037.42 um for the instrument's chip. Its neighbours are the front end and the DAC interface on the west, the host DMA on the east and the chip's control and test logic on the north. The sample-clock PLL belongs to the chip and sits in a keep-out at the block's north-east corner. The block runs from one 1.2 V supply on ``VDD`` and ``VSS``. Sizes, positions and budgets are derived in *gnss_rre specification*, and every port and register is described in *gnss_rre interface*. Figures measured on a layout name their run. The released layout is that of release 1.1 (*gnss_rre releases*, section Release 1.1): the layout of release 1.0 (run r5) with its supply taps drawn as TopMetal2 stubs to the die edge by a metal-only ECO (run r6), signed off from a clean checkout of the release commit. Figures without a run name come from its sign-off.
 
 Ports and budgets
 =================
@@ -313,7 +313,7 @@ The block's grid is fed from the chip's TopMetal2 mesh through five taps per rai
      - 20.0 mA
      - 23.6 mA
 
-The currents are those of the workload's window (concurrent full-rate record and replay, typical corner at 1.2 V and 25 C, extracted parasitics, no glitch power), at which sign-off of the released layout puts the block's power at 112.3 mW, 93.6 mA into ``VDD`` and out of ``VSS``. ``make tap-currents`` takes each tap's current from the segment currents of sign-off's static IR run, and the five taps of each rail add up to the rail's current. The grid is sized for 1.25 times the workload's power, which is 117 mA per rail, and the largest tap carries 23.6 mA at the workload's power. The BIST run drew BISTPOWER on the released layout (``make bist-power``).
+The currents are those of the workload's window (concurrent full-rate record and replay, typical corner at 1.2 V and 25 C, extracted parasitics, no glitch power), at which sign-off of the released layout puts the block's power at 112.3 mW, 93.6 mA into ``VDD`` and out of ``VSS``. ``make tap-currents`` takes each tap's current from the segment currents of sign-off's static IR run, and the five taps of each rail add up to the rail's current. The grid is sized for 1.25 times the workload's power, which is 117 mA per rail, and the largest tap carries 23.6 mA at the workload's power. The BIST run drew 111.1 mW on the released layout, 0.989 times the workload's power (``make bist-power``), and its largest tap carried 25.4 mA.
 
 Release 1.0 drew each tap as a 4.8 um square on the rail's own strap nearest the edge, so half of them lay behind the other rail's strap, which a TopMetal2 line cannot cross. Where the chip's TopMetal2 lines meet the block's, lines wider than 5 um need 5 um of spacing where they run side by side for more than 50 um (the kit's TM2.bR). The stubs and the block's straps are 4.8 um wide.
 
@@ -322,7 +322,7 @@ IR budget
 
 The block's static IR-drop limit is 1.6% of the supply (19.2 mV) on each rail at the workload's power, which is the specification's 2% at 1.25 times that power. The whole 1.6% belongs to the block's grid and counts from the stub ends at the die edge. The drop in the chip's mesh ahead of the taps is the chip's own share. It is not part of the block's figure and adds to it, so the chip must budget it at the chip level with the currents above.
 
-Sign-off of the released layout measured 0.69% on each rail at 112.3 mW (8.25 mV on ``VDD``, 8.30 mV on ``VSS``), and the BIST run BISTIR, static, with the end of every stub of a rail held at one ideal voltage. Release 1.0, fed on its strap squares, read 0.63% and 0.62%. A difference between the tap voltages of one rail in the chip's mesh drives current through the block's grid and is not covered by that figure.
+Sign-off of the released layout measured 0.69% on each rail at 112.3 mW (8.25 mV on ``VDD``, 8.30 mV on ``VSS``), and the BIST run 0.69% on each rail at 111.1 mW, static, with the end of every stub of a rail held at one ideal voltage. Release 1.0, fed on its strap squares, read 0.63% and 0.62%. A difference between the tap voltages of one rail in the chip's mesh drives current through the block's grid and is not covered by that figure.
 
 Test
 ====
@@ -601,7 +601,7 @@ Every port budget counts from the mean clock arrival at the block's registers of
 Checks on the layout
 ====================
 
-The released layout is that of run r5: the flow stages to the final layout of run r4 and the two ECO rounds of run r5 (*Fifth pass, run r5: two ECO rounds on r4's routed layout*). From a clean checkout of the release commit, ``make signoff`` built the hand-off views, ran one whole ``signoff run`` with the BIST power run beside it and then the project's own checks, and ``signoff run --release`` ran beside it. Both verdicts are SIGNOFF PASS (*gnss_rre releases*, section Release 1.0).
+The released layout is that of run r6: release 1.0's layout (the flow stages of run r4 and the two ECO rounds of run r5) with the tap ECO (*Tap access ECO, run r6*). From a clean checkout of the release commit, ``make signoff`` ran the tap ECO, built the hand-off views, ran the whole ``signoff run`` of release 1.0's and of release 1.1's configuration with the BIST power run beside them and then the project's own checks, and ``signoff run signoff/gnss_rre_taps.toml --release`` ran beside it. Every verdict is SIGNOFF PASS (*gnss_rre releases*, section Release 1.1). The ECO changes no cell and no signal wire, so every figure below but those of the supply is release 1.0's, measured again.
 
 .. list-table::
    :header-rows: 1
@@ -621,17 +621,21 @@ The released layout is that of run r5: the flow stages to the final layout of ru
    * - crossings
      - every crossing matches its listed scheme
    * - DRC
-     - no marker from the 862 rules of the kit's deck in the whole run (590 in the release run, which leaves out the kit's extra rules for a design of over 10,000 cells), and the GDS holds every shape and cell of the database
+     - no marker from the 862 rules of the kit's deck in the whole run, and the GDS holds every shape and cell of the database
    * - LVS, routing, antenna
      - LVS clean (284,407 instances, 68,637 nets, 314 ports), no router violation, antenna clean
    * - power and IR
-     - 112.3 mW over the workload's window, static IR drop 0.63% against 1.6%. The BIST run draws 111.1 mW, 0.989 times the workload's, with 0.65% of drop
+     - 112.3 mW over the workload's window, static IR drop 0.69% per rail from the stub ends against 1.6%. The BIST run draws 111.1 mW, 0.989 times the workload's, with 0.69% of drop
    * - scan
      - chains balance (700 to 701) and trace in the database, the stitch adds 2.68% to the routed signal wire against 3%, ``make scan-shift`` flushes all 12 chains and ``make scan-capture`` compares 24,267 captured bits with no mismatch
    * - other own checks
-     - TopMetal2 spacing passes (46 lines of 4.80 um), the four-state reset check passes, utilization 51.94% by the plan on the floorplan database
+     - TopMetal2 spacing passes (61 lines of 4.80 um), the four-state reset check passes, utilization 51.94% by the plan on the floorplan database
+   * - supply taps
+     - ten stubs, each touching its die edge and its own strap with the layer's spacing to every other net, one feed point each (abstract check, 17 of 17); the taps of each rail carry its whole current (``make tap-currents``)
+   * - hand-off constraints
+     - each of the 15 plain SDC files gives sign-off's worst setup and hold slack of its mode and corner in OpenSTA, with no difference (``make sdc-check``)
 
-Worst slack in ns by sign-off of the released layout (extraction at each corner, 5% derates, propagated clocks):
+Worst slack in ns by sign-off of the released layout (extraction at each corner, 5% derates, propagated clocks), the same as release 1.0's in every mode and corner:
 
 .. list-table::
    :header-rows: 1
@@ -681,5 +685,5 @@ The following were not run or not checked on the released layout:
 * The crossing search in ``shift``, and the shift mode's hold exception on the scan flops' data pins, which ``make scan-shift`` stands in for.
 * Equivalence and the RTL comparison with ``test_mode`` or ``scan_en`` at 1. Neither compares ``scan_out``.
 * Glitch power, since the activity comes from a run without cell delays, and any dynamic IR drop.
-* The current of each supply tap.
 * Extraction corners other than nominal. The kit's extraction rules are nominal only, and sign-off takes the slow and fast capacitance as 1.12 and 0.88 times it.
+* The chip's TopMetal2 lines to the stubs, which belong to the chip, and the static drop with unequal tap voltages in the chip's mesh.

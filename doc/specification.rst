@@ -519,4 +519,4 @@ The capture and DAC streams carry no back-pressure, so those paths take or give 
 Sign-off
 ========
 
-``signoff/gnss_rre.toml`` includes the locked ``signoff/gnss_rre.limits.toml``. The workload run prints ``FIGURE record_samples_per_cycle``, ``FIGURE replay_samples_per_cycle`` and ``FIGURE replay_latency_cycles``, and the goals hold them to 1.0, 1.0 and at most 18, identical in every run. Setup and hold must be met in every mode at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners with OCV. BIST must pass on all 15 macros, and IDCODE and BYPASS must read back, in simulation of the routed netlist. Project scripts measure utilization by both definitions, scan chain balance and stitch wirelength, the scan shift simulation, the four-state reset check, TopMetal2 spacing and anything else the command does not. The measured figures, and the run and commit that made each, are kept in ``runs/``. Sizes and budgets above that no run has measured yet are the plan's estimates.
+``signoff/gnss_rre.toml`` signs off release 1.0's layout, and ``signoff/gnss_rre_taps.toml`` (``gnss_rre-taps``) the layout of the tap ECO, which is release 1.1. Both include the locked ``signoff/gnss_rre.limits.toml`` and have the same modes, sources, macros and exceptions. The second adds a ``[frozen]`` table that holds the netlist, the placement, the fill, the signal pins and every wire and via from Metal1 to TopMetal1 to release 1.0's layout, with the supply nets excepted, and feeds the IR drop from the stub ends. Its own targets are the stub check of the abstract and every sign-off check. The workload run prints ``FIGURE record_samples_per_cycle``, ``FIGURE replay_samples_per_cycle`` and ``FIGURE replay_latency_cycles``, and the goals hold them to 1.0, 1.0 and at most 18, identical in every run. Setup and hold must be met in every mode at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners with OCV. BIST must pass on all 15 macros, and IDCODE and BYPASS must read back, in simulation of the routed netlist. Project scripts measure utilization by both definitions, scan chain balance and stitch wirelength, the scan shift simulation, the four-state reset check, TopMetal2 spacing and anything else the command does not. The measured figures, and the run and commit that made each, are kept in ``runs/``. Sizes and budgets above that no run has measured yet are the plan's estimates.
