@@ -43,7 +43,81 @@ Targets
 
 Every timing, function and scan figure is that of release 1.0, since the ECO changes no cell and no signal wire, and the release run measured each of them again on release 1.1's layout.
 
-TARGETS_PLACEHOLDER
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 1.1
+   * - record throughput
+     - 1.0 sample per cycle
+     - 1.0
+   * - replay throughput
+     - 1.0 sample per cycle
+     - 1.0
+   * - replay start to first DAC sample
+     - at most 18 cycles, identical every run
+     - 11 in every replaying run
+   * - bench runs
+     - all pass
+     - 16 of 16 items
+   * - mutants
+     - 85% of 30 and 70% of 20 in control logic
+     - MUTANTS_FIGURE
+   * - coverage
+     - 90% of lines and branches
+     - 100% and 100%, six unreachable points excluded with reasons
+   * - gate-level runs
+     - every run on both netlists, BIST of all 15 macros, IDCODE and BYPASS
+     - 22 of 22 items pass
+   * - clock
+     - 118.668 MHz (8.4268 ns) on ``clk_sample``
+     - met
+   * - setup, every mode and corner
+     - met
+     - +0.243 ns (slow corner, ``func``, ``bist``, ``jtag``), as in release 1.0
+   * - hold, every mode and corner
+     - met
+     - +0.007 ns (fast corner), as in release 1.0
+   * - port skew
+     - each port register within 0.5 ns of its clock's register mean
+     - 0.314 ns (``u_rotator.dac_i[5]``)
+   * - slew, capacitance, fanout, port buffers
+     - met
+     - met (46 of 46 items)
+   * - supply taps
+     - five per rail, reachable from the chip's TopMetal2 mesh
+     - ten stubs, each from its strap to the die edge; abstract check 17 of 17
+   * - static IR drop
+     - 1.6% per rail at the workload's power
+     - 0.69% per rail at 112.3 mW, from the stub ends
+   * - DRC and LVS
+     - clean
+     - clean (862 rules of the kit's deck)
+   * - ECO frozen against release 1.0
+     - netlist, placement, fill, signal pins and Metal1 to TopMetal1 unchanged
+     - 20 of 20 items, the supply nets excepted with the reason
+   * - hand-off constraints
+     - plain SDC, equal to sign-off's slack within 2 ps
+     - 15 files, every mode and corner equal to sign-off's
+   * - die
+     - 3056.16 x 2037.42 um with the keep-out at the north-east corner
+     - as specified
+   * - utilization at RTL freeze
+     - 52%
+     - 51.94% by the plan's definition
+   * - scan chains
+     - 12, balanced to one flop, stitching under 3% of routed wire
+     - 700 and 701 flops, 2.68% of routed wire
+   * - scan shift and capture of the final netlist
+     - every chain flushes at its length, every captured bit matches
+     - 12 chains; 24,267 bits compared, no mismatch
+   * - BIST power
+     - at most 1.25 times the workload's
+     - 0.989 (111.1 mW), IR 0.69%
+   * - cell count (no buffers or ties)
+     - about 32,000 (estimate)
+     - 46,733 at synthesis
 
 Hand-off files
 --------------
@@ -55,7 +129,16 @@ Hand-off files
 Open items
 ----------
 
-OPEN_PLACEHOLDER
+None of these is a miss of a sign-off bar.
+
+* Hold is met by 0.007 ns at the fast corner, on ``u_decoder.first_mantissa_q[2]``, as in release 1.0.
+* Port skew is met by the timing ECO's new taps for two west port subtrees; the cause at the tree stage is not fixed there.
+* The routed layout against the flow's estimate, the single sweep of hold repair at global route and the flow's merged mode against ``capture`` stand as in release 1.0.
+* The mutant figures depend on the time limit of the equivalence proofs of two survivors, and runs of one commit have read 93.3% to 96.7% over all modules and 95% to 100% in control logic.
+* The hand-off constraints are one file per mode and corner, since the register nearest a clock's mean arrival differs between corners.
+* The own checks of the final netlist (scan shift and capture, reset check) read the flow's netlist, which leaves out the antenna diodes; the hand-off netlist keeps them, with the same logic.
+* The chip's TopMetal2 lines to the stubs are the chip's, and the static drop with unequal tap voltages in the chip's mesh was not run.
+* Not run on the released layout: DRC and LVS inside the kit's SRAM masters, metal density, glitch power, dynamic IR drop, extraction corners other than nominal (*gnss_rre integration notes*, section Checks on the layout).
 
 Release 1.0
 ===========
