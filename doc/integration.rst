@@ -609,7 +609,7 @@ The released layout is that of run r6: release 1.0's layout (the flow stages of 
    * - area
      - result on the released layout
    * - function
-     - bench (16 items), coverage (100% of lines and branches), mutants (93.3% of 30, 95% of 20 in control logic) and equivalence pass. Record and replay move 1.0 sample per cycle, and the replay latency is 11 cycles in every run
+     - bench (16 items), coverage (100% of lines and branches), mutants (96.7% of 30, 100% of 20 in control logic; 93.3% and 95% in run r6, since two proofs end at their time limit) and equivalence pass. Record and replay move 1.0 sample per cycle, and the replay latency is 11 cycles in every run
    * - routed netlist in simulation
      - 22 of 22 items pass, with BIST on all 15 macros and IDCODE and BYPASS read back
    * - setup and hold

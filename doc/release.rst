@@ -6,7 +6,7 @@ Release 1.1
 ===========
 
 :version: 1.1
-:release commit: RELEASE_COMMIT
+:release commit: 483ce12
 :layout: run r6, release 1.0's layout (run r5) with the tap ECO (*Tap access ECO, run r6*)
 :verdicts: ``make signoff``: SIGNOFF PASS for ``gnss_rre`` and for ``gnss_rre-taps``, every own check passed; ``signoff run signoff/gnss_rre_taps.toml --release``: SIGNOFF PASS
 
@@ -31,12 +31,38 @@ Release 1.1 is the hand-off of ``gnss_rre`` with every supply tap reachable from
 How it was built
 ----------------
 
-HOW_BUILT_PLACEHOLDER
+The release run built release 1.1 from an empty build folder at 8 threads and signed it off from a clean checkout of 483ce12 (*Release 1.1 run*):
+
+1. ``make eco``, with no variables, in a clean clone of dae337c, the last commit of release 1.0, from an empty build folder. Its flow inputs are byte for byte those of 483ce12. It took 207 minutes, and every stage's result and the hand-off layout after both timing ECO rounds came out bit for bit equal to release 1.0's.
+2. ``make signoff``, with no variables, in a clean clone of 483ce12 with that build folder. The flow stages and the timing ECO rounds found their inputs unchanged by content, and the target ran the tap ECO (8 minutes), built the hand-off views from an extraction of its layout (11 minutes), ran the whole ``signoff run`` of ``signoff/gnss_rre.toml`` and of ``signoff/gnss_rre_taps.toml`` side by side with the BIST power run, and ran every own check on release 1.1's layout. It took 85 minutes (the whole run of release 1.1 49 minutes and that of release 1.0 61 minutes at 4 jobs, side by side, and the own checks 5 minutes) and ended with exit status 0.
+3. ``signoff run signoff/gnss_rre_taps.toml --release -j 8`` in the same checkout after ``make signoff`` had ended (RELEASE_TIME). A first attempt beside the two whole runs was stopped by the kernel's out-of-memory killer after 24 minutes, with three DRC runs on the machine at once.
+4. ``make views-taps-release`` from the release run's hand-off folder, which wrote the file table below.
+
+The tap ECO's layout and every hand-off file of the release run are bit for bit those of run r6, which was built and signed off on a copy of release 1.0's build folder earlier.
 
 Verdicts
 --------
 
-VERDICTS_PLACEHOLDER
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - checks
+   * - ``make signoff``, whole run of ``signoff/gnss_rre_taps.toml`` (release 1.1's layout)
+     - SIGNOFF PASS
+     - 32 passed, the frozen, rebuilt and record checks among them; not applicable: levels (no hardened sub-block), faults (none listed)
+   * - ``make signoff``, whole run of ``signoff/gnss_rre.toml`` (release 1.0's layout)
+     - SIGNOFF PASS
+     - 30 passed; not applicable: frozen (nothing frozen), rebuilt (release 1.0's views are those of its release commit), levels, faults
+   * - ``make signoff``, own checks
+     - pass
+     - utilization 51.94% by the plan, TopMetal2 spacing on both layouts, four-state reset, scan check (28 of 28, stitch 2.68%), scan shift (12 chains), scan capture (24,267 bits, no mismatch), BIST power 0.989 of the workload's, hand-off constraints (15 of 15 within 2 ps of sign-off, all equal), tap currents (each rail's taps add up to its 93.6 mA)
+   * - ``signoff run signoff/gnss_rre_taps.toml --release``
+     - RELEASE_VERDICT
+     - RELEASE_CHECKS
+
+The committed views under ``views/`` equal the views that the release run built from the layout: the rebuilt check passed on all 21 files.
 
 Targets
 -------
@@ -63,7 +89,7 @@ Every timing, function and scan figure is that of release 1.0, since the ECO cha
      - 16 of 16 items
    * - mutants
      - 85% of 30 and 70% of 20 in control logic
-     - MUTANTS_FIGURE
+     - 96.7% (29 of 30) and 100% (20 of 20), 93.3% and 95% in run r6
    * - coverage
      - 90% of lines and branches
      - 100% and 100%, six unreachable points excluded with reasons

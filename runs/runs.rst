@@ -172,7 +172,7 @@ Each row is one run of the flow on the full design at ``TAPS`` = 4, at the slow 
      - 1,200,489
      - *Fifth pass, run r5: two ECO rounds on r4's routed layout*, *Release 1.0 run*
    * - ``r6``, release 1.1
-     - ``r5``'s layout, tap ECO of d7b48c7; signed off at RELEASE_COMMIT
+     - ``r5``'s layout, tap ECO of d7b48c7; signed off at 483ce12
      - 3056.16 x 2037.42
      - SIGNOFF PASS, whole run and release run
      - +0.243

@@ -8,7 +8,7 @@ The picture is the routed design of release 1.1 (3056.16 x 2037.42 um, drawn by 
 
 ## Status
 
-Release 1.1 is signed off (`doc/release.rst`). From a clean checkout of the release commit RELEASE_COMMIT with an empty build folder, `make signoff` rebuilt release 1.0's layout, ran the timing ECO and the tap ECO, built the hand-off views, and gave SIGNOFF PASS for `gnss_rre` (release 1.0's layout) and for `gnss_rre-taps` (release 1.1's) with every own check passing; `signoff run signoff/gnss_rre_taps.toml --release` gave SIGNOFF PASS (`runs/release_1_1.rst`). Release 1.0's layout stays buildable with `make eco`, and `signoff/gnss_rre.toml` still signs it off. Release 1.1 is that layout with the tap ECO of `eco/taps.tcl` (`runs/eco_taps.rst`), which changes only TopMetal2, TopVia2 and the supply pins, so every timing figure is release 1.0's. The hand-off views under `views/` are release 1.1's and equal the views that the release run built. The die is fixed at 3056.16 x 2037.42 um (3:2) with the keep-out of one fifth of the width by one quarter of the height at the north-east corner. The RTL was frozen at 65b9e62, with two changes after the freeze, each for a finding of run `r2` (`runs/rtl_freeze.rst`).
+Release 1.1 is signed off (`doc/release.rst`). The release run built every stage from an empty build folder at 8 threads (`make eco` in a clean clone of dae337c, whose flow inputs are those of the release commit), and in a clean checkout of the release commit 483ce12 `make signoff`, with no variables, ran the tap ECO, built the hand-off views, and gave SIGNOFF PASS for `gnss_rre` (release 1.0's layout) and for `gnss_rre-taps` (release 1.1's) with every own check passing; `signoff run signoff/gnss_rre_taps.toml --release` gave SIGNOFF PASS (`runs/release_1_1.rst`). Release 1.0's layout stays buildable with `make eco`, which rebuilt it bit for bit, and `signoff/gnss_rre.toml` still signs it off. Release 1.1 is that layout with the tap ECO of `eco/taps.tcl` (`runs/eco_taps.rst`), which changes only TopMetal2, TopVia2 and the supply pins, so every timing figure is release 1.0's. The hand-off views under `views/` are release 1.1's and equal the views that the release run built. The die is fixed at 3056.16 x 2037.42 um (3:2) with the keep-out of one fifth of the width by one quarter of the height at the north-east corner. The RTL was frozen at 65b9e62, with two changes after the freeze, each for a finding of run `r2` (`runs/rtl_freeze.rst`).
 
 | target | specification | release 1.1 |
 |---|---|---|
@@ -16,7 +16,7 @@ Release 1.1 is signed off (`doc/release.rst`). From a clean checkout of the rele
 | replay throughput | 1.0 sample per cycle | 1.0 |
 | replay start to first DAC sample | at most 18 cycles, identical every run | 11 in every replaying run |
 | bench runs | all pass | 16 of 16 items (11 runs) |
-| mutants | 85% of 30 and 70% of 20 in control logic | MUTANTS_FIGURE |
+| mutants | 85% of 30 and 70% of 20 in control logic | 96.7% (29 of 30) and 100% (20 of 20), 93.3% and 95% in run r6 |
 | coverage | 90% of lines and branches | 100% and 100%, six unreachable points excluded with reasons |
 | gate-level runs | every run on both netlists, BIST of all 15 macros, IDCODE and BYPASS | pass, 22 items |
 | utilization at RTL freeze (cells and macros over core less keep-out) | 52% | 51.94% (sign-off's whole-core count 49.39%) |
@@ -61,7 +61,7 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 | command | what it does |
 |---|---|
 | `make test` | the test command, run by CI (`.ci/run`): cases against their generators, `signoff` lock, design and bench, mutants, coverage, the flow through global placement with the scan stitch, `signoff --early` on the placed database, the floorplan and scan check, and the own checks and the BIST definition on their bad inputs |
-| `make signoff` | takes no variable: the flow from the sources to GDS (release 1.0's layout), the timing ECO, the tap ECO, the hand-off views of the tap ECO's layout, the whole `signoff run` of `signoff/gnss_rre.toml` and of `signoff/gnss_rre_taps.toml` side by side with the BIST power run of the tap ECO's layout, and the own checks below on that layout; every step runs and the target fails at the end if one failed. From an empty build folder at 8 threads the flow and the timing ECO take MAKE_ECO_TIME, and the rest MAKE_SIGNOFF_TIME (`runs/release_1_1.rst`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from release 1.1's run |
+| `make signoff` | takes no variable: the flow from the sources to GDS (release 1.0's layout), the timing ECO, the tap ECO, the hand-off views of the tap ECO's layout, the whole `signoff run` of `signoff/gnss_rre.toml` and of `signoff/gnss_rre_taps.toml` side by side with the BIST power run of the tap ECO's layout, and the own checks below on that layout; every step runs and the target fails at the end if one failed. In the release run, from an empty build folder at 8 threads, the flow and the timing ECO took 207 minutes (as `make eco` of a commit with the same flow inputs) and `make signoff` then took 85 minutes for the tap ECO, the views, both whole runs and the own checks, about 4 hours 52 minutes in all (`runs/release_1_1.rst`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from release 1.1's run |
 | `make utilization-freeze`, `utilization` | utilization by the plan and by sign-off's count, held to 52% on the floorplan database |
 | `make tm2-spacing` | TopMetal2 spacing of lines wider than 5 um on the final database (`DB` names another) |
 | `make reset-xcheck` | four-state Icarus run of the final netlist; no control output unknown in or after reset |
