@@ -195,12 +195,12 @@ The hand-off set of release 1.0 was read as a chip team takes it, and release 1.
      - ``make signoff`` as typed fails from a clean checkout. With the default ``VIEWS_BEFORE_SIGNOFF=0`` sign-off's ``rebuilt`` check found no ``build/gnss_rre/views/gnss_rre.lef``, while the release notes gave ``make signoff`` as the command that passed.
      - blocks sign-off
      - ``make signoff`` always builds the hand-off views of the layout it signs off before the whole run, and takes no variable.
-     - the release 1.1 run, ``make signoff`` from a clean checkout
+     - ``make signoff`` with no variables from a clean checkout of the release commit, SIGNOFF PASS for both configurations (*Release 1.1 run*)
    * - RV-17
      - The checksums of the hand-off GDS and SPEF cannot be reproduced, because both files carry the time they were written (the GDS library's and structures' time stamps, the SPEF's ``*DATE`` line). The mutant figures moved from 93.3% and 95% to 96.7% and 100% between two runs of the same commit, because the equivalence proofs of two survivors end at their time limit.
      - minor
      - The hand-off copies of the GDS and the SPEF carry a fixed date (``scripts/fixed_date.py``), and the release notes give the checksums of those copies. The README gives the range of the mutant figures seen and says that they depend on the proof time limit.
-     - two builds of one layout give equal GDS copies (*Tap access ECO, run r6*)
+     - two builds of the tap ECO's layout give equal GDS and SPEF copies (*Release 1.1 run*, section Rebuilt files)
 
 Review of the tap access change
 ===============================

@@ -35,7 +35,7 @@ The release run built release 1.1 from an empty build folder at 8 threads and si
 
 1. ``make eco``, with no variables, in a clean clone of dae337c, the last commit of release 1.0, from an empty build folder. Its flow inputs are byte for byte those of 483ce12. It took 207 minutes, and every stage's result and the hand-off layout after both timing ECO rounds came out bit for bit equal to release 1.0's.
 2. ``make signoff``, with no variables, in a clean clone of 483ce12 with that build folder. The flow stages and the timing ECO rounds found their inputs unchanged by content, and the target ran the tap ECO (8 minutes), built the hand-off views from an extraction of its layout (11 minutes), ran the whole ``signoff run`` of ``signoff/gnss_rre.toml`` and of ``signoff/gnss_rre_taps.toml`` side by side with the BIST power run, and ran every own check on release 1.1's layout. It took 85 minutes (the whole run of release 1.1 49 minutes and that of release 1.0 61 minutes at 4 jobs, side by side, and the own checks 5 minutes) and ended with exit status 0.
-3. ``signoff run signoff/gnss_rre_taps.toml --release -j 8`` in the same checkout after ``make signoff`` had ended (RELEASE_TIME). A first attempt beside the two whole runs was stopped by the kernel's out-of-memory killer after 24 minutes, with three DRC runs on the machine at once.
+3. ``signoff run signoff/gnss_rre_taps.toml --release -j 8`` in the same checkout after ``make signoff`` had ended (20 minutes). A first attempt beside the two whole runs was stopped by the kernel's out-of-memory killer after 24 minutes, with three DRC runs on the machine at once.
 4. ``make views-taps-release`` from the release run's hand-off folder, which wrote the file table below.
 
 The tap ECO's layout and every hand-off file of the release run are bit for bit those of run r6, which was built and signed off on a copy of release 1.0's build folder earlier.
@@ -59,8 +59,8 @@ Verdicts
      - pass
      - utilization 51.94% by the plan, TopMetal2 spacing on both layouts, four-state reset, scan check (28 of 28, stitch 2.68%), scan shift (12 chains), scan capture (24,267 bits, no mismatch), BIST power 0.989 of the workload's, hand-off constraints (15 of 15 within 2 ps of sign-off, all equal), tap currents (each rail's taps add up to its 93.6 mA)
    * - ``signoff run signoff/gnss_rre_taps.toml --release``
-     - RELEASE_VERDICT
-     - RELEASE_CHECKS
+     - SIGNOFF PASS
+     - 32 passed, the rebuilt (21 files), frozen (20 items) and record (23 figures within 2% of ``runs/signoff.csv``) checks among them, and DRC clean on the 590 rules that this run takes from the kit's deck; not applicable: levels, faults
 
 The committed views under ``views/`` equal the views that the release run built from the layout: the rebuilt check passed on all 21 files.
 

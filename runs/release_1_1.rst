@@ -46,8 +46,8 @@ The build folder started empty. ``make eco`` with no variables ran in a clean cl
      - every one passes; exit status 0 after 85 min
    * - release bars
      - ``signoff run signoff/gnss_rre_taps.toml --release -j 8``
-     - RELEASE_TIME
-     - RELEASE_RESULT
+     - 20 min
+     - SIGNOFF PASS, 32 passed, rebuilt 21 of 21, frozen 20 of 20, record 23 of 23, DRC clean on 590 rules (the whole run ran 862); not applicable: levels, faults
    * - hand-off file table
      - ``make views-taps-release VIEWS_RUN=r6``
      - 1 min
