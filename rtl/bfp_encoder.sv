@@ -1,6 +1,7 @@
 module bfp_encoder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        smp_valid,
   input  logic [1:0]  smp_band,
   input  logic [11:0] smp_i,
@@ -335,6 +336,7 @@ module bfp_encoder (
   ) u_aligner_collar (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .f_men        (aligner_wen_q),
     .f_wen        (aligner_wen_q),
     .f_ren        (1'b0),

@@ -1,6 +1,7 @@
 module buffer_manager (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 word_valid,
   input  logic [63:0]          word_data,
   input  logic                 word_round_last,
@@ -444,6 +445,7 @@ module buffer_manager (
     ) u_rec_collar (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .f_men        (rec_men_q[m]),
       .f_wen        (rec_wen_q[m]),
       .f_ren        (rec_ren_q[m]),
@@ -722,6 +724,7 @@ module buffer_manager (
     ) u_rpl_collar (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .f_men        (rpl_men_q[c]),
       .f_wen        (rpl_wen_q[c]),
       .f_ren        (rpl_ren_q[c]),

@@ -1,6 +1,7 @@
 module carrier_rotator (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [3:0][31:0] nco_inc_shadow,
   input  logic [3:0][31:0] nco_init,
   input  logic [3:0]       band_active,

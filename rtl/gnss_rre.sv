@@ -167,6 +167,7 @@ module gnss_rre #(
   ) u_regfile (
     .clk                  (clk_sample),
     .rst_n                (rst_s_n),
+    .scan_en              (scan_en),
     .reg_req              (reg_req),
     .reg_write            (reg_write),
     .reg_addr             (reg_addr),
@@ -250,6 +251,7 @@ module gnss_rre #(
   mbist_controller u_mbist (
     .clk               (clk_sample),
     .rst_n             (rst_s_n),
+    .scan_en           (scan_en),
     .start_apb         (bist_start_pulse),
     .start_tap         (start_tap),
     .start_tap_ack     (start_tap_ack),
@@ -302,6 +304,7 @@ module gnss_rre #(
   bfp_encoder u_encoder (
     .clk               (clk_sample),
     .rst_n             (rst_s_n),
+    .scan_en           (scan_en),
     .smp_valid         (smp_valid),
     .smp_band          (smp_band),
     .smp_i             (smp_i),
@@ -338,6 +341,7 @@ module gnss_rre #(
   buffer_manager u_buffers (
     .clk                (clk_sample),
     .rst_n              (rst_s_n),
+    .scan_en            (scan_en),
     .word_valid         (word_valid),
     .word_data          (word_data),
     .word_round_last    (word_round_last),
@@ -439,6 +443,7 @@ module gnss_rre #(
   ) u_resampler (
     .clk                  (clk_sample),
     .rst_n                (rst_s_n),
+    .scan_en              (scan_en),
     .replay_start         (replay_start),
     .band_enable          (band_enable),
     .stop_pulse           (stop_pulse),
@@ -489,6 +494,7 @@ module gnss_rre #(
   carrier_rotator u_rotator (
     .clk            (clk_sample),
     .rst_n          (rst_s_n),
+    .scan_en        (scan_en),
     .nco_inc_shadow (nco_inc_shadow),
     .nco_init       (nco_init),
     .band_active    (band_active),

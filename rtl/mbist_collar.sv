@@ -5,6 +5,7 @@ module mbist_collar #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 f_men,
   input  logic                 f_wen,
   input  logic                 f_ren,

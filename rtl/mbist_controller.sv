@@ -1,6 +1,7 @@
 module mbist_controller (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             start_apb,
   input  logic             start_tap,
   output logic             start_tap_ack,

@@ -3,6 +3,7 @@ module regfile #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             reg_req,
   input  logic             reg_write,
   /* verilator lint_off UNUSEDSIGNAL */

@@ -3,6 +3,7 @@ module resampler #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             replay_start,
   input  logic [3:0]       band_enable,
   input  logic             stop_pulse,
@@ -391,6 +392,7 @@ module resampler #(
   ) u_coef_collar [1:0] (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .f_men        (coef_men),
     .f_wen        (coef_wen_q),
     .f_ren        (coef_ren),
