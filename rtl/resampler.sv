@@ -89,6 +89,9 @@ module resampler #(
   logic [3:0][10:0]       sum1;
   logic [3:0][10:0]       sum2;
   logic [3:0][11:0]       sum3;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0][3:0][11:0]  section_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic [3:0][3:0]        history_fill_q;
   logic [3:0]             primed;
@@ -107,6 +110,7 @@ module resampler #(
   logic [1:0]             coef_wen_q;
   logic [1:0]             coef_lane_q;
   logic [11:0]            coef_data_q;
+  logic                   coefficient_clk;
   logic [63:0]            coef_din;
   logic [63:0]            coef_bm;
   logic [1:0]             coef_men;
@@ -288,59 +292,92 @@ module resampler #(
       sum1[b] = {1'b0, acc_q[b][19:10]} + {1'b0, step_q[b][19:10]} + 11'(carry_q[b][0]);
       sum2[b] = {1'b0, acc_q[b][29:20]} + {1'b0, step_q[b][29:20]} + 11'(carry_q[b][1]);
       sum3[b] = {2'b0, acc_q[b][39:30]} + {1'b0, step_q[b][40:30]} + 12'(carry_q[b][2]);
+      section_sum[b] = {sum3[b], 1'b0, sum2[b], 1'b0, sum1[b], 1'b0, sum0[b]};
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (start_accept) begin
-        acc_q[b] <= phase_init[b];
-      end else begin
-        if (section[b][0]) begin
-          acc_q[b][9:0] <= sum0[b][9:0];
-        end
-        if (section[b][1]) begin
-          acc_q[b][19:10] <= sum1[b][9:0];
-        end
-        if (section[b][2]) begin
-          acc_q[b][29:20] <= sum2[b][9:0];
-        end
-        if (section[b][3]) begin
-          acc_q[b][39:30] <= sum3[b][9:0];
-        end
-      end
-      if (start_accept || apply_load[b]) begin
-        step_q[b] <= step_shadow[b];
-      end
-    end
-  end
+  for (genvar b = 0; b < 4; b++) begin : gen_band
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      carry_q <= '0;
-      advance_q <= '0;
-      started_q <= '0;
-    end else if (start_accept) begin
-      carry_q <= '0;
-      advance_q <= '0;
-      started_q <= '0;
-    end else begin
-      for (int b = 0; b < 4; b++) begin
-        if (section[b][0]) begin
-          carry_q[b][0] <= sum0[b][10];
-          started_q[b] <= 1'b1;
-        end
-        if (section[b][1]) begin
-          carry_q[b][1] <= sum1[b][10];
-        end
-        if (section[b][2]) begin
-          carry_q[b][2] <= sum2[b][10];
-        end
-        if (section[b][3]) begin
-          advance_q[b] <= sum3[b][11:10];
-        end
-      end
+    logic        step_enable;
+    logic        step_clk;
+    logic [40:0] step_band_q;
+
+    assign step_enable = start_accept || apply_load[b];
+
+    clock_gate u_step_gate (
+      .clk     (clk),
+      .en      (step_enable),
+      .test_en (scan_en),
+      .gclk    (step_clk)
+    );
+
+    always_ff @(posedge step_clk) begin
+      step_band_q <= step_shadow[b];
     end
+
+    assign step_q[b] = step_band_q;
+
+    // one gate per section, the start load included
+    for (genvar s = 0; s < 4; s++) begin : gen_section
+
+      logic       section_enable;
+      logic       section_clk;
+      logic [9:0] acc_section_q;
+
+      assign section_enable = start_accept || section[b][s];
+
+      clock_gate u_section_gate (
+        .clk     (clk),
+        .en      (section_enable),
+        .test_en (scan_en),
+        .gclk    (section_clk)
+      );
+
+      always_ff @(posedge section_clk) begin
+        acc_section_q <= start_accept ? phase_init[b][10*s +: 10] : section_sum[b][s][9:0];
+      end
+
+      assign acc_q[b][10*s +: 10] = acc_section_q;
+
+      // carries and advance share the section's clock and keep their reset
+      if (s == 0) begin : gen_first
+        logic carry_section_q;
+        logic started_section_q;
+        always_ff @(posedge section_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            carry_section_q <= 1'b0;
+            started_section_q <= 1'b0;
+          end else begin
+            carry_section_q <= !start_accept && section_sum[b][0][10];
+            started_section_q <= !start_accept;
+          end
+        end
+        assign carry_q[b][0] = carry_section_q;
+        assign started_q[b] = started_section_q;
+      end else if (s < 3) begin : gen_middle
+        logic carry_section_q;
+        always_ff @(posedge section_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            carry_section_q <= 1'b0;
+          end else begin
+            carry_section_q <= !start_accept && section_sum[b][s][10];
+          end
+        end
+        assign carry_q[b][s] = carry_section_q;
+      end else begin : gen_last
+        logic [1:0] advance_section_q;
+        always_ff @(posedge section_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            advance_section_q <= 2'd0;
+          end else begin
+            advance_section_q <= start_accept ? 2'd0 : section_sum[b][3][11:10];
+          end
+        end
+        assign advance_q[b] = advance_section_q;
+      end
+
+    end
+
   end
 
   assign band_started = started_q;
@@ -367,7 +404,16 @@ module resampler #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // write data staging, loaded only by a coefficient write
+  // the macro takes these bits only with coef_wen_q, which rises at the same edge
+  clock_gate u_coefficient_gate (
+    .clk     (clk),
+    .en      (coef_wr_pulse),
+    .test_en (scan_en),
+    .gclk    (coefficient_clk)
+  );
+
+  always_ff @(posedge coefficient_clk) begin
     coef_lane_q <= coef_tap[2:1];
     coef_data_q <= coef_data;
   end
@@ -467,14 +513,36 @@ module resampler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_q == 2'd1) begin
-      history_i_q[slot_q] <= {history_i_q[slot_q][TAPS-2:0], sample0_i};
-      history_q_q[slot_q] <= {history_q_q[slot_q][TAPS-2:0], sample0_q};
-    end else if (take_q == 2'd2) begin
-      history_i_q[slot_q] <= {history_i_q[slot_q][TAPS-3:0], sample0_i, sample1_i};
-      history_q_q[slot_q] <= {history_q_q[slot_q][TAPS-3:0], sample0_q, sample1_q};
+  // one gate per band, opened in the band's slot when it takes samples
+  for (genvar b = 0; b < 4; b++) begin : gen_history
+
+    logic                  history_enable;
+    logic                  history_clk;
+    logic [TAPS-1:0][11:0] history_i_band_q;
+    logic [TAPS-1:0][11:0] history_q_band_q;
+
+    assign history_enable = slot_q == 2'(b) && (take_q == 2'd1 || take_q == 2'd2);
+
+    clock_gate u_history_gate (
+      .clk     (clk),
+      .en      (history_enable),
+      .test_en (scan_en),
+      .gclk    (history_clk)
+    );
+
+    always_ff @(posedge history_clk) begin
+      if (take_q[1]) begin
+        history_i_band_q <= {history_i_band_q[TAPS-3:0], sample0_i, sample1_i};
+        history_q_band_q <= {history_q_band_q[TAPS-3:0], sample0_q, sample1_q};
+      end else begin
+        history_i_band_q <= {history_i_band_q[TAPS-2:0], sample0_i};
+        history_q_band_q <= {history_q_band_q[TAPS-2:0], sample0_q};
+      end
     end
+
+    assign history_i_q[b] = history_i_band_q;
+    assign history_q_q[b] = history_q_band_q;
+
   end
 
   // sample tags along the filter pipeline, the address register being stage 0
