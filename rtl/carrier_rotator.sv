@@ -85,37 +85,64 @@ module carrier_rotator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (load_init) begin
-        phase_q[b] <= nco_init[b];
-      end else begin
-        for (int s = 0; s < 4; s++) begin
-          if (section[b][s]) begin
-            phase_q[b][8*s +: 8] <= sum[b][s][7:0];
-          end
-        end
-      end
-      if (load_init || apply_load[b]) begin
-        increment_q[b] <= nco_inc_shadow[b];
-      end
-    end
-  end
+  for (genvar b = 0; b < 4; b++) begin : gen_band
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      carry_q <= '0;
-    end else if (load_init) begin
-      carry_q <= '0;
-    end else begin
-      for (int b = 0; b < 4; b++) begin
-        for (int s = 0; s < 3; s++) begin
-          if (section[b][s]) begin
-            carry_q[b][s] <= sum[b][s][8];
+    logic        increment_enable;
+    logic        increment_clk;
+    logic [31:0] increment_band_q;
+
+    assign increment_enable = load_init || apply_load[b];
+
+    clock_gate u_increment_gate (
+      .clk     (clk),
+      .en      (increment_enable),
+      .test_en (scan_en),
+      .gclk    (increment_clk)
+    );
+
+    always_ff @(posedge increment_clk) begin
+      increment_band_q <= nco_inc_shadow[b];
+    end
+
+    assign increment_q[b] = increment_band_q;
+
+    // one gate per section, the start load included
+    for (genvar s = 0; s < 4; s++) begin : gen_section
+
+      logic       section_enable;
+      logic       section_clk;
+      logic [7:0] phase_section_q;
+
+      assign section_enable = load_init || section[b][s];
+
+      clock_gate u_section_gate (
+        .clk     (clk),
+        .en      (section_enable),
+        .test_en (scan_en),
+        .gclk    (section_clk)
+      );
+
+      always_ff @(posedge section_clk) begin
+        phase_section_q <= load_init ? nco_init[b][8*s +: 8] : sum[b][s][7:0];
+      end
+
+      assign phase_q[b][8*s +: 8] = phase_section_q;
+
+      // the carry out of the lower three sections shares their clock and keeps its reset
+      if (s < 3) begin : gen_carry
+        logic carry_section_q;
+        always_ff @(posedge section_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            carry_section_q <= 1'b0;
+          end else begin
+            carry_section_q <= !load_init && sum[b][s][8];
           end
         end
+        assign carry_q[b][s] = carry_section_q;
       end
+
     end
+
   end
 
   // sine and cosine
