@@ -26,6 +26,9 @@ module bfp_encoder (
   output logic [8:0]  bist_fail_addr
 );
 
+  // aligner read indices whose packer write touches each 12-bit group of the assembly register
+  localparam logic [4:0][31:0] GROUP_WRITES = {32'h42104, 32'h63086, 32'h31843, 32'h18C21, 32'h0C611};
+
   typedef enum logic [1:0] {
     IDLE  = 2'd0,
     RUN   = 2'd1,
@@ -38,6 +41,9 @@ module bfp_encoder (
   logic            started_q;
   logic            write_half_q;
   logic [9:0]      sequence_q;
+  logic            three_done;
+  logic            sequence_enable;
+  logic            sequence_clk;
 
   logic            start;
   logic            take;
@@ -109,6 +115,12 @@ module bfp_encoder (
   logic [15:0]     header_q;
 
   logic [59:0]     assembly_q;
+  logic [59:0]     assembly_next;
+  logic [63:0]     word_next;
+  logic            word_done;
+  logic            word_enable;
+  logic            word_clk;
+  logic            block_end;
   logic            word_valid_q;
   logic [63:0]     word_q;
   logic            word_last_q;
@@ -134,7 +146,6 @@ module bfp_encoder (
       done_q <= 4'd0;
       started_q <= 1'b0;
       write_half_q <= 1'b0;
-      sequence_q <= 10'd0;
     end else begin
       case (state_q)
         IDLE: begin
@@ -159,12 +170,6 @@ module bfp_encoder (
         end
       endcase
 
-      if (start) begin
-        sequence_q <= 10'd0;
-      end else if (complete) begin
-        sequence_q <= sequence_q + 10'd1;
-      end
-
       if (complete) begin
         index_q <= '0;
         done_q <= 4'd0;
@@ -175,6 +180,28 @@ module bfp_encoder (
         done_q[smp_band] <= last_sample;
         started_q <= 1'b1;
       end
+    end
+  end
+
+  // a round completes only while exactly three bands are done, and start only in idle, so these
+  // register decodes open the sequence gates in place of the deeper start and complete terms
+  assign three_done = (done_q == 4'b0111) || (done_q == 4'b1011) || (done_q == 4'b1101) || (done_q == 4'b1110);
+  assign sequence_enable = (state_q == IDLE) || three_done;
+
+  clock_gate u_sequence_gate (
+    .clk     (clk),
+    .en      (sequence_enable),
+    .test_en (scan_en),
+    .gclk    (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sequence_q <= 10'd0;
+    end else if (start) begin
+      sequence_q <= 10'd0;
+    end else if (complete) begin
+      sequence_q <= sequence_q + 10'd1;
     end
   end
 
@@ -244,12 +271,31 @@ module bfp_encoder (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      exponent_q <= '0;
-    end else if (blk_valid_q) begin
-      exponent_q[blk_half_q][blk_band_q] <= blk_exponent;
+  for (genvar h = 0; h < 2; h++) begin : gen_exponent
+
+    logic            exponent_enable;
+    logic            exponent_clk;
+    logic [3:0][2:0] exponent_half_q;
+
+    assign exponent_enable = blk_valid_q && (blk_half_q == 1'(h));
+
+    clock_gate u_exponent_gate (
+      .clk     (clk),
+      .en      (exponent_enable),
+      .test_en (scan_en),
+      .gclk    (exponent_clk)
+    );
+
+    always_ff @(posedge exponent_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        exponent_half_q <= '0;
+      end else begin
+        exponent_half_q[blk_band_q] <= blk_exponent;
+      end
     end
+
+    assign exponent_q[h] = exponent_half_q;
+
   end
 
   // Read-out control. A round is read one sample per cycle from the cycle after it completes, and the next
@@ -271,7 +317,6 @@ module bfp_encoder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= 2'b00;
-      round_sequence_q <= '0;
       reading_q <= 1'b0;
       read_half_q <= 1'b0;
       read_band_q <= 2'd0;
@@ -282,7 +327,6 @@ module bfp_encoder (
           ready_q[h] <= 1'b0;
         end else if (complete && (write_half_q == 1'(h))) begin
           ready_q[h] <= 1'b1;
-          round_sequence_q[h] <= sequence_q;
         end
       end
 
@@ -304,6 +348,33 @@ module bfp_encoder (
         end
       end
     end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : gen_round
+
+    logic       round_enable;
+    logic       round_clk;
+    logic [9:0] round_sequence_half_q;
+
+    assign round_enable = three_done && (write_half_q == 1'(h));
+
+    clock_gate u_round_gate (
+      .clk     (clk),
+      .en      (round_enable),
+      .test_en (scan_en),
+      .gclk    (round_clk)
+    );
+
+    always_ff @(posedge round_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        round_sequence_half_q <= 10'd0;
+      end else if (complete && !(start_read && (next_half == 1'(h)))) begin
+        round_sequence_half_q <= sequence_q;
+      end
+    end
+
+    assign round_sequence_q[h] = round_sequence_half_q;
+
   end
 
   // read tags, aligned with the macro access and the read register
@@ -390,63 +461,106 @@ module bfp_encoder (
   end
 
   // packer, words complete after samples 3, 9, 14 and 19 of a block
+  always_comb begin
+    assembly_next = assembly_q;
+    word_next = {mant_q, assembly_q[51:0]};
+    word_done = 1'b0;
+    case (mant_index_q)
+      5'd0: begin
+        assembly_next[15:0] = header_q;
+        assembly_next[27:16] = mant_q;
+      end
+      5'd1: assembly_next[39:28] = mant_q;
+      5'd2: assembly_next[51:40] = mant_q;
+      5'd3: word_done = 1'b1;
+      5'd4: assembly_next[11:0] = mant_q;
+      5'd5: assembly_next[23:12] = mant_q;
+      5'd6: assembly_next[35:24] = mant_q;
+      5'd7: assembly_next[47:36] = mant_q;
+      5'd8: assembly_next[59:48] = mant_q;
+      5'd9: begin
+        word_next = {mant_q[3:0], assembly_q[59:0]};
+        word_done = 1'b1;
+        assembly_next[7:0] = mant_q[11:4];
+      end
+      5'd10: assembly_next[19:8] = mant_q;
+      5'd11: assembly_next[31:20] = mant_q;
+      5'd12: assembly_next[43:32] = mant_q;
+      5'd13: assembly_next[55:44] = mant_q;
+      5'd14: begin
+        word_next = {mant_q[7:0], assembly_q[55:0]};
+        word_done = 1'b1;
+        assembly_next[3:0] = mant_q[11:8];
+      end
+      5'd15: assembly_next[15:4] = mant_q;
+      5'd16: assembly_next[27:16] = mant_q;
+      5'd17: assembly_next[39:28] = mant_q;
+      5'd18: assembly_next[51:40] = mant_q;
+      5'd19: word_done = 1'b1;
+      default: begin
+      end
+    endcase
+  end
+
+  assign block_end = mant_valid_q && (mant_index_q == 5'd19) && (mant_band_q == 2'd3);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      assembly_q <= 60'd0;
       word_valid_q <= 1'b0;
-      word_q <= 64'd0;
       word_last_q <= 1'b0;
       final_word_q <= 1'b0;
     end else begin
-      word_valid_q <= 1'b0;
-      word_last_q <= 1'b0;
-      final_word_q <= 1'b0;
-      if (mant_valid_q) begin
-        case (mant_index_q)
-          5'd0: begin
-            assembly_q[15:0] <= header_q;
-            assembly_q[27:16] <= mant_q;
-          end
-          5'd1: assembly_q[39:28] <= mant_q;
-          5'd2: assembly_q[51:40] <= mant_q;
-          5'd3: begin
-            word_q <= {mant_q, assembly_q[51:0]};
-            word_valid_q <= 1'b1;
-          end
-          5'd4: assembly_q[11:0] <= mant_q;
-          5'd5: assembly_q[23:12] <= mant_q;
-          5'd6: assembly_q[35:24] <= mant_q;
-          5'd7: assembly_q[47:36] <= mant_q;
-          5'd8: assembly_q[59:48] <= mant_q;
-          5'd9: begin
-            word_q <= {mant_q[3:0], assembly_q[59:0]};
-            word_valid_q <= 1'b1;
-            assembly_q[7:0] <= mant_q[11:4];
-          end
-          5'd10: assembly_q[19:8] <= mant_q;
-          5'd11: assembly_q[31:20] <= mant_q;
-          5'd12: assembly_q[43:32] <= mant_q;
-          5'd13: assembly_q[55:44] <= mant_q;
-          5'd14: begin
-            word_q <= {mant_q[7:0], assembly_q[55:0]};
-            word_valid_q <= 1'b1;
-            assembly_q[3:0] <= mant_q[11:8];
-          end
-          5'd15: assembly_q[15:4] <= mant_q;
-          5'd16: assembly_q[27:16] <= mant_q;
-          5'd17: assembly_q[39:28] <= mant_q;
-          5'd18: assembly_q[51:40] <= mant_q;
-          5'd19: begin
-            word_q <= {mant_q, assembly_q[51:0]};
-            word_valid_q <= 1'b1;
-            word_last_q <= mant_band_q == 2'd3;
-            final_word_q <= (mant_band_q == 2'd3) && close_match;
-          end
-          default: begin
-          end
-        endcase
+      word_valid_q <= mant_valid_q && word_done;
+      word_last_q <= block_end;
+      final_word_q <= block_end && close_match;
+    end
+  end
+
+  // output word, loaded once per completed word
+  assign word_enable = mant_valid_q && word_done;
+
+  clock_gate u_word_gate (
+    .clk     (clk),
+    .en      (word_enable),
+    .test_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_q <= 64'd0;
+    end else begin
+      word_q <= word_next;
+    end
+  end
+
+  // assembly register in five 12-bit groups, each opened by the indices that write into it
+  // a group is only partly written at most of its indices, so the hold path stays in assembly_next
+  for (genvar g = 0; g < 5; g++) begin : gen_assembly
+
+    logic        group_enable;
+    logic        group_clk;
+    logic [11:0] assembly_group_q;
+
+    assign group_enable = mant_valid_q && GROUP_WRITES[g][mant_index_q];
+
+    clock_gate u_group_gate (
+      .clk     (clk),
+      .en      (group_enable),
+      .test_en (scan_en),
+      .gclk    (group_clk)
+    );
+
+    always_ff @(posedge group_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        assembly_group_q <= 12'd0;
+      end else begin
+        assembly_group_q <= assembly_next[12*g +: 12];
       end
     end
+
+    assign assembly_q[12*g +: 12] = assembly_group_q;
+
   end
 
   // close request, one cycle after the last word or at once when nothing is pending
