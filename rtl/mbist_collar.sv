@@ -38,6 +38,11 @@ module mbist_collar #(
   logic [DATA_BITS-1:0] bist_din;
   logic [DATA_BITS-1:0] dout;
   logic [DATA_BITS-1:0] rdata_q;
+  logic                 read;
+  logic                 read_q;
+  logic                 read_clk;
+  logic                 fail_enable;
+  logic                 fail_clk;
   logic                 check1_q;
   logic                 expect1_q;
   logic [8:0]           addr1_q;
@@ -56,7 +61,27 @@ module mbist_collar #(
   assign bist_din = {DATA_BITS{bist_data}};
 
   // read register, fed straight from the macro output
-  always_ff @(posedge clk) begin
+  // The macro output only changes at an edge with its enable and read enable high (a read or a
+  // write-through), so loading the register in the cycle after such an edge alone gives the same
+  // value in every cycle as loading it on every edge.
+  assign read = (f_men && f_ren && !block) || (bist_op && !bist_write);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= read;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_q),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     rdata_q <= dout;
   end
 
@@ -91,7 +116,17 @@ module mbist_collar #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // fail state
+  assign fail_enable = bist_clear || check2_q;
+
+  clock_gate u_fail_gate (
+    .clk     (clk),
+    .en      (fail_enable),
+    .test_en (scan_en),
+    .gclk    (fail_clk)
+  );
+
+  always_ff @(posedge fail_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 1'b0;
       fail_addr <= 9'd0;
@@ -150,6 +185,9 @@ module mbist_collar #(
 
     logic [DATA_BITS-1:0] b_dout;
     logic [DATA_BITS-1:0] b_rdata_q;
+    logic                 b_read;
+    logic                 b_read_q;
+    logic                 b_read_clk;
 
     // port b is read-only, in bist it reads alongside port a
     sram_tp_256x32 u_sram (
@@ -184,7 +222,25 @@ module mbist_collar #(
       .b_bist_bm   ({DATA_BITS{1'b0}})
     );
 
-    always_ff @(posedge clk) begin
+    // port b read register, loaded after a read like port a
+    assign b_read = (f_b_men && f_b_ren && !block) || (bist_op && !bist_write);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        b_read_q <= 1'b0;
+      end else begin
+        b_read_q <= b_read;
+      end
+    end
+
+    clock_gate u_b_read_gate (
+      .clk     (clk),
+      .en      (b_read_q),
+      .test_en (scan_en),
+      .gclk    (b_read_clk)
+    );
+
+    always_ff @(posedge b_read_clk) begin
       b_rdata_q <= b_dout;
     end
 
