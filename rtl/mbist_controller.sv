@@ -52,6 +52,7 @@ module mbist_controller (
   logic       phase_next;
   logic [8:0] addr_next;
   logic       write_next;
+  logic       address_clk;
 
   // one request register for both sources, a tap request counts on its rising level
   always_ff @(posedge clk or negedge rst_n) begin
@@ -119,7 +120,6 @@ module mbist_controller (
       bist_group_active <= 3'b000;
       bist_valid <= 1'b0;
       bist_write <= 1'b0;
-      bist_addr <= 9'd0;
       bist_data <= 1'b0;
       bist_compare <= 1'b0;
       bist_expect <= 1'b0;
@@ -152,7 +152,6 @@ module mbist_controller (
           bist_group_active <= 3'b001;
           element_q <= 3'd0;
           phase_q <= 1'b0;
-          bist_addr <= 9'd0;
         end
 
         SETTLE: begin
@@ -175,7 +174,6 @@ module mbist_controller (
             end
             element_q <= element_next;
             phase_q <= phase_next;
-            bist_addr <= addr_next;
             bist_write <= write_next;
             bist_data <= element_next[0];
             bist_compare <= !write_next;
@@ -201,6 +199,24 @@ module mbist_controller (
           state_q <= IDLE;
         end
       endcase
+    end
+  end
+
+  // march address, idle outside a run
+  clock_gate u_address_gate (
+    .clk     (clk),
+    .en      (busy_q),
+    .test_en (scan_en),
+    .gclk    (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_addr <= 9'd0;
+    end else if (state_q == ARM) begin
+      bist_addr <= 9'd0;
+    end else if (state_q == RUN && !(element_done && element_q == 3'd5 && last_group)) begin
+      bist_addr <= addr_next;
     end
   end
 
