@@ -79,24 +79,54 @@ module regfile #(
   logic        strobe_ignored_q;
   logic        format_error_q;
   logic        clear_overrun;
+  logic        address_clk;
+  logic        hit_enable;
+  logic        hit_clk;
+  logic        response_clk;
+  logic        count_enable;
+  logic        count_clk;
+  logic        last_count_clk;
+  logic        coef_address_clk;
+  logic        coef_data_clk;
 
   // the bridge holds address and data until the acknowledge, so only the
   // word address is registered here and the access completes a cycle later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_q <= 1'b0;
-      addr_q <= 10'd0;
     end else begin
       access_q <= reg_req;
-      if (reg_req) begin
-        addr_q <= reg_addr[11:2];
-      end
+    end
+  end
+
+  clock_gate u_address_gate (
+    .clk     (clk),
+    .en      (reg_req),
+    .test_en (scan_en),
+    .gclk    (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      addr_q <= 10'd0;
+    end else begin
+      addr_q <= reg_addr[11:2];
     end
   end
 
   // write targets are decoded in the request cycle, so the wide register
   // enables of the access cycle only wait for reg_write and the refusal rules
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the hits are loaded with a request and cleared in the access cycle after it
+  assign hit_enable = reg_req || access_q;
+
+  clock_gate u_hit_gate (
+    .clk     (clk),
+    .en      (hit_enable),
+    .test_en (scan_en),
+    .gclk    (hit_clk)
+  );
+
+  always_ff @(posedge hit_clk or negedge rst_n) begin
     if (!rst_n) begin
       misc_hit_q <= '0;
       band_hit_q <= '0;
@@ -220,14 +250,25 @@ module regfile #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_ack <= 1'b0;
+    end else begin
+      reg_ack <= access_q;
+    end
+  end
+
+  clock_gate u_response_gate (
+    .clk     (clk),
+    .en      (access_q),
+    .test_en (scan_en),
+    .gclk    (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
       reg_error <= 1'b0;
       reg_rdata <= 32'd0;
     end else begin
-      reg_ack <= access_q;
-      if (access_q) begin
-        reg_error <= error;
-        reg_rdata <= read_data;
-      end
+      reg_error <= error;
+      reg_rdata <= read_data;
     end
   end
 
@@ -239,22 +280,48 @@ module regfile #(
       rec_enable <= 1'b0;
       overrun_q <= 1'b0;
       band_error_q <= 1'b0;
-      overrun_count_q <= 16'd0;
-      last_count_q <= 11'd0;
     end else begin
       if (misc_write[1] && !refused) begin
         rec_enable <= reg_wdata[0];
       end
       overrun_q <= (overrun_q && !clear_overrun) || overrun_pulse;
       band_error_q <= (band_error_q && !(misc_write[2] && reg_wdata[2])) || band_error_pulse;
-      if (clear_overrun) begin
-        overrun_count_q <= {15'd0, overrun_pulse};
-      end else if (overrun_pulse && overrun_count_q != 16'hFFFF) begin
-        overrun_count_q <= overrun_count_q + 16'd1;
-      end
-      if (last_count_valid) begin
-        last_count_q <= last_count;
-      end
+    end
+  end
+
+  // overrun count
+  assign count_enable = misc_write[2] || overrun_pulse;
+
+  clock_gate u_count_gate (
+    .clk     (clk),
+    .en      (count_enable),
+    .test_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overrun_count_q <= 16'd0;
+    end else if (clear_overrun) begin
+      overrun_count_q <= {15'd0, overrun_pulse};
+    end else if (overrun_pulse && overrun_count_q != 16'hFFFF) begin
+      overrun_count_q <= overrun_count_q + 16'd1;
+    end
+  end
+
+  // last record count
+  clock_gate u_last_count_gate (
+    .clk     (clk),
+    .en      (last_count_valid),
+    .test_en (scan_en),
+    .gclk    (last_count_clk)
+  );
+
+  always_ff @(posedge last_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_count_q <= 11'd0;
+    end else begin
+      last_count_q <= last_count;
     end
   end
 
@@ -286,22 +353,45 @@ module regfile #(
     end
   end
 
-  // coefficients
-  always_ff @(posedge clk or negedge rst_n) begin
+  // coefficient address
+  clock_gate u_coef_address_gate (
+    .clk     (clk),
+    .en      (misc_write[12]),
+    .test_en (scan_en),
+    .gclk    (coef_address_clk)
+  );
+
+  always_ff @(posedge coef_address_clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_phase <= 8'd0;
       coef_tap <= 3'd0;
+    end else begin
+      coef_phase <= reg_wdata[7:0];
+      coef_tap <= reg_wdata[10:8];
+    end
+  end
+
+  // coefficient data, the refusal decode is too deep for the gate and stays in the register
+  clock_gate u_coef_data_gate (
+    .clk     (clk),
+    .en      (misc_write[13]),
+    .test_en (scan_en),
+    .gclk    (coef_data_clk)
+  );
+
+  always_ff @(posedge coef_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
       coef_data <= 12'd0;
+    end else if (!refused) begin
+      coef_data <= reg_wdata[11:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       coef_wr_pulse <= 1'b0;
       coef_valid <= 1'b0;
     end else begin
-      if (misc_write[12]) begin
-        coef_phase <= reg_wdata[7:0];
-        coef_tap <= reg_wdata[10:8];
-      end
-      if (misc_write[13] && !refused) begin
-        coef_data <= reg_wdata[11:0];
-      end
       coef_wr_pulse <= misc_write[13] && !refused;
       if (bist_end_pulse) begin
         coef_valid <= 1'b0;
@@ -311,35 +401,106 @@ module regfile #(
     end
   end
 
-  // per-band shadows and initial phases
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      step_shadow <= '0;
-      phase_init <= '0;
-      nco_inc_shadow <= '0;
-      nco_init <= '0;
-    end else begin
-      for (int b = 0; b < 4; b++) begin
-        if (band_write[b][0]) begin
-          step_shadow[b][31:0] <= reg_wdata;
-        end
-        if (band_write[b][1]) begin
-          step_shadow[b][40:32] <= reg_wdata[8:0];
-        end
-        if (band_write[b][2]) begin
-          phase_init[b][31:0] <= reg_wdata;
-        end
-        if (band_write[b][3]) begin
-          phase_init[b][39:32] <= reg_wdata[7:0];
-        end
-        if (band_write[b][4]) begin
-          nco_inc_shadow[b] <= reg_wdata;
-        end
-        if (band_write[b][5]) begin
-          nco_init[b] <= reg_wdata;
-        end
+  // per-band shadows and initial phases, one gate for each band and register word
+  for (genvar b = 0; b < 4; b++) begin : gen_band
+
+    logic step_low_clk;
+    logic step_high_clk;
+    logic phase_low_clk;
+    logic phase_high_clk;
+    logic nco_inc_clk;
+    logic nco_init_clk;
+
+    clock_gate u_step_low_gate (
+      .clk     (clk),
+      .en      (band_write[b][0]),
+      .test_en (scan_en),
+      .gclk    (step_low_clk)
+    );
+
+    clock_gate u_step_high_gate (
+      .clk     (clk),
+      .en      (band_write[b][1]),
+      .test_en (scan_en),
+      .gclk    (step_high_clk)
+    );
+
+    clock_gate u_phase_low_gate (
+      .clk     (clk),
+      .en      (band_write[b][2]),
+      .test_en (scan_en),
+      .gclk    (phase_low_clk)
+    );
+
+    clock_gate u_phase_high_gate (
+      .clk     (clk),
+      .en      (band_write[b][3]),
+      .test_en (scan_en),
+      .gclk    (phase_high_clk)
+    );
+
+    clock_gate u_nco_inc_gate (
+      .clk     (clk),
+      .en      (band_write[b][4]),
+      .test_en (scan_en),
+      .gclk    (nco_inc_clk)
+    );
+
+    clock_gate u_nco_init_gate (
+      .clk     (clk),
+      .en      (band_write[b][5]),
+      .test_en (scan_en),
+      .gclk    (nco_init_clk)
+    );
+
+    always_ff @(posedge step_low_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        step_shadow[b][31:0] <= 32'd0;
+      end else begin
+        step_shadow[b][31:0] <= reg_wdata;
       end
     end
+
+    always_ff @(posedge step_high_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        step_shadow[b][40:32] <= 9'd0;
+      end else begin
+        step_shadow[b][40:32] <= reg_wdata[8:0];
+      end
+    end
+
+    always_ff @(posedge phase_low_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        phase_init[b][31:0] <= 32'd0;
+      end else begin
+        phase_init[b][31:0] <= reg_wdata;
+      end
+    end
+
+    always_ff @(posedge phase_high_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        phase_init[b][39:32] <= 8'd0;
+      end else begin
+        phase_init[b][39:32] <= reg_wdata[7:0];
+      end
+    end
+
+    always_ff @(posedge nco_inc_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        nco_inc_shadow[b] <= 32'd0;
+      end else begin
+        nco_inc_shadow[b] <= reg_wdata;
+      end
+    end
+
+    always_ff @(posedge nco_init_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        nco_init[b] <= 32'd0;
+      end else begin
+        nco_init[b] <= reg_wdata;
+      end
+    end
+
   end
 
   // bist start
