@@ -71,11 +71,15 @@ export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/check_placement.tcl
 
-# clock tree: the kit's fanout limit of 8 holds on clock nets too
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-# trunk buffers every 400 um halve the register path depth (7 to 8 buffers, 14 to 15 at 200 um)
-export CTS_BUF_DISTANCE = 400
+# clock tree: the kit's fanout limit of 8 holds on clock nets too, and trunk buffers every 400 um
+# halve the register path depth (7 to 8 buffers, 14 to 15 at 200 um). The tree builder's own choice
+# of sg13g2_buf_16 for every leaf drew 14.6 mW of internal power in release 1.1's 846 leaves
+# (17.3 uW each); leaves of sg13g2_buf_4 with buf_8 and buf_16 above them took the clock network's
+# estimate on release 1.1's placement from 42.3 to 26.6 mW at the same latency (runs/power_recovery.rst).
+# CTS_ARGS replaces the stage's other tree settings, so all of them stand here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 400 \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BLOCK_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/cts.tcl
