@@ -5,5 +5,6 @@ floorplan::measure
 checks::macros $floorplan::keepout
 checks::keepout $floorplan::keepout
 checks::supplies -floorplanning
+checks::taps
 checks::timing_setup
 checks::finish floorplan

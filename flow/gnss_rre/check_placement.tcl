@@ -8,6 +8,7 @@ global_connect
 checks::macros $floorplan::keepout
 checks::keepout $floorplan::keepout
 checks::supplies
+checks::taps
 checks::placement
 checks::timing_setup
 checks::finish placement

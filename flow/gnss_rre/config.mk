@@ -63,7 +63,8 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
-export POST_PDN_TCL = $(BLOCK_DIR)/check_floorplan.tcl
+# the supply taps become stubs to the die edge on pdngen's grid, and the floorplan is checked with them
+export POST_PDN_TCL = $(BLOCK_DIR)/taps.tcl
 
 # placement
 export PLACE_DENSITY ?= 0.50

@@ -178,6 +178,52 @@ proc checks::keepout {keepout} {
   }
 }
 
+# Each supply pin is five topmetal2 stubs, three reaching the south die edge and two the north,
+# and each stub is a shape of its own net's grid. A stage that rebuilt the pins or the grid
+# would lose them without any other check noticing.
+proc checks::taps {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    set net [$block findNet $name]
+    if {$bterm eq "NULL" || $net eq "NULL"} {
+      fail "no supply pin and net $name"
+      continue
+    }
+    set grid {}
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "TopMetal2"} {
+          lappend grid [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+    set south 0
+    set north 0
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set where [geometry::rect_um $box]
+        if {[[$box getTechLayer] getName] ne "TopMetal2"} {
+          fail "$name pin shape at $where on [[$box getTechLayer] getName], not TopMetal2"
+        } elseif {$rect ni $grid} {
+          fail "$name pin shape at $where is no TopMetal2 shape of $name"
+        } elseif {[$box yMin] == [$die yMin]} {
+          incr south
+        } elseif {[$box yMax] == [$die yMax]} {
+          incr north
+        } else {
+          fail "$name pin shape at $where reaches no die edge"
+        }
+      }
+    }
+    if {$south != 3 || $north != 2} {
+      fail "$name has $south stubs on the south edge and $north on the north edge, not 3 and 2"
+    }
+  }
+}
+
 proc checks::placement {} {
   if {[catch {check_placement -verbose} message]} {
     fail "check_placement: $message"
