@@ -14,3 +14,9 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 910 "Renamed $renamed nets that shared a name with an instance."
+
+# the grid stage's stubs must reach the final layout and every eco round's
+source $::env(GNSS_RRE_ROOT)/flow/lib/geometry.tcl
+source $::env(GNSS_RRE_ROOT)/flow/lib/checks.tcl
+checks::taps
+checks::finish final
