@@ -2,7 +2,6 @@ TAPS ?= 4
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/gnss_rre.toml
-TAPS_CONFIG := signoff/gnss_rre_taps.toml
 JOBS ?= 8
 
 .PHONY: all test ci cases model bench mutants coverage early floorplan-check signoff views clean
@@ -45,35 +44,26 @@ early: build/gnss_rre/placed.odb
 floorplan-check: build/gnss_rre/placed.odb
 	$(PYTHON) scripts/check_floorplan.py build/gnss_rre/placed.odb
 
-# the design from its sources to GDS, through the timing ECO and the tap ECO; the hand-off views of
-# the tap ECO's layout; the whole sign-off of release 1.0's layout and of release 1.1's beside each
-# other, with the BIST power run of release 1.1; and the own checks on release 1.1's layout. Every step
-# runs, and the target fails at the end if one did. SIGNOFF_FLAGS go to release 1.1's run only, so
-# release 1.0's run is held to its own committed record.
+# the design from its sources to GDS through the timing ECO, the hand-off views of its layout, the whole
+# sign-off beside the BIST power run, and the own checks on the same layout. Every step runs, and the
+# target fails at the end if one did.
 OWN_CHECKS := utilization-freeze utilization tm2-spacing reset-xcheck scan-check scan-shift scan-capture \
   bist-power-compare sdc-check tap-currents
 SIGNOFF_FLAGS ?=
-RELEASE_1_0_JOBS ?= 4
-TAPS_CHECK_FILES = CONFIG=$(TAPS_CONFIG) DB=$(TAPS_ODB) NETLIST=$(TAPS_HANDOFF)/final.v CHAINS=$(TAPS_HANDOFF)/scan_chains.json
 
-signoff: taps
+signoff: eco
 	status=0; \
-	$(MAKE) --no-print-directory views-taps || { echo "make signoff: views-taps failed"; status=1; }; \
-	mkdir -p build/signoff; rm -f build/signoff/bist-power.rc build/signoff/gnss_rre.rc; \
-	{ $(MAKE) --no-print-directory bist-power-run CONFIG=$(TAPS_CONFIG) > build/signoff/bist-power.log 2>&1; \
+	$(MAKE) --no-print-directory views || { echo "make signoff: views failed"; status=1; }; \
+	mkdir -p build/signoff; rm -f build/signoff/bist-power.rc; \
+	{ $(MAKE) --no-print-directory bist-power-run > build/signoff/bist-power.log 2>&1; \
 	  echo $$? > build/signoff/bist-power.rc; } & \
-	{ $(SIGNOFF) run $(CONFIG) -j $(RELEASE_1_0_JOBS) --out build/signoff/gnss_rre > build/signoff/gnss_rre.log 2>&1; \
-	  echo $$? > build/signoff/gnss_rre.rc; } & \
-	$(SIGNOFF) run $(TAPS_CONFIG) $(SIGNOFF_FLAGS) -j $(JOBS) --out build/signoff/gnss_rre_taps || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(JOBS) --out build/signoff/gnss_rre || status=1; \
 	wait; \
 	tail -3 build/signoff/bist-power.log; \
 	[ "$$(cat build/signoff/bist-power.rc)" = 0 ] || { echo "make signoff: bist-power-run failed"; status=1; }; \
-	echo "release 1.0's layout:"; tail -1 build/signoff/gnss_rre.log; \
-	[ "$$(cat build/signoff/gnss_rre.rc)" = 0 ] || { echo "make signoff: sign-off of $(CONFIG) failed"; status=1; }; \
 	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check $(TAPS_CHECK_FILES) || { echo "make signoff: $$check failed"; status=1; }; \
+		$(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory tm2-spacing || { echo "make signoff: tm2-spacing of release 1.0's layout failed"; status=1; }; \
 	exit $$status
 
 include flow.mk
@@ -81,8 +71,6 @@ include mk/model.mk
 include mk/scan.mk
 include mk/checks.mk
 include mk/views.mk
-include mk/taps.mk
-include mk/abstract_taps.mk
 include mk/sdc.mk
 
 clean:

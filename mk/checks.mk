@@ -27,8 +27,7 @@ reset-xcheck:
 bist-power: bist-power-run
 	$(MAKE) --no-print-directory bist-power-compare
 
-# both runs follow CONFIG, so that release 1.1's BIST run is fed from its own taps
-BIST_WORKLOAD_REPORT = build/signoff/$(if $(filter $(TAPS_CONFIG),$(CONFIG)),gnss_rre_taps,gnss_rre)/report.json
+BIST_WORKLOAD_REPORT = build/signoff/gnss_rre/report.json
 
 bist-power-run:
 	$(SIGNOFF) run $(CONFIG) --only power,ir -D powerrun="test=bist" -D powerfrom=bist_start_ns \
@@ -36,6 +35,30 @@ bist-power-run:
 
 bist-power-compare:
 	$(PYTHON) scripts/bist_power.py $(BIST_WORKLOAD_REPORT) build/signoff/bist-power/report.json
+
+# current of each tap at the workload's power, from the whole run's IR result; the rail's taps must add up
+# to its current, and a feed point off its stub must fail
+.PHONY: tap-currents tap-currents-cases
+
+tap-currents:
+	$(PYTHON) scripts/tap_currents.py build/signoff/gnss_rre --config $(CONFIG)
+
+tap-currents-cases:
+	mkdir -p build/checks-cases
+	$(PYTHON) scripts/tap_currents.py tests/cases/tap_currents/run --config tests/cases/tap_currents/taps.toml
+	! $(PYTHON) scripts/tap_currents.py tests/cases/tap_currents/run --config tests/cases/tap_currents/moved_tap.toml \
+	  > build/checks-cases/tap_currents.log
+	grep -q "^FAIL  VSS tap at (50.00, 97.60) um has 0 TopMetal2 nodes in its square, not one$$" build/checks-cases/tap_currents.log
+	grep -q "^FAIL  VSS taps carry 5.00 mA in all, 50.0% from the rail's 10.00 mA$$" build/checks-cases/tap_currents.log
+
+# supply stubs, straps and pins of DB against a reference layout, for example release 1.1's signed-off one
+SUPPLY_REFERENCE ?=
+
+.PHONY: supply-compare
+
+supply-compare: $(DB)
+	test -n "$(SUPPLY_REFERENCE)" || { echo "supply-compare: give the reference layout as SUPPLY_REFERENCE"; exit 1; }
+	$(PYTHON) scripts/compare_supply.py $(DB) $(SUPPLY_REFERENCE)
 
 # each own check fails on its bad input, and the TopMetal2 spacing passes on the placed database
 PLACED ?= build/gnss_rre/placed.odb
@@ -60,3 +83,8 @@ checks-cases: $(PLACED)
 	$(PYTHON) tests/cases/floorplan_row_end/long_row.py $(PLACED) build/checks-cases/long_row.odb
 	! $(PYTHON) scripts/check_floorplan.py build/checks-cases/long_row.odb > build/checks-cases/floorplan.log
 	grep -q "^FAIL  rows end 1.80 um (NW.b1) beyond their n-well short of the keep-out: ROW_401" build/checks-cases/floorplan.log
+	$(PYTHON) scripts/compare_supply.py $(PLACED) $(PLACED)
+	$(PYTHON) tests/cases/compare_supply/moved_stub.py $(PLACED) build/checks-cases/moved_stub.odb
+	! $(PYTHON) scripts/compare_supply.py build/checks-cases/moved_stub.odb $(PLACED) > build/checks-cases/supply.log
+	grep -q "^FAIL  supply pin shapes: VDD 5, VSS 5, 10 in placed.odb$$" build/checks-cases/supply.log
+	grep -q "^compare_supply: FAIL, 1 of 3 sets equal$$" build/checks-cases/supply.log

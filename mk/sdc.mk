@@ -3,10 +3,10 @@
 
 PYTHON ?= python3
 SDC_ODB ?= build/gnss_rre/final.odb
-SDC_NETLIST ?= build/gnss_rre/final.v
+SDC_NETLIST ?= build/gnss_rre/views/gnss_rre.v
 SDC_PARASITICS ?= build/signoff/gnss_rre/parasitics
 SDC_REPORT ?= build/signoff/gnss_rre/report.json
-SDC_VIEWS_DIR ?= build/sdc/views
+SDC_VIEWS_DIR ?= build/gnss_rre/views
 SDC_WORK ?= build/sdc
 SDC_JOBS ?= 4
 SDC_MODES ?= func bist jtag shift capture

@@ -1,4 +1,4 @@
-# hand-off views of the routed block for chip integration
+# hand-off views of the routed block for chip integration, from an extraction of their own
 
 FLOW_HANDOFF ?= build/gnss_rre
 PYTHON ?= python3
@@ -7,7 +7,7 @@ VIEWS_NETLIST ?= $(FLOW_HANDOFF)/final.v
 VIEWS_GDS ?= $(FLOW_HANDOFF)/final.gds
 VIEWS_CHAINS ?= $(FLOW_HANDOFF)/scan_chains.json
 VIEWS_EXTRACTION ?= build/signoff/views-parasitics
-VIEWS_PARASITICS ?= $(if $(filter 1,$(VIEWS_BEFORE_SIGNOFF)),$(VIEWS_EXTRACTION)/parasitics,build/signoff/gnss_rre/parasitics)
+VIEWS_PARASITICS ?= $(VIEWS_EXTRACTION)/parasitics
 VIEWS_DIR ?= $(FLOW_HANDOFF)/views
 VIEWS_WORK ?= build/views
 VIEWS_COMMITTED ?= views
@@ -28,39 +28,49 @@ VIEWS_MACROS = $(shell $(MAKE) -s --no-print-directory -f flow/gnss_rre/config.m
 VIEWS_OPENROAD = openroad -no_splash -no_init -threads 1 -exit
 VIEWS_STA = sta -no_splash -exit
 
+# the gds and spef writers stamp the time of writing, so the hand-off copies carry this date instead
+# and their checksums repeat from build to build
+VIEWS_DATE ?= 2026-12-27T00:00:00
+
 VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/gnss_rre_$(corner).lib)
 VIEWS_PORT_TIMING := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/ports_$(corner).txt)
 VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/gnss_rre_$(corner).spef)
-VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(mode).sdc) $(VIEWS_DIR)/ports.tcl
-VIEWS_COPIES := $(VIEWS_DIR)/gnss_rre.v $(VIEWS_DIR)/gnss_rre.gds $(VIEWS_DIR)/scan_chains.json
+VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner).sdc))
 
 # the small text views are committed, the netlist, GDS and SPEF are built again by make views
-VIEWS_SMALL := gnss_rre.lef $(notdir $(VIEWS_LIBERTY) $(VIEWS_SDC)) scan_chains.json gnss_rre_bist.json
+VIEWS_SMALL := gnss_rre.lef $(notdir $(VIEWS_LIBERTY)) $(VIEWS_SDC) scan_chains.json gnss_rre_bist.json
 VIEWS_HANDOFF := $(VIEWS_SMALL) $(notdir $(VIEWS_SPEF)) gnss_rre.v gnss_rre.gds
 
-.PHONY: views views-lef views-liberty views-copies views-bist views-cases views-liberty-cases views-abstract-cases \
-  views-signoff views-commit views-release views-release-cases views-notes views-notes-cases
+.PHONY: views views-extraction views-lef views-liberty views-dated views-bist views-cases views-liberty-cases \
+  views-abstract-cases views-abstract-taps-cases views-commit views-release views-release-cases views-notes \
+  views-notes-cases
 
-views: views-lef views-liberty views-copies views-bist
+views: views-extraction
+	$(MAKE) --no-print-directory views-lef views-liberty views-bist $(VIEWS_DIR)/scan_chains.json \
+	  $(VIEWS_DIR)/gnss_rre.v views-dated
+	$(MAKE) --no-print-directory sdc-views SDC_PARASITICS=$(VIEWS_PARASITICS)
+
+views-extraction:
+	$(SIGNOFF) run $(CONFIG) --only parasitics -j $(JOBS) --out $(VIEWS_EXTRACTION)
 
 views-lef: $(VIEWS_DIR)/gnss_rre.lef
 
 views-liberty: $(VIEWS_WORK)/untimed.txt
 
-views-copies: $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_COPIES)
+views-dated: $(VIEWS_DIR)/gnss_rre.gds $(VIEWS_SPEF)
 
 views-bist: $(VIEWS_DIR)/gnss_rre_bist.json
 
-# abstract, read back into openroad against the database's ports, then held to the notch,
-# the pin plan and the supply taps
+# written from the database's own supply pins, read back into openroad against its ports, then held to
+# the notch, the pin plan and the stubs
 $(VIEWS_DIR)/gnss_rre.lef: $(VIEWS_ODB) flow/lib/views_lef.tcl scripts/check_abstract.py flow/gnss_rre/pins.tcl \
   signoff/gnss_rre.toml
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$(VIEWS_WORK)/gnss_rre.lef \
 	  $(VIEWS_OPENROAD) flow/lib/views_lef.tcl > $(VIEWS_WORK)/lef.log 2>&1 || { tail -20 $(VIEWS_WORK)/lef.log; exit 1; }
 	grep "^views lef:" $(VIEWS_WORK)/lef.log
-	$(PYTHON) scripts/check_abstract.py $(VIEWS_WORK)/gnss_rre.lef --odb $(VIEWS_ODB) > $(VIEWS_WORK)/abstract.txt \
-	  || { cat $(VIEWS_WORK)/abstract.txt; exit 1; }
+	$(PYTHON) scripts/check_abstract.py $(VIEWS_WORK)/gnss_rre.lef --odb $(VIEWS_ODB) \
+	  > $(VIEWS_WORK)/abstract.txt || { cat $(VIEWS_WORK)/abstract.txt; exit 1; }
 	cat $(VIEWS_WORK)/abstract.txt
 	mv $(VIEWS_WORK)/gnss_rre.lef $@
 
@@ -127,25 +137,21 @@ $(VIEWS_WORK)/untimed.txt: $(VIEWS_LIBERTY) $(VIEWS_PORT_TIMING)
 	for corner in $(VIEWS_CORNERS); do diff $(VIEWS_WORK)/untimed_slow.txt $(VIEWS_WORK)/untimed_$$corner.txt || exit 1; done
 	cp $(VIEWS_WORK)/untimed_slow.txt $@
 
-$(VIEWS_DIR)/gnss_rre_%.spef: $(VIEWS_PARASITICS)/$$(VIEWS_EXTRACTION_$$*).spef
+$(VIEWS_DIR)/gnss_rre_%.spef: $(VIEWS_PARASITICS)/$$(VIEWS_EXTRACTION_$$*).spef scripts/fixed_date.py
 	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	$(PYTHON) scripts/fixed_date.py $< $@ --date $(VIEWS_DATE)
 
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+$(VIEWS_DIR)/gnss_rre.gds: $(VIEWS_GDS) scripts/fixed_date.py
 	mkdir -p $(VIEWS_DIR)
-	{ echo "# copied by mk/views.mk from $<"; cat $<; } > $@
+	$(PYTHON) scripts/fixed_date.py $< $@ --date $(VIEWS_DATE)
 
-$(VIEWS_DIR)/ports.tcl: constraints/ports.tcl
-	mkdir -p $(VIEWS_DIR)
-	{ echo "# copied by mk/views.mk from $<"; cat $<; } > $@
-
-$(VIEWS_DIR)/gnss_rre.v: $(VIEWS_NETLIST)
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
-$(VIEWS_DIR)/gnss_rre.gds: $(VIEWS_GDS)
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# the netlist keeps the antenna diodes that the spef names
+$(VIEWS_DIR)/gnss_rre.v: $(VIEWS_ODB) flow/lib/views_netlist.tcl
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_NETLIST=$@.part $(VIEWS_OPENROAD) flow/lib/views_netlist.tcl \
+	  > $(VIEWS_WORK)/netlist.log 2>&1 || { tail -20 $(VIEWS_WORK)/netlist.log; exit 1; }
+	grep "^views netlist:" $(VIEWS_WORK)/netlist.log
+	mv $@.part $@
 
 # the stitch writes the definition without a marker, so the key is put in as the second line and
 # the rest is kept byte for byte
@@ -162,18 +168,13 @@ $(VIEWS_DIR)/gnss_rre_bist.json: $(VIEWS_NETLIST) scripts/views_bist.py design.j
 	mkdir -p $(VIEWS_DIR)
 	$(PYTHON) scripts/views_bist.py --netlist $(VIEWS_NETLIST) --out $@
 
-# the views of the final layout from an extraction of their own, ahead of the whole sign-off run that
-# compares them with the committed set; the whole run extracts the same layout again
-views-signoff:
-	$(SIGNOFF) run $(CONFIG) --only parasitics -j $(JOBS) --out $(VIEWS_EXTRACTION)
-	$(MAKE) --no-print-directory views VIEWS_PARASITICS=$(VIEWS_EXTRACTION)/parasitics
-
 views-commit: $(addprefix $(VIEWS_DIR)/,$(VIEWS_SMALL)) $(VIEWS_WORK)/untimed.txt
 	mkdir -p $(VIEWS_COMMITTED)
+	rm -f $(VIEWS_COMMITTED)/*.sdc
 	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_SMALL)) $(VIEWS_COMMITTED)/
 
 # file table of the hand-off for the release document
-VIEWS_RELEASE_TABLE ?= doc/generated/release_files_1_0.rst
+VIEWS_RELEASE_TABLE ?= doc/generated/release_files_2_0.rst
 views-release:
 	$(PYTHON) scripts/release_files.py --folder $(VIEWS_DIR) --run $(VIEWS_RUN) --out $(VIEWS_RELEASE_TABLE) \
 	  $(VIEWS_HANDOFF)
@@ -223,26 +224,52 @@ views-cases:
 		$(VIEWS_WORK)/cases/missing_aligner.log
 	test ! -e $(VIEWS_WORK)/cases/missing_aligner.json
 
-# the abstract check passes on a cut-down abstract of the frozen floorplan and fails on each fault
-# put into it; the keep-out and the straps come from the placed database of the same floorplan
+# The stub check passes on a cut-down abstract of release 1.1 against the placed database, whose grid must
+# carry the same stubs, and fails on release 1.0's abstract, on an obstruction between two stubs and on
+# release 1.0's grid with its outer straps not yet opened.
 VIEWS_FLOORPLAN ?= $(FLOW_HANDOFF)/placed.odb
+VIEWS_STUB_CASES = tests/cases/abstract_taps
+VIEWS_STUB_CHECK = $(PYTHON) scripts/check_abstract.py $(VIEWS_STUB_CASES)/$(1).lef --odb $(VIEWS_FLOORPLAN) \
+  $(2) > $(VIEWS_WORK)/cases/taps_$(1)$(3).log
+
+views-abstract-taps-cases: $(VIEWS_FLOORPLAN)
+	mkdir -p $(VIEWS_WORK)/cases
+	$(call VIEWS_STUB_CHECK,stubs)
+	grep -q "^17 passed, 0 failed$$" $(VIEWS_WORK)/cases/taps_stubs.log
+	! $(call VIEWS_STUB_CHECK,release_1_0)
+	grep -q "^FAIL  VDD is five TopMetal2 stubs, three on the south edge and two on the north edge: (506.96, 38.94, 511.76, 43.74) not on the die edge;" \
+		$(VIEWS_WORK)/cases/taps_release_1_0.log
+	grep -q "^10 passed, 7 failed$$" $(VIEWS_WORK)/cases/taps_release_1_0.log
+	! $(call VIEWS_STUB_CHECK,closed_stub)
+	grep -q "^FAIL  VDD stubs clear of the abstract's other TopMetal2 shapes by 2.0 um: 1 too close: OBS (482.48, 0.0, 487.68, 28.94) by (487.68, 0.0, 492.48, 43.74)$$" \
+		$(VIEWS_WORK)/cases/taps_closed_stub.log
+	grep -q "^15 passed, 2 failed$$" $(VIEWS_WORK)/cases/taps_closed_stub.log
+	! $(call VIEWS_STUB_CHECK,stubs,--grid $(VIEWS_STUB_CASES)/release_1_0_grid.txt,_unopened)
+	grep -q "^FAIL  VDD stubs clear of other nets' TopMetal2 in the database by 2.0 um: 3 too close: VSS (0.0, 28.94, 3056.16, 33.74) by" \
+		$(VIEWS_WORK)/cases/taps_stubs_unopened.log
+	grep -q "^15 passed, 2 failed$$" $(VIEWS_WORK)/cases/taps_stubs_unopened.log
+
+# the other rules of the abstract check fail on each fault put into the same abstract
 VIEWS_ABSTRACT_CHECK = $(PYTHON) scripts/check_abstract.py tests/cases/abstract/$(1).lef --odb $(VIEWS_FLOORPLAN) \
   > $(VIEWS_WORK)/cases/$(1).log
 
 views-abstract-cases: $(VIEWS_FLOORPLAN)
 	mkdir -p $(VIEWS_WORK)/cases
-	$(call VIEWS_ABSTRACT_CHECK,notched)
 	! $(call VIEWS_ABSTRACT_CHECK,shape_in_notch)
 	grep -q "^FAIL  keep-out empty on every layer .*: 1 inside: OBS Metal3 (2600.0, 1700.0, 2610.0, 1710.0)$$" \
 		$(VIEWS_WORK)/cases/shape_in_notch.log
 	! $(call VIEWS_ABSTRACT_CHECK,pin_in_notch)
-	grep -q "^FAIL  keep-out empty on every layer .*: 1 inside: PIN rpl_axis_tready Metal3" $(VIEWS_WORK)/cases/pin_in_notch.log
+	grep -q "^FAIL  keep-out empty on every layer .*: 1 inside: PIN rpl_axis_tdata\[0\] Metal3" $(VIEWS_WORK)/cases/pin_in_notch.log
 	! $(call VIEWS_ABSTRACT_CHECK,missing_overlap)
 	grep -q "^FAIL  OVERLAP outline is the die less the keep-out: 1 rectangles" $(VIEWS_WORK)/cases/missing_overlap.log
 	! $(call VIEWS_ABSTRACT_CHECK,wrong_edge)
-	grep -q "^FAIL  13 signal pins on their planned edges: apb_pclk not on the north edge$$" \
+	grep -q "^FAIL  13 signal pins on their planned edges: apb_paddr\[0\] not on the north edge$$" \
 		$(VIEWS_WORK)/cases/wrong_edge.log
-	! $(call VIEWS_ABSTRACT_CHECK,missing_tap)
-	grep -q "^FAIL  VSS has its five TopMetal2 taps: 4 taps;" $(VIEWS_WORK)/cases/missing_tap.log
-	for log in shape_in_notch pin_in_notch missing_overlap wrong_edge missing_tap; do \
-		grep -q "^8 passed, 1 failed$$" $(VIEWS_WORK)/cases/$$log.log || exit 1; done
+	for log in shape_in_notch pin_in_notch missing_overlap wrong_edge; do \
+		grep -q "^16 passed, 1 failed$$" $(VIEWS_WORK)/cases/$$log.log || exit 1; done
+	! $(call VIEWS_ABSTRACT_CHECK,missing_stub)
+	grep -q "^FAIL  VSS is five TopMetal2 stubs, three on the south edge and two on the north edge: 4 shapes; 3 on the south edge and 1 on the north edge$$" \
+		$(VIEWS_WORK)/cases/missing_stub.log
+	grep -q "^FAIL  VSS stubs hold one sign-off feed point each: sign-off feed point TopMetal2 (1830.08, 2035.02) in 0 stubs$$" \
+		$(VIEWS_WORK)/cases/missing_stub.log
+	grep -q "^15 passed, 2 failed$$" $(VIEWS_WORK)/cases/missing_stub.log

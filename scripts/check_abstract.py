@@ -1,8 +1,7 @@
 #!/usr/bin/env python3
-"""Hold the block's LEF abstract to its notch at the PLL keep-out, its pin edges and its supply taps.
+"""Hold the block's LEF abstract to its notch at the PLL keep-out, its pin edges and its supply stubs.
 
-With --taps stubs the taps are those of the tap ECO: each supply pin is a TopMetal2 stub from its own
-strap to the south or north die edge.
+Each supply pin is a TopMetal2 stub from its own strap to the south or north die edge.
 """
 
 import argparse
@@ -20,7 +19,6 @@ TAP_LAYER = "TopMetal2"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 # tap x as a share of the die width
 TAP_SHARES = {"south": (1 / 6, 1 / 2, 5 / 6), "north": (1 / 5, 3 / 5)}
-SOURCES = {"squares": "signoff/gnss_rre.toml", "stubs": "signoff/gnss_rre_taps.toml"}
 SIDES = {"left": "west", "right": "east", "top": "north", "bottom": "south"}
 SKIPPED_PIN_STATEMENTS = {"DIRECTION", "USE", "SHAPE", "MUSTJOIN", "NETEXPR", "SUPPLYSENSITIVITY",
                           "GROUNDSENSITIVITY", "TAPERRULE", "PROPERTY"}
@@ -423,17 +421,10 @@ def main():
     parser.add_argument("lef", help="abstract of the block")
     parser.add_argument("--odb", required=True, help="database of the same floorplan: keep-out, straps, layers")
     parser.add_argument("--pins", default="flow/gnss_rre/pins.tcl", help="pin script with the edge of every port")
-    parser.add_argument("--sources", help="sign-off configuration with the IR feed points (default "
-                        + ", ".join(f"{path} for {taps}" for taps, path in SOURCES.items()) + ")")
-    parser.add_argument("--taps", choices=SOURCES, default="squares",
-                        help="squares on the outermost straps (release 1.0) or stubs to the die edge (tap ECO)")
-    parser.add_argument("--grid", help="with --taps stubs, the nets' TopMetal2 shapes from this file instead of "
-                        "the database, for a database whose grid is not the abstract's")
+    parser.add_argument("--sources", default="signoff/gnss_rre.toml", help="sign-off configuration with the IR feed points")
+    parser.add_argument("--grid", help="the nets' TopMetal2 shapes from this file instead of the database, for a "
+                        "database whose grid is not the abstract's")
     args = parser.parse_args()
-    if args.sources is None:
-        args.sources = SOURCES[args.taps]
-    if args.grid and args.taps != "stubs":
-        sys.exit("check_abstract: --grid needs --taps stubs")
 
     for path in (args.lef, args.odb, args.pins, args.sources) + ((args.grid,) if args.grid else ()):
         if not os.path.isfile(path):
@@ -524,61 +515,15 @@ def main():
     report.check(not unused, f"every group of the pin plan has a pin ({len(plan)} groups)", ", ".join(unused))
 
     tap_layer = tech.findLayer(TAP_LAYER)
-    if args.taps == "stubs":
-        if args.grid:
-            try:
-                metal, unread = grid_metal(args.grid, TAP_LAYER, dbu), []
-            except LefError as error:
-                sys.exit(f"check_abstract: {error}")
-        else:
-            metal, unread = database_metal(db, block, tap_layer)
-        print(f"{TAP_LAYER} of the nets from {args.grid or args.odb}: {len(metal)} shapes")
-        check_stubs(report, macro, metal, unread, sources, tap_layer.getSpacing(), die, dbu)
-        print(f"{report.passed} passed, {report.failed} failed")
-        sys.exit(1 if report.failed else 0)
-
-    # supply taps
-    for name, use in SUPPLIES.items():
-        pin = macro.pins.get(name)
-        if pin is None:
-            report.check(False, f"{name} is a pin")
-            continue
-        rects = [(layer, rect) for port in pin.ports for layer, rect in port]
-        taps = [rect for layer, rect in rects if layer == TAP_LAYER]
-        faults = []
-        if pin.use != use:
-            faults.append(f"USE {pin.use}")
-        if len(rects) != len(taps):
-            faults.append(f"{len(rects) - len(taps)} shapes off {TAP_LAYER}")
-        if len(taps) != sum(len(shares) for shares in TAP_SHARES.values()):
-            faults.append(f"{len(taps)} taps")
-
-        net = block.findNet(name)
-        straps = [(s.xMin(), s.yMin(), s.xMax(), s.yMax()) for swire in (net.getSWires() if net else [])
-                  for s in swire.getWires()
-                  if not s.isVia() and s.getTechLayer() == tap_layer and s.getDX() > s.getDY()]
-        for edge, shares in TAP_SHARES.items():
-            for share in shares:
-                x = width * share
-                found = [tap for tap in taps if tap[0] <= x <= tap[2]]
-                covering = [s for s in straps if s[0] <= x <= s[2]]
-                if len(found) != 1 or not covering:
-                    faults.append(f"{len(found)} taps and {len(covering)} straps at x = {x / dbu:.2f} um")
-                    continue
-                strap = max(covering, key=lambda s: s[3]) if edge == "north" else min(covering, key=lambda s: s[1])
-                if not inside(found[0], strap):
-                    faults.append(f"tap at x = {x / dbu:.2f} um off the outermost strap of the {edge} edge")
-
-        points = sources.get(name, [])
-        for layer, x, y in points:
-            point = (round(x * dbu), round(y * dbu))
-            holders = [tap for tap in taps if tap[0] <= point[0] <= tap[2] and tap[1] <= point[1] <= tap[3]]
-            if layer != TAP_LAYER or len(holders) != 1:
-                faults.append(f"sign-off feed point {layer} ({x}, {y}) in {len(holders)} taps")
-        if len(points) != len(taps):
-            faults.append(f"{len(points)} sign-off feed points for {len(taps)} taps")
-        report.check(not faults, f"{name} has its five {TAP_LAYER} taps", "; ".join(faults))
-
+    if args.grid:
+        try:
+            metal, unread = grid_metal(args.grid, TAP_LAYER, dbu), []
+        except LefError as error:
+            sys.exit(f"check_abstract: {error}")
+    else:
+        metal, unread = database_metal(db, block, tap_layer)
+    print(f"{TAP_LAYER} of the nets from {args.grid or args.odb}: {len(metal)} shapes")
+    check_stubs(report, macro, metal, unread, sources, tap_layer.getSpacing(), die, dbu)
     print(f"{report.passed} passed, {report.failed} failed")
     sys.exit(1 if report.failed else 0)
 

@@ -65,9 +65,13 @@ workload = "$powerrun"
 from_ns = "$powerfrom"
 to_ns = "$powerto"
 mode = "func"
-# five taps per rail from the chip's TopMetal2 mesh, printed by scripts/power_sources.py on the frozen die
-sources.VDD = [["TopMetal2", 509.36, 41.34], ["TopMetal2", 1528.08, 41.34], ["TopMetal2", 2546.8, 41.34], ["TopMetal2", 611.16, 2021.34], ["TopMetal2", 1833.48, 2021.34]]
-sources.VSS = [["TopMetal2", 509.36, 31.34], ["TopMetal2", 1528.08, 31.34], ["TopMetal2", 2546.8, 31.34], ["TopMetal2", 611.16, 2011.34], ["TopMetal2", 1833.48, 2011.34]]
+# each rail is fed at the die-edge end of its five stubs, printed by scripts/power_sources.py on the floorplan
+sources.VDD = [["TopMetal2", 490.08, 2.4], ["TopMetal2", 1570.08, 2.4], ["TopMetal2", 2560.08, 2.4], ["TopMetal2", 580.08, 2035.02], ["TopMetal2", 1840.08, 2035.02]]
+sources.VSS = [["TopMetal2", 480.08, 2.4], ["TopMetal2", 1560.08, 2.4], ["TopMetal2", 2550.08, 2.4], ["TopMetal2", 570.08, 2035.02], ["TopMetal2", 1830.08, 2035.02]]
+
+[[goal]]
+figure = "power_mw"
+max = 95.0
 
 [[allow]]
 what = "latch"

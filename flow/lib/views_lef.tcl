@@ -44,6 +44,27 @@ proc subtract {rect hole} {
   return $pieces
 }
 
+# overlap of two rectangles, empty if they only abut
+proc intersect {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set x0 [expr {max($ax0, $bx0)}]
+  set y0 [expr {max($ay0, $by0)}]
+  set x1 [expr {min($ax1, $bx1)}]
+  set y1 [expr {min($ay1, $by1)}]
+  if {$x0 >= $x1 || $y0 >= $y1} {
+    return {}
+  }
+  return [list [list $x0 $y0 $x1 $y1]]
+}
+
+proc subtract_all {rects holes} {
+  foreach hole $holes {
+    set rects [concat {*}[lmap rect $rects { subtract $rect $hole }]]
+  }
+  return $rects
+}
+
 # keep-out: the hard placement blockage at the north-east corner
 set keepout {}
 foreach blockage [$block getBlockages] {
@@ -68,51 +89,90 @@ if {$overlap_layer eq ""} {
 }
 set outline [list [list 0 0 $width $keep_y0] [list 0 $keep_y0 $keep_x0 $height]]
 
-# supply taps on the outermost topmetal2 strap of each edge, as wide as the strap is high
+# supply pins: the grid's stubs to the die edge, kept as written, and every topmetal2 shape of their rails
 set tap_layer TopMetal2
-set grid [$tech getManufacturingGrid]
-set taps {}
+set spacing [[$tech findLayer $tap_layer] getSpacing]
+set stubs {}
+set rail_shapes {}
 foreach name {VDD VSS} {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "views: no supply net $name"
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "views: no supply pin $name"
   }
-  set straps {}
-  foreach swire [$net getSWires] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set stub [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[[$box getTechLayer] getName] ne $tap_layer} {
+        set layer [[$box getTechLayer] getName]
+        error "views: $name pin shape [join [lmap value $stub { um $value }] { }] on $layer, not $tap_layer"
+      }
+      set edge "off the die edge"
+      if {[$box yMin] == 0} {
+        set edge "on the south edge"
+      } elseif {[$box yMax] == $height} {
+        set edge "on the north edge"
+      }
+      lappend stubs [list $name $stub]
+      puts "views lef: $name stub $edge at [join [lmap value $stub { um $value }] { }]"
+    }
+  }
+  foreach swire [[$block findNet $name] getSWires] {
     foreach wire [$swire getWires] {
-      if {![$wire isVia] && [[$wire getTechLayer] getName] eq $tap_layer && [$wire getDX] > [$wire getDY]} {
-        lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq $tap_layer} {
+        dict lappend rail_shapes $name [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
       }
     }
   }
-  foreach {edge numerator denominator} {south 1 6 south 1 2 south 5 6 north 1 5 north 3 5} {
-    set x [expr {round(double($width) * $numerator / $denominator / $grid) * $grid}]
-    set covering [lmap strap $straps {
-      lassign $strap x0 y0 x1 y1
-      if {$x0 > $x || $x1 < $x} continue
-      set strap
-    }]
-    if {![llength $covering]} {
-      error "views: no $tap_layer strap of $name at x = [um $x] on the $edge edge"
+}
+if {![llength $stubs]} {
+  error "views: no supply pin shapes"
+}
+set stub_rects [lmap entry $stubs { lindex $entry 1 }]
+
+# topmetal2 kept clear of every stub by the layer's spacing, except for the stub's own strap
+set halos {}
+set strap_pieces {}
+foreach entry $stubs {
+  lassign $entry name stub
+  lassign $stub x0 y0 x1 y1
+  set halo [list [expr {max(0, $x0 - $spacing)}] [expr {max(0, $y0 - $spacing)}] \
+    [expr {min($width, $x1 + $spacing)}] [expr {min($height, $y1 + $spacing)}]]
+  lappend halos $halo
+  foreach strap [dict get $rail_shapes $name] {
+    lappend strap_pieces {*}[subtract_all [intersect $strap $halo] $stub_rects]
+  }
+}
+
+# write_abstract_lef covers the whole column of each stub down to the die edge, so the strips between
+# the edges and the outermost straps are cleared and stay open, as in release 1.0's abstract
+set low $height
+set high 0
+dict for {name rects} $rail_shapes {
+  foreach rect $rects {
+    lassign $rect x0 y0 x1 y1
+    if {$x1 - $x0 > $y1 - $y0} {
+      set low [expr {min($low, $y0)}]
+      set high [expr {max($high, $y1)}]
     }
-    if {$edge eq "south"} {
-      set strap [lindex [lsort -integer -index 1 $covering] 0]
-    } else {
-      set strap [lindex [lsort -integer -index 3 $covering] end]
+  }
+}
+set strips [list [list 0 0 $width $low] [list 0 $high $width $height]]
+dict for {name rects} $rail_shapes {
+  foreach rect $rects {
+    foreach strip $strips {
+      if {[llength [subtract_all [intersect $rect $strip] $stub_rects]]} {
+        set where [join [lmap value $rect { um $value }] { }]
+        error "views: $name $tap_layer $where lies between the die edge and the outermost strap"
+      }
     }
-    lassign $strap x0 y0 x1 y1
-    set half [expr {($y1 - $y0) / 2}]
-    set tap [list [expr {$x - $half}] $y0 [expr {$x + $half}] $y1]
-    dict lappend taps $name $tap
-    puts "views lef: $name tap on the $edge edge at [join [lmap value $tap { um $value }] { }]"
   }
 }
 
 set raw $lef.raw
 write_abstract_lef $raw
 
-# notch: the keep-out leaves the abstract, so the overlap outline, obstructions and supply pins
-# of the database's write are redrawn around it; topmetal2 obstructions leave the taps open
+# notch: the keep-out leaves the abstract, so the overlap outline and obstructions of the
+# database's write are redrawn around it
 set channel [open $raw]
 set lines [split [read $channel] "\n"]
 close $channel
@@ -126,13 +186,18 @@ foreach line $lines {
   set keyword [lindex $words 0]
   switch -- $section {
     "" {
-      if {$keyword eq "PIN" && [lindex $words 1] in {VDD VSS}} {
-        set section supply
-        set supply [lindex $words 1]
-        lappend text $line
-      } elseif {$keyword eq "OBS"} {
+      if {$keyword eq "OBS"} {
         set section obs
       } elseif {$keyword eq "END" && [lindex $words 1] eq [$block getName]} {
+        if {$tap_layer ni $layer_order} {
+          error "views: $raw has no $tap_layer obstructions"
+        }
+        set opened [llength [dict get $obstructions $tap_layer]]
+        set kept [subtract_all [dict get $obstructions $tap_layer] [concat $halos $strips]]
+        dict set obstructions $tap_layer [concat $kept [subtract_all $strap_pieces [list $keepout]]]
+        puts "views lef: $tap_layer obstructions opened by [um $spacing] um around the stubs and below y = [um $low]\
+          and above y = [um $high] um, $opened shapes in, [llength $kept] out,\
+          [llength $strap_pieces] pieces of the stubs' own straps put back"
         lappend text "  OBS" "    LAYER $overlap_layer ;"
         foreach rect $outline {
           lappend text "     [rect_text $rect]"
@@ -140,33 +205,12 @@ foreach line $lines {
         foreach layer $layer_order {
           lappend text "    LAYER $layer ;"
           foreach rect [dict get $obstructions $layer] {
-            if {$layer eq $tap_layer} {
-              set pieces [list $rect]
-              foreach tap [concat {*}[dict values $taps]] {
-                set pieces [concat {*}[lmap piece $pieces { subtract $piece $tap }]]
-              }
-            } else {
-              set pieces [list $rect]
-            }
-            foreach piece $pieces {
-              lappend text "     [rect_text $piece]"
-            }
+            lappend text "     [rect_text $rect]"
           }
         }
         lappend text "  END" $line
       } else {
         lappend text $line
-      }
-    }
-    supply {
-      if {$keyword in {DIRECTION USE}} {
-        lappend text $line
-      } elseif {$keyword eq "END" && [lindex $words 1] eq $supply} {
-        foreach tap [dict get $taps $supply] {
-          lappend text "    PORT" "      LAYER $tap_layer ;" "        [rect_text $tap]" "    END"
-        }
-        lappend text $line
-        set section ""
       }
     }
     obs {
@@ -240,13 +284,9 @@ dict for {name bterm} $ports {
   foreach mpin [$mterm getMPins] {
     lappend written {*}[boxes [$mpin getGeometry]]
   }
-  if {[dict exists $taps $name]} {
-    set drawn [lmap tap [dict get $taps $name] { list $tap_layer {*}$tap }]
-  } else {
-    set drawn {}
-    foreach bpin [$bterm getBPins] {
-      lappend drawn {*}[boxes [$bpin getBoxes]]
-    }
+  set drawn {}
+  foreach bpin [$bterm getBPins] {
+    lappend drawn {*}[boxes [$bpin getBoxes]]
   }
   foreach box $drawn {
     if {$box ni $written} {

@@ -1,105 +1,0 @@
-include = ["signoff/gnss_rre.limits.toml", "signoff/crossings.toml", "signoff/views_taps.toml"]
-name = "gnss_rre-taps"
-design = "design.json"
-patience = 4
-
-# release 1.1: the layout of release 1.0 with its supply taps drawn as topmetal2 stubs to the die edge
-[files]
-synth = "build/gnss_rre/synth.v"
-odb = "build/gnss_rre_taps/final.odb"
-gds = "build/gnss_rre_taps/final.gds"
-
-# the tap ECO edits topmetal2, topvia2 and the supply pins of release 1.0's hand-off layout
-[frozen]
-start = "build/gnss_rre/final.odb"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-except = ["VDD", "VSS"]
-reason = "the supply pins are the change itself: every VDD and VSS pin of release 1.0 is replaced by the five topmetal2 stubs of its rail, one from each tap position to the die edge. The topvia2 arrays under the stubs count as topmetal1 changes of VDD and VSS, and eco/taps.tcl stops unless each array's topmetal1 plate lies inside the strap it sits on, so the topmetal1 mask is unchanged"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/bist.sdc"]
-
-[[mode]]
-name = "jtag"
-sdc = ["constraints/jtag.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# scan chains are stitched after global placement, so the RTL only declares the ports
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops, chain wiring and the scan_out gating are added by the flow after global placement"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]"]
-reason = "registers sit at word addresses, so the byte offset within a word is ignored"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_penable"]
-reason = "the bridge starts a transfer on apb_psel in its setup phase and raises apb_pready one cycle later at the earliest, which is always an access phase"
-
-[vars]
-# -D powerrun="test=bist" takes the power of the bist run on the same netlist
-powerrun = "test=workload"
-# the grid is sized for concurrent record and replay, the stretch of the workload run between these figures
-powerfrom = "workload_start_ns"
-powerto = "workload_end_ns"
-
-[power]
-workload = "$powerrun"
-from_ns = "$powerfrom"
-to_ns = "$powerto"
-mode = "func"
-# each rail is fed at the die-edge end of its five stubs, printed by scripts/power_sources.py --pins on the ECO's layout
-sources.VDD = [["TopMetal2", 490.08, 2.4], ["TopMetal2", 1570.08, 2.4], ["TopMetal2", 2560.08, 2.4], ["TopMetal2", 580.08, 2035.02], ["TopMetal2", 1840.08, 2035.02]]
-sources.VSS = [["TopMetal2", 480.08, 2.4], ["TopMetal2", 1560.08, 2.4], ["TopMetal2", 2550.08, 2.4], ["TopMetal2", 570.08, 2035.02], ["TopMetal2", 1830.08, 2035.02]]
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches between scan chain cells of different clocks or clock-gate branches, transparent while the clock of the cell before them is low, added when the chains are stitched after global placement and again when they are ordered anew on the built clock tree"
-
-[[coverage.exclude]]
-module = "bfp_encoder"
-text = ["default: begin"]
-reason = "the record state is only ever assigned IDLE, RUN or CLOSE, and the mantissa index copies the aligner read index, which wraps after 19, so neither default arm is reached by any input"
-
-[[coverage.exclude]]
-module = "resampler"
-text = ["default: begin"]
-reason = "the replay state is only ever assigned idle, armed or running, so code 3 never occurs"
-
-[[coverage.exclude]]
-module = "mbist_controller"
-text = ["default: begin"]
-reason = "the BIST state is only ever assigned its six named codes, so codes 6 and 7 never occur"
-
-[[coverage.exclude]]
-module = "mbist_collar"
-text = ["check2_q && mismatch && !fail"]
-reason = "a fail flag needs a miscompare, which only a faulty macro gives: the macro models keep what March C- writes, functional accesses are blocked while BIST runs, and the bench cannot reach inside the design to inject a fault"
