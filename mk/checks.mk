@@ -1,16 +1,27 @@
 # layout checks of a database, the routed one unless DB names another
 DB ?= build/gnss_rre/final.odb
-UTILIZATION_TOLERANCE ?= 0.5
 
-.PHONY: utilization utilization-freeze tm2-spacing
+.PHONY: utilization utilization-freeze floorplan-reference tm2-spacing
 
-# utilization by the plan, with sign-off's figure beside it; the plan's 52% holds at RTL freeze,
-# which the floorplan database measures before the flow adds buffers
+# utilization by the plan, with sign-off's figure beside it
 utilization: $(DB)
 	$(PYTHON) scripts/utilization.py $(DB)
 
+# Release 2.0 keeps release 1.1's die, so the utilization of the floorplan database, before the flow adds
+# buffers, is reported and no longer held to 52%. The database's die, keep-out and macros are held to
+# release 1.1's instead. The pins are placed later and compared by make floorplan-check.
 utilization-freeze: $(FLOW_RESULTS)/2_floorplan.odb
-	$(PYTHON) scripts/utilization.py $(FLOW_RESULTS)/2_floorplan.odb --target --tolerance $(UTILIZATION_TOLERANCE)
+	$(PYTHON) scripts/utilization.py $(FLOW_RESULTS)/2_floorplan.odb
+	$(PYTHON) scripts/floorplan_release.py $(FLOW_RESULTS)/2_floorplan.odb --stage floorplan
+
+# release 1.1's floorplan, written only from a build of release 1.1: its placed database, and the tap
+# ECO layout for the supply stubs
+FLOORPLAN_REFERENCE := flow/gnss_rre/floorplan_1_1.txt
+
+floorplan-reference:
+	test -n "$(RELEASE_1_1_BUILD)" || { echo "floorplan-reference: RELEASE_1_1_BUILD must name a build folder of release 1.1"; exit 1; }
+	$(PYTHON) scripts/floorplan_release.py $(RELEASE_1_1_BUILD)/gnss_rre/placed.odb \
+	  --stubs $(RELEASE_1_1_BUILD)/gnss_rre_taps/final.odb --write --reference $(FLOORPLAN_REFERENCE)
 
 tm2-spacing: $(DB)
 	$(PYTHON) scripts/tm2_spacing.py $(DB)
@@ -42,7 +53,7 @@ PLACED ?= build/gnss_rre/placed.odb
 
 .PHONY: checks-cases
 
-checks-cases: $(PLACED)
+checks-cases: $(PLACED) floorplan-release-cases
 	mkdir -p build/checks-cases
 	! $(PYTHON) scripts/reset_xcheck.py tests/cases/reset_xcheck/tvalid_reset_tied.v > build/checks-cases/reset.log
 	grep -q "FAIL (1 of 9 outputs unknown or wrong: rec_axis_tvalid)" build/checks-cases/reset.log
@@ -60,3 +71,43 @@ checks-cases: $(PLACED)
 	$(PYTHON) tests/cases/floorplan_row_end/long_row.py $(PLACED) build/checks-cases/long_row.odb
 	! $(PYTHON) scripts/check_floorplan.py build/checks-cases/long_row.odb > build/checks-cases/floorplan.log
 	grep -q "^FAIL  rows end 1.80 um (NW.b1) beyond their n-well short of the keep-out: ROW_401" build/checks-cases/floorplan.log
+
+# the floorplan check against release 1.1's passes on the placed database, whose supply pins it compares
+# only once they are stubs, and on the database with release 1.1's stubs drawn as its supply pins. On that
+# database it fails with one macro, one signal pin or one stub moved.
+FLOORPLAN_EDIT = $(PYTHON) tests/cases/floorplan_release/edit.py $(PLACED) build/checks-cases/$(1).odb \
+  --stubs $(FLOORPLAN_REFERENCE) $(2)
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py build/checks-cases/$(1).odb > build/checks-cases/$(1).log
+
+.PHONY: floorplan-release-cases
+
+floorplan-release-cases: $(PLACED)
+	mkdir -p build/checks-cases
+	$(PYTHON) scripts/check_floorplan.py $(PLACED) > build/checks-cases/placed.log
+	grep -q -E "^(supply pins not compared: none of the database's [0-9]+ supply pin shapes is a TopMetal2 stub|\
+	pass  supply pins are release 1.1's 10 TopMetal2 stubs$$)" build/checks-cases/placed.log
+	$(call FLOORPLAN_EDIT,stubs)
+	$(call FLOORPLAN_CHECK,stubs)
+	grep -q "^pass  supply pins are release 1.1's 10 TopMetal2 stubs$$" build/checks-cases/stubs.log
+	$(call FLOORPLAN_EDIT,moved_macro,--macro u_encoder.u_aligner_collar.g_tp256.u_sram.u_macro --dx 0.48)
+	! $(call FLOORPLAN_CHECK,moved_macro)
+	grep -q "^FAIL  15 macros placed as in release 1.1: 1 differ: u_encoder.u_aligner_collar.g_tp256.u_sram.u_macro \
+	RM_IHPSG13_2P_256x32_c2_bm_bist at (1556.64, 189) R0, release 1.1 RM_IHPSG13_2P_256x32_c2_bm_bist at (1556.16, 189) R0$$" \
+		build/checks-cases/moved_macro.log
+	grep -q "^33 passed, 2 failed$$" build/checks-cases/moved_macro.log
+	! $(PYTHON) scripts/floorplan_release.py build/checks-cases/moved_macro.odb --stage floorplan \
+		> build/checks-cases/moved_macro_floorplan.log
+	grep -q "^FAIL  15 macros placed as in release 1.1: 1 differ:" build/checks-cases/moved_macro_floorplan.log
+	grep -q "^signal pins not compared: the flow places them after the floorplan stage$$" \
+		build/checks-cases/moved_macro_floorplan.log
+	grep -q "^4 passed, 1 failed$$" build/checks-cases/moved_macro_floorplan.log
+	$(call FLOORPLAN_EDIT,moved_pin,--pin apb_pclk --dx 0.96)
+	! $(call FLOORPLAN_CHECK,moved_pin)
+	grep -q "^FAIL  312 signal pins as in release 1.1: 1 differ: apb_pclk Metal2 (1947.26, 2036.7, 1947.46, 2037.42), \
+	release 1.1 Metal2 (1946.3, 2036.7, 1946.5, 2037.42)$$" build/checks-cases/moved_pin.log
+	grep -q "^34 passed, 1 failed$$" build/checks-cases/moved_pin.log
+	$(call FLOORPLAN_EDIT,moved_stub,--pin VDD --dy 1.0)
+	! $(call FLOORPLAN_CHECK,moved_stub)
+	grep -q "^FAIL  supply pins are release 1.1's 10 TopMetal2 stubs: VDD TopMetal2 (487.68, 1, 492.48, 44.74) not in release 1.1;" \
+		build/checks-cases/moved_stub.log
+	grep -q "^34 passed, 1 failed$$" build/checks-cases/moved_stub.log

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed database and the flow settings to the floorplan and scan targets."""
+"""Hold a placed database and the flow settings to the floorplan and scan targets and to release 1.1's floorplan."""
 
 import argparse
 import fnmatch
@@ -16,7 +16,9 @@ except ImportError:
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
+import floorplan_release  # noqa: E402
 import scan_trace  # noqa: E402
+import utilization  # noqa: E402
 
 PIN_SIDES = [
     (["cap_*", "replay_start", "dac_*"], "west"),
@@ -62,14 +64,6 @@ def flow_settings(path):
 
 def rect_um(box, dbu):
     return (box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu)
-
-
-def area(rect):
-    return max(0.0, rect[2] - rect[0]) * max(0.0, rect[3] - rect[1])
-
-
-def intersection(a, b):
-    return (max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3]))
 
 
 def overlaps(a, b, tolerance=1e-3):
@@ -129,13 +123,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("odb", help="placed database")
     parser.add_argument("--config", default=os.path.join(ROOT, "flow", "gnss_rre", "config.mk"))
-    parser.add_argument("--utilization", type=float, help="planned utilization in percent, else the flow's")
-    parser.add_argument("--tolerance", type=float, default=5.0, help="allowed distance from it in points")
+    parser.add_argument("--reference", default=floorplan_release.REFERENCE, help="release 1.1's floorplan")
     args = parser.parse_args()
 
     settings = flow_settings(args.config)
-    if args.utilization is None:
-        args.utilization = float(settings.get("PLAN_UTILIZATION", "52"))
+    try:
+        reference = floorplan_release.read(args.reference)
+    except floorplan_release.FloorplanError as error:
+        sys.exit(f"check_floorplan: {error}")
+    if not os.path.isfile(args.odb):
+        sys.exit(f"check_floorplan: no database {args.odb}")
     db = odb.dbDatabase.create()
     odb.read_db(db, args.odb)
     block = db.getChip().getBlock()
@@ -195,20 +192,13 @@ def main():
                     shapes.append(f"{net.getName()} {layer}")
     report.check(not shapes, "keep-out holds no supply shape on any layer", ", ".join(sorted(set(shapes))[:5]))
 
-    # utilization: the plan counts cells and macros over the core less the keep-out
-    counted = [i for i in cells if i.getMaster().getType() not in ("CORE_SPACER", "CORE_WELLTAP")
-               and not i.getMaster().getName().startswith(("sg13g2_fill", "sg13g2_decap"))]
-    cell_area = sum(area(rect_um(i.getBBox(), dbu)) for i in counted)
-    macro_area = sum(area(rect_um(i.getBBox(), dbu)) for i in macros)
-    core_area = area(core)
-    plan_area = core_area - area(intersection(core, keepout))
-    plan_utilization = 100.0 * (cell_area + macro_area) / plan_area
-    core_utilization = 100.0 * (cell_area + macro_area) / core_area
-    print(f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2, "
-          f"core less keep-out {plan_area:.0f} um2")
-    report.check(abs(plan_utilization - args.utilization) <= args.tolerance,
-                 f"utilization by the plan {plan_utilization:.1f}% (whole core {core_utilization:.1f}%)",
-                 f"target {args.utilization:.1f} +- {args.tolerance:.1f} points")
+    # release 1.1's floorplan, which release 2.0 keeps; the utilization that results is reported, not judged
+    try:
+        floorplan_release.compare(block, reference, report)
+    except floorplan_release.FloorplanError as error:
+        sys.exit(f"check_floorplan: {error}")
+    for line in utilization.describe(utilization.measure(block)):
+        print(line)
 
     # pin sides by interface
     misplaced, unplaced = [], []

@@ -95,24 +95,8 @@ def outline(counted, target, settings, site, row):
           f"utilization by the plan {utilization:.2f}%")
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("odb", help="placed or routed database")
-    parser.add_argument("--target", type=float, nargs="?", const=-1.0,
-                        help="planned utilization in percent, the flow's PLAN_UTILIZATION if given bare")
-    parser.add_argument("--tolerance", type=float, default=1.0, help="allowed distance from the target in points")
-    parser.add_argument("--outline", action="store_true", help="print the die that the target implies")
-    parser.add_argument("--config", default=os.path.join(ROOT, "flow", "gnss_rre", "config.mk"))
-    args = parser.parse_args()
-
-    settings = flow_settings(args.config)
-    if args.target == -1.0:
-        args.target = float(settings["PLAN_UTILIZATION"])
-    if not os.path.isfile(args.odb):
-        sys.exit(f"utilization: no database {args.odb}")
-    db = odb.dbDatabase.create()
-    odb.read_db(db, args.odb)
-    block = db.getChip().getBlock()
+def measure(block):
+    """Areas by kind, and the utilization by the plan's count and by sign-off's."""
     dbu = block.getDbUnitsPerMicron()
     die = rect_um(block.getDieArea(), dbu)
     core = rect_um(block.getCoreArea(), dbu)
@@ -137,22 +121,55 @@ def main():
     counted = areas["cell"] + areas["macro"]
     core_area = area(core)
     usable = core_area - area(intersection(core, keepout))
-    plan = 100.0 * counted / usable
-    signoff = 100.0 * (counted + areas["tap"]) / core_area
-    print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, core {core[0]:.2f} {core[1]:.2f} "
-          f"{core[2]:.2f} {core[3]:.2f}, keep-out {keepout[0]:.2f} {keepout[1]:.2f} {keepout[2]:.2f} {keepout[3]:.2f}")
-    print(f"cells {areas['cell']:.0f} um2 ({counts['cell']}), macros {areas['macro']:.0f} um2 ({counts['macro']}), "
-          f"taps {areas['tap']:.0f} um2 ({counts['tap']}), fill, decap and scan placeholder ties left out {areas['filler']:.0f} um2 "
-          f"({counts['filler']})")
-    print(f"core {core_area:.0f} um2, core less keep-out {usable:.0f} um2")
-    print(f"utilization by the plan {plan:.2f}% (cells and macros over the core less the keep-out)")
-    print(f"utilization by sign-off {signoff:.2f}% (cells, taps and macros over the core)")
+    return {"die": die, "core": core, "keepout": keepout, "areas": areas, "counts": counts, "counted": counted,
+            "core_area": core_area, "usable": usable, "plan": 100.0 * counted / usable,
+            "signoff": 100.0 * (counted + areas["tap"]) / core_area}
+
+
+def describe(figures):
+    die, core, keepout = figures["die"], figures["core"], figures["keepout"]
+    areas, counts = figures["areas"], figures["counts"]
+    return [
+        f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, core {core[0]:.2f} {core[1]:.2f} "
+        f"{core[2]:.2f} {core[3]:.2f}, keep-out {keepout[0]:.2f} {keepout[1]:.2f} {keepout[2]:.2f} {keepout[3]:.2f}",
+        f"cells {areas['cell']:.0f} um2 ({counts['cell']}), macros {areas['macro']:.0f} um2 ({counts['macro']}), "
+        f"taps {areas['tap']:.0f} um2 ({counts['tap']}), fill, decap and scan placeholder ties left out "
+        f"{areas['filler']:.0f} um2 ({counts['filler']})",
+        f"core {figures['core_area']:.0f} um2, core less keep-out {figures['usable']:.0f} um2",
+        f"utilization by the plan {figures['plan']:.2f}% (cells and macros over the core less the keep-out)",
+        f"utilization by sign-off {figures['signoff']:.2f}% (cells, taps and macros over the core)",
+    ]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("odb", help="placed or routed database")
+    parser.add_argument("--target", type=float, nargs="?", const=-1.0,
+                        help="planned utilization in percent, the flow's PLAN_UTILIZATION if given bare")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="allowed distance from the target in points")
+    parser.add_argument("--outline", action="store_true", help="print the die that the target implies")
+    parser.add_argument("--config", default=os.path.join(ROOT, "flow", "gnss_rre", "config.mk"))
+    args = parser.parse_args()
+
+    settings = flow_settings(args.config)
+    if args.target == -1.0:
+        args.target = float(settings["PLAN_UTILIZATION"])
+    if not os.path.isfile(args.odb):
+        sys.exit(f"utilization: no database {args.odb}")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.odb)
+    block = db.getChip().getBlock()
+    figures = measure(block)
+    for line in describe(figures):
+        print(line)
+    plan = figures["plan"]
 
     if args.outline:
         site = block.getRows()[0].getSite() if block.getRows() else None
+        dbu = block.getDbUnitsPerMicron()
         site_width = site.getWidth() / dbu if site else 0.48
         row_height = site.getHeight() / dbu if site else 3.78
-        outline(counted, args.target or float(settings.get("PLAN_UTILIZATION", "52")), settings,
+        outline(figures["counted"], args.target or float(settings.get("PLAN_UTILIZATION", "52")), settings,
                 site_width, row_height)
 
     if args.target is not None:

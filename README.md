@@ -62,7 +62,7 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 |---|---|
 | `make test` | the test command, run by CI (`.ci/run`): cases against their generators, `signoff` lock, design and bench, mutants, coverage, the flow through global placement with the scan stitch, `signoff --early` on the placed database, the floorplan and scan check, and the own checks and the BIST definition on their bad inputs |
 | `make signoff` | takes no variable: the flow from the sources to GDS (release 1.0's layout), the timing ECO, the tap ECO, the hand-off views of the tap ECO's layout, the whole `signoff run` of `signoff/gnss_rre.toml` and of `signoff/gnss_rre_taps.toml` side by side with the BIST power run of the tap ECO's layout, and the own checks below on that layout; every step runs and the target fails at the end if one failed. In the release run, from an empty build folder at 8 threads, the flow and the timing ECO took 207 minutes (as `make eco` of a commit with the same flow inputs) and `make signoff` then took 85 minutes for the tap ECO, the views, both whole runs and the own checks, about 4 hours 52 minutes in all (`runs/release_1_1.rst`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from release 1.1's run |
-| `make utilization-freeze`, `utilization` | utilization by the plan and by sign-off's count, held to 52% on the floorplan database |
+| `make floorplan-check`, `utilization-freeze`, `utilization` | the placed database against the floorplan rules, the scan chains and release 1.1's floorplan (`flow/gnss_rre/floorplan_1_1.txt`: die, core, keep-out, macros, signal pins, and the supply stubs once the grid draws them); `utilization-freeze` holds the floorplan database's die, keep-out and macros to it. Each reports the utilization by the plan and by sign-off's count, which is no longer held to 52% since release 2.0 keeps release 1.1's die. `make floorplan-reference RELEASE_1_1_BUILD=...` writes the reference from a build of release 1.1 |
 | `make tm2-spacing` | TopMetal2 spacing of lines wider than 5 um on the final database (`DB` names another) |
 | `make reset-xcheck` | four-state Icarus run of the final netlist; no control output unknown in or after reset |
 | `make scan-check`, `scan-shift` | chain balance and stitch wire share on the routed database; flush of every chain of the final netlist |
