@@ -26,6 +26,42 @@ floorplan-reference:
 tm2-spacing: $(DB)
 	$(PYTHON) scripts/tm2_spacing.py $(DB)
 
+# the built abstract against release 1.1's, pin by pin
+ABSTRACT ?= $(TAPS_VIEWS_DIR)/gnss_rre.lef
+ABSTRACT_REFERENCE ?= views/release_1_1/gnss_rre.lef
+
+.PHONY: abstract-compare abstract-compare-cases
+
+abstract-compare:
+	$(PYTHON) scripts/compare_abstract.py $(ABSTRACT) --reference $(ABSTRACT_REFERENCE)
+
+# the comparison passes on release 1.1's abstract against itself and fails on copies of it with a pin
+# moved along its edge, a VDD stub moved and a stream pin moved into the notch
+ABSTRACT_CASES := build/checks-cases/abstract
+ABSTRACT_MOVED = $(PYTHON) tests/cases/abstract_compare/move_pin.py $(ABSTRACT_REFERENCE) $(ABSTRACT_CASES)/$(1).lef $(2)
+ABSTRACT_COMPARE = $(PYTHON) scripts/compare_abstract.py $(ABSTRACT_CASES)/$(1).lef --reference $(ABSTRACT_REFERENCE) \
+  > $(ABSTRACT_CASES)/$(1).log
+
+abstract-compare-cases:
+	mkdir -p $(ABSTRACT_CASES)
+	$(PYTHON) scripts/compare_abstract.py $(ABSTRACT_REFERENCE) --reference $(ABSTRACT_REFERENCE) > $(ABSTRACT_CASES)/same.log
+	grep -q "^6 passed, 0 failed$$" $(ABSTRACT_CASES)/same.log
+	$(call ABSTRACT_MOVED,moved_pin,--pin apb_pclk --dx 0.96)
+	! $(call ABSTRACT_COMPARE,moved_pin)
+	grep -q "^FAIL  312 signal pins as in release 1.1: 1 differ: apb_pclk Metal2 (1947.26, 2036.7, 1947.46, 2037.42), \
+	release 1.1 Metal2 (1946.3, 2036.7, 1946.5, 2037.42)$$" $(ABSTRACT_CASES)/moved_pin.log
+	grep -q "^5 passed, 1 failed$$" $(ABSTRACT_CASES)/moved_pin.log
+	$(call ABSTRACT_MOVED,moved_stub,--pin VDD --port 4 --dx 2.0)
+	! $(call ABSTRACT_COMPARE,moved_stub)
+	grep -q "^FAIL  VDD and VSS as in release 1.1, 10 ports: VDD TopMetal2 (489.68, 0, 494.48, 43.74), \
+	release 1.1 TopMetal2 (487.68, 0, 492.48, 43.74)$$" $(ABSTRACT_CASES)/moved_stub.log
+	grep -q "^5 passed, 1 failed$$" $(ABSTRACT_CASES)/moved_stub.log
+	$(call ABSTRACT_MOVED,pin_in_notch,--pin rpl_axis_tready --dy 500)
+	! $(call ABSTRACT_COMPARE,pin_in_notch)
+	grep -q "^FAIL  release 1.1's notch empty (15781 shapes): 1 inside: PIN rpl_axis_tready Metal3 (3055.44, 1636.84, 3056.16, 1637.04)$$" \
+		$(ABSTRACT_CASES)/pin_in_notch.log
+	grep -q "^4 passed, 2 failed$$" $(ABSTRACT_CASES)/pin_in_notch.log
+
 # four-state reset check of a gate-level netlist, the final one unless NETLIST names another
 NETLIST ?= build/gnss_rre/final.v
 
