@@ -39,20 +39,24 @@ CAPTURE_WORK := build/scancapture
 scan-capture:
 	$(PYTHON) scripts/scan_capture.py --netlist $(NETLIST) --chains $(CHAINS) --work $(CAPTURE_WORK)/final
 
-# the small netlist must pass, a swap of two flops, a wrong edge and a clock taken as data must fail their
-# comparison (exit 1), and a missing netlist must stop the run (exit 2); the swap is also shown on the
-# final netlist where it has been built
+# the small netlist must pass, a swap of two flops, a wrong edge, a definition without the clock gates
+# and a clock taken as data must fail their comparison (exit 1), and a missing netlist must stop the run
+# (exit 2); the swap and the missing gates are also shown on the final netlist where it has been built
 CAPTURE_FAULTS := good.v:$(CAPTURE_WORK)/good-swapped.json:1 good.v:$(CAPTURE_CASES)/edge.json:1 \
+	good.v:$(CAPTURE_WORK)/good-nogates.json:1 \
 	race.v:$(CAPTURE_CASES)/good.json:1 missing.v:$(CAPTURE_CASES)/good.json:2
 
 scan-capture-cases:
 	mkdir -p $(CAPTURE_WORK)
 	$(PYTHON) scripts/scan_capture.py --netlist $(CAPTURE_CASES)/good.v --chains $(CAPTURE_CASES)/good.json --work $(CAPTURE_WORK)/good
 	$(PYTHON) $(CAPTURE_CASES)/swap_flops.py $(CAPTURE_CASES)/good.json $(CAPTURE_WORK)/good-swapped.json
+	$(PYTHON) $(CAPTURE_CASES)/drop_gates.py $(CAPTURE_CASES)/good.json $(CAPTURE_WORK)/good-nogates.json
 	targets="$(CAPTURE_FAULTS)"; \
 	if [ -f $(NETLIST) ] && [ -f $(CHAINS) ]; then \
 		$(PYTHON) $(CAPTURE_CASES)/swap_flops.py $(CHAINS) $(CAPTURE_WORK)/final-swapped.json || exit 1; \
+		$(PYTHON) $(CAPTURE_CASES)/drop_gates.py $(CHAINS) $(CAPTURE_WORK)/final-nogates.json || exit 1; \
 		targets="$$targets $(abspath $(NETLIST)):$(CAPTURE_WORK)/final-swapped.json:1"; \
+		targets="$$targets $(abspath $(NETLIST)):$(CAPTURE_WORK)/final-nogates.json:1"; \
 	else \
 		echo "no $(NETLIST): the swap is shown on the small netlist only"; \
 	fi; \
