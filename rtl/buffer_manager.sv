@@ -68,6 +68,9 @@ module buffer_manager (
   logic             rec_write;
   logic             bank_full;
   logic             close_part;
+  logic             fill_enable;
+  logic             fill_clk;
+  logic             close_clk;
 
   // record drain
   logic             rec_read_bank_q;
@@ -90,6 +93,8 @@ module buffer_manager (
   logic [1:0]       rec_host_on_stall;
   logic [2:0]       credit_on_ready;
   logic [2:0]       credit_on_stall;
+  logic             drain_enable;
+  logic             drain_clk;
 
   // record output stage
   logic             out_valid_q;
@@ -132,6 +137,7 @@ module buffer_manager (
   logic [3:0][8:0]  rec_addr_q;
   logic [63:0]      rec_din_q;
   logic [3:0][63:0] rec_rdata;
+  logic             rec_din_clk;
 
   // replay input register and skid buffer
   logic             rpl_ready_q;
@@ -203,6 +209,8 @@ module buffer_manager (
   logic [7:0][8:0]  rpl_addr_q;
   logic [63:0]      rpl_din_q;
   logic [7:0][63:0] rpl_rdata;
+  logic             rpl_din_enable;
+  logic             rpl_din_clk;
 
   // record fill
 
@@ -216,23 +224,37 @@ module buffer_manager (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rec_fill_bank_q <= 1'b0;
-      rec_fill_count_q <= 10'd0;
-      round_open_q <= 1'b0;
-      round_keep_q <= 1'b0;
       full_close_q <= 1'b0;
       handover_q <= 1'b0;
-      handover_bank_q <= 1'b0;
-      handover_length_q <= 11'd0;
       overrun_q <= 1'b0;
-      last_count_q <= 11'd0;
       last_count_valid_q <= 1'b0;
     end else begin
       overrun_q <= first_word && !keep_word;
       full_close_q <= bank_full;
-      last_count_valid_q <= 1'b0;
-      handover_q <= 1'b0;
+      handover_q <= bank_full || close_part;
+      last_count_valid_q <= close_part || (record_close && full_close_q);
+    end
+  end
 
+  // fill state, written only with a word or a close
+  assign fill_enable = word_valid || record_close;
+
+  clock_gate u_fill_gate (
+    .clk     (clk),
+    .en      (fill_enable),
+    .test_en (scan_en),
+    .gclk    (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_fill_bank_q <= 1'b0;
+      rec_fill_count_q <= 10'd0;
+      round_open_q <= 1'b0;
+      round_keep_q <= 1'b0;
+      handover_bank_q <= 1'b0;
+      handover_length_q <= 11'd0;
+    end else begin
       if (word_valid) begin
         round_open_q <= !word_round_last;
         round_keep_q <= keep_word;
@@ -241,7 +263,6 @@ module buffer_manager (
       if (bank_full) begin
         rec_fill_count_q <= 10'd0;
         rec_fill_bank_q <= !rec_fill_bank_q;
-        handover_q <= 1'b1;
         handover_bank_q <= rec_fill_bank_q;
         handover_length_q <= 11'd1024;
       end else if (rec_write) begin
@@ -251,20 +272,30 @@ module buffer_manager (
       // The close follows the last word by one cycle when it travels with the final round. Only a bank
       // filled by that word gives a count of 1024, so a close behind an earlier full bank or behind a
       // dropped round keeps the old count.
-      if (record_close) begin
-        if (close_part) begin
-          rec_fill_count_q <= 10'd0;
-          rec_fill_bank_q <= !rec_fill_bank_q;
-          handover_q <= 1'b1;
-          handover_bank_q <= rec_fill_bank_q;
-          handover_length_q <= {1'b0, rec_fill_count_q};
-          last_count_q <= {1'b0, rec_fill_count_q};
-          last_count_valid_q <= 1'b1;
-        end else if (full_close_q) begin
-          last_count_q <= 11'd1024;
-          last_count_valid_q <= 1'b1;
-        end
+      if (close_part) begin
+        rec_fill_count_q <= 10'd0;
+        rec_fill_bank_q <= !rec_fill_bank_q;
+        handover_bank_q <= rec_fill_bank_q;
+        handover_length_q <= {1'b0, rec_fill_count_q};
       end
+    end
+  end
+
+  // last count, written only at a close
+  clock_gate u_close_gate (
+    .clk     (clk),
+    .en      (record_close),
+    .test_en (scan_en),
+    .gclk    (close_clk)
+  );
+
+  always_ff @(posedge close_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_count_q <= 11'd0;
+    end else if (close_part) begin
+      last_count_q <= {1'b0, rec_fill_count_q};
+    end else if (full_close_q) begin
+      last_count_q <= 11'd1024;
     end
   end
 
@@ -294,27 +325,57 @@ module buffer_manager (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_host_q <= 2'b00;
-      rec_length_q <= '0;
-      rec_read_bank_q <= 1'b0;
-      rec_read_addr_q <= 10'd0;
       drain_bank_q <= 1'b0;
       credit_q <= 3'd0;
     end else begin
       rec_host_q <= rec_axis_tready ? rec_host_on_ready : rec_host_on_stall;
       drain_bank_q <= rec_axis_tready ? drain_bank_q ^ bank_drained : drain_bank_q;
       credit_q <= rec_axis_tready ? credit_on_ready : credit_on_stall;
+    end
+  end
 
-      if (handover_q) begin
-        rec_length_q[handover_bank_q] <= handover_length_q;
+  // bank lengths, one gate per bank
+  for (genvar k = 0; k < 2; k++) begin : gen_length
+
+    logic length_clk;
+
+    clock_gate u_length_gate (
+      .clk     (clk),
+      .en      (handover_q && handover_bank_q == 1'(k)),
+      .test_en (scan_en),
+      .gclk    (length_clk)
+    );
+
+    always_ff @(posedge length_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rec_length_q[k] <= 11'd0;
+      end else begin
+        rec_length_q[k] <= handover_length_q;
       end
+    end
 
-      if (rec_issue) begin
-        if (rec_issue_last) begin
-          rec_read_addr_q <= 10'd0;
-          rec_read_bank_q <= !rec_read_bank_q;
-        end else begin
-          rec_read_addr_q <= rec_read_addr_q + 10'd1;
-        end
+  end
+
+  // read address, only issued from a bank held by the host
+  assign drain_enable = rec_host_q != 2'b00;
+
+  clock_gate u_drain_gate (
+    .clk     (clk),
+    .en      (drain_enable),
+    .test_en (scan_en),
+    .gclk    (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_read_bank_q <= 1'b0;
+      rec_read_addr_q <= 10'd0;
+    end else if (rec_issue) begin
+      if (rec_issue_last) begin
+        rec_read_addr_q <= 10'd0;
+        rec_read_bank_q <= !rec_read_bank_q;
+      end else begin
+        rec_read_addr_q <= rec_read_addr_q + 10'd1;
       end
     end
   end
@@ -383,8 +444,6 @@ module buffer_manager (
       out_valid_q <= 1'b0;
       out_data_q <= 64'd0;
       out_last_q <= 1'b0;
-      fifo_data_q <= '0;
-      fifo_last_q <= 4'd0;
       fifo_write_q <= 2'd0;
       fifo_read_q <= 2'd0;
       fifo_count_q <= 3'd0;
@@ -395,14 +454,33 @@ module buffer_manager (
       fifo_read_q <= rec_axis_tready ? fifo_read_on_ready : fifo_read_on_stall;
       fifo_write_q <= rec_axis_tready ? fifo_write_on_ready : fifo_write_on_stall;
       fifo_count_q <= rec_axis_tready ? fifo_count_on_ready : fifo_count_on_stall;
+    end
+  end
 
-      for (int w = 0; w < 4; w++) begin
-        if (rec_axis_tready ? fill_on_ready[w] : fill_on_stall[w]) begin
-          fifo_data_q[w] <= land_data;
-          fifo_last_q[w] <= issue3_last_q;
-        end
+  // fifo entries, one gate each
+  // The gate opens on a landing word at the entry's write pointer, and the choice between the
+  // ready and stalled fill stays in the register because tready arrives late in the cycle.
+  for (genvar w = 0; w < 4; w++) begin : gen_entry
+
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (issue3_valid_q && fifo_write_q == 2'(w)),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fifo_data_q[w] <= 64'd0;
+        fifo_last_q[w] <= 1'b0;
+      end else if (rec_axis_tready ? fill_on_ready[w] : fill_on_stall[w]) begin
+        fifo_data_q[w] <= land_data;
+        fifo_last_q[w] <= issue3_last_q;
       end
     end
+
   end
 
   // record macros
@@ -420,7 +498,6 @@ module buffer_manager (
       rec_wen_q <= 4'd0;
       rec_ren_q <= 4'd0;
       rec_addr_q <= '0;
-      rec_din_q <= 64'd0;
     end else begin
       for (int m = 0; m < 4; m++) begin
         rec_men_q[m] <= rec_write_hit[m] || rec_read_hit[m];
@@ -428,9 +505,22 @@ module buffer_manager (
         rec_ren_q[m] <= rec_read_hit[m];
         rec_addr_q[m] <= rec_write_hit[m] ? rec_fill_count_q[8:0] : rec_read_addr_q[8:0];
       end
-      if (word_valid) begin
-        rec_din_q <= word_data;
-      end
+    end
+  end
+
+  // record write data
+  clock_gate u_rec_din_gate (
+    .clk     (clk),
+    .en      (word_valid),
+    .test_en (scan_en),
+    .gclk    (rec_din_clk)
+  );
+
+  always_ff @(posedge rec_din_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_din_q <= 64'd0;
+    end else begin
+      rec_din_q <= word_data;
     end
   end
 
@@ -608,7 +698,6 @@ module buffer_manager (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rpl_dp_q <= '0;
-      rpl_blocks_q <= '0;
       rpl_fill_bank_q <= 4'd0;
       rpl_fill_count_q <= '0;
       rpl_read_bank_q <= 4'd0;
@@ -641,7 +730,6 @@ module buffer_manager (
           rpl_fill_count_q[head_dest_q] <= 9'd0;
           if (!write_short) begin
             rpl_dp_q[head_dest_q][write_bank] <= 1'b1;
-            rpl_blocks_q[head_dest_q][write_bank] <= write_total[9:2];
             rpl_fill_bank_q[head_dest_q] <= !write_bank;
           end
         end
@@ -676,6 +764,28 @@ module buffer_manager (
     end
   end
 
+  // block counts, one gate per band, opened on a kept head beat of that band
+  for (genvar b = 0; b < 4; b++) begin : gen_blocks
+
+    logic blocks_clk;
+
+    clock_gate u_blocks_gate (
+      .clk     (clk),
+      .en      (rpl_din_enable && head_dest_q == 2'(b)),
+      .test_en (scan_en),
+      .gclk    (blocks_clk)
+    );
+
+    always_ff @(posedge blocks_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rpl_blocks_q[b] <= '0;
+      end else if (!clear && table_close[b] && !write_short) begin
+        rpl_blocks_q[b][write_bank] <= write_total[9:2];
+      end
+    end
+
+  end
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       seq_issue[b] = req_q[b] || seq_active_q[b];
@@ -699,7 +809,6 @@ module buffer_manager (
       rpl_wen_q <= 8'd0;
       rpl_ren_q <= 8'd0;
       rpl_addr_q <= '0;
-      rpl_din_q <= 64'd0;
     end else begin
       for (int c = 0; c < 8; c++) begin
         rpl_men_q[c] <= (rpl_write_hit[c] && !clear) || rpl_read_hit[c];
@@ -707,9 +816,24 @@ module buffer_manager (
         rpl_ren_q[c] <= rpl_read_hit[c];
         rpl_addr_q[c] <= rpl_write_hit[c] ? write_count : seq_issue_addr[c / 2];
       end
-      if (rpl_write) begin
-        rpl_din_q <= head_data_q;
-      end
+    end
+  end
+
+  // replay write data, the gate opens on a kept head beat and the room lookup stays in the register
+  assign rpl_din_enable = head_valid_q && head_keep_q;
+
+  clock_gate u_rpl_din_gate (
+    .clk     (clk),
+    .en      (rpl_din_enable),
+    .test_en (scan_en),
+    .gclk    (rpl_din_clk)
+  );
+
+  always_ff @(posedge rpl_din_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rpl_din_q <= 64'd0;
+    end else if (rpl_write) begin
+      rpl_din_q <= head_data_q;
     end
   end
 
@@ -761,7 +885,6 @@ module buffer_manager (
       tag3_valid_q <= 4'd0;
       tag3_bank_q <= 4'd0;
       word_valid_q <= 4'd0;
-      word_q <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
         tag1_valid_q[b] <= seq_issue[b] && !clear;
@@ -771,11 +894,30 @@ module buffer_manager (
         tag3_valid_q[b] <= tag2_valid_q[b] && !clear;
         tag3_bank_q[b] <= tag2_bank_q[b];
         word_valid_q[b] <= tag3_valid_q[b] && !clear;
-        if (tag3_valid_q[b]) begin
-          word_q[b] <= tag3_bank_q[b] ? rpl_rdata[2 * b + 1] : rpl_rdata[2 * b];
-        end
       end
     end
+  end
+
+  // block word registers, one gate per band
+  for (genvar b = 0; b < 4; b++) begin : gen_word
+
+    logic word_clk;
+
+    clock_gate u_word_gate (
+      .clk     (clk),
+      .en      (tag3_valid_q[b]),
+      .test_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word_q[b] <= 64'd0;
+      end else begin
+        word_q[b] <= tag3_bank_q[b] ? rpl_rdata[2 * b + 1] : rpl_rdata[2 * b];
+      end
+    end
+
   end
 
   // outputs
