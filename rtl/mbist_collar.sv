@@ -60,10 +60,9 @@ module mbist_collar #(
   assign bist_op = bist_valid && bist_active && in_range;
   assign bist_din = {DATA_BITS{bist_data}};
 
-  // read register, fed straight from the macro output
-  // The macro output only changes at an edge with its enable and read enable high (a read or a
-  // write-through), so loading the register in the cycle after such an edge alone gives the same
-  // value in every cycle as loading it on every edge.
+  // read register, fed straight from the macro output in the cycle after a read
+  // The macro output changes only at an edge with the macro and read enables high (a read or a
+  // write-through), so the register still equals the output of the cycle before in every cycle.
   assign read = (f_men && f_ren && !block) || (bist_op && !bist_write);
 
   always_ff @(posedge clk or negedge rst_n) begin

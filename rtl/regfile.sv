@@ -114,9 +114,7 @@ module regfile #(
     end
   end
 
-  // write targets are decoded in the request cycle, so the wide register
-  // enables of the access cycle only wait for reg_write and the refusal rules
-  // the hits are loaded with a request and cleared in the access cycle after it
+  // write hits, set by a request and cleared in the access cycle
   assign hit_enable = reg_req || access_q;
 
   clock_gate u_hit_gate (
@@ -126,6 +124,8 @@ module regfile #(
     .gclk    (hit_clk)
   );
 
+  // write targets are decoded in the request cycle, so the wide register
+  // enables of the access cycle only wait for reg_write and the refusal rules
   always_ff @(posedge hit_clk or negedge rst_n) begin
     if (!rst_n) begin
       misc_hit_q <= '0;
