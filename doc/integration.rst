@@ -315,6 +315,11 @@ The block's grid is fed from the chip's TopMetal2 mesh through five taps per rai
 
 The currents are those of the workload's window (concurrent full-rate record and replay, typical corner at 1.2 V and 25 C, extracted parasitics, no glitch power), at which sign-off of the released layout puts the block's power at 112.3 mW, 93.6 mA into ``VDD`` and out of ``VSS``. ``make tap-currents`` takes each tap's current from the segment currents of sign-off's static IR run, and the five taps of each rail add up to the rail's current. The grid is sized for 1.25 times the workload's power, which is 117 mA per rail, and the largest tap carries 23.6 mA at the workload's power. The BIST run drew 111.1 mW on the released layout, 0.989 times the workload's power (``make bist-power``), and its largest tap carried 25.4 mA.
 
+Current density
+---------------
+
+The stubs are 4.8 um wide, so the largest tap current of release 1.1 is 4.9 mA per um of width at the workload's power (23.6 mA) and 5.3 mA per um in the BIST run (25.4 mA). The kit's technology LEF gives TopMetal2 an average DC current density of 16 mA per um (``DCCURRENTDENSITY AVERAGE 16``), which both figures meet with a factor of three. The LEF states no temperature for that figure. The kit's process specification, which gives the rule against temperature, was not read, because it ships as a PDF and no tool on the build machine extracts its text, so the stubs have not been checked against the rule at 125 C. The currents above are typical-corner currents at 25 C. A chip team that signs off electromigration at 125 C must take the rule from the process specification and check the stubs with its own currents.
+
 Release 1.0 drew each tap as a 4.8 um square on the rail's own strap nearest the edge, so half of them lay behind the other rail's strap, which a TopMetal2 line cannot cross. Where the chip's TopMetal2 lines meet the block's, lines wider than 5 um need 5 um of spacing where they run side by side for more than 50 um (the kit's TM2.bR). The stubs and the block's straps are 4.8 um wide.
 
 IR budget

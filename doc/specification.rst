@@ -73,7 +73,72 @@ Clock trees
 
 ``clk_sample`` enters on the north edge just west of the PLL keep-out, next to the PLL that feeds it. Its tree serves every spine, both channels and the east column. In each spine the macros' clock pins are taken from the branch ahead of the last stages that feed the spine's registers, so that the clock reaches each macro about 0.7 ns before the registers beside it. The section Memory timing derives the advance. The ``apb_pclk`` and ``jtag_tck`` trees are small and stay at the north end of the centre channel.
 
-Clock gates are ``clock_gate`` wrappers around ``sg13g2_slgcp_1`` with their test enable on ``scan_en``, so every flip-flop shifts in scan mode.
+Clock gates are ``clock_gate`` wrappers around ``sg13g2_slgcp_1`` with their test enable on ``scan_en``, so every flip-flop shifts in scan mode. The tree builder gives each gated clock a subtree of its own below its gate, and its leaves are ``sg13g2_buf_4``, under ``sg13g2_buf_8`` and ``sg13g2_buf_16`` trunk stages.
+
+Clock gating
+------------
+
+Release 2.0 gates every register group whose flip-flops take a clock edge in few cycles of the workload, so that an idle group draws no clock power and needs no feedback mux. The groups were chosen by the power that they save on release 1.1's layout (``runs/power_recovery.rst``). A group's enable is the OR of every term that writes it (loads, synchronous clears, flushes and BIST writes). Where the enable is exactly the write condition, the register loads unconditionally from its gated clock. Where it is a wider condition, the exact condition stays as a mux behind the gate. Every enable comes from a register or from a few gates after registers next to the gate, because the gate is clocked ahead of its registers by the subtree below it. Per-band and per-section groups have a gate each, and each collar has its own gates by its macro. Release 2.0 has 154 gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - flip-flops
+     - gates
+     - enable
+   * - register file
+     - ``step_shadow``, ``phase_init``, ``nco_inc_shadow``, ``nco_init``, per band and word
+     - 580
+     - 24
+     - APB write to the word
+   * - register file
+     - word address, write hits, read response, overrun count, last count, coefficient address and data
+     - 130
+     - 7
+     - access, write or count event
+   * - buffer manager
+     - record FIFO entries, record and replay write data, block words per band, replay block counts per band, record bank lengths, fill state, last count, drain address
+     - about 780
+     - 19
+     - word-rate write of the entry or band
+   * - collars (15)
+     - read register (``rdata_q``, ``b_rdata_q``), fail flag and first-fail address
+     - about 1,110
+     - 31
+     - read at the previous edge, BIST compare or clear
+   * - BIST controller
+     - March address
+     - 9
+     - 1
+     - BIST running
+   * - resampler
+     - step per band, accumulator per band and 10-bit section with its carry, history per band, coefficient write staging
+     - 746
+     - 25
+     - start, apply, the band's slot, samples taken, coefficient write
+   * - rotator
+     - NCO increment per band, phase per band and 8-bit section with its carry
+     - 268
+     - 20
+     - start, apply, the band's slot
+   * - encoder
+     - output word, assembly in 12-bit groups, exponents per aligner half, block sequence counters
+     - 178
+     - 11
+     - packer write of the word or group, block end
+   * - decoder
+     - block registers per band and block
+     - 2,048
+     - 8
+     - block load (as in release 1.0)
+
+Some groups keep their feedback mux on the free clock: groups of fewer than eight flip-flops, groups whose enable is high in most cycles of the workload (the aligner write staging, the packer's mantissa and header stages, the datapath pipelines of the resampler and rotator), synchronizer stages, the TAP, and every port register (the capture and replay start input registers, the DAC output registers, the record stream output, FIFO select and ``tready`` registers, the replay skid and head registers, and the APB and JTAG port registers). Port registers stay leaves of the free clock, so that the tree stage can balance their subtrees against the clock's mean (see Port budgets). The macro clocks are never gated.
+
+A collar's read register loads only in the cycle after an edge at which its macro port was read or written through. The macro's output changes only at such an edge, so the register holds the same value in every cycle as when it loaded at every edge. The March address of the BIST controller holds its value outside a run.
+
+In ``capture`` a gated flip-flop whose gate's enable is low keeps its value, and the scan capture check expects that value. In ``shift`` every gate is open through its test enable. Nothing changes at the ports or in any register that APB or the TAP reads: the bench, its cases and every port figure are those of release 1.1.
 
 Resets
 ------
