@@ -72,7 +72,7 @@ checks-cases: $(PLACED)
 	$(PYTHON) scripts/tm2_spacing.py $(PLACED)
 	$(PYTHON) tests/cases/tm2_spacing/wide_strap.py $(PLACED) build/checks-cases/wide_strap.odb
 	! $(PYTHON) scripts/tm2_spacing.py build/checks-cases/wide_strap.odb > build/checks-cases/tm2.log
-	grep -q "^1 violation of 5.0 um spacing" build/checks-cases/tm2.log
+	grep -q "^4 violations of 5.0 um spacing" build/checks-cases/tm2.log
 	! $(PYTHON) scripts/check_scan.py --estimate hpwl tests/cases/scan_check/unbalanced_chains.json $(PLACED) \
 		> build/checks-cases/scan.log
 	grep -q "FAIL  chain lengths within one flop: 1 to 3" build/checks-cases/scan.log

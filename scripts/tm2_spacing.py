@@ -143,10 +143,11 @@ def violations(lines):
             # overlapping lines of two nets are shorts, which the router's checks report
             if gap_x < 0 and gap_y < 0:
                 continue
+            # the run is the length that both lines share, so a stub's end facing a strap runs its own width
             if gap_x >= 0 and gap_y < 0:
-                space, run = gap_x, -gap_y
+                space, run = gap_x, min(rect[3], other_rect[3]) - max(rect[1], other_rect[1])
             elif gap_y >= 0 and gap_x < 0:
-                space, run = gap_y, -gap_x
+                space, run = gap_y, min(rect[2], other_rect[2]) - max(rect[0], other_rect[0])
             else:
                 continue
             if other_net == net and space < EPSILON:
