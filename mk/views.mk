@@ -48,7 +48,7 @@ VIEWS_HANDOFF := $(VIEWS_SMALL) $(notdir $(VIEWS_SPEF)) gnss_rre.v gnss_rre.gds
 views: views-extraction
 	$(MAKE) --no-print-directory views-lef views-liberty views-bist $(VIEWS_DIR)/scan_chains.json \
 	  $(VIEWS_DIR)/gnss_rre.v views-dated
-	$(MAKE) --no-print-directory sdc-views SDC_PARASITICS=$(VIEWS_PARASITICS)
+	$(MAKE) --no-print-directory sdc-views SDC_ODB=$(VIEWS_ODB) SDC_PARASITICS=$(VIEWS_PARASITICS) SDC_VIEWS_DIR=$(VIEWS_DIR)
 
 views-extraction:
 	$(SIGNOFF) run $(CONFIG) --only parasitics -j $(JOBS) --out $(VIEWS_EXTRACTION)
