@@ -10,6 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # cell grid: metal1 rails, topmetal1 down the die, topmetal2 across it
 # TopMetal2 stays at 4.8 um, below the 5 um width that calls for wide spacing, and the
 # straps keep 5.2 um apart anyway. The keep-out obstructions end every strap at its edge.
+# pdngen's supply pins are replaced by the ten stubs of taps.tcl once the grid is built.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal2}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 4.0 -pitch 90.0 -offset 20.0 -extend_to_boundary
