@@ -15,7 +15,7 @@ ci: cases-check bench mutants coverage flow-ci early floorplan-check own-check-c
 
 # the own checks fail on their bad inputs
 own-check-cases: scan-shift-cases scan-capture-cases checks-cases views-cases views-abstract-cases \
-  views-abstract-taps-cases tap-currents-cases sdc-check-cases
+  views-abstract-taps-cases abstract-compare-cases tap-currents-cases sdc-check-cases
 
 cases:
 	$(PYTHON) model/gen_cases.py --taps $(TAPS)
@@ -46,16 +46,17 @@ floorplan-check: build/gnss_rre/placed.odb
 
 # the design from its sources to GDS through the timing ECO, the hand-off views of its layout, the whole
 # sign-off beside the BIST power run, and the own checks on the same layout. Every step runs, and the
-# target fails at the end if one did.
-OWN_CHECKS := utilization-freeze utilization tm2-spacing reset-xcheck scan-check scan-shift scan-capture \
-  bist-power-compare sdc-check tap-currents
+# target fails at the end if one did. The BIST run takes half the threads of the whole run, so that
+# the two together stay within the machine's 15 cores.
+OWN_CHECKS := floorplan-check utilization-freeze utilization tm2-spacing reset-xcheck scan-check scan-shift \
+  scan-capture bist-power-compare sdc-check tap-currents abstract-compare
 SIGNOFF_FLAGS ?=
 
 signoff: eco
 	status=0; \
 	$(MAKE) --no-print-directory views || { echo "make signoff: views failed"; status=1; }; \
 	mkdir -p build/signoff; rm -f build/signoff/bist-power.rc; \
-	{ $(MAKE) --no-print-directory bist-power-run > build/signoff/bist-power.log 2>&1; \
+	{ $(MAKE) --no-print-directory bist-power-run JOBS=$$(( $(JOBS) / 2 )) > build/signoff/bist-power.log 2>&1; \
 	  echo $$? > build/signoff/bist-power.rc; } & \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(JOBS) --out build/signoff/gnss_rre || status=1; \
 	wait; \

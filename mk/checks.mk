@@ -27,7 +27,7 @@ tm2-spacing: $(DB)
 	$(PYTHON) scripts/tm2_spacing.py $(DB)
 
 # the built abstract against release 1.1's, pin by pin
-ABSTRACT ?= $(TAPS_VIEWS_DIR)/gnss_rre.lef
+ABSTRACT ?= $(VIEWS_DIR)/gnss_rre.lef
 ABSTRACT_REFERENCE ?= views/release_1_1/gnss_rre.lef
 
 .PHONY: abstract-compare abstract-compare-cases
