@@ -78,61 +78,45 @@ Clock gates are ``clock_gate`` wrappers around ``sg13g2_slgcp_1`` with their tes
 Clock gating
 ------------
 
-Release 2.0 gates every register group whose flip-flops take a clock edge in few cycles of the workload, so that an idle group draws no clock power and needs no feedback mux. The groups were chosen by the power that they save on release 1.1's layout (``runs/power_recovery.rst``). A group's enable is the OR of every term that writes it (loads, synchronous clears, flushes and BIST writes). Where the enable is exactly the write condition, the register loads unconditionally from its gated clock. Where it is a wider condition, the exact condition stays as a mux behind the gate. Every enable comes from a register or from a few gates after registers next to the gate, because the gate is clocked ahead of its registers by the subtree below it. Per-band and per-section groups have a gate each, and each collar has its own gates by its macro. Release 2.0 has 154 gates.
+Release 2.0 gates every register group whose flip-flops take a clock edge in few cycles of the workload, so that an idle group draws no clock power and needs no feedback mux. The groups were chosen by the power that they save on release 1.1's layout (``runs/power_recovery.rst``). A group's enable is the OR of every term that writes it (loads, synchronous clears, flushes and BIST writes). Where the enable is exactly the write condition, the register loads unconditionally from its gated clock. Where it is a wider condition, the exact condition stays as a mux behind the gate. Every enable comes from a register or from a few gates after registers next to the gate, because the gate is clocked ahead of its registers by the subtree below it. Per-band and per-section groups have a gate each, and each collar has its own gates by its macro.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - registers
-     - flip-flops
+     - gated registers
      - gates
-     - enable
-   * - register file
-     - ``step_shadow``, ``phase_init``, ``nco_inc_shadow``, ``nco_init``, per band and word
-     - 580
-     - 24
-     - APB write to the word
-   * - register file
-     - word address, write hits, read response, overrun count, last count, coefficient address and data
-     - 130
-     - 7
-     - access, write or count event
-   * - buffer manager
-     - record FIFO entries, record and replay write data, block words per band, replay block counts per band, record bank lengths, fill state, last count, drain address
-     - about 780
-     - 19
-     - word-rate write of the entry or band
-   * - collars (15)
-     - read register (``rdata_q``, ``b_rdata_q``), fail flag and first-fail address
-     - about 1,110
+     - flip-flops
+   * - ``u_regfile``
+     - ``step_shadow``, ``phase_init``, ``nco_inc_shadow`` and ``nco_init`` per band and word (APB writes), the word address, write hits, read response, overrun count, last count, coefficient address and data
      - 31
-     - read at the previous edge, BIST compare or clear
-   * - BIST controller
-     - March address
-     - 9
-     - 1
-     - BIST running
-   * - resampler
-     - step per band, accumulator per band and 10-bit section with its carry, history per band, coefficient write staging
-     - 746
-     - 25
-     - start, apply, the band's slot, samples taken, coefficient write
-   * - rotator
+     - 706
+   * - ``u_buffers``
+     - record FIFO entries, record and replay write data, block words per band, replay block counts per band, record bank lengths, fill state, last count, drain address; in each of its 12 collars the read register and the fail flag with the first-fail address
+     - 43
+     - 1,665
+   * - ``u_resampler``
+     - step per band, accumulator per band and 10-bit section with its carry, history per band, coefficient write staging; in both coefficient collars the read register and the fail state
+     - 29
+     - 894
+   * - ``u_rotator``
      - NCO increment per band, phase per band and 8-bit section with its carry
-     - 268
      - 20
-     - start, apply, the band's slot
-   * - encoder
-     - output word, assembly in 12-bit groups, exponents per aligner half, block sequence counters
-     - 178
-     - 11
-     - packer write of the word or group, block end
-   * - decoder
-     - block registers per band and block
-     - 2,048
+     - 268
+   * - ``u_encoder``
+     - output word, assembly in 12-bit groups, exponents per aligner half, block sequence counters; in the aligner's collar the read registers of both ports and the fail state
+     - 14
+     - 252
+   * - ``u_mbist``
+     - March address
+     - 1
+     - 9
+   * - ``u_decoder``
+     - block registers per band and block (as in release 1.0)
      - 8
-     - block load (as in release 1.0)
+     - 1,952
+
+The counts are those of the synthesized netlist of run ``r7``: 146 gates over 5,746 of the 8,424 flip-flops.
 
 Some groups keep their feedback mux on the free clock: groups of fewer than eight flip-flops, groups whose enable is high in most cycles of the workload (the aligner write staging, the packer's mantissa and header stages, the datapath pipelines of the resampler and rotator), synchronizer stages, the TAP, and every port register (the capture and replay start input registers, the DAC output registers, the record stream output, FIFO select and ``tready`` registers, the replay skid and head registers, and the APB and JTAG port registers). Port registers stay leaves of the free clock, so that the tree stage can balance their subtrees against the clock's mean (see Port budgets). The macro clocks are never gated.
 
@@ -379,6 +363,8 @@ At RTL freeze (commit 65b9e62) the floorplan database, with every flip-flop a sc
 
 ``scripts/utilization.py --outline`` solves the relation with the core margins and the exact keep-out, and rounds to whole rows and sites, which gives the frozen die of 3056.16 x 2037.42 um (533 rows of 3.78 um, 51.90% by the plan's count). The floorplan script takes every position below from W and H, and the channels keep the plan's 500 and 230 um, so the extra width goes to the east column. The figures below are still given at the plan's W = 2910 um. Sign-off's own ``utilisation_pct`` counts the whole core and reads 0.95 times the plan's figure, so both figures are reported.
 
+Release 2.0 keeps this die, the keep-out, the macro placement and the pins of release 1.1, so that its abstract replaces release 1.1's in place. Its clock gating removes about 4,200 cells (feedback muxes and the logic merged with them), so its utilization reads below 52%. The 52% is the figure at which release 1.0's outline was fixed, and the floorplan check of release 2.0 holds the die, the keep-out, the macros and the pins to release 1.1's (``scripts/floorplan_release.py`` against ``flow/gnss_rre/floorplan_1_1.txt``) and reports the utilization that results.
+
 The PLL keep-out occupies the north-east corner, one fifth of the width by one quarter of the height (582 x 485 um, from x = 2328 um and y = 1455 um). It gets a hard placement blockage and a routing blockage on every signal layer, and no supply shape enters it (see Power). Rows, and so taps and fill, end short of its west and south edges by the kit's N-well spacing (NW.b1, 1.8 um) beyond the cells' own N-well, so that the PLL may draw its wells up to the keep-out's edge. Rows keep the same distance from each macro's N-well, which reaches 0.225 um past the macro's edge.
 
 Towers and spines
@@ -513,7 +499,7 @@ The ten stubs are the block's only supply pins. Sign-off feeds each rail at the 
      - 20.0 mA
      - 23.6 mA
 
-Release 1.0 drew each tap as a 4.8 um square on the rail's own strap nearest the edge, so the ``VDD`` taps on the south edge and the ``VSS`` taps on the north edge lay behind the other rail's strap and could not be reached. Release 1.1 makes the stubs by a metal-only ECO on release 1.0's layout (*Tap access ECO, run r6*), which changes only TopMetal2, TopVia2 and the supply pins.
+Release 1.0 drew each tap as a 4.8 um square on the rail's own strap nearest the edge, so the ``VDD`` taps on the south edge and the ``VSS`` taps on the north edge lay behind the other rail's strap and could not be reached. Release 1.1 made the stubs by a metal-only ECO on release 1.0's layout (*Tap access ECO, run r6*), which changed only TopMetal2, TopVia2 and the supply pins. From release 2.0 the grid stage draws the same ten stubs right after the grid (``flow/gnss_rre/taps.tcl``), opens the outer straps and replaces the grid's own supply pins by the stubs, so the routed layout carries them from the start and no metal ECO follows. The stage's check holds each rail's pins to five stubs of its own grid on the die edges, and ``scripts/compare_supply.py`` found every TopMetal2 and TopVia2 shape of the supply and every supply pin of release 2.0's floorplan equal to release 1.1's signed-off layout.
 
 Supply shapes on every layer, TopMetal2 included, are excluded from the keep-out and end at its boundary with the layer's spacing, so TopMetal2 straps above y = 0.75 H stop at x = 0.8 W. IR drop is measured on that grid, not on one that crosses the keep-out. TopMetal2 lines wider than 5 um keep 5 um of spacing where they run side by side for more than 50 um (the kit's TM2.bR), in straps and rings alike, and a project script measures this on the final layout.
 
@@ -584,4 +570,4 @@ The capture and DAC streams carry no back-pressure, so those paths take or give 
 Sign-off
 ========
 
-``signoff/gnss_rre.toml`` signs off release 1.0's layout, and ``signoff/gnss_rre_taps.toml`` (``gnss_rre-taps``) the layout of the tap ECO, which is release 1.1. Both include the locked ``signoff/gnss_rre.limits.toml`` and have the same modes, sources, macros and exceptions. The second adds a ``[frozen]`` table that holds the netlist, the placement, the fill, the signal pins and every wire and via from Metal1 to TopMetal1 to release 1.0's layout, with the supply nets excepted, and feeds the IR drop from the stub ends. Its own targets are the stub check of the abstract and every sign-off check. The workload run prints ``FIGURE record_samples_per_cycle``, ``FIGURE replay_samples_per_cycle`` and ``FIGURE replay_latency_cycles``, and the goals hold them to 1.0, 1.0 and at most 18, identical in every run. Setup and hold must be met in every mode at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners with OCV. BIST must pass on all 15 macros, and IDCODE and BYPASS must read back, in simulation of the routed netlist. Project scripts measure utilization by both definitions, scan chain balance and stitch wirelength, the scan shift simulation, the four-state reset check, TopMetal2 spacing and anything else the command does not. The measured figures, and the run and commit that made each, are kept in ``runs/``. Sizes and budgets above that no run has measured yet are the plan's estimates.
+``signoff/gnss_rre.toml`` signs off the layout of the main flow, which is release 2.0's. It includes the locked ``signoff/gnss_rre.limits.toml``, feeds the IR drop from the stub ends, and adds the project's own goal of at most 95.0 mW over the workload's window (``power_mw``). Release 1.1 and its tap ECO configuration stay in release 1.1's commit (483ce12), from which ``make signoff`` still builds and signs them off. The workload run prints ``FIGURE record_samples_per_cycle``, ``FIGURE replay_samples_per_cycle`` and ``FIGURE replay_latency_cycles``, and the goals hold them to 1.0, 1.0 and at most 18, identical in every run. Setup and hold must be met in every mode at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners with OCV. BIST must pass on all 15 macros, and IDCODE and BYPASS must read back, in simulation of the routed netlist. Project scripts measure utilization by both definitions, the floorplan, pins and abstract against release 1.1's, scan chain balance and stitch wirelength, the scan capture check, the scan shift simulation, the four-state reset check, TopMetal2 spacing and anything else the command does not. The measured figures, and the run and commit that made each, are kept in ``runs/``. Sizes and budgets above that no run has measured yet are the plan's estimates.
