@@ -175,3 +175,24 @@ floorplan-release-cases: $(PLACED)
 	grep -q "^FAIL  supply pins are release 1.1's 10 TopMetal2 stubs: VDD TopMetal2 (487.68, 1, 492.48, 44.74) not in release 1.1;" \
 		build/checks-cases/moved_stub.log
 	grep -q "^34 passed, 1 failed$$" build/checks-cases/moved_stub.log
+
+# Power of a placed or tree-stage database at the bench's activity, ahead of routing. Sign-off's power
+# check simulates the workload on the database's own netlist and then stops at its extraction, which
+# finds no routed net; the estimate takes that activity and the flow's wire figures at the typical
+# corner. On release 1.1's tree-stage database it read 111.2 mW against sign-off's 112.3 mW on the
+# routed layout (runs/power_recovery.rst).
+ESTIMATE_DB ?= $(FLOW_RESULTS)/4_cts.odb
+ESTIMATE_OUT := build/signoff/estimate
+
+.PHONY: power-estimate
+
+power-estimate: $(ESTIMATE_DB)
+	$(SIGNOFF) run $(CONFIG) --only power -D layout_odb=$(abspath $(ESTIMATE_DB)) -j $(JOBS) --out $(ESTIMATE_OUT) \
+	  > build/power-estimate-signoff.log 2>&1; \
+	grep -q "error run: extraction found no routed net" build/power-estimate-signoff.log \
+	  || { tail -5 build/power-estimate-signoff.log; echo "power-estimate: FAIL sign-off's power run did not stop at the extraction"; exit 1; }
+	test -s $(ESTIMATE_OUT)/activity/activity.tcl || { echo "power-estimate: FAIL no simulated activity"; exit 1; }
+	ESTIMATE_ODB=$(abspath $(ESTIMATE_DB)) ESTIMATE_ACTIVITY=$(abspath $(ESTIMATE_OUT))/activity/activity.tcl \
+	  GNSS_RRE_ROOT=$(CURDIR) openroad -exit -no_splash -threads $(JOBS) scripts/power_estimate.tcl \
+	  > build/power-estimate.log 2>&1 || { tail -20 build/power-estimate.log; exit 1; }
+	grep -v "^\[WARNING" build/power-estimate.log | grep -A12 "^Group\|^power estimate:"

@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/gnss_rre/synth.v"
-odb = "build/gnss_rre/final.odb"
+odb = "$layout_odb"
 gds = "build/gnss_rre/final.gds"
 
 [[mode]]
@@ -54,6 +54,8 @@ names = ["apb_penable"]
 reason = "the bridge starts a transfer on apb_psel in its setup phase and raises apb_pready one cycle later at the earliest, which is always an access phase"
 
 [vars]
+# -D layout_odb=... runs single checks on another database, such as the power estimate ahead of routing
+layout_odb = "build/gnss_rre/final.odb"
 # -D powerrun="test=bist" takes the power of the bist run on the same netlist
 powerrun = "test=workload"
 # the grid is sized for concurrent record and replay, the stretch of the workload run between these figures
