@@ -444,6 +444,8 @@ module buffer_manager (
       out_valid_q <= 1'b0;
       out_data_q <= 64'd0;
       out_last_q <= 1'b0;
+      fifo_data_q <= '0;
+      fifo_last_q <= 4'd0;
       fifo_write_q <= 2'd0;
       fifo_read_q <= 2'd0;
       fifo_count_q <= 3'd0;
@@ -454,33 +456,14 @@ module buffer_manager (
       fifo_read_q <= rec_axis_tready ? fifo_read_on_ready : fifo_read_on_stall;
       fifo_write_q <= rec_axis_tready ? fifo_write_on_ready : fifo_write_on_stall;
       fifo_count_q <= rec_axis_tready ? fifo_count_on_ready : fifo_count_on_stall;
-    end
-  end
 
-  // fifo entries, one gate each
-  // The gate opens on a landing word at the entry's write pointer, and the choice between the
-  // ready and stalled fill stays in the register because tready arrives late in the cycle.
-  for (genvar w = 0; w < 4; w++) begin : gen_entry
-
-    logic entry_clk;
-
-    clock_gate u_entry_gate (
-      .clk     (clk),
-      .en      (issue3_valid_q && fifo_write_q == 2'(w)),
-      .test_en (scan_en),
-      .gclk    (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        fifo_data_q[w] <= 64'd0;
-        fifo_last_q[w] <= 1'b0;
-      end else if (rec_axis_tready ? fill_on_ready[w] : fill_on_stall[w]) begin
-        fifo_data_q[w] <= land_data;
-        fifo_last_q[w] <= issue3_last_q;
+      for (int w = 0; w < 4; w++) begin
+        if (rec_axis_tready ? fill_on_ready[w] : fill_on_stall[w]) begin
+          fifo_data_q[w] <= land_data;
+          fifo_last_q[w] <= issue3_last_q;
+        end
       end
     end
-
   end
 
   // record macros
