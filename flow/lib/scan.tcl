@@ -424,9 +424,46 @@ proc scan::leaf_clock {record latch} {
     }
   }
   if {$best eq "NULL"} {
-    error "scan: no leaf net of [join [key $record] /] has room for [$latch getName]"
+    set best [split_leaf $net $latch [list {*}[key $record] [lindex $record 5]]]
   }
   return $best
+}
+
+# A gated branch of 12 to 16 flops has its leaves full at the fanout limit, so a lockup that must
+# follow it gets a leaf of its own: a buffer on the flop's leaf net takes the lockup and the sink
+# nearest it, which keeps the leaf at the limit and the lockup on the branch's clock.
+proc scan::split_leaf {net latch leaf_key} {
+  variable leaves
+  variable leaf_buffer
+  set block [ord::get_db_block]
+  lassign [centre [[$latch findITerm GATE_N] getBBox] 1] x y
+  set moved NULL
+  set best 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [centre [$iterm getBBox] 1] sink_x sink_y
+    set gap [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$moved eq "NULL" || $gap < $best} {
+      set moved $iterm
+      set best $gap
+    }
+  }
+  if {$moved eq "NULL"} {
+    error "scan: leaf net [$net getName] has no sink to share with [$latch getName]"
+  }
+  set name scan_lockup_leaf_[incr leaf_buffer]
+  set buffer [odb::dbInst_create $block [find_master sg13g2_buf_4] $name]
+  place_at $buffer $latch
+  set leaf [new_net ${name}_net]
+  $leaf setSigType CLOCK
+  $moved disconnect
+  $moved connect $leaf
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leaf
+  dict lappend leaves $leaf_key $leaf
+  return $leaf
 }
 
 proc scan::leaf_room {net} {
@@ -444,7 +481,9 @@ proc scan::leaf_room {net} {
 proc scan::collect_leaves {records fanout} {
   variable leaves
   variable max_fanout
+  variable leaf_buffer
   set max_fanout $fanout
+  set leaf_buffer 0
   set leaves [dict create]
   set seen [dict create]
   foreach record $records {
