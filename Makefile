@@ -16,7 +16,7 @@ ci: cases-check bench mutants coverage flow-ci early floorplan-check own-check-c
 
 # the own checks fail on their bad inputs
 own-check-cases: scan-shift-cases scan-capture-cases checks-cases views-cases views-abstract-cases \
-  views-abstract-taps-cases tap-currents-cases sdc-check-cases
+  views-abstract-taps-cases tap-currents-cases sdc-check-cases power-groups-cases
 
 cases:
 	$(PYTHON) model/gen_cases.py --taps $(TAPS)
@@ -84,6 +84,7 @@ include mk/views.mk
 include mk/taps.mk
 include mk/abstract_taps.mk
 include mk/sdc.mk
+include mk/power.mk
 
 clean:
 	rm -rf build/*
