@@ -880,9 +880,15 @@ def enable_groups(run):
             "excluded": "; ".join(reasons), "candidate": candidate})
 
     per_unit = defaultdict(lambda: [0, 0, 0.0, 0.0, 0])
+    per_register = defaultdict(lambda: [0, 0.0, 0.0])
     for entry in data["every_cycle"]:
         found, (clock_pins, leaf, _) = measure(entry)
         matched.update(found)
+        for flop in found:
+            register = per_register[re.sub(r"\[\d+\]$", "", re.sub(r"\$_[A-Z0-9_]+_$", "", flop))]
+            register[0] += 1
+            register[1] += run.clock_pin[flop]
+            register[2] += run.leaf_share[flop]
         row = per_unit[entry["unit"]]
         row[0] += len(entry["bits"])
         row[1] += len(found)
@@ -932,6 +938,10 @@ def enable_groups(run):
                    for unit, row in sorted(per_unit.items(), key=lambda item: -item[1][2])],
                   ["unit", "bits", "flops", "enabled in netlist", "duty", "clock pins mW", "leaf share mW"],
                   f"{run.args.out}/every_cycle.tsv"))
+    run.say(f"the {TOP_GROUPS // 3} largest registers loaded every cycle")
+    largest = sorted(per_register.items(), key=lambda item: -item[1][1] - item[1][2])[:TOP_GROUPS // 3]
+    run.say(table([[name, flops, mw(pins), mw(leaf)] for name, (flops, pins, leaf) in largest],
+                  ["register", "flops", "clock pins mW", "leaf share mW"]))
     run.say()
 
     run.say("candidates of the plan (groups left out are not counted)")
