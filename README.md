@@ -76,6 +76,7 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 | `make views-taps` | release 1.1's hand-off set under `build/gnss_rre_taps/views/` from an extraction of the tap ECO's layout: abstract with its stub check, timing models, plain SDC per mode and corner, netlist with its antenna diodes, GDS and SPEF with a fixed date, chain and BIST definitions; `make views-taps-commit` copies the small views into `views/`, `make views-taps-release` writes the release notes' file table |
 | `make sdc-check`, `sdc-check-cases` | each hand-off SDC read in OpenSTA with only the views, the netlist and the extraction, against sign-off's worst setup and hold slack of its mode and corner within 2 ps; the text check on release 1.0's constraints, which must fail |
 | `make tap-currents` | the current of each tap from sign-off's IR run, the taps of a rail added up against its current |
+| `make power-groups`, `power-groups-cases` | power of a signed-off layout (`POWER_RUN`, `POWER_NETLIST`, release 1.1's by default) by group, by unit and by register group that shares one enable, each enable's duty from the workload on the RTL as Yosys reads it, the saving if each group were gated and the leaf buffers' power at smaller cells, against `POWER_GOAL_MW`; the cases pass on an eight-cell layout and fail where its power table misses 2% of the total (`runs/power_recovery.rst`) |
 | `make eco` | two ECO rounds on the routed layout, each on sign-off's extraction of the layout before it: clock fanout, port subtree taps and delays, port buffers, slew, setup and hold repair and an incremental route, in the variants `FLOW_VARIANT_eco` and `FLOW_VARIANT_eco2`; the second round's layout becomes the hand-off. The rounds are redone only when their inputs' content changes; `make eco-round` runs one round on existing parasitics (`ECO_PARASITICS`) |
 | `make views` | release 1.0's hand-off set of its routed layout under `build/gnss_rre/views/`: abstract, a timing model per corner, parasitics, netlist, GDS, constraints per mode, chain and BIST definitions; `make views-notes` then writes the integration notes' model check table (`doc/generated/model_check.rst`), `make views-commit` copies the small views into `views/`, and `make views-release` writes the release notes' file table with SHA-256 (`doc/generated/release_files.rst`) |
 
