@@ -16,8 +16,8 @@ POWER_LIBERTY = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 POWER_MODELS = $(foreach macro,$(POWER_MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v) \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-POWER_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-POWER_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+POWER_BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+POWER_PERIOD_NS = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 # the enables are counted over the window of sign-off's own activity run
 POWER_FROM_NS = $(shell sed -n 's/^FIGURE workload_start_ns //p' $(POWER_RUN)/activity/run.log)
@@ -51,7 +51,7 @@ power-groups:
 	  --liberty $(POWER_LIBERTY) --groups $(POWER_OUT)/enables.json --counts $(POWER_OUT)/counts.txt \
 	  --bench-log $(POWER_OUT)/run.log --goal-mw $(POWER_GOAL_MW) --out $(POWER_OUT)/tables
 
-# the script passes on a hand-written layout of seven cells and fails when its power table misses 2% of the total
+# the script passes on a hand-written layout of eight cells and fails when its power table misses 2% of the total
 POWER_CASE = tests/cases/power_groups
 
 power-groups-cases:

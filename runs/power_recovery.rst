@@ -12,14 +12,14 @@ Run
 
    make power-groups POWER_RUN=<release build>/signoff/gnss_rre_taps POWER_NETLIST=<release build>/gnss_rre_taps/final.v
 
-The target ran these steps in 12 minutes 43 seconds at 4 jobs, nearly all of it the C++ build of the simulation (the Verilator line is shortened here):
+The target ran these steps in 12 minutes 21 seconds at 4 jobs, nearly all of it the C++ build of the simulation (the Verilator line is shortened here, and the times of the short steps are those of the same steps run alone):
 
 .. code-block:: text
 
    yosys -q -y scripts/enable_groups.py -- build/power-groups 4 <typical Liberty of the cells and macros>      2 s
    verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL --x-initial unique --x-assign unique \
        --build-jobs 4 --top-module power_groups_top <kit SRAM models> build/power-groups/enables.v \
-       tb/gnss_rre_tb.sv build/power-groups/enable_count.sv                                                733 s
+       tb/gnss_rre_tb.sv build/power-groups/enable_count.sv                                                710 s
    build/power-groups/obj/bench +verilator+seed+1 +test=workload +period_ns=8.4268 \
        +power_from_ns=344755.0 +power_to_ns=479856.5 +power_counts=build/power-groups/counts.txt         0.5 s
    openroad -no_splash -no_init -threads 1 -exit scripts/power_pins.tcl                                   19 s

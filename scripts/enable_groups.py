@@ -1,11 +1,6 @@
-"""Register groups that share one enable, from the RTL as Yosys reads it.
+"""Register groups that share one enable, from the RTL as Yosys reads it, and a top that counts their duty.
 
 Run by Yosys: yosys -q -y scripts/enable_groups.py -- OUT_DIR TAPS LIBERTY...
-
-Writes OUT_DIR/enables.json (every enable group and every register loaded each cycle), OUT_DIR/enables.v
-(the design after opt_dff, where each group's enable drives a kept wire power_enable_N and each clock a
-kept wire power_clock_N) and OUT_DIR/enable_count.sv (a top that runs the bench on that netlist and
-counts the cycles in which each enable is high).
 """
 import json
 import os
@@ -133,6 +128,11 @@ def main():
         for offset in range(wire.width):
             bit = ys.SigBit(wire, offset)
             public.setdefault(key(bit), []).append(bit_name(bit))
+    top_inputs = {}
+    for wire in module.wires_.values():
+        if wire.port_input:
+            for offset in range(wire.width):
+                top_inputs[key(ys.SigBit(wire, offset))] = name_of(wire.name)
     drivers = {}
     for cell in module.cells_.values():
         for port, signal in cell.connections_.items():
@@ -141,24 +141,25 @@ def main():
                     if bit.wire:
                         drivers[key(bit)] = cell
 
-    def signal_name(bit):
+    def signal_name(bit, instance=""):
+        # a name inside the register's own instance reads best
         names = public.get(key(bit))
-        if names:
-            return sorted(names, key=lambda n: (len(n), n))[0]
-        return None
+        if not names:
+            return None
+        return sorted(names, key=lambda n: (not n.startswith(instance + "."), len(n), n))[0]
 
-    def derived_from(bit):
+    def driver_inputs(bit):
         cell = drivers.get(key(bit))
-        if cell is None:
+        if cell is None or cell.is_builtin_ff():
             return []
-        found = set()
-        for port, signal in cell.connections_.items():
-            if cell.input(port):
-                for one in signal.bits():
-                    if one.wire:
-                        name = signal_name(one)
-                        found.add(name if name else "(internal)")
-        return sorted(found)
+        return [one for port, signal in cell.connections_.items() if cell.input(port)
+                for one in signal.bits() if one.wire]
+
+    def derived_from(bit, instance):
+        return sorted({signal_name(one, instance) or "(internal)" for one in driver_inputs(bit)})
+
+    def from_ports(bit):
+        return sorted({top_inputs[key(one)] for one in [bit] + driver_inputs(bit) if key(one) in top_inputs})
 
     groups = {}
     plain = {}
@@ -205,9 +206,8 @@ def main():
         for instance, own in path.items():
             group_key = (instance, key(enable_bit), polarity, clock)
             entry = groups.setdefault(group_key, {"instance": instance, "clock": clock, "polarity": polarity,
-                                            "enable_bit": enable_bit, "bits": [], "cells": []})
+                                                  "enable_bit": enable_bit, "bits": []})
             entry["bits"].extend(own)
-            entry["cells"].append(name_of(cell.name))
 
     # a kept wire on every enable and every clock, which the counting top reads
     enable_wires = {}
@@ -220,13 +220,14 @@ def main():
             wire.set_bool_attribute(ys.IdString("\\keep"), True)
             module.connect(ys.SigSpec(wire), ys.SigSpec(entry["enable_bit"], 1))
             enable_wires[wire_key] = len(enable_wires)
-        name = signal_name(entry["enable_bit"])
+        name = signal_name(entry["enable_bit"], entry["instance"])
         listed.append({
             "group": number,
             "instance": entry["instance"],
             "unit": entry["instance"].split(".")[0] if entry["instance"] else "(top)",
             "enable": (name if entry["polarity"] else f"!{name}") if name else None,
-            "derived_from": [] if name else derived_from(entry["enable_bit"]),
+            "derived_from": [] if name else derived_from(entry["enable_bit"], entry["instance"]),
+            "from_ports": from_ports(entry["enable_bit"]),
             "wire": f"power_enable_{enable_wires[wire_key]}",
             "active": 1 if entry["polarity"] else 0,
             "clock": entry["clock"],
@@ -247,7 +248,7 @@ def main():
     clock_list = [{"index": c["index"], "name": c["name"], "edge": c["edge"], "wire": f"power_clock_{c['index']}"}
                   for c in sorted(clocks.values(), key=lambda c: c["index"])]
 
-    # write_verilog has no form for these cells; their maps leave every flip-flop as it is
+    # write_verilog cannot write these cells, and their maps leave every flip-flop as it is
     ys.run_pass("bwmuxmap; bmuxmap; demuxmap; opt_clean", design)
     ys.run_pass(f"write_verilog -noattr {out}/enables.v", design)
     with open(f"{out}/enables.json", "w") as handle:

@@ -29,7 +29,7 @@ PORT_REGISTERS = [
 ]
 SYNCHRONIZERS = r"(^|\.)stage[12]_q$"
 
-# the groups that the release plan names as gating candidates
+# gating candidates of the next release
 CANDIDATES = [
     ("per-band resampler state", r"^u_resampler\.(acc_q|carry_q|advance_q|started_q|history_)"),
     ("per-band rotator state", r"^u_rotator\.(phase_q|carry_q)"),
@@ -865,10 +865,8 @@ def enable_groups(run):
             reasons.append(f"under {SMALL_GROUP} flops")
         if duty > BUSY_DUTY:
             reasons.append("enable high most cycles")
-        named = {re.sub(r"^!|\[\d+\]$", "", text) for text in [group["enable"] or ""] + group["derived_from"]}
-        from_ports = sorted(port for port in named if run.ports.get(port) == "input")
-        if from_ports:
-            reasons.append("enable from port " + ", ".join(from_ports))
+        if group["from_ports"]:
+            reasons.append("enable from port " + ", ".join(group["from_ports"]))
         candidate = next((label for label, pattern in CANDIDATES
                           if all(re.search(pattern, bit) for bit in group["bits"])), "")
         run.rows.append({
