@@ -200,10 +200,10 @@ The decoder's block registers sit behind its eight clock gates, which run in 300
 Candidates of the plan
 ----------------------
 
-The release plan names eight kinds of register as gating candidates. The estimate counts their groups, except those left out for these reasons:
+The plan for the next release names eight kinds of register as gating candidates. The estimate counts their groups, except those left out for these reasons:
 
 - Port registers keep their clock, so that port timing stays as signed off: the capture and replay start input registers, the DAC output registers, the record stream output and ``rpl_axis_tready`` registers, the skid and tready registers (``skid_*``, ``head_*``, ``fifo_*``, ``credit_q``, ``rec_host_q``, ``drain_bank_q``), the APB side of the bridge and the TAP's shift, state and TDO registers. The capture, replay start, DAC and synchronizer registers have no enable and are in no group.
-- Groups under eight flip-flops, for which a gate and its own leaf do not pay.
+- Groups under eight flip-flops, each of which would take a gate and a leaf of its own for less than one leaf's worth of registers.
 - Enables active in more than half the cycles.
 - Enables that come from an input port, whose arrival leaves no time for a gate's setup.
 
