@@ -400,18 +400,45 @@ proc scan::own_clock {record latch} {
 
 # Once the tree is built, a lockup is clocked from a leaf net of the flop before it, of the same
 # clock and gate branch: its own where that has room under the fanout limit, else the nearest
-# one that has.
+# one that has. A gated branch of 12 to 16 flops has its leaves full at the fanout limit, and the
+# lockup then takes the nearest leaf of the same clock and edge on another branch. In shift every
+# gate is open, so that leaf differs from the branch only by the tree's skew, which shift mode
+# times for hold like every other chain hop. The branch taken is the one the chain definition gives.
 proc scan::leaf_clock {record latch} {
   variable leaves
+  variable lockup_branch
   set net [own_clock $record $latch]
+  set lockup_branch [lindex $record 4]
   if {[leaf_room $net]} {
     return $net
   }
+  set own [list {*}[key $record] [lindex $record 5]]
+  set best [nearest_leaf [dict get $leaves $own] $latch]
+  if {$best eq "NULL"} {
+    set candidates {}
+    dict for {leaf_key nets} $leaves {
+      if {[lindex $leaf_key 0] eq [lindex $own 0] && [lindex $leaf_key 2] eq [lindex $own 2]} {
+        foreach candidate $nets {
+          lappend candidates $candidate
+          dict set ::scan::leaf_branch $candidate [lindex $leaf_key 1]
+        }
+      }
+    }
+    set best [nearest_leaf $candidates $latch]
+    if {$best eq "NULL"} {
+      error "scan: no leaf net of [lindex $own 0] has room for [$latch getName]"
+    }
+    set lockup_branch [dict get $::scan::leaf_branch $best]
+  }
+  return $best
+}
+
+proc scan::nearest_leaf {nets latch} {
   set x [[$latch getBBox] xMin]
   set y [[$latch getBBox] yMin]
   set best NULL
   set best_distance 0
-  foreach candidate [dict get $leaves [list {*}[key $record] [lindex $record 5]]] {
+  foreach candidate $nets {
     if {![leaf_room $candidate]} {
       continue
     }
@@ -423,47 +450,7 @@ proc scan::leaf_clock {record latch} {
       set best_distance [expr {$dx + $dy}]
     }
   }
-  if {$best eq "NULL"} {
-    set best [split_leaf $net $latch [list {*}[key $record] [lindex $record 5]]]
-  }
   return $best
-}
-
-# A gated branch of 12 to 16 flops has its leaves full at the fanout limit, so a lockup that must
-# follow it gets a leaf of its own: a buffer on the flop's leaf net takes the lockup and the sink
-# nearest it, which keeps the leaf at the limit and the lockup on the branch's clock.
-proc scan::split_leaf {net latch leaf_key} {
-  variable leaves
-  variable leaf_buffer
-  set block [ord::get_db_block]
-  lassign [centre [[$latch findITerm GATE_N] getBBox] 1] x y
-  set moved NULL
-  set best 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    lassign [centre [$iterm getBBox] 1] sink_x sink_y
-    set gap [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-    if {$moved eq "NULL" || $gap < $best} {
-      set moved $iterm
-      set best $gap
-    }
-  }
-  if {$moved eq "NULL"} {
-    error "scan: leaf net [$net getName] has no sink to share with [$latch getName]"
-  }
-  set name scan_lockup_leaf_[incr leaf_buffer]
-  set buffer [odb::dbInst_create $block [find_master sg13g2_buf_4] $name]
-  place_at $buffer $latch
-  set leaf [new_net ${name}_net]
-  $leaf setSigType CLOCK
-  $moved disconnect
-  $moved connect $leaf
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $leaf
-  dict lappend leaves $leaf_key $leaf
-  return $leaf
 }
 
 proc scan::leaf_room {net} {
@@ -481,9 +468,9 @@ proc scan::leaf_room {net} {
 proc scan::collect_leaves {records fanout} {
   variable leaves
   variable max_fanout
-  variable leaf_buffer
+  variable leaf_branch
   set max_fanout $fanout
-  set leaf_buffer 0
+  set leaf_branch [dict create]
   set leaves [dict create]
   set seen [dict create]
   foreach record $records {
@@ -535,10 +522,11 @@ proc scan::link {orders records lockup_master tie_master gate_master end_clock l
           [$tie findITerm L_HI] connect $reset
         }
         [$latch findITerm RESET_B] connect $reset
+        set ::scan::lockup_branch [lindex $previous 4]
         [$latch findITerm GATE_N] connect [{*}$lockup_clock $previous $latch]
         [$latch findITerm D] connect $previous_net
         set previous_net [output_net $latch Q ${name}_q]
-        lappend cells [list $name lockup [lindex $previous 3] low [lindex $previous 4]]
+        lappend cells [list $name lockup [lindex $previous 3] low $::scan::lockup_branch]
         incr lockups
       }
       reconnect [$inst findITerm SCD] $previous_net
