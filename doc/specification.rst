@@ -92,9 +92,9 @@ Release 2.0 gates every register group whose flip-flops take a clock edge in few
      - 31
      - 706
    * - ``u_buffers``
-     - record FIFO entries, record and replay write data, block words per band, replay block counts per band, record bank lengths, fill state, last count, drain address; in each of its 12 collars the read register and the fail flag with the first-fail address
-     - 43
-     - 1,665
+     - record and replay write data, block words per band, replay block counts per band, record bank lengths, fill state, last count, drain address; in each of its 12 collars the read register and the fail flag with the first-fail address
+     - 39
+     - 1,405
    * - ``u_resampler``
      - step per band, accumulator per band and 10-bit section with its carry, history per band, coefficient write staging; in both coefficient collars the read register and the fail state
      - 29
@@ -116,9 +116,9 @@ Release 2.0 gates every register group whose flip-flops take a clock edge in few
      - 8
      - 1,952
 
-The counts are those of the synthesized netlist of run ``r7``: 146 gates over 5,746 of the 8,424 flip-flops.
+The counts are those of the synthesized netlist of run ``r8``: 142 gates over 5,486 of the 8,424 flip-flops.
 
-Some groups keep their feedback mux on the free clock: groups of fewer than eight flip-flops, groups whose enable is high in most cycles of the workload (the aligner write staging, the packer's mantissa and header stages, the datapath pipelines of the resampler and rotator), synchronizer stages, the TAP, and every port register (the capture and replay start input registers, the DAC output registers, the record stream output, FIFO select and ``tready`` registers, the replay skid and head registers, and the APB and JTAG port registers). Port registers stay leaves of the free clock, so that the tree stage can balance their subtrees against the clock's mean (see Port budgets). The macro clocks are never gated.
+Some groups keep their feedback mux on the free clock: groups of fewer than eight flip-flops, groups whose enable is high in most cycles of the workload (the aligner write staging, the packer's mantissa and header stages, the datapath pipelines of the resampler and rotator), synchronizer stages, the TAP, and every port register (the capture and replay start input registers, the DAC output registers, the record stream output and ``tready`` registers, the record FIFO entries (which ``rec_axis_tready`` selects in its own cycle), the replay skid and head registers, and the APB and JTAG port registers). Port registers stay leaves of the free clock, so that the tree stage can balance their subtrees against the clock's mean (see Port budgets). The macro clocks are never gated.
 
 A collar's read register loads only in the cycle after an edge at which its macro port was read or written through. The macro's output changes only at such an edge, so the register holds the same value in every cycle as when it loaded at every edge. The March address of the BIST controller holds its value outside a run.
 
