@@ -330,3 +330,44 @@ Not measured
 - The feedback logic is a lower bound (see above), and glitch power is left out, as in sign-off.
 - Only the workload was measured. The BIST run's power table was not broken down, and the enable duties of the other bench tests were not counted.
 - The apply command and a run's start load the active configuration (duty 0.0001 in this window). A workload that applies new steps more often would raise those duties.
+
+Leaf cells on release 1.1's placement
+-------------------------------------
+
+The leaf cell was then chosen by building the tree anew on release 1.1's placed database (``3_place.odb`` of its release build) in OpenROAD with the flow's tree settings, once with the tree builder's own choice and once with ``-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16`` and a sink buffer of ``sg13g2_buf_4`` or ``sg13g2_buf_2``, and reading ``report_power`` and ``report_clock_latency`` on the placement estimate at the typical corner. OpenSTA's default activity was used for the data nets, so only the clock group compares:
+
+.. code-block:: text
+
+   clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -distance_between_buffers 400 \
+     -sink_clustering_size 8 -sink_clustering_max_diameter 60 [-buf_list ... -root_buf ... -sink_clustering_buffer ...]
+
+.. list-table::
+   :header-rows: 1
+
+   * - sink buffer
+     - clock group (mW)
+     - latest register latency (ns)
+   * - ``sg13g2_buf_16`` (the builder's choice)
+     - 42.3
+     - 2.82
+   * - ``sg13g2_buf_4``
+     - 26.6
+     - 2.85
+   * - ``sg13g2_buf_4``, no load cells (``-dont_use_dummy_load``)
+     - 23.5
+     - 2.84
+   * - ``sg13g2_buf_2``
+     - 24.3
+     - 2.86
+
+The flow takes ``sg13g2_buf_4`` leaves under ``sg13g2_buf_8`` and ``sg13g2_buf_16`` trunk stages (``CTS_ARGS`` in ``flow/gnss_rre/config.mk``), which saves 15.7 mW of the clock group at the same latency. The load cells stay: they balance the tree, and leaving them out saves 3.1 mW more but was not timed. ``sg13g2_buf_2`` saves no more than ``sg13g2_buf_4`` and drives less wire.
+
+Estimate ahead of routing
+-------------------------
+
+Sign-off measures power only on a routed layout. To judge the gates and the tree at their stage, ``make power-estimate`` runs sign-off's power check on a placed or tree-stage database (``-D layout_odb=...``). The check simulates the bench's workload on that database's own netlist and then stops at its extraction, which finds no routed net, and ``scripts/power_estimate.tcl`` takes the simulated activity of every pin and the flow's wire figures at the typical corner (the setup figures of ``flow/lib/wire_rc.tcl`` over 1.12). On release 1.1's tree-stage database (``4_cts.odb``) it reads 111.2 mW, against sign-off's 112.31 mW on the routed layout, and 39.6 mW in the ``sg13g2_buf_16`` clock buffers, against 39.4 mW. 1,970 of 216,719 pins had no simulated activity.
+
+Choice
+------
+
+Every candidate of the plan that the estimate counts was gated, together with the collars' read registers, which load every cycle but only change after a read, and the encoder's output word and the buffer manager's write data, which the list above shows as the largest savings outside the candidates. The record FIFO stays on the free clock: ``rec_axis_tready`` selects its load in its own cycle, so its entries are port registers of the record stream, and in run ``r7`` the tree stage left all 260 of them behind their gates, where its port leaf step cannot move them (DR-24). The gated groups are listed in *gnss_rre specification*, section Clock gating.
