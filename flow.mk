@@ -126,3 +126,17 @@ eco-handoff:
 	cp $(ECO_RESULTS)/6_final.gds $(FLOW_HANDOFF)/final.gds
 	cp $(ECO_RESULTS)/6_final.v $(FLOW_HANDOFF)/final.v
 	cp $(ECO_RESULTS)/scan_chains.json $(FLOW_HANDOFF)/scan_chains.json
+
+# insertion delay and skew over all registers and the port interfaces' spread at both repair corners,
+# on a stage's database (the tree stage unless CLOCK_STAGE names another), on placement parasitics
+# or on the SPEF files of CLOCK_SPEF_DIR
+CLOCK_STAGE ?= 4_cts
+CLOCK_SPEF_DIR ?=
+CLOCK_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/gnss_rre/$(FLOW_VARIANT)
+
+.PHONY: clock-figures
+
+clock-figures:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/clock_figures.tcl RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE) \
+	  CLOCK_DB=$(FLOW_RESULTS)/$(CLOCK_STAGE).odb CLOCK_REPORT=$(CLOCK_REPORTS)/clock_$(CLOCK_STAGE) \
+	  CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR)

@@ -834,3 +834,27 @@ proc clock_tree::fit_tap {label root rx ry pins taps target tolerance depth befo
     $label [llength $pins] $depth [get_full_name [lindex $tap 0]] [lindex $tap 2] $distance \
     [mean_arrival $pins] $before $target [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
 }
+
+# insertion delay and skew over every flip-flop of each clock, the macros left out
+proc clock_tree::report_registers {report {corners {slow fast}}} {
+  set sinks [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_memory]} {
+      continue
+    }
+    dict lappend sinks [pin_clock $pin] $pin
+  }
+  set out [open $report w]
+  puts $out [format "%-6s %-10s %9s %7s %7s %7s %7s" corner clock registers mean early late skew]
+  foreach corner $corners {
+    dict for {clock pins} $sinks {
+      set times [lmap pin $pins {corner_arrival $pin $corner}]
+      set early [tcl::mathfunc::min {*}$times]
+      set late [tcl::mathfunc::max {*}$times]
+      puts $out [format "%-6s %-10s %9d %7.3f %7.3f %7.3f %7.3f" $corner $clock [llength $times] \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $early $late [expr {$late - $early}]]
+    }
+  }
+  close $out
+  puts [exec cat $report]
+}
