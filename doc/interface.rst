@@ -6,6 +6,8 @@ gnss_rre interface
 
 A cycle is a ``clk_sample`` cycle unless another clock is named. All outputs come from flip-flops, ``scan_out`` aside.
 
+Release 2.0 gates the clocks of idle register groups (*gnss_rre specification*, section Clock gating). Nothing in this document changed with it: every port, every register that APB or the TAP reads or writes, every reset's effect and every cycle count below are those of release 1.1, and the testbench and its cases that check them are the same.
+
 Ports
 =====
 
