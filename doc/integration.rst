@@ -485,6 +485,21 @@ A run from the TAP takes these steps, with ``clk_sample`` running throughout:
 
 The busy, done and refused bits are never older than 4 TCK periods. The fail flags and addresses are copied into the TCK domain only while BIST is not running, so they may be stale while ``busy`` is 1 and are current in the first capture after ``done``.
 
+Swapping release 1.1 for release 2.0
+====================================
+
+Release 2.0 is release 1.1 with its clocks gated for power and its clock tree built for the gates. Its outline, notch, macro placement, pin positions and the ten supply stubs are those of release 1.1, and ``make abstract-compare`` holds its abstract to release 1.1's pin by pin, so the chip's floorplan, pin assignment, routing to the pins and the TopMetal2 lines to the stubs stay as they are.
+
+A chip team that takes release 2.0 in place of release 1.1 must redo what depends on the netlist and the tree:
+
+- timing at the chip level with the new timing models (one per corner) or with the new netlist and SPEF, since every arc and the clock insertion delay change;
+- the hand-off constraints, which are written again for each mode and corner, because the register nearest each clock's mean arrival is another one;
+- the chip's power and IR budget and the electromigration check of its lines to the stubs, from release 2.0's power and tap currents;
+- scan pattern generation and test programs, from the new chain definition, whose chains hold the same 12 ports and the same balance but another order and more lockup latches (the chains now cross the clock gates' branches);
+- gate-level simulation with the new netlist.
+
+The BIST definition, the JTAG instructions, the register map and every port's timing budget are unchanged.
+
 Hand-off views
 ==============
 
