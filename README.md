@@ -4,36 +4,30 @@
 
 ![routed gnss_rre](doc/figures/final.png)
 
-The picture is the routed design of release 1.1 (3056.16 x 2037.42 um, drawn by `scripts/plot_layout.py`, fill cells left out): the two macro towers in blue with their pin edges in red facing the spines, standard cells in green, and the PLL keep-out at the north-east corner in pink. Release 1.1 is release 1.0's layout with its supply taps drawn as TopMetal2 stubs to the die edge; `doc/figures/tap.png` shows one tap position.
+The picture is the routed design of release 1.1 (3056.16 x 2037.42 um, drawn by `scripts/plot_layout.py`, fill cells left out): the two macro towers in blue with their pin edges in red facing the spines, standard cells in green, and the PLL keep-out at the north-east corner in pink. `doc/figures/tap.png` shows one of its supply stub positions.
 
 ## Status
 
-Release 1.1 is signed off (`doc/release.rst`). The release run built every stage from an empty build folder at 8 threads (`make eco` in a clean clone of dae337c, whose flow inputs are those of the release commit), and in a clean checkout of the release commit 483ce12 `make signoff`, with no variables, ran the tap ECO, built the hand-off views, and gave SIGNOFF PASS for `gnss_rre` (release 1.0's layout) and for `gnss_rre-taps` (release 1.1's) with every own check passing; `signoff run signoff/gnss_rre_taps.toml --release` gave SIGNOFF PASS (`runs/release_1_1.rst`). Release 1.0's layout stays buildable with `make eco`, which rebuilt it bit for bit, and `signoff/gnss_rre.toml` still signs it off. Release 1.1 is that layout with the tap ECO of `eco/taps.tcl` (`runs/eco_taps.rst`), which changes only TopMetal2, TopVia2 and the supply pins, so every timing figure is release 1.0's. The hand-off views under `views/` are release 1.1's and equal the views that the release run built. The die is fixed at 3056.16 x 2037.42 um (3:2) with the keep-out of one fifth of the width by one quarter of the height at the north-east corner. The RTL was frozen at 65b9e62, with two changes after the freeze, each for a finding of run `r2` (`runs/rtl_freeze.rst`).
+Release 1.1 is the signed-off release (commit 483ce12, `doc/release.rst`, `runs/release_1_1.rst`). It stays buildable from its own commit: in a clean checkout of 483ce12 with an empty `build/`, `make eco` and then `make signoff` build release 1.0's layout, the tap ECO and release 1.1's views and give SIGNOFF PASS for both configurations (about 4 hours 52 minutes at 8 threads).
 
-| target | specification | release 1.1 |
-|---|---|---|
-| record throughput | 1.0 sample per cycle | 1.0 |
-| replay throughput | 1.0 sample per cycle | 1.0 |
-| replay start to first DAC sample | at most 18 cycles, identical every run | 11 in every replaying run |
-| bench runs | all pass | 16 of 16 items (11 runs) |
-| mutants | 85% of 30 and 70% of 20 in control logic | 96.7% (29 of 30) and 100% (20 of 20), 93.3% and 95% in run r6 |
-| coverage | 90% of lines and branches | 100% and 100%, six unreachable points excluded with reasons |
-| gate-level runs | every run on both netlists, BIST of all 15 macros, IDCODE and BYPASS | pass, 22 items |
-| utilization at RTL freeze (cells and macros over core less keep-out) | 52% | 51.94% (sign-off's whole-core count 49.39%) |
-| setup, every mode and corner, at 118.668 MHz | met | +0.243 ns (`func`, `bist`, `jtag` at the slow corner) |
-| hold, every mode and corner | met | +0.007 ns (fast corner) |
-| port skew | each port register within 0.5 ns of its clock's register mean | 0.314 ns (`u_rotator.dac_i[5]`) |
-| slew, capacitance, fanout, port buffers | met | met |
-| supply taps | five per rail from the chip's TopMetal2 mesh | ten TopMetal2 stubs, each from its strap to the die edge |
-| static IR drop | 1.6% per rail at the workload's power, from the taps | 0.69% per rail at 112.3 mW, from the stub ends |
-| DRC and LVS | clean | clean, 862 rules of the kit's deck |
-| scan chains | 12, balanced to one flop, stitching under 3% of routed wire | 700 and 701 flops, 2.68% routed |
-| scan shift and capture of the final netlist | every chain flushes at its length, every captured bit matches | pass, 12 chains; 24,267 bits compared, 0 mismatches |
-| BIST power | at most 1.25 times the workload's | 0.989, IR 0.69% |
-| hand-off constraints | plain SDC, read with no file outside the views | 15 files, each mode at each corner equal to sign-off's slack in OpenSTA (`make sdc-check`) |
-| cell count (no buffers or ties) | about 32,000 (estimate) | 46,733 at synthesis for TAPS 4, the nearest of TAPS 4 to 8 (`runs/synth_taps_sweep.rst`) |
+Release 2.0 is under way on this branch and is not signed off. It gates the clocks of idle register groups and builds the clock tree for the gates, to bring the workload's power from 112.3 mW to at most 95.0 mW, as a drop-in for release 1.1's abstract (*gnss_rre specification*, section Clock gating). Its power was measured on release 1.1's layout before the RTL changed (`runs/power_recovery.rst`), the RTL gates 142 groups over 5,486 of the 8,424 flip-flops, the grid stage draws release 1.1's ten supply stubs, and the main flow's views and sign-off configuration are release 1.1's stub forms. The figures below come from run `r8` at the tree stage (`runs/r8.rst`). No layout of release 2.0 has been routed, extracted or signed off yet, so every release 2.0 figure is an estimate on placement parasitics.
 
-Every figure in the table comes from the release 1.1 run (`runs/release_1_1.rst`) unless it names another source. The mutant figures depend on the time limit of the equivalence proofs of two survivors, which end at that limit, so they move between runs of the same commit: 93.3% to 96.7% over all modules and 95% to 100% in control logic have been seen (release 1.0's run, a rebuild of its release commit, and the runs of release 1.1).
+| target | specification | release 1.1 | release 2.0, run `r8` |
+|---|---|---|---|
+| record and replay throughput | 1.0 sample per cycle | 1.0 | 1.0 (bench, RTL) |
+| replay start to first DAC sample | at most 18 cycles, identical every run | 11 in every replaying run | 11 (bench, RTL) |
+| bench runs | all pass | 16 of 16 items | 16 of 16 items, locked bench unchanged |
+| mutants | 85% of 30 and 70% of 20 in control logic | 96.7% and 100% | 93.3% (28 of 30) and 100% (20 of 20) |
+| coverage | 90% of lines and branches | 100% and 100% | 100% and 99.9% (873 of 874 branches) |
+| power over the workload's window | at most 95.0 mW (the project's goal) | 112.3 mW (sign-off) | 80.7 mW, estimated at the tree stage with the bench's activity; the same estimate read 111.2 mW on release 1.1's tree stage |
+| setup and hold, every mode and corner | met | +0.243 ns, +0.007 ns | repaired to 0 at the tree stage on estimates; not yet routed |
+| port skew | each port register within 0.5 ns of its clock's register mean | 0.314 ns | 0.33 ns at the tree stage (slow corner, `scan_out`), 0.21 ns over the functional interfaces |
+| clock insertion delay and skew, `clk_sample`, slow corner | (reported, RV-19) | 2.8 to 3.0 ns, 0.8 to 0.9 ns over the registers (`r1`, `r2`) | mean 3.69 ns, 2.95 to 4.26 ns, 1.31 ns over the registers, at the tree stage |
+| die, keep-out, macros, pins and stubs | release 1.1's | fixed at RTL freeze | equal to release 1.1's on the floorplan and placement (`make floorplan-check`, `scripts/compare_supply.py`) |
+| utilization (cells and macros over core less keep-out) | 52% at release 1.0's RTL freeze | 51.94% | reported only (DR-25): 42,537 cells of 852,158 um2 at synthesis |
+| cell count (no buffers or ties) | about 32,000 (estimate) | 46,733 at synthesis | 42,537 at synthesis, 4,196 fewer without the feedback muxes |
+
+`make signoff` now runs release 2.0's flow: the stages from the sources to GDS with the stubs drawn at the grid stage, the timing ECO, the views, the whole `signoff run signoff/gnss_rre.toml` beside the BIST power run, and every own check. It has not yet been run to its end on release 2.0.
 
 ## Layout of the repository
 
@@ -44,11 +38,10 @@ Every figure in the table comes from the release 1.1 run (`runs/release_1_1.rst`
 | `model/` | the bit-exact Python reference model, the case generator, and the Murphi models of bank ownership (`model/ownership/`) |
 | `tests/cases/` | cases written by the model and the bench case generator (generated, do not edit), and the own checks' bad inputs |
 | `constraints/` | one SDC per mode (`func`, `bist`, `jtag`, `shift`, `capture`) and the shared port and clock definitions |
-| `flow/` | the flow settings by stage and the block's Tcl scripts: floorplan, pins, power grid, scan flip-flops and stitching, clock tree, routing, final netlist, timing ECO; frozen at release 1.0 |
-| `eco/` | the tap ECO of release 1.1 on release 1.0's layout, and the abstract and netlist writers of its hand-off |
-| `signoff/` | the sign-off configurations of release 1.0's layout (`gnss_rre.toml`) and of the tap ECO's (`gnss_rre_taps.toml`), the crossing schemes, the specification's locked limits, the rebuilt entries of the hand-off views and the pending list of open items |
-| `views/` | the committed hand-off views of release 1.1 (abstract, a timing model per corner, plain constraints per mode and corner, chain and BIST definitions), generated by `make views-taps` and copied by `make views-taps-commit`; `views/release_1_1/` keeps release 1.1's abstract as the reference of `make abstract-compare` |
-| `scripts/` | the project's own checks, the hand-off constraint writer, the tap currents and the layout pictures |
+| `flow/` | the flow settings by stage and the block's Tcl scripts: floorplan, pins, power grid with its supply stubs, scan flip-flops and stitching, clock tree, routing, final netlist, timing ECO, the hand-off abstract and netlist writers, and release 1.1's floorplan as the floorplan check's reference |
+| `signoff/` | the sign-off configuration of the main flow's layout (`gnss_rre.toml`, with the project's power goal), the crossing schemes, the specification's locked limits, the rebuilt entries of the hand-off views and the pending list of open items; release 1.1's tap ECO configuration stays in its release commit |
+| `views/` | the committed hand-off views of release 1.1 (abstract, a timing model per corner, plain constraints per mode and corner, chain and BIST definitions), generated by `make views` and copied by `make views-commit`, until release 2.0's replace them; `views/release_1_1/` keeps release 1.1's abstract as the reference of `make abstract-compare` |
+| `scripts/` | the project's own checks, the hand-off constraint writer, the tap currents, the power measurements and estimate, and the layout pictures |
 | `doc/` | specification, interface, design review, ownership model, integration notes, release notes |
 | `runs/` | the run table and a record of each run that decided something |
 
@@ -61,38 +54,40 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 | command | what it does |
 |---|---|
 | `make test` | the test command, run by CI (`.ci/run`): cases against their generators, `signoff` lock, design and bench, mutants, coverage, the flow through global placement with the scan stitch, `signoff --early` on the placed database, the floorplan and scan check, and the own checks and the BIST definition on their bad inputs |
-| `make signoff` | takes no variable: the flow from the sources to GDS (release 1.0's layout), the timing ECO, the tap ECO, the hand-off views of the tap ECO's layout, the whole `signoff run` of `signoff/gnss_rre.toml` and of `signoff/gnss_rre_taps.toml` side by side with the BIST power run of the tap ECO's layout, and the own checks below on that layout; every step runs and the target fails at the end if one failed. In the release run, from an empty build folder at 8 threads, the flow and the timing ECO took 207 minutes (as `make eco` of a commit with the same flow inputs) and `make signoff` then took 85 minutes for the tap ECO, the views, both whole runs and the own checks, about 4 hours 52 minutes in all (`runs/release_1_1.rst`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from release 1.1's run |
+| `make signoff` | takes no variable: the flow from the sources to GDS with the supply stubs drawn at the grid stage, the timing ECO, the hand-off views of its layout, the whole `signoff run signoff/gnss_rre.toml` beside the BIST power run at half its threads, and the own checks below on that layout (floorplan, utilization, TopMetal2 spacing, reset check, scan check, shift and capture, BIST power, hand-off constraints, tap currents, abstract against release 1.1's); every step runs and the target fails at the end if one failed. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the whole run. It has not been run to its end on release 2.0 |
 | `make floorplan-check`, `utilization-freeze`, `utilization` | the placed database against the floorplan rules, the scan chains and release 1.1's floorplan (`flow/gnss_rre/floorplan_1_1.txt`: die, core, keep-out, macros, signal pins, and the supply stubs once the grid draws them); `utilization-freeze` holds the floorplan database's die, keep-out and macros to it. Each reports the utilization by the plan and by sign-off's count, which is no longer held to 52% since release 2.0 keeps release 1.1's die. `make floorplan-reference RELEASE_1_1_BUILD=...` writes the reference from a build of release 1.1 |
 | `make tm2-spacing` | TopMetal2 spacing of lines wider than 5 um on the final database (`DB` names another) |
 | `make reset-xcheck` | four-state Icarus run of the final netlist; no control output unknown in or after reset |
 | `make scan-check`, `scan-shift` | chain balance and stitch wire share on the routed database; flush of every chain of the final netlist |
 | `make scan-capture`, `scan-capture-cases` | one capture on each clock of the final netlist, each flop's unloaded bit against its D before the pulse; the same on a small netlist and on faulty definitions |
-| `make bist-power` | power and IR drop of the BIST run on the layout of `CONFIG`, against the workload's; `make signoff` runs it with `CONFIG=signoff/gnss_rre_taps.toml` |
+| `make bist-power` | power and IR drop of the BIST run on the main layout, against the workload's power of the whole run |
 | `make cases` | writes `tests/cases/` from the model (`TAPS=4`) |
 | `make bench`, `mutants`, `coverage` | `signoff run --only` those checks |
 | `make model` | the Murphi ownership models, outside CI |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, databases under `build/flow/`, hand-off files under `build/gnss_rre/` |
-| `make taps` | the tap ECO (`eco/taps.tcl`) on the timing ECO's second round, in the variant `FLOW_VARIANT_taps`, with its report and GDS; its layout goes to `build/gnss_rre_taps/`. It is redone only when its inputs' content changes |
-| `make views-taps` | release 1.1's hand-off set under `build/gnss_rre_taps/views/` from an extraction of the tap ECO's layout: abstract with its stub check, timing models, plain SDC per mode and corner, netlist with its antenna diodes, GDS and SPEF with a fixed date, chain and BIST definitions; `make views-taps-commit` copies the small views into `views/`, `make views-taps-release` writes the release notes' file table |
-| `make abstract-compare`, `abstract-compare-cases` | the built abstract (`ABSTRACT`, by default the one of `make views-taps`) against release 1.1's (`ABSTRACT_REFERENCE`), pin by pin: every pin's direction, use, layers and rectangles, the supply stubs included, the size, the outline and nothing in the notch; the obstructions are not compared. The cases pass it on release 1.1's abstract and fail it on copies with a pin or a stub moved |
+| `make abstract-compare`, `abstract-compare-cases` | the built abstract (`ABSTRACT`, by default the one of `make views`) against release 1.1's (`ABSTRACT_REFERENCE`), pin by pin: every pin's direction, use, layers and rectangles, the supply stubs included, the size, the outline and nothing in the notch; the obstructions are not compared. The cases pass it on release 1.1's abstract and fail it on copies with a pin or a stub moved |
 | `make sdc-check`, `sdc-check-cases` | each hand-off SDC read in OpenSTA with only the views, the netlist and the extraction, against sign-off's worst setup and hold slack of its mode and corner within 2 ps; the text check on release 1.0's constraints, which must fail |
 | `make tap-currents` | the current of each tap from sign-off's IR run, the taps of a rail added up against its current |
 | `make power-groups`, `power-groups-cases` | power of a signed-off layout (`POWER_RUN`, `POWER_NETLIST`, release 1.1's by default) by group, by unit and by register group that shares one enable, each enable's duty from the workload on the RTL as Yosys reads it, the saving if each group were gated and the leaf buffers' power at smaller cells, against `POWER_GOAL_MW`; the cases pass on an eight-cell layout and fail where its power table misses 2% of the total (`runs/power_recovery.rst`) |
+| `make power-estimate` | power of a placed or tree-stage database (`ESTIMATE_DB`, the tree stage's by default) at the bench's activity: sign-off's power check simulates the workload on the database's own netlist and stops at its extraction, and `scripts/power_estimate.tcl` takes that activity with the flow's wire figures at the typical corner; on release 1.1's tree stage it read 111.2 mW against sign-off's 112.3 mW on the routed layout |
+| `make clock-figures` | insertion delay and skew over every flip-flop of each clock and the port interfaces' spread at both repair corners, on a stage's database (`CLOCK_STAGE`, `4_cts` by default) with placement parasitics or the SPEF files of `CLOCK_SPEF_DIR` |
+| `make supply-compare` | the supply's TopMetal2 and TopVia2 shapes and supply pins of a database (`DB`) against another (`SUPPLY_REFERENCE`), such as release 1.1's layout |
 | `make eco` | two ECO rounds on the routed layout, each on sign-off's extraction of the layout before it: clock fanout, port subtree taps and delays, port buffers, slew, setup and hold repair and an incremental route, in the variants `FLOW_VARIANT_eco` and `FLOW_VARIANT_eco2`; the second round's layout becomes the hand-off. The rounds are redone only when their inputs' content changes; `make eco-round` runs one round on existing parasitics (`ECO_PARASITICS`) |
-| `make views` | release 1.0's hand-off set of its routed layout under `build/gnss_rre/views/`: abstract, a timing model per corner, parasitics, netlist, GDS, constraints per mode, chain and BIST definitions; `make views-notes` then writes the integration notes' model check table (`doc/generated/model_check.rst`), `make views-commit` copies the small views into `views/`, and `make views-release` writes the release notes' file table with SHA-256 (`doc/generated/release_files.rst`) |
+| `make views` | the hand-off set of the routed layout under `build/gnss_rre/views/`, from an extraction of its own: abstract with the supply stubs and its stub check, a timing model per corner, plain SDC per mode and corner, netlist with its antenna diodes, GDS and SPEF with a fixed date, chain and BIST definitions; `make views-notes` writes the integration notes' model check table, `make views-commit` copies the small views into `views/`, and `make views-release` writes the release notes' file table with SHA-256 |
 
 `build/` may be a link to a cache folder. Every stage rebuilds from the committed files, and a stage is redone when the content of its inputs changes, not their dates.
 
 ## Open items
 
-None of these is a miss of a sign-off bar; `doc/release.rst` lists them with the release.
+Release 2.0 is not signed off, and release 1.1 stays the signed-off release. Open for release 2.0:
 
-- Hold is met by 0.007 ns at the fast corner on `u_decoder.first_mantissa_q[2]`, which the second ECO round's repair left above zero and under its 0.05 ns margin. The tap ECO changed no slack.
-- Port skew is met through the ECO round's new taps for the replay start and DAC subtrees (0.58 ns late in `r4`, 0.17 and 0.31 ns in `r5`). The cause lies at the tree stage: every tree net within 700 um of the west port subtrees comes 0.2 ns or more after the clock's mean, and the tree stage tapped the one-register replay start subtree 815 um away on its estimate. No tree-stage change has been run.
-- Hold repair at global route makes one sweep over the failing endpoints whatever its pass bound, since the repair counts each endpoint as a pass, so a macro address pin that needs two delay cells keeps one (`runs/r3.rst`). The ECO rounds give such endpoints a delay cell of their own; a loop of sweeps at global route is not tried.
-- The routed layout against the estimate: on `r3` the extraction before the ECO round reads setup 0.54 ns below the last estimate of the repair at global route and 0.29 ns below an estimate on the routed layout, against the 0.15 ns aimed for, and there are 51 slew misses before the ECO round (`runs/correlation.rst`, *After the new figures*). Most of the gap comes from the stage's own route and antenna diodes after its repair and from small cells driving long Metal5 nets; the ECO rounds close it.
-- The merged mode remains kinder than `capture` on the scan inputs whose chain head sits on `apb_pclk` (+0.632 ns against +0.392 ns in `r2`), and it does not time hold between the clocks, which `shift` checks on its one waveform.
-- Two mutants survive over all modules in release 1.0's mutant check: the TAP's Capture-DR decode, which captures one state earlier within the status age the interface allows, and a replay collar's BIST activity term, whose equivalence proof did not finish in its time limit. In control logic `!block` held at 1 in a replay collar's enable survives for the same reason, where another run proved it equivalent. All three leave every port unchanged, as the specification's collar section and the interface's JTAG section state. Which of them survive depends on the proof time limit (see the table above).
-- The hand-off constraints come as one file per mode and corner, because the register nearest a clock's mean arrival differs between corners and one register for all three moved port paths by up to 8.9 ps against sign-off. The block's own `constraints/` still take the sign-off tool's `sdc.tcl` for the mean arrival, as sign-off asks.
-- Release 1.0's hand-off netlist (the flow's `6_final.v`) leaves out the antenna diodes that its SPEF names; release 1.1's keeps them. The own checks of the final netlist (scan shift and capture, reset check) still read the flow's netlist, which has the same logic.
-- The stages of the release run were built from an empty build folder by `make eco` in a clone of dae337c, whose flow inputs equal the release commit's, and `make signoff` in the clean checkout of the release commit found them up to date by content (`runs/release_1_1.rst`).
+- No layout of release 2.0 has been routed, extracted or signed off. The power, timing, port skew and clock figures above are estimates at the tree stage of `r8`; `make signoff` in a clean checkout is the next run, and its time is to be given here (RV-18).
+- The tree's skew over the `clk_sample` registers reads 1.31 ns at the slow corner at `r8`'s tree stage, against 0.8 to 0.9 ns in release 1.1, because the 142 gates sit on the tree's macro level in clusters of up to 4 over up to 1569 um. Run `r9` clusters them by 8 within 200 um, which narrowed the registers' 5 to 95% range from 0.81 to 0.52 ns on `r8`'s placement; its outcome is in `runs/r8.rst`.
+- The routed layout's port skew before any ECO round, and whether the ECO round's re-tap of late port subtrees moves nothing (RV-19, DR-24), are not known until a routed run.
+- The chains cross the gates' branches 1,866 times, against 647 lockup latches in release 1.1. A lockup after a gated branch whose leaves are full takes the nearest leaf of the same clock with room, whose arrival differs from the branch's by the tree's skew; sign-off's `shift` mode times those hops for hold. The stitch wire share against the 3% limit is not yet measured.
+- On `r7`'s netlist, with the record FIFO gated, the tree stage crashed in the timer after the restitch; with the FIFO on the free clock (`r8`) it passed. The cause was not found.
+- One new mutant survives: bit 3 of the constant in `done_q == 4'b1110` of the encoder's block sequence enable, which matters only for a round whose last block is band 0 after a capture band-order error. The locked bench has no such case, so no test was added; the matching else branch (`rtl/bfp_encoder.sv:371`) is the one uncovered branch. The TAP's Capture-DR survivor of release 1.0 remains. The mutant figures depend on the proof time limit, as before (93.3% to 96.7% seen on release 1.1).
+- The current density of the stubs is checked against the technology LEF's figure for TopMetal2 (16 mA per um) only; the process specification's rule at 125 C was not read (*gnss_rre integration notes*, section Power taps).
+- The views under `views/` and `runs/signoff.csv` are release 1.1's until release 2.0 is signed off, and `signoff/pending` lists both.
+
+Open from release 1.1, unchanged by release 2.0's work so far: hold repair at global route sweeps the failing endpoints once, the merged mode is kinder than `capture` on the scan inputs whose chain head sits on `apb_pclk`, the hand-off constraints come as one file per mode and corner, and the own checks of the final netlist read the flow's netlist, which has the same logic as the hand-off netlist without its antenna diodes.
