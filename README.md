@@ -8,7 +8,7 @@ The picture is the routed design of release 1.1 (3056.16 x 2037.42 um, drawn by 
 
 ## Status
 
-Release 1.1 is the signed-off release (commit 483ce12, `doc/release.rst`, `runs/release_1_1.rst`). It stays buildable from its own commit: in a clean checkout of 483ce12 with an empty `build/`, `make eco` and then `make signoff` build release 1.0's layout, the tap ECO and release 1.1's views and give SIGNOFF PASS for both configurations (about 4 hours 52 minutes at 8 threads).
+Release 1.1 is the signed-off release (commit 483ce12, `doc/release.rst`, `runs/release_1_1.rst`). It stays buildable from its own commit: in a clean checkout of 483ce12 with an empty `build/`, `make signoff` builds release 1.0's layout through its timing ECO, the tap ECO and release 1.1's views, and runs both configurations and every own check, as that commit's README gives (207 minutes for the stages and ECO rounds and 85 minutes for the rest in its release run).
 
 Release 2.0 is under way on this branch and is not signed off. It gates the clocks of idle register groups and builds the clock tree for the gates, to bring the workload's power from 112.3 mW to at most 95.0 mW, as a drop-in for release 1.1's abstract (*gnss_rre specification*, section Clock gating). Its power was measured on release 1.1's layout before the RTL changed (`runs/power_recovery.rst`), the RTL gates 142 groups over 5,486 of the 8,424 flip-flops, the grid stage draws release 1.1's ten supply stubs, and the main flow's views and sign-off configuration are release 1.1's stub forms. The figures below come from run `r8` at the tree stage (`runs/r8.rst`). No layout of release 2.0 has been routed, extracted or signed off yet, so every release 2.0 figure is an estimate on placement parasitics.
 
