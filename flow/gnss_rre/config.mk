@@ -77,10 +77,15 @@ export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/check_placement.tcl
 # of sg13g2_buf_16 for every leaf drew 14.6 mW of internal power in release 1.1's 846 leaves
 # (17.3 uW each); leaves of sg13g2_buf_4 with buf_8 and buf_16 above them took the clock network's
 # estimate on release 1.1's placement from 42.3 to 26.6 mW at the same latency (runs/power_recovery.rst).
+# The 142 clock gates are sinks of the tree's macro level, whose clusters the builder makes of up to
+# 4 sinks over up to 1569 um by default; clusters of 8 within 200 um took the gated registers' tree
+# on r8's placement from 3.11 to 2.78 ns earliest and 4.33 to 3.96 ns latest at the slow corner, and
+# the 5 to 95% range from 0.81 to 0.52 ns (runs/r8.rst).
 # CTS_ARGS replaces the stage's other tree settings, so all of them stand here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 400 \
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BLOCK_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/cts.tcl
