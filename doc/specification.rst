@@ -453,6 +453,8 @@ Pins
 
 ``clk_sample`` and ``rst_sample_n`` sit on the north edge just west of the keep-out. APB, JTAG, ``test_mode`` and ``scan_en`` (91 pins) are spread over about 600 um of the north edge centred on the centre channel, a pitch near 6.5 um, and each chain's ``scan_in`` and ``scan_out`` sit at the top of its strip. The stream pins on the east edge have a pitch of about 10.7 um.
 
+Release 1.1's io placement put the pins from the placement. From release 2.0 every signal pin stands exactly where release 1.1 put it (``flow/gnss_rre/pins.tcl`` reads their layers and rectangles from ``flow/gnss_rre/floorplan_1_1.txt``), since the io placer moved 201 of the 312 pins once the gated netlist placed differently (run ``r8``), and the abstract must stay a drop-in for release 1.1's.
+
 Power
 =====
 
