@@ -1,5 +1,5 @@
 First gated pass, run r7: a record FIFO behind gates and full leaves at the restitch
-===================================================================================
+====================================================================================
 
 Run ``r7`` is the first run of the gated RTL, from an empty build folder: ``make final FLOW_CORES=8`` in a clean clone of e96ab54, which joins the clock gating of both RTL changes, the tree's ``sg13g2_buf_4`` leaves and the grid stage's supply stubs. It stopped at the tree stage and was not continued, because the tree stage showed that the record FIFO had been gated against the plan.
 
