@@ -57,6 +57,49 @@ Scan stitch
 
 ``scripts/check_scan.py --estimate hpwl`` on ``r8``'s tree stage reads a stitch share of 4.12% (scan-only nets 0.82%, added to functional nets 3.30%), against 2.99% on release 1.1's tree stage, whose routed layout read 2.68%. The chains in placement order cross the gates' branches 1,866 times, each with a lockup, so release 2.0 misses the 3% target unless the ordering changes.
 
+The restitch was then tried on copies of ``r8``'s tree-stage database in a standalone OpenROAD session (``scan::restitch`` as ``restitch.tcl`` calls it, ``detailed_placement``, then the estimate), which reproduces the 4.12%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ordering
+     - lockups
+     - scan-only
+     - added
+     - share
+   * - as in the flow, a lockup worth 20 um
+     - 1,862
+     - 0.79%
+     - 3.34%
+     - 4.14%
+   * - lockup worth 10 um
+     - 2,588
+     - 0.99%
+     - 3.18%
+     - 4.16%
+   * - lockup worth 40 um
+     - 1,240
+     - 0.63%
+     - 3.72%
+     - 4.34%
+   * - 30,000 exchange steps per strip instead of 6,000
+     - 1,818
+     - 0.78%
+     - 3.32%
+     - 4.10%
+   * - small branch fragments near a strip edge moved across it
+     - 1,771
+     - 0.77%
+     - 3.41%
+     - 4.18%
+   * - exchange of runs of up to 8 flops instead of 3
+     - 1,825
+     - 0.78%
+     - 3.25%
+     - 4.03%
+
+No ordering reaches 3%. The ordinary links are as long as in release 1.1 (78,000 against 82,000 um). The difference is the lockups: each adds about 8 um of latch output net, 9 to 11 um of net to its own tie cell and 4 um on its input, about 62,000 um in all against 20,000 um in release 1.1. The gated branches' flip-flops lie interleaved in the placement and a strip visits them in runs of about two, so keeping each branch together within its strip (about 474 lockups) costs more link wire than the lockups save. The signal wire is also 5% shorter than release 1.1's, which raises the same stitch wire's share. The fix lies outside the ordering: fewer tie cells (one tie for several lockups), a placement that keeps each gated branch's flip-flops together, or strips aligned to the scan ports, whose links to the chain ends cost 10,000 um (0.27%) since the ports now stand where release 1.1 put them. None of these has been run, and the flow keeps its ordering.
+
 Pins
 ----
 
