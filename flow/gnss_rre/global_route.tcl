@@ -66,6 +66,12 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
+# Metal5 is the only horizontal signal layer over the macro towers below TopMetal1, and in r8 the
+# gated subtrees' clock nets over tower A left 2 gcells one track over there. The stage's last
+# incremental route, after its power recovery step, stops on any overflow (GRT-0116), so Metal5
+# keeps less headroom.
+set_global_routing_layer_adjustment Metal5 0.10
+
 # Repair on a global route of its own, ahead of the stage's route, so that hold can be repaired
 # on other wire figures than setup (the stage's own repair is skipped, SKIP_INCREMENTAL_REPAIR).
 source $::env(GNSS_RRE_ROOT)/flow/lib/wire_rc.tcl
