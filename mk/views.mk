@@ -63,7 +63,7 @@ views-bist: $(VIEWS_DIR)/gnss_rre_bist.json
 
 # written from the database's own supply pins, read back into openroad against its ports, then held to
 # the notch, the pin plan and the stubs
-$(VIEWS_DIR)/gnss_rre.lef: $(VIEWS_ODB) flow/lib/views_lef.tcl scripts/check_abstract.py flow/gnss_rre/pins.tcl \
+$(VIEWS_DIR)/gnss_rre.lef: $(VIEWS_ODB) flow/lib/views_lef.tcl scripts/check_abstract.py flow/gnss_rre/floorplan_1_1.txt \
   signoff/gnss_rre.toml
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$(VIEWS_WORK)/gnss_rre.lef \
@@ -235,19 +235,19 @@ VIEWS_STUB_CHECK = $(PYTHON) scripts/check_abstract.py $(VIEWS_STUB_CASES)/$(1).
 views-abstract-taps-cases: $(VIEWS_FLOORPLAN)
 	mkdir -p $(VIEWS_WORK)/cases
 	$(call VIEWS_STUB_CHECK,stubs)
-	grep -q "^17 passed, 0 failed$$" $(VIEWS_WORK)/cases/taps_stubs.log
+	grep -q "^16 passed, 0 failed$$" $(VIEWS_WORK)/cases/taps_stubs.log
 	! $(call VIEWS_STUB_CHECK,release_1_0)
 	grep -q "^FAIL  VDD is five TopMetal2 stubs, three on the south edge and two on the north edge: (506.96, 38.94, 511.76, 43.74) not on the die edge;" \
 		$(VIEWS_WORK)/cases/taps_release_1_0.log
-	grep -q "^10 passed, 7 failed$$" $(VIEWS_WORK)/cases/taps_release_1_0.log
+	grep -q "^9 passed, 7 failed$$" $(VIEWS_WORK)/cases/taps_release_1_0.log
 	! $(call VIEWS_STUB_CHECK,closed_stub)
 	grep -q "^FAIL  VDD stubs clear of the abstract's other TopMetal2 shapes by 2.0 um: 1 too close: OBS (482.48, 0.0, 487.68, 28.94) by (487.68, 0.0, 492.48, 43.74)$$" \
 		$(VIEWS_WORK)/cases/taps_closed_stub.log
-	grep -q "^15 passed, 2 failed$$" $(VIEWS_WORK)/cases/taps_closed_stub.log
+	grep -q "^14 passed, 2 failed$$" $(VIEWS_WORK)/cases/taps_closed_stub.log
 	! $(call VIEWS_STUB_CHECK,stubs,--grid $(VIEWS_STUB_CASES)/release_1_0_grid.txt,_unopened)
 	grep -q "^FAIL  VDD stubs clear of other nets' TopMetal2 in the database by 2.0 um: 3 too close: VSS (0.0, 28.94, 3056.16, 33.74) by" \
 		$(VIEWS_WORK)/cases/taps_stubs_unopened.log
-	grep -q "^15 passed, 2 failed$$" $(VIEWS_WORK)/cases/taps_stubs_unopened.log
+	grep -q "^14 passed, 2 failed$$" $(VIEWS_WORK)/cases/taps_stubs_unopened.log
 
 # the other rules of the abstract check fail on each fault put into the same abstract
 VIEWS_ABSTRACT_CHECK = $(PYTHON) scripts/check_abstract.py tests/cases/abstract/$(1).lef --odb $(VIEWS_FLOORPLAN) \
@@ -266,10 +266,10 @@ views-abstract-cases: $(VIEWS_FLOORPLAN)
 	grep -q "^FAIL  13 signal pins on their planned edges: apb_paddr\[0\] not on the north edge$$" \
 		$(VIEWS_WORK)/cases/wrong_edge.log
 	for log in shape_in_notch pin_in_notch missing_overlap wrong_edge; do \
-		grep -q "^16 passed, 1 failed$$" $(VIEWS_WORK)/cases/$$log.log || exit 1; done
+		grep -q "^15 passed, 1 failed$$" $(VIEWS_WORK)/cases/$$log.log || exit 1; done
 	! $(call VIEWS_ABSTRACT_CHECK,missing_stub)
 	grep -q "^FAIL  VSS is five TopMetal2 stubs, three on the south edge and two on the north edge: 4 shapes; 3 on the south edge and 1 on the north edge$$" \
 		$(VIEWS_WORK)/cases/missing_stub.log
 	grep -q "^FAIL  VSS stubs hold one sign-off feed point each: sign-off feed point TopMetal2 (1830.08, 2035.02) in 0 stubs$$" \
 		$(VIEWS_WORK)/cases/missing_stub.log
-	grep -q "^15 passed, 2 failed$$" $(VIEWS_WORK)/cases/missing_stub.log
+	grep -q "^14 passed, 2 failed$$" $(VIEWS_WORK)/cases/missing_stub.log

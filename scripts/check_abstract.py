@@ -195,36 +195,27 @@ def read_pin(reader, pin, dbu):
 
 
 def pin_plan(path):
-    """Edge of every port pattern in the pin script: its io constraints and its placed pins."""
-    with open(path) as script:
-        text = script.read().replace("\\\n", " ")
-    scan_names = re.findall(r'lappend scan_pins "(\w+)\\\[\$chain\\\]"', text)
+    """Edge of every signal pin, from its rectangle in release 1.1's floorplan reference, where the pin script places it."""
+    die = None
     plan = []
-    for line in text.splitlines():
-        line = line.strip()
-        if line.startswith("set_io_pin_constraint"):
-            side = re.search(r"-region \[span (\w+) ", line)
-            names = re.search(r"-pin_names \[ports ([^\]]+)\]$", line)
-            if not side or not names or side.group(1) not in SIDES:
-                raise LefError(f"{path}: constraint not read: {line}")
-            plan += [(pattern, SIDES[side.group(1)]) for pattern in names.group(1).split()]
-        elif line.startswith("place_pin"):
-            name = re.search(r"-pin_name (\S+)", line)
-            location = re.search(r"-location \[list (\S+|\[[^\]]*\]) (\S+)\]", line)
-            if not name or not location:
-                raise LefError(f"{path}: pin placement not read: {line}")
-            x, y = location.groups()
-            side = {"$height": "north", "0": "south"}.get(y) or {"0": "west", "$width": "east"}.get(x)
-            if side is None:
-                raise LefError(f"{path}: pin placement on no edge: {line}")
-            if name.group(1) == "$pin":
-                if not scan_names:
-                    raise LefError(f"{path}: placement of $pin without the scan pin names")
-                plan += [(f"{scan}[*]", side) for scan in scan_names]
-            else:
-                plan.append((name.group(1), side))
+    with open(path) as reference:
+        for number, line in enumerate(reference, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "die":
+                die = [float(value) for value in words[1:5]]
+            elif words[0] == "pin":
+                if die is None or len(words) != 7:
+                    raise LefError(f"{path}:{number}: pin line not read: {line.strip()}")
+                x0, y0, x1, y1 = (float(value) for value in words[3:7])
+                sides = [side for side, on_edge in (("west", x0 == die[0]), ("east", x1 == die[2]),
+                                                     ("south", y0 == die[1]), ("north", y1 == die[3])) if on_edge]
+                if len(sides) != 1:
+                    raise LefError(f"{path}:{number}: pin {words[1]} on {len(sides)} edges")
+                plan.append((words[1], sides[0]))
     if not plan:
-        raise LefError(f"{path}: no pin constraint found")
+        raise LefError(f"{path}: no pin found")
     return plan
 
 
@@ -420,7 +411,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef", help="abstract of the block")
     parser.add_argument("--odb", required=True, help="database of the same floorplan: keep-out, straps, layers")
-    parser.add_argument("--pins", default="flow/gnss_rre/pins.tcl", help="pin script with the edge of every port")
+    parser.add_argument("--pins", default="flow/gnss_rre/floorplan_1_1.txt", help="floorplan reference with the rectangle of every signal pin")
     parser.add_argument("--sources", default="signoff/gnss_rre.toml", help="sign-off configuration with the IR feed points")
     parser.add_argument("--grid", help="the nets' TopMetal2 shapes from this file instead of the database, for a "
                         "database whose grid is not the abstract's")
@@ -495,15 +486,13 @@ def main():
     bare = [layer for layer in routing if layer not in obstructed]
     report.check(not bare, f"obstructions on every routing layer ({len(routing)})", ", ".join(bare))
 
-    # signal pins on their planned edges
+    # signal pins on the edges where release 1.1 has them
     edges = {"west": lambda r: r[0] == 0, "east": lambda r: r[2] == width,
              "south": lambda r: r[1] == 0, "north": lambda r: r[3] == height}
     signals = [pin for pin in macro.pins.values() if pin.use not in ("POWER", "GROUND")]
-    matched = set()
     misplaced = []
     for pin in signals:
         sides = {side for pattern, side in plan if glob(pattern).match(pin.name)}
-        matched |= {pattern for pattern, _ in plan if glob(pattern).match(pin.name)}
         rects = [rect for port in pin.ports for _, rect in port]
         if len(sides) != 1:
             misplaced.append(f"{pin.name} planned on {len(sides)} edges")
@@ -511,8 +500,7 @@ def main():
             misplaced.append(f"{pin.name} not on the {next(iter(sides))} edge")
     report.check(signals and not misplaced, f"{len(signals)} signal pins on their planned edges",
                  "; ".join(misplaced[:8]) + (f" and {len(misplaced) - 8} more" if len(misplaced) > 8 else ""))
-    unused = [pattern for pattern, _ in plan if pattern not in matched]
-    report.check(not unused, f"every group of the pin plan has a pin ({len(plan)} groups)", ", ".join(unused))
+    # that every pin of release 1.1 is present is held by scripts/compare_abstract.py, pin by pin
 
     tap_layer = tech.findLayer(TAP_LAYER)
     if args.grid:
