@@ -575,7 +575,7 @@ The macro's ``SIZE`` is the whole die (3056.16 x 2037.42 um) and still covers th
      - 611.23, 1833.70
      - 2008.94 to 2013.74
 
-The script reads the abstract back into OpenROAD and stops unless every port of the database is a pin with its direction and shapes, and every signal pin reaches the die edge. ``scripts/check_abstract.py --taps stubs`` then holds the abstract to the database. It stops unless the overlap rectangles cover exactly the die less the keep-out, no shape of any layer lies inside the keep-out, every routing layer has obstructions, every signal pin lies on its edge in the pin plan of ``flow/gnss_rre/pins.tcl``, and each rail has five TopMetal2 stubs (three on the south edge, two on the north edge) that touch their die edge and their own strap, keep the layer's spacing to every other shape of the abstract and to every other net's TopMetal2 in the database, and hold one of sign-off's IR feed points each. On the released hand-off all 17 checks pass. ``make views-abstract-taps-cases`` runs the check on a cut-down abstract of the released layout, which passes, and fails it on release 1.0's abstract (no ``VDD`` tap on the south edge reaches the edge, and no tap holds a feed point), on the cut-down abstract with an obstruction between two stubs, and on the cut-down abstract against release 1.0's unopened grid. ``make views-abstract-cases`` keeps release 1.0's check (``--taps squares``) and its cases.
+The script reads the abstract back into OpenROAD and stops unless every port of the database is a pin with its direction and shapes, and every signal pin reaches the die edge. ``scripts/check_abstract.py`` then holds the abstract to the database. It stops unless the overlap rectangles cover exactly the die less the keep-out, no shape of any layer lies inside the keep-out, every routing layer has obstructions, every signal pin lies on the edge where release 1.1's floorplan reference (``flow/gnss_rre/floorplan_1_1.txt``) has it, and each rail has five TopMetal2 stubs (three on the south edge, two on the north edge) that touch their die edge and their own strap, keep the layer's spacing to every other shape of the abstract and to every other net's TopMetal2 in the database, and hold one of sign-off's IR feed points each. On release 1.1's hand-off all 16 checks pass. ``make views-abstract-taps-cases`` runs the check on a cut-down abstract of release 1.1's layout, which passes, and fails it on release 1.0's abstract, on the cut-down abstract with an obstruction between two stubs, and on the cut-down abstract against release 1.0's unopened grid; ``make views-abstract-cases`` fails it on abstracts with a shape or a pin in the notch, a missing overlap rectangle, a pin on the wrong edge and a missing stub. ``make abstract-compare`` then holds the abstract to release 1.1's committed one pin by pin (every pin's name, direction, use, layers and rectangles, the stubs included, the size, the overlap outline and the empty notch; the obstructions are counted, not compared), and ``make abstract-compare-cases`` fails it on copies of release 1.1's abstract with a pin moved, a stub moved and a pin moved into the notch.
 
 Timing models
 -------------
