@@ -1,6 +1,13 @@
 source $::env(GNSS_RRE_ROOT)/flow/lib/geometry.tcl
 source $::env(GNSS_RRE_ROOT)/flow/lib/clock_tree.tcl
 
+# The chains come apart before the constraints are read on the tree. The port delays count from
+# the register nearest each clock's mean, and a lockup latch can be that register; the restitch
+# below deletes every lockup, and in r7 and r10 a delay left on a deleted latch's pin crashed the
+# timer once it seeded the input arrivals.
+source $::env(GNSS_RRE_ROOT)/flow/lib/scan.tcl
+scan::unstitch sg13g2_dllrq_1
+
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement

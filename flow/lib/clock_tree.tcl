@@ -736,6 +736,11 @@ proc clock_tree::port_leaves {master tolerance reach report} {
   foreach {interface direction patterns} [interfaces] {
     set subsets [dict create]
     set pins [port_registers $direction $patterns]
+    # the scan ports reach no register while the chains are apart for the restitch
+    if {![llength $pins]} {
+      puts $out [format "%-24s no register reached, the chains are apart" $interface]
+      continue
+    }
     set xs [lmap pin $pins {lindex [location $pin] 0}]
     set ys [lmap pin $pins {lindex [location $pin] 1}]
     set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]

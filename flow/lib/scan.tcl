@@ -637,6 +637,10 @@ proc scan::unstitch {lockup_master_name} {
     }
   }
   utl::info FLW 905 "Unstitched $unlinked scan inputs and removed $removed lockup latches."
+  if {![info exists ::scan::unstitched]} {
+    set ::scan::unstitched 0
+  }
+  incr ::scan::unstitched $removed
   return $removed
 }
 
@@ -644,7 +648,8 @@ proc scan::unstitch {lockup_master_name} {
 # move the flops after the stitch at global placement. Lockups go where the new order changes
 # clock or gate branch, clocked from leaf nets of the branch within the fanout limit.
 proc scan::restitch {chain_count lockup_master_name gate_master_name tie_master_name lockup_worth end_clock fanout json} {
-  set before [unstitch $lockup_master_name]
+  unstitch $lockup_master_name
+  set before $::scan::unstitched
   set records [flops]
   collect_leaves $records $fanout
   set orders [order $records [second_stages $records] $chain_count $lockup_worth $end_clock \
