@@ -46,7 +46,7 @@ The stage then stopped in the chain restitch:
 
    Error: cts.tcl, 90 scan: no leaf net of clk_sample/u_rotator.gen_band[2].gen_section[0].u_section_gate.u_cell has room for scan_lockup_10_149
 
-A gated branch of 12 to 16 flip-flops has its two leaves full at the fanout limit of 8, and the restitch clocks a lockup only from a leaf of the branch of the flip-flop before it. The restitch found 1,903 lockups, against 647 in release 1.1, because the chains in placement order cross the 146 branches. A first fix gave such a lockup a leaf of its own, a buffer on the full leaf that took the lockup and one flip-flop. The restitch then passed and the timer crashed (``Signal 11`` in ``sta::Search::seedInputDelayArrival``) when the constraints were read again. The fix that stands (b070735) clocks the lockup from the nearest leaf with room of the same clock and edge, and the chain definition gives that leaf's branch. In shift every gate is open, so the leaf differs from the branch by the tree's skew only, which sign-off's ``shift`` mode times for hold as for every other hop. On ``r7``'s netlist the tree stage with that fix crashed in the timer at the same place, and on ``r8``'s netlist, with the record FIFO on the free clock, it passed. The cause of the crash was not found.
+A gated branch of 12 to 16 flip-flops has its two leaves full at the fanout limit of 8, and the restitch clocks a lockup only from a leaf of the branch of the flip-flop before it. The restitch found 1,903 lockups, against 647 in release 1.1, because the chains in placement order cross the 146 branches. A first fix gave such a lockup a leaf of its own, a buffer on the full leaf that took the lockup and one flip-flop. The restitch then passed and the timer crashed (``Signal 11`` in ``sta::Search::seedInputDelayArrival``) when the constraints were read again. The fix that stands (b070735) clocks the lockup from the nearest leaf with room of the same clock and edge, and the chain definition gives that leaf's branch. In shift every gate is open, so the leaf differs from the branch by the tree's skew only, which sign-off's ``shift`` mode times for hold as for every other hop. On ``r7``'s netlist the tree stage with that fix crashed in the timer at the same place, and on ``r8``'s netlist it passed. Run ``r10`` crashed there again, which showed that the split leaf was not the cause. The port delays count from the register nearest each clock's mean (``at_mean_arrival`` of sign-off's ``sdc.tcl``), which takes lockup latches among the registers, and the constraints are read on the built tree before the restitch deletes every lockup. A delay whose reference pin was a deleted latch's crashed the timer once it seeded the input arrivals, and whether a lockup lay nearest the mean decided which run crashed. The chains now come apart before the constraints are read on the tree (b170994).
 
 What was not run
 ----------------
