@@ -82,7 +82,7 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 Release 2.0 is not signed off, and release 1.1 stays the signed-off release. Open for release 2.0:
 
 - No layout of release 2.0 has been routed, extracted or signed off. The power, timing, port skew and clock figures above are estimates at the tree stage of `r8`; `make signoff` in a clean checkout is the next run, and its time is to be given here (RV-18).
-- The tree's skew over the `clk_sample` registers reads 1.31 ns at the slow corner at `r8`'s tree stage, against 0.8 to 0.9 ns in release 1.1, because the 142 gates sit on the tree's macro level in clusters of up to 4 over up to 1569 um. Run `r9` clusters them by 8 within 200 um, which narrowed the registers' 5 to 95% range from 0.81 to 0.52 ns on `r8`'s placement; its outcome is in `runs/r8.rst`.
+- The tree's skew over the `clk_sample` registers read 1.31 ns at the slow corner at `r8`'s tree stage, against 0.8 to 0.9 ns in release 1.1, because the tree builder hung the 142 gates from its macro level in clusters of up to 4 over up to 1569 um. Clusters of 8 within 200 um (`r9`, kept from then on) read 1.11 ns; the gated subtrees still reach their registers up to 0.6 ns after the mean.
 - The routed layout's port skew before any ECO round, and whether the ECO round's re-tap of late port subtrees moves nothing (RV-19, DR-24), are not known until a routed run.
 - The chains cross the gates' branches 1,866 times, against 647 lockup latches in release 1.1. A lockup after a gated branch whose leaves are full takes the nearest leaf of the same clock with room, whose arrival differs from the branch's by the tree's skew; sign-off's `shift` mode times those hops for hold. The stitch wire share reads 4.12% on `r8`'s tree stage (release 1.1: 2.99% there, 2.68% routed), so release 2.0 is expected to miss the 3% target: the lockups' own wire is the cause, no ordering tried reached 3%, and fewer tie cells, a placement that keeps each gated branch together or strips aligned to the fixed scan ports are the fixes not yet run (`runs/r8.rst`, section Scan stitch).
 - One new mutant survives: bit 3 of the constant in `done_q == 4'b1110` of the encoder's block sequence enable, which matters only for a round whose last block is band 0 after a capture band-order error. The locked bench has no such case, so no test was added; the matching else branch (`rtl/bfp_encoder.sv:371`) is the one uncovered branch. The TAP's Capture-DR survivor of release 1.0 remains. The mutant figures depend on the proof time limit, as before (93.3% to 96.7% seen on release 1.1).
