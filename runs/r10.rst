@@ -1,0 +1,50 @@
+Third gated pass, run r10: fixed pins and the tree built for the gates
+======================================================================
+
+Run ``r10`` is the first run of release 2.0's flow as it stands, from an empty build folder: ``make final FLOW_CORES=8`` in a clean clone of 5a97fb2, which holds every signal pin where release 1.1 put it and clusters the clock gates by 8 within 200 um at the tree's macro level. Two fixes joined the clone before the stages that read them: Metal5's global-route headroom (9f6e3c3), before the route, and the chains taken apart before the constraints are read on the built tree (b170994), after the first tree stage had crashed in the timer as ``r7``'s had (*First gated pass, run r7*). The tree stage was then run again on the same placement.
+
+Placement
+---------
+
+Synthesis gives ``r8``'s 42,537 cells and 142 gates. The floorplan check on the placed database passes 35 of 35 with all 312 signal pins and the ten stubs as in release 1.1, and reports 53.44% utilization by the plan's count and 50.82% by sign-off's on the placed database (buffers included). Setup at placement with ideal clocks (``func``, slow corner) reads -0.419 ns (TNS -13.9 ns), against -2.489 ns in ``r8``, whose pins the io placer had moved, and -0.955 ns in release 1.1.
+
+Tree stage
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - ``r10``
+   * - ``clk_sample`` insertion delay over 7,998 registers, slow corner: mean, earliest to latest
+     - 2.8 to 3.0 ns (``r1``, ``r2``)
+     - 3.389 ns, 2.928 to 4.187 ns
+   * - ``clk_sample`` skew over the registers, slow and fast corner
+     - 0.8 to 0.9 ns at the slow corner
+     - 1.259 ns and 0.494 ns
+   * - ``apb_pclk`` and ``jtag_tck`` skew, slow corner
+     - 
+     - 0.570 ns and 0.148 ns
+   * - worst port register offset from its clock's port registers' mean, slow corner, functional interfaces
+     - 0.314 ns at sign-off after two ECO rounds
+     - 0.242 ns (``rpl_stream``, ``u_buffers.port_open_q[0]``)
+   * - the same for the scan ports
+     - 
+     - 0.785 ns (``scan_out``, ``u_tap_request_sync.q``), 0.524 ns (``scan_in`` on ``apb_pclk``)
+   * - hold buffers of the stage's repair; setup after it
+     - 
+     - 364; 0.00 ns on estimates
+   * - lockup latches after the restitch
+     - 647
+     - 1,883
+   * - stitch share, placement estimate (``check_scan.py --estimate hpwl``)
+     - 2.99% (2.68% routed)
+     - 4.24%
+
+The port leaf step put every functional port subtree within 0.03 ns of its target on the estimate, as in release 1.1. The scan ports stay on the tree builder's leaves, since their registers spread over the die, and in ``shift`` and ``capture`` the limit is 2% of the 40 ns period. The skew comes from the gated subtrees: the latest registers sit behind gates far from their cluster's root.
+
+Power at the tree stage
+-----------------------
+
+``make power-estimate`` on the tree-stage database reads 79.7 mW over the workload's window (sequential 21.6 mW, combinational and clock cells together 39.8 mW, macros 18.3 mW; 1,946 of 208,380 pins without simulated activity), against 111.2 mW by the same estimate on release 1.1's tree stage. The remaining ``sg13g2_buf_16`` cells (trunk, port subtrees and load cells) draw 18.5 mW, the ``sg13g2_buf_4`` leaves 5.1 mW and the gates 0.42 mW.

@@ -10,21 +10,22 @@ The picture is the routed design of release 1.1 (3056.16 x 2037.42 um, drawn by 
 
 Release 1.1 is the signed-off release (commit 483ce12, `doc/release.rst`, `runs/release_1_1.rst`). It stays buildable from its own commit: in a clean checkout of 483ce12 with an empty `build/`, `make signoff` builds release 1.0's layout through its timing ECO, the tap ECO and release 1.1's views, and runs both configurations and every own check, as that commit's README gives (207 minutes for the stages and ECO rounds and 85 minutes for the rest in its release run).
 
-Release 2.0 is under way on this branch and is not signed off. It gates the clocks of idle register groups and builds the clock tree for the gates, to bring the workload's power from 112.3 mW to at most 95.0 mW, as a drop-in for release 1.1's abstract (*gnss_rre specification*, section Clock gating). Its power was measured on release 1.1's layout before the RTL changed (`runs/power_recovery.rst`), the RTL gates 142 groups over 5,486 of the 8,424 flip-flops, the grid stage draws release 1.1's ten supply stubs, and the main flow's views and sign-off configuration are release 1.1's stub forms. The figures below come from run `r8` at the tree stage (`runs/r8.rst`). No layout of release 2.0 has been routed, extracted or signed off yet, so every release 2.0 figure is an estimate on placement parasitics.
+Release 2.0 is under way on this branch and is not signed off. It gates the clocks of idle register groups and builds the clock tree for the gates, to bring the workload's power from 112.3 mW to at most 95.0 mW, as a drop-in for release 1.1's abstract (*gnss_rre specification*, section Clock gating). Its power was measured on release 1.1's layout before the RTL changed (`runs/power_recovery.rst`), the RTL gates 142 groups over 5,486 of the 8,424 flip-flops, the grid stage draws release 1.1's ten supply stubs, and the main flow's views and sign-off configuration are release 1.1's stub forms. The figures below come from run `r10` at the tree stage (`runs/r10.rst`), the first run of the flow as it stands. No layout of release 2.0 has been extracted or signed off yet, so every release 2.0 figure is an estimate on placement parasitics.
 
-| target | specification | release 1.1 | release 2.0, run `r8` |
+| target | specification | release 1.1 | release 2.0, run `r10` |
 |---|---|---|---|
 | record and replay throughput | 1.0 sample per cycle | 1.0 | 1.0 (bench, RTL) |
 | replay start to first DAC sample | at most 18 cycles, identical every run | 11 in every replaying run | 11 (bench, RTL) |
 | bench runs | all pass | 16 of 16 items | 16 of 16 items, locked bench unchanged |
 | mutants | 85% of 30 and 70% of 20 in control logic | 96.7% and 100% | 93.3% (28 of 30) and 100% (20 of 20) |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 99.9% (873 of 874 branches) |
-| power over the workload's window | at most 95.0 mW (the project's goal) | 112.3 mW (sign-off) | 80.7 mW, estimated at the tree stage with the bench's activity; the same estimate read 111.2 mW on release 1.1's tree stage |
-| setup and hold, every mode and corner | met | +0.243 ns, +0.007 ns | repaired to 0 at the tree stage on estimates; not yet routed |
-| port skew | each port register within 0.5 ns of its clock's register mean | 0.314 ns | 0.33 ns at the tree stage (slow corner, `scan_out`), 0.21 ns over the functional interfaces |
-| clock insertion delay and skew, `clk_sample`, slow corner | (reported, RV-19) | 2.8 to 3.0 ns, 0.8 to 0.9 ns over the registers (`r1`, `r2`) | mean 3.69 ns, 2.95 to 4.26 ns, 1.31 ns over the registers, at the tree stage |
-| die, keep-out, macros, pins and stubs | release 1.1's | fixed at RTL freeze | equal to release 1.1's on the floorplan and placement (`make floorplan-check`, `scripts/compare_supply.py`) |
-| utilization (cells and macros over core less keep-out) | 52% at release 1.0's RTL freeze | 51.94% | reported only (DR-25): 42,537 cells of 852,158 um2 at synthesis |
+| power over the workload's window | at most 95.0 mW (the project's goal) | 112.3 mW (sign-off) | 79.7 mW, estimated at the tree stage with the bench's activity; the same estimate read 111.2 mW on release 1.1's tree stage |
+| setup and hold, every mode and corner | met | +0.243 ns, +0.007 ns | repaired to 0 at the tree stage on estimates (364 hold buffers); routing under way |
+| scan chains | 12, balanced to one flop, stitching under 3% of routed wire | 700 and 701 flops, 2.68% routed | 702 flops each, 1,883 lockups; 4.24% estimated at the tree stage, expected to miss |
+| port skew | each port register within 0.5 ns of its clock's register mean (2% of 40 ns for the scan ports) | 0.314 ns | 0.242 ns over the functional interfaces and 0.785 ns on `scan_out` at the tree stage (slow corner) |
+| clock insertion delay and skew, `clk_sample`, slow corner | (reported, RV-19) | 2.8 to 3.0 ns, 0.8 to 0.9 ns over the registers (`r1`, `r2`) | mean 3.39 ns, 2.93 to 4.19 ns, 1.26 ns over the registers, at the tree stage |
+| die, keep-out, macros, pins and stubs | release 1.1's | fixed at RTL freeze | equal to release 1.1's on the placed database (`make floorplan-check`, 35 of 35) |
+| utilization (cells and macros over core less keep-out) | 52% at release 1.0's RTL freeze | 51.94% | reported only (DR-25): 53.44% on the placed database with its buffers (sign-off's count 50.82%) |
 | cell count (no buffers or ties) | about 32,000 (estimate) | 46,733 at synthesis | 42,537 at synthesis, 4,196 fewer without the feedback muxes |
 
 `make signoff` now runs release 2.0's flow: the stages from the sources to GDS with the stubs drawn at the grid stage, the timing ECO, the views, the whole `signoff run signoff/gnss_rre.toml` beside the BIST power run, and every own check. It has not yet been run to its end on release 2.0.
