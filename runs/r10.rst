@@ -48,3 +48,8 @@ Power at the tree stage
 -----------------------
 
 ``make power-estimate`` on the tree-stage database reads 79.7 mW over the workload's window (sequential 21.6 mW, combinational and clock cells together 39.8 mW, macros 18.3 mW; 1,946 of 208,380 pins without simulated activity), against 111.2 mW by the same estimate on release 1.1's tree stage. The remaining ``sg13g2_buf_16`` cells (trunk, port subtrees and load cells) draw 18.5 mW, the ``sg13g2_buf_4`` leaves 5.1 mW and the gates 0.42 mW.
+
+Global route
+------------
+
+The stage's own repair on a global route of its own read setup -2.41 ns and hold -0.53 ns before it (release 1.1: -3.03 and -0.27 ns), inserted 131 hold buffers, and ended at setup +0.19 ns and hold -0.11 ns on its estimates (hold on the hold figures, which leave out wire delay that the routed layout may not have). It took 35 minutes. The stage's route then ended with no overflow on any layer (6,580,706 um), with Metal5 at 10% headroom, and its last incremental route passed.
