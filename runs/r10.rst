@@ -53,3 +53,12 @@ Global route
 ------------
 
 The stage's own repair on a global route of its own read setup -2.41 ns and hold -0.53 ns before it (release 1.1: -3.03 and -0.27 ns), inserted 131 hold buffers, and ended at setup +0.19 ns and hold -0.11 ns on its estimates (hold on the hold figures, which leave out wire delay that the routed layout may not have). It took 35 minutes. The stage's route then ended with no overflow on any layer (6,580,706 um), with Metal5 at 10% headroom, and its last incremental route passed.
+
+Detailed route and final stage
+------------------------------
+
+The detailed route took 35 minutes at 8 threads and ended with no violations and no antenna violation (5,222,333 um of wire, 466,521 vias). The final stage's checks passed, the supply pins among them, which hold each rail to its five stubs on the die edges. The routed layout, drawn by ``scripts/plot_layout.py`` (fill cells left out):
+
+.. image:: ../doc/figures/r10.png
+
+The timing ECO rounds (``make eco``) were started on this layout and had not ended when this record was written.
