@@ -61,4 +61,46 @@ The detailed route took 35 minutes at 8 threads and ended with no violations and
 
 .. image:: ../doc/figures/r10.png
 
-The timing ECO rounds (``make eco``) were started on this layout and had not ended when this record was written.
+Sign-off's reading before any ECO round
+---------------------------------------
+
+``signoff run signoff/gnss_rre.toml --only parasitics,slack,clocks,electrical,power,ir -j 6`` on the routed layout (``build/gnss_rre/final.odb``, before the timing ECO), with sign-off's own extraction at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (sign-off of its hand-off, after two ECO rounds)
+     - ``r10`` before any ECO round
+   * - power over the workload's window, typical corner
+     - 112.31 mW
+     - 81.92 mW (goal at most 95.0 mW)
+   * - clock network, sequential, combinational, macros
+     - 40.23, 34.86, 18.89, 18.34 mW
+     - 24.92, 21.68, 16.98, 18.34 mW
+   * - static IR drop, VDD and VSS, from the stub ends
+     - 0.688% and 0.692%
+     - 0.564% and 0.675% (8.10 mV)
+   * - setup, slow corner, ``func``, ``bist``, ``jtag``
+     - +0.243 ns
+     - -0.232 ns, 4 of 21,147 endpoints (``u_regfile.rec_enable`` to a decoder gate's enable)
+   * - setup, ``shift`` and ``capture``
+     - +0.830 ns
+     - +0.503 ns
+   * - hold, slow and fast corner
+     - +0.204 and +0.007 ns
+     - -0.211 ns (2 endpoints, the BIST data at a record macro's ``A_BIST_DIN``) and -0.076 ns (8 endpoints)
+   * - port skew
+     - 0.314 ns
+     - 0.501 ns (limit 0.5)
+   * - clock latency and skew (sign-off's figures)
+     - 
+     - 2.53 ns and 1.71 ns
+   * - clock-pin slew, typical corner
+     - within 150 ps
+     - 594 ps on ``scan_lockup_8_50/GATE_N``, 19 of 10,307 pins over 150 ps
+   * - electrical
+     - met
+     - 20 slew, 12 capacitance and 15 fanout misses at the slow corner
+
+The power goal is met before any ECO round, by 13.1 mW. The clock network draws 15.3 mW less than in release 1.1 and the flip-flops 13.2 mW less. The ECO rounds repair setup, hold, slew, capacitance and the clock fanout (release 1.1 read 51 slew misses before its first round), and they add cells, so the power of the signed-off layout is to be read again. Three misses point back at this pass's changes: the setup miss is a gate enable path, as the plan warned (a gate is clocked ahead of its registers); the 19 clock-pin slew misses are lockup latches clocked from the nearest leaf of another branch, whose wire can be long; and the fanout misses are the roots of the collars' gated read clocks (16 sinks on one buffer), which the tree builder made. The timing ECO rounds (``make eco``) were started on this layout and had not ended when this record was written.

@@ -218,12 +218,12 @@ Each row is one run of the flow on the full design at ``TAPS`` = 4, at the slow 
    * - ``r10``
      - 5a97fb2 with 9f6e3c3 and b170994, from empty
      - 3056.16 x 2037.42
-     - global route: 0 overflow, setup +0.19 and hold -0.11 on the stage's estimates after its repair; detailed route under way
-     - +0.19 at global route
-     - -
-     - -0.11 at global route
+     - final layout, sign-off's reading before any ECO round: 81.92 mW, IR 0.675%
+     - -0.232
+     - -0.379
+     - -0.211
      - 0
-     - -
+     - 0
      - -
      - *Third gated pass, run r10*
 

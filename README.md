@@ -10,7 +10,7 @@ The picture is the routed design of release 1.1 (3056.16 x 2037.42 um, drawn by 
 
 Release 1.1 is the signed-off release (commit 483ce12, `doc/release.rst`, `runs/release_1_1.rst`). It stays buildable from its own commit: in a clean checkout of 483ce12 with an empty `build/`, `make signoff` builds release 1.0's layout through its timing ECO, the tap ECO and release 1.1's views, and runs both configurations and every own check, as that commit's README gives (207 minutes for the stages and ECO rounds and 85 minutes for the rest in its release run).
 
-Release 2.0 is under way on this branch and is not signed off. It gates the clocks of idle register groups and builds the clock tree for the gates, to bring the workload's power from 112.3 mW to at most 95.0 mW, as a drop-in for release 1.1's abstract (*gnss_rre specification*, section Clock gating). Its power was measured on release 1.1's layout before the RTL changed (`runs/power_recovery.rst`), the RTL gates 142 groups over 5,486 of the 8,424 flip-flops, the grid stage draws release 1.1's ten supply stubs, and the main flow's views and sign-off configuration are release 1.1's stub forms. The figures below come from run `r10` at the tree stage (`runs/r10.rst`), the first run of the flow as it stands. No layout of release 2.0 has been extracted or signed off yet, so every release 2.0 figure is an estimate on placement parasitics.
+Release 2.0 is under way on this branch and is not signed off. It gates the clocks of idle register groups and builds the clock tree for the gates, to bring the workload's power from 112.3 mW to at most 95.0 mW, as a drop-in for release 1.1's abstract (*gnss_rre specification*, section Clock gating). Its power was measured on release 1.1's layout before the RTL changed (`runs/power_recovery.rst`), the RTL gates 142 groups over 5,486 of the 8,424 flip-flops, the grid stage draws release 1.1's ten supply stubs, and the main flow's views and sign-off configuration are release 1.1's stub forms. The figures below come from run `r10` (`runs/r10.rst`), the first run of the flow as it stands: sign-off's own checks of power, IR drop, slack, clocks and electrical rules on its routed layout before any ECO round, and the tree stage where sign-off gives no figure. The timing ECO rounds, the views and the whole sign-off run have not been run on it, so release 2.0 is not signed off.
 
 | target | specification | release 1.1 | release 2.0, run `r10` |
 |---|---|---|---|
@@ -19,11 +19,13 @@ Release 2.0 is under way on this branch and is not signed off. It gates the cloc
 | bench runs | all pass | 16 of 16 items | 16 of 16 items, locked bench unchanged |
 | mutants | 85% of 30 and 70% of 20 in control logic | 96.7% and 100% | 93.3% (28 of 30) and 100% (20 of 20) |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 99.9% (873 of 874 branches) |
-| power over the workload's window | at most 95.0 mW (the project's goal) | 112.3 mW (sign-off) | 79.7 mW, estimated at the tree stage with the bench's activity; the same estimate read 111.2 mW on release 1.1's tree stage |
-| setup and hold, every mode and corner | met | +0.243 ns, +0.007 ns | repaired to 0 at the tree stage on estimates (364 hold buffers); routing under way |
+| power over the workload's window | at most 95.0 mW (the project's goal) | 112.3 mW (sign-off) | 81.9 mW (sign-off's power check on the routed layout before any ECO round): clock network 24.9, flip-flops 21.7, combinational 17.0, macros 18.3 mW |
+| setup and hold, every mode and corner | met | +0.243 ns, +0.007 ns | before any ECO round: setup -0.232 ns (4 endpoints, a clock gate's enable), hold -0.211 ns slow and -0.076 ns fast (10 endpoints) |
 | scan chains | 12, balanced to one flop, stitching under 3% of routed wire | 700 and 701 flops, 2.68% routed | 702 flops each, 1,883 lockups; 4.24% estimated at the tree stage, expected to miss |
-| port skew | each port register within 0.5 ns of its clock's register mean (2% of 40 ns for the scan ports) | 0.314 ns | 0.242 ns over the functional interfaces and 0.785 ns on `scan_out` at the tree stage (slow corner) |
-| clock insertion delay and skew, `clk_sample`, slow corner | (reported, RV-19) | 2.8 to 3.0 ns, 0.8 to 0.9 ns over the registers (`r1`, `r2`) | mean 3.39 ns, 2.93 to 4.19 ns, 1.26 ns over the registers, at the tree stage |
+| port skew | each port register within 0.5 ns of its clock's register mean | 0.314 ns | 0.501 ns before any ECO round (0.242 ns over the functional interfaces at the tree stage) |
+| clock insertion delay and skew, `clk_sample`, slow corner | (reported, RV-19) | 2.8 to 3.0 ns, 0.8 to 0.9 ns over the registers (`r1`, `r2`) | mean 3.39 ns, 2.93 to 4.19 ns, 1.26 ns over the registers at the tree stage; sign-off reads 2.53 ns latency and 1.71 ns skew on the routed layout |
+| clock-pin slew, typical corner | at most 150 ps | met | 594 ps on a lockup latch, 19 of 10,307 pins over, before any ECO round |
+| static IR drop per rail, from the stub ends | 1.6% at the workload's power | 0.69% | 0.56% VDD, 0.67% VSS |
 | die, keep-out, macros, pins and stubs | release 1.1's | fixed at RTL freeze | equal to release 1.1's on the placed database (`make floorplan-check`, 35 of 35) |
 | utilization (cells and macros over core less keep-out) | 52% at release 1.0's RTL freeze | 51.94% | reported only (DR-25): 53.44% on the placed database with its buffers (sign-off's count 50.82%) |
 | cell count (no buffers or ties) | about 32,000 (estimate) | 46,733 at synthesis | 42,537 at synthesis, 4,196 fewer without the feedback muxes |
@@ -82,7 +84,8 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 
 Release 2.0 is not signed off, and release 1.1 stays the signed-off release. Open for release 2.0:
 
-- No layout of release 2.0 has been routed, extracted or signed off. The power, timing, port skew and clock figures above are estimates at the tree stage of `r8`; `make signoff` in a clean checkout is the next run, and its time is to be given here (RV-18).
+- Release 2.0 is not signed off. `r10`'s routed layout has been read by sign-off's power, IR, slack, clocks and electrical checks only, before any ECO round: setup, hold, port skew (0.501 ns), clock-pin slew and electrical rules miss there. The timing ECO rounds, which repair them, and `make signoff` in a clean checkout of one commit are the next runs; the time of that run is to be given here (RV-18).
+- Three misses of `r10` before the ECO rounds come from this release's changes: a clock gate's enable path misses setup by 0.232 ns, 19 lockup latches clocked from the nearest leaf of another branch see up to 594 ps of clock slew, and the roots of the collars' gated read clocks drive 16 sinks against the fanout limit of 8.
 - The tree's skew over the `clk_sample` registers read 1.31 ns at the slow corner at `r8`'s tree stage, against 0.8 to 0.9 ns in release 1.1, because the tree builder hung the 142 gates from its macro level in clusters of up to 4 over up to 1569 um. Clusters of 8 within 200 um (`r9`, kept from then on) read 1.11 ns; the gated subtrees still reach their registers up to 0.6 ns after the mean.
 - The routed layout's port skew before any ECO round, and whether the ECO round's re-tap of late port subtrees moves nothing (RV-19, DR-24), are not known until a routed run.
 - The chains cross the gates' branches 1,866 times, against 647 lockup latches in release 1.1. A lockup after a gated branch whose leaves are full takes the nearest leaf of the same clock with room, whose arrival differs from the branch's by the tree's skew; sign-off's `shift` mode times those hops for hold. The stitch wire share reads 4.12% on `r8`'s tree stage (release 1.1: 2.99% there, 2.68% routed), so release 2.0 is expected to miss the 3% target: the lockups' own wire is the cause, no ordering tried reached 3%, and fewer tie cells, a placement that keeps each gated branch together or strips aligned to the fixed scan ports are the fixes not yet run (`runs/r8.rst`, section Scan stitch).
