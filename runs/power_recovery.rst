@@ -371,3 +371,32 @@ Choice
 ------
 
 Every candidate of the plan that the estimate counts was gated, together with the collars' read registers, which load every cycle but only change after a read, and the encoder's output word and the buffer manager's write data, which the list above shows as the largest savings outside the candidates. The record FIFO stays on the free clock: ``rec_axis_tready`` selects its load in its own cycle, so its entries are port registers of the record stream, and in run ``r7`` the tree stage left all 260 of them behind their gates, where its port leaf step cannot move them (DR-24). The gated groups are listed in *gnss_rre specification*, section Clock gating.
+
+Power of the gated layout
+-------------------------
+
+Sign-off's power check on the routed layout of run ``r10``, before any ECO round (*Third gated pass, run r10*), against release 1.1's sign-off, both over the workload's window at the typical corner with extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.1 (mW)
+     - ``r10`` (mW)
+   * - clock network
+     - 40.23
+     - 24.92
+   * - sequential
+     - 34.86
+     - 21.68
+   * - combinational
+     - 18.89
+     - 16.98
+   * - macros
+     - 18.34
+     - 18.34
+   * - total
+     - 112.31
+     - 81.92
+
+The measured 30.4 mW of saving exceeds the estimate's 25.5 mW (86.82 mW with ``sg13g2_buf_4`` leaves), because the collars' read registers, the encoder's word and the buffer manager's write data were gated too. The estimate ahead of routing read 79.7 mW on ``r10``'s tree stage, 2.7% below sign-off. The ECO rounds still to come add repair cells, so the figure of the signed-off layout is to be read again.
