@@ -103,4 +103,4 @@ Sign-off's reading before any ECO round
      - met
      - 20 slew, 12 capacitance and 15 fanout misses at the slow corner
 
-The power goal is met before any ECO round, by 13.1 mW. The clock network draws 15.3 mW less than in release 1.1 and the flip-flops 13.2 mW less. The ECO rounds repair setup, hold, slew, capacitance and the clock fanout (release 1.1 read 51 slew misses before its first round), and they add cells, so the power of the signed-off layout is to be read again. Three misses point back at this pass's changes: the setup miss is a gate enable path, as the plan warned (a gate is clocked ahead of its registers); the 19 clock-pin slew misses are lockup latches clocked from the nearest leaf of another branch, whose wire can be long; and the fanout misses are the roots of the collars' gated read clocks (16 sinks on one buffer), which the tree builder made. The timing ECO rounds (``make eco``) were started on this layout and had not ended when this record was written.
+The BIST run on the same layout (``--only power,ir -D powerrun="test=bist"`` over its March C- window, as ``make bist-power-run`` runs it) draws 76.45 mW, 0.933 times the workload's 81.92 mW (at most 1.25), with 32.08 mW in the macros, and its static drop is 0.566% on VDD and 0.646% on VSS. The power goal is met before any ECO round, by 13.1 mW. The clock network draws 15.3 mW less than in release 1.1 and the flip-flops 13.2 mW less. The ECO rounds repair setup, hold, slew, capacitance and the clock fanout (release 1.1 read 51 slew misses before its first round), and they add cells, so the power of the signed-off layout is to be read again. Three misses point back at this pass's changes: the setup miss is a gate enable path, as the plan warned (a gate is clocked ahead of its registers); the 19 clock-pin slew misses are lockup latches clocked from the nearest leaf of another branch, whose wire can be long; and the fanout misses are the roots of the collars' gated read clocks (16 sinks on one buffer), which the tree builder made. The timing ECO rounds (``make eco``) were started on this layout and had not ended when this record was written.

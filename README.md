@@ -26,6 +26,7 @@ Release 2.0 is under way on this branch and is not signed off. It gates the cloc
 | clock insertion delay and skew, `clk_sample`, slow corner | (reported, RV-19) | 2.8 to 3.0 ns, 0.8 to 0.9 ns over the registers (`r1`, `r2`) | mean 3.39 ns, 2.93 to 4.19 ns, 1.26 ns over the registers at the tree stage; sign-off reads 2.53 ns latency and 1.71 ns skew on the routed layout |
 | clock-pin slew, typical corner | at most 150 ps | met | 594 ps on a lockup latch, 19 of 10,307 pins over, before any ECO round |
 | static IR drop per rail, from the stub ends | 1.6% at the workload's power | 0.69% | 0.56% VDD, 0.67% VSS |
+| BIST power | at most 1.25 times the workload's | 0.989, IR 0.69% | 0.933 (76.45 mW), IR 0.57% VDD and 0.65% VSS, before any ECO round |
 | die, keep-out, macros, pins and stubs | release 1.1's | fixed at RTL freeze | equal to release 1.1's on the placed database (`make floorplan-check`, 35 of 35) |
 | utilization (cells and macros over core less keep-out) | 52% at release 1.0's RTL freeze | 51.94% | reported only (DR-25): 53.44% on the placed database with its buffers (sign-off's count 50.82%) |
 | cell count (no buffers or ties) | about 32,000 (estimate) | 46,733 at synthesis | 42,537 at synthesis, 4,196 fewer without the feedback muxes |
