@@ -85,13 +85,17 @@ ECO_SETUP_MARGIN ?= 0.2
 # mean gets a new tap; sign-off's port skew allows 0.5 ns
 ECO_RETAP_LATE ?= 0.25
 
+# a clock pin whose slew at the slow corner exceeds this many ns gets a buffer beside it;
+# sign-off allows 0.15 ns at the typical corner
+ECO_CLOCK_SLEW ?= 0.16
+
 # The rounds are redone when the content of their inputs changes: the final layout, the flow's
 # scripts and constraints, sign-off's configuration of the extraction and its version, and the
 # settings; otherwise the hand-off takes the second round's layout again.
 ECO_KEY = $(FLOW_WORK)/eco_$(FLOW_VARIANT).key
 ECO_KEY_INPUTS = $(FLOW_RESULTS)/6_final.odb flow.mk design.json signoff/gnss_rre.toml signoff/gnss_rre.limits.toml \
   $(sort $(wildcard flow/*/* constraints/*))
-ECO_SETTINGS = $(FLOW_CORES) $(ECO_SETUP_MARGIN) $(ECO_RETAP_LATE) $(ECO_VARIANT)
+ECO_SETTINGS = $(FLOW_CORES) $(ECO_SETUP_MARGIN) $(ECO_RETAP_LATE) $(ECO_CLOCK_SLEW) $(ECO_VARIANT)
 
 eco: final
 	key=$$( { $(SIGNOFF) --version; echo $(ECO_SETTINGS); cat $(ECO_KEY_INPUTS); } | sha256sum | cut -d' ' -f1) \
@@ -115,7 +119,8 @@ eco-round:
 	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
 	cp $(ECO_START)/scan_chains.json $(ECO_START)/1_2_yosys.v $(ECO_RESULTS)/
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/gnss_rre/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_PARASITICS=$(ECO_PARASITICS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_RETAP_LATE=$(ECO_RETAP_LATE)
+	  ECO_PARASITICS=$(ECO_PARASITICS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_RETAP_LATE=$(ECO_RETAP_LATE) \
+	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
 	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) eco-handoff

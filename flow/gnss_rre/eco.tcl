@@ -400,6 +400,60 @@ proc overload_buffers {} {
 
 overload_buffers
 
+# Clock pins over the slew target on sign-off's extraction get a buffer beside them. On r10's
+# routed layout 19 register clock pins read over 150 ps at the typical corner, where sign-off
+# judges clock slew: lockup latches whose leaf lay 400 to 800 um away, since the restitch took
+# the nearest leaf with room, and the far ends of a few long leaves. The target is a slow-corner
+# slew, since the round loads the slow and fast extractions; on r10 the typical corner read 0.58
+# to 0.87 of the slow. The late pins of a net share one buffer at their middle, which then drives
+# only them; a macro pin's buffer stands in the row outside the macro.
+proc repair_clock_slew {target} {
+  set block [ord::get_db_block]
+  set late [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $target} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    dict lappend late [$net getName] [list $iterm $slew]
+  }
+  set count 0
+  dict for {name items} $late {
+    set xs {}
+    set ys {}
+    set pins {}
+    set worst 0.0
+    foreach item $items {
+      lassign $item iterm slew
+      lassign [buffer_site $iterm] x y
+      lappend xs $x
+      lappend ys $y
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set worst [expr {max($worst, $slew)}]
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_clock_slew -net_name eco_clock_slew_net
+    utl::info FLW 933 [format "ECO: %s, %d clock pins up to %.3f ns slew, now on a buffer at (%.1f, %.1f)." \
+      $name [llength $pins] $worst $x $y]
+    incr count
+  }
+  foreach net [$block getNets] {
+    if {[string match eco_clock_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  return $count
+}
+
+repair_clock_slew $::env(ECO_CLOCK_SLEW)
+
 # Every port that switches needs a buffer of its own. The scan ports come from the stitch after the
 # floorplan has buffered the others, so in r3 each scan_in met its flop's scan input and each scan_out
 # its gate directly (24 ports).
