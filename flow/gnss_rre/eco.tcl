@@ -405,9 +405,34 @@ overload_buffers
 # judges clock slew: lockup latches whose leaf lay 400 to 800 um away, since the restitch took
 # the nearest leaf with room, and the far ends of a few long leaves. The target is a slow-corner
 # slew, since the round loads the slow and fast extractions; on r10 the typical corner read 0.58
-# to 0.87 of the slow. The late pins of a net share one buffer at their middle, which then drives
-# only them; a macro pin's buffer stands in the row outside the macro.
-proc repair_clock_slew {target} {
+# to 0.87 of the slow. Late pins within reach of one another share a buffer at their middle, at
+# most 8 of them: in r11's first round one buffer for all the late pins of a net sat between
+# pins up to 800 um apart, and its own loads read up to 0.48 ns. A macro pin's buffer stands in
+# the row outside the macro.
+proc clock_slew_groups {items reach} {
+  set groups {}
+  foreach item [lsort -real -decreasing -index 1 $items] {
+    lassign $item iterm slew
+    lassign [buffer_site $iterm] x y
+    set home -1
+    for {set k 0} {$k < [llength $groups]} {incr k} {
+      lassign [lindex $groups $k] sx sy members
+      if {abs($x - $sx) + abs($y - $sy) <= $reach && [llength $members] < 8} {
+        set home $k
+        break
+      }
+    }
+    if {$home < 0} {
+      lappend groups [list $x $y [list [list $iterm $slew $x $y]]]
+    } else {
+      lassign [lindex $groups $home] sx sy members
+      lset groups $home [list $sx $sy [concat $members [list [list $iterm $slew $x $y]]]]
+    }
+  }
+  return [lmap group $groups {lindex $group 2}]
+}
+
+proc repair_clock_slew {target reach} {
   set block [ord::get_db_block]
   set late [dict create]
   foreach pin [all_registers -clock_pins] {
@@ -424,25 +449,20 @@ proc repair_clock_slew {target} {
   }
   set count 0
   dict for {name items} $late {
-    set xs {}
-    set ys {}
-    set pins {}
-    set worst 0.0
-    foreach item $items {
-      lassign $item iterm slew
-      lassign [buffer_site $iterm] x y
-      lappend xs $x
-      lappend ys $y
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      set worst [expr {max($worst, $slew)}]
+    foreach members [clock_slew_groups $items $reach] {
+      set pins [lmap member $members {
+        lassign $member iterm
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+      }]
+      set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 3}]] / [llength $members]}]
+      set worst [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
+        -buffer_name eco_clock_slew -net_name eco_clock_slew_net
+      utl::info FLW 933 [format "ECO: %s, %d clock pins up to %.3f ns slew, now on a buffer at (%.1f, %.1f)." \
+        $name [llength $pins] $worst $x $y]
+      incr count
     }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
-      -buffer_name eco_clock_slew -net_name eco_clock_slew_net
-    utl::info FLW 933 [format "ECO: %s, %d clock pins up to %.3f ns slew, now on a buffer at (%.1f, %.1f)." \
-      $name [llength $pins] $worst $x $y]
-    incr count
   }
   foreach net [$block getNets] {
     if {[string match eco_clock_* [$net getName]]} {
@@ -452,7 +472,7 @@ proc repair_clock_slew {target} {
   return $count
 }
 
-repair_clock_slew $::env(ECO_CLOCK_SLEW)
+repair_clock_slew $::env(ECO_CLOCK_SLEW) 60.0
 
 # Every port that switches needs a buffer of its own. The scan ports come from the stitch after the
 # floorplan has buffered the others, so in r3 each scan_in met its flop's scan input and each scan_out
