@@ -264,7 +264,7 @@ Release 1.1 was read as a chip team takes it, from its release run and its hand-
    * - RV-20
      - The current in the supply stubs is not stated. The largest stub carries 25.4 mA in the BIST run and 23.6 mA at the workload through 4.8 um of TopMetal2, and the integration notes give no current density against the kit's rule.
      - minor
-     - The integration notes give each stub's current per um of width against the kit's DC current density for TopMetal2, and say which figure of the kit was used and which was not read.
+     - The integration notes give each stub's current per um of width against the kit's DC current density for TopMetal2 (16 mA per um for 11 years at 105 C in the process specification, equal to the technology LEF's figure), and say that the specification gives no rule at 125 C.
      - *gnss_rre integration notes*, section Power taps, from release 1.1's tap currents
 
 Review of the power recovery

@@ -91,7 +91,7 @@ Release 2.0 is not signed off, and release 1.1 stays the signed-off release. Ope
 - The routed layout's port skew before any ECO round, and whether the ECO round's re-tap of late port subtrees moves nothing (RV-19, DR-24), are not known until a routed run.
 - The chains cross the gates' branches 1,866 times, against 647 lockup latches in release 1.1. A lockup after a gated branch whose leaves are full takes the nearest leaf of the same clock with room, whose arrival differs from the branch's by the tree's skew; sign-off's `shift` mode times those hops for hold. The stitch wire share reads 4.12% on `r8`'s tree stage (release 1.1: 2.99% there, 2.68% routed), so release 2.0 is expected to miss the 3% target: the lockups' own wire is the cause, no ordering tried reached 3%, and fewer tie cells, a placement that keeps each gated branch together or strips aligned to the fixed scan ports are the fixes not yet run (`runs/r8.rst`, section Scan stitch).
 - One new mutant survives: bit 3 of the constant in `done_q == 4'b1110` of the encoder's block sequence enable, which matters only for a round whose last block is band 0 after a capture band-order error. The locked bench has no such case, so no test was added; the matching else branch (`rtl/bfp_encoder.sv:371`) is the one uncovered branch. The TAP's Capture-DR survivor of release 1.0 remains. The mutant figures depend on the proof time limit, as before (93.3% to 96.7% seen on release 1.1).
-- The current density of the stubs is checked against the technology LEF's figure for TopMetal2 (16 mA per um) only; the process specification's rule at 125 C was not read (*gnss_rre integration notes*, section Power taps).
+- The stubs' current density (4.9 and 5.3 mA per um in release 1.1) meets the kit's TopMetal2 rule of 16 mA per um, which the process specification gives for 11 years at 105 C; it gives no rule at 125 C, so the stubs are not checked there (*gnss_rre integration notes*, section Power taps).
 - The views under `views/` and `runs/signoff.csv` are release 1.1's until release 2.0 is signed off, and `signoff/pending` lists both.
 
 Open from release 1.1, unchanged by release 2.0's work so far: hold repair at global route sweeps the failing endpoints once, the merged mode is kinder than `capture` on the scan inputs whose chain head sits on `apb_pclk`, the hand-off constraints come as one file per mode and corner, and the own checks of the final netlist read the flow's netlist, which has the same logic as the hand-off netlist without its antenna diodes.
