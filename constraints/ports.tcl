@@ -145,14 +145,34 @@ proc scan_data_pins {} {
   return [matched pins -of_objects $flops -filter "lib_pin_name == D"]
 }
 
+# the enables of the clock gates that a clock reaches, or of every gate; a gate samples its enable against its clock
+# as a register samples its data
+proc gate_enable_pins {{clock {}}} {
+  set pins {}
+  foreach cell [matched cells -filter "ref_name == sg13g2_slgcp_1" *] {
+    set clocks [lmap found [get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] clocks] {
+      get_full_name $found
+    }]
+    if {$clock eq {} || $clock in $clocks} {
+      lappend pins [get_pins -of_objects $cell -filter "lib_pin_name == GATE"]
+    }
+  }
+  return $pins
+}
+
 # register paths between the three clocks within one capture cycle
 proc capture_one_clock {} {
   set clocks [list clk_sample apb_pclk jtag_tck]
   foreach launch $clocks {
     foreach capture $clocks {
       if {$launch ne $capture} {
-        # the tester pulses one clock per capture cycle, so no edge of one clock takes data that another launched in the same cycle; ports keep their hold checks
+        # the tester pulses one clock per capture cycle, so no edge of one clock takes data, or a gate's enable, that
+        # another launched in the same cycle; ports keep their hold checks
         set_false_path -hold -from [all_registers -clock $launch] -to [all_registers -clock $capture -data_pins]
+        set enables [gate_enable_pins $capture]
+        if {[llength $enables]} {
+          set_false_path -hold -from [all_registers -clock $launch] -to $enables
+        }
       }
     }
   }
