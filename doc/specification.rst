@@ -61,7 +61,7 @@ The three clocks are mutually asynchronous in the functional modes. Hold uncerta
      - as ``shift``
      - ``test_mode`` 1, ``scan_en`` 0
 
-In ``shift`` and ``capture`` the tester drives one 25 MHz waveform onto the three clock ports. The clocks keep their names and are timed against each other, so chain hops and capture paths between domains are checked for hold. The BIST select is the output of one register, ``u_mbist.bist_select_q``, which the ``bist`` and ``func`` modes hold by case analysis.
+In ``shift`` and ``capture`` the tester drives one 25 MHz waveform onto the three clock ports. The clocks keep their names and are timed against each other, so chain hops between domains are checked for hold in ``shift``. In ``capture`` the tester pulses one clock per capture cycle, so hold is not checked from one clock's registers to another clock's registers or gate enables; the ports keep their hold checks. In ``shift`` ``scan_en`` holds every clock gate open, so a gate's enable has no hold check there. The BIST select is the output of one register, ``u_mbist.bist_select_q``, which the ``bist`` and ``func`` modes hold by case analysis.
 
 Crossings
 ---------
