@@ -92,7 +92,7 @@ Sign-off's reading before any ECO round
      - -0.211 ns (2 endpoints, the BIST data at a record macro's ``A_BIST_DIN``) and -0.076 ns (8 endpoints)
    * - port skew
      - 0.314 ns
-     - 0.501 ns (limit 0.5)
+     - 0.376 ns in the functional modes (limit 0.5 ns), 0.501 ns in ``shift`` and ``capture`` (limit 1.2 ns)
    * - clock latency and skew (sign-off's figures)
      - 
      - 2.53 ns and 1.71 ns

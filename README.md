@@ -10,28 +10,28 @@ The picture is the routed design of release 1.1 (3056.16 x 2037.42 um, drawn by 
 
 Release 1.1 is the signed-off release (commit 483ce12, `doc/release.rst`, `runs/release_1_1.rst`). It stays buildable from its own commit: in a clean checkout of 483ce12 with an empty `build/`, `make signoff` builds release 1.0's layout through its timing ECO, the tap ECO and release 1.1's views, and runs both configurations and every own check, as that commit's README gives (207 minutes for the stages and ECO rounds and 85 minutes for the rest in its release run).
 
-Release 2.0 is under way on this branch and is not signed off. It gates the clocks of idle register groups and builds the clock tree for the gates, to bring the workload's power from 112.3 mW to at most 95.0 mW, as a drop-in for release 1.1's abstract (*gnss_rre specification*, section Clock gating). Its power was measured on release 1.1's layout before the RTL changed (`runs/power_recovery.rst`), the RTL gates 142 groups over 5,486 of the 8,424 flip-flops, the grid stage draws release 1.1's ten supply stubs, and the main flow's views and sign-off configuration are release 1.1's stub forms. The figures below come from run `r10` (`runs/r10.rst`), the first run of the flow as it stands: sign-off's own checks of power, IR drop, slack, clocks and electrical rules on its routed layout before any ECO round, and the tree stage where sign-off gives no figure. The timing ECO rounds, the views and the whole sign-off run have not been run on it, so release 2.0 is not signed off.
+Release 2.0 is under way on this branch and is not signed off. It gates the clocks of idle register groups and builds the clock tree for the gates, to bring the workload's power from 112.3 mW to at most 95.0 mW, as a drop-in for release 1.1's abstract (*gnss_rre specification*, section Clock gating). Its power was measured on release 1.1's layout before the RTL changed (`runs/power_recovery.rst`), the RTL gates 142 groups over 5,486 of the 8,424 flip-flops, the grid stage draws release 1.1's ten supply stubs, and the main flow's views and sign-off configuration are release 1.1's stub forms. The figures below come from run `r11` (`runs/r11.rst`): `make signoff` from 7b6cb87 on the stages of run `r10` (`runs/r10.rst`, which gives the tree stage's figures), through both ECO rounds, the views, the whole sign-off run beside the BIST run and every own check, in 133 minutes. Sign-off read `SIGNOFF FAIL` there, on hold in `shift` and `capture` and on clock-pin slew, which ebf2fcd and 8bb4a33 address, and the scan check failed on the stitch share. It was not a release run: its stages came from another clone (RV-18).
 
-| target | specification | release 1.1 | release 2.0, run `r10` |
+| target | specification | release 1.1 | release 2.0, run `r11` |
 |---|---|---|---|
 | record and replay throughput | 1.0 sample per cycle | 1.0 | 1.0 (bench, RTL) |
 | replay start to first DAC sample | at most 18 cycles, identical every run | 11 in every replaying run | 11 (bench, RTL) |
 | bench runs | all pass | 16 of 16 items | 16 of 16 items, locked bench unchanged |
 | mutants | 85% of 30 and 70% of 20 in control logic | 96.7% and 100% | 93.3% (28 of 30) and 100% (20 of 20) |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 99.9% (873 of 874 branches) |
-| power over the workload's window | at most 95.0 mW (the project's goal) | 112.3 mW (sign-off) | 81.9 mW (sign-off's power check on the routed layout before any ECO round): clock network 24.9, flip-flops 21.7, combinational 17.0, macros 18.3 mW |
-| setup and hold, every mode and corner | met | +0.243 ns, +0.007 ns | before any ECO round: setup -0.232 ns (4 endpoints, a clock gate's enable), hold -0.211 ns slow and -0.076 ns fast (10 endpoints) |
-| scan chains | 12, balanced to one flop, stitching under 3% of routed wire | 700 and 701 flops, 2.68% routed | 702 flops each, 1,883 lockups; 4.24% estimated at the tree stage, expected to miss |
-| port skew | each port register within 0.5 ns of its clock's register mean | 0.314 ns | 0.501 ns before any ECO round (0.242 ns over the functional interfaces at the tree stage) |
-| clock insertion delay and skew, `clk_sample`, slow corner | (reported, RV-19) | 2.8 to 3.0 ns, 0.8 to 0.9 ns over the registers (`r1`, `r2`) | mean 3.39 ns, 2.93 to 4.19 ns, 1.26 ns over the registers at the tree stage; sign-off reads 2.53 ns latency and 1.71 ns skew on the routed layout |
-| clock-pin slew, typical corner | at most 150 ps | met | 594 ps on a lockup latch, 19 of 10,307 pins over, before any ECO round |
-| static IR drop per rail, from the stub ends | 1.6% at the workload's power | 0.69% | 0.56% VDD, 0.67% VSS |
-| BIST power | at most 1.25 times the workload's | 0.989, IR 0.69% | 0.933 (76.45 mW), IR 0.57% VDD and 0.65% VSS, before any ECO round |
-| die, keep-out, macros, pins and stubs | release 1.1's | fixed at RTL freeze | equal to release 1.1's on the placed database (`make floorplan-check`, 35 of 35) |
-| utilization (cells and macros over core less keep-out) | 52% at release 1.0's RTL freeze | 51.94% | reported only (DR-25): 53.44% on the placed database with its buffers (sign-off's count 50.82%) |
+| power over the workload's window | at most 95.0 mW (the project's goal) | 112.3 mW | 82.3 mW: clock network 25.3, flip-flops 21.7, combinational 17.0, macros 18.3 mW |
+| setup and hold, every mode and corner | met | +0.243 ns, +0.007 ns | setup +0.142 ns; hold +0.046 ns in `func`, `bist` and `jtag`, -0.071 ns in `shift` and `capture` on three gate enables, +0.063 ns with ebf2fcd's constraints on the same layout |
+| scan chains | 12, balanced to one flop, stitching under 3% of routed wire | 700 and 701 flops, 2.68% routed | 702 flops each, 1,883 lockups, 3.74% routed: misses |
+| port skew | each port register within 0.5 ns of its clock's register mean | 0.314 ns | 0.419 ns (`apb_pclk`, limit 0.6), 0.153 ns (`clk_sample`); 0.376 ns before any ECO round |
+| clock insertion delay and skew, `clk_sample`, slow corner | (reported, RV-19) | 2.8 to 3.0 ns, 0.8 to 0.9 ns over the registers (`r1`, `r2`) | tree stage (`r10`): mean 3.39 ns, 2.93 to 4.19 ns, 1.26 ns over the registers; sign-off: 2.55 ns latency and 1.71 ns skew |
+| clock-pin slew, typical corner | at most 150 ps | met | 153.3 ps on a lockup latch, 6 of 10,307 pins over |
+| static IR drop per rail, from the stub ends | 1.6% at the workload's power | 0.69% | 0.56% VDD, 0.68% VSS |
+| BIST power | at most 1.25 times the workload's | 0.989, IR 0.69% | 0.931 (76.6 mW), IR 0.57% VDD and 0.65% VSS |
+| die, keep-out, macros, pins and stubs | release 1.1's | fixed at RTL freeze | equal to release 1.1's (`make floorplan-check`, `make abstract-compare`) |
+| utilization (cells and macros over core less keep-out) | 52% at release 1.0's RTL freeze | 51.94% | reported only (DR-25): 53.95% by sign-off's count on the routed layout |
 | cell count (no buffers or ties) | about 32,000 (estimate) | 46,733 at synthesis | 42,537 at synthesis, 4,196 fewer without the feedback muxes |
 
-`make signoff` now runs release 2.0's flow: the stages from the sources to GDS with the stubs drawn at the grid stage, the timing ECO, the views, the whole `signoff run signoff/gnss_rre.toml` beside the BIST power run, and every own check. It has not yet been run to its end on release 2.0.
+`make signoff` runs release 2.0's flow: the stages from the sources to GDS with the stubs drawn at the grid stage, the timing ECO, the views, the whole `signoff run signoff/gnss_rre.toml` beside the BIST power run, and every own check. `r11` is the first run of it to its end on release 2.0, on stages built by `r10`.
 
 ## Layout of the repository
 
@@ -85,13 +85,12 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 
 Release 2.0 is not signed off, and release 1.1 stays the signed-off release. Open for release 2.0:
 
-- Release 2.0 is not signed off. `r10`'s routed layout has been read by sign-off's power, IR, slack, clocks and electrical checks only, before any ECO round: setup, hold, port skew (0.501 ns), clock-pin slew and electrical rules miss there. The timing ECO rounds, which repair them, and `make signoff` in a clean checkout of one commit are the next runs; the time of that run is to be given here (RV-18).
-- Three misses of `r10` before the ECO rounds come from this release's changes: a clock gate's enable path misses setup by 0.232 ns, 19 lockup latches clocked from the nearest leaf of another branch see up to 594 ps of clock slew, and the roots of the collars' gated read clocks drive 16 sinks against the fanout limit of 8.
-- The tree's skew over the `clk_sample` registers read 1.31 ns at the slow corner at `r8`'s tree stage, against 0.8 to 0.9 ns in release 1.1, because the tree builder hung the 142 gates from its macro level in clusters of up to 4 over up to 1569 um. Clusters of 8 within 200 um (`r9`, kept from then on) read 1.11 ns; the gated subtrees still reach their registers up to 0.6 ns after the mean.
-- The routed layout's port skew before any ECO round, and whether the ECO round's re-tap of late port subtrees moves nothing (RV-19, DR-24), are not known until a routed run.
-- The chains cross the gates' branches 1,866 times, against 647 lockup latches in release 1.1. A lockup after a gated branch whose leaves are full takes the nearest leaf of the same clock with room, whose arrival differs from the branch's by the tree's skew; sign-off's `shift` mode times those hops for hold. The stitch wire share reads 4.12% on `r8`'s tree stage (release 1.1: 2.99% there, 2.68% routed), so release 2.0 is expected to miss the 3% target: the lockups' own wire is the cause, no ordering tried reached 3%, and fewer tie cells, a placement that keeps each gated branch together or strips aligned to the fixed scan ports are the fixes not yet run (`runs/r8.rst`, section Scan stitch).
+- The stitch wire share misses the 3% target: 3.74% of routed signal wire in `r11` (release 1.1: 2.68%). The chains cross the gates' branches 1,883 times, against 647 lockup latches in release 1.1, because each gated branch's flip-flops lie interleaved with other branches' in the placement. The plain links are as long as in release 1.1; the lockups' input, output and tie nets are the difference. Orderings alone reach 3.73 to 3.82% on the tree-stage estimate (4.18% as the flow stands), so the fix has to come from the placement, which is being tried: each gated branch kept together. Until then release 2.0 cannot pass its own scan check (`runs/r11.rst`, section Own checks; `runs/r8.rst`, section Scan stitch).
+- `r11`'s sign-off failed on hold in `shift` and `capture` (-0.071 ns on three register-file gate enables driven from the APB bridge) and on clock-pin slew (153.3 ps, 6 pins). The constraints of ebf2fcd cut the gate enables' hold for the reasons that already cut it for registers, and read +0.063 ns on `r11`'s layout; the grouped clock-slew buffers of 8bb4a33 are in run `r11b`. Neither has been in a whole run yet.
+- The ECO round's re-tap moved one port subtree in `r11`: the DAC port registers, 0.373 ns after the clock's mean on the extraction, against the re-tap's 0.25 ns and sign-off's 0.5 ns. The tree stage's wire estimate for that subtree fell short (RV-19).
+- The tree's skew over the `clk_sample` registers reads 1.26 ns at the slow corner at `r10`'s tree stage, against 0.8 to 0.9 ns in release 1.1: the gated subtrees reach their registers up to 0.6 ns after the mean.
 - One new mutant survives: bit 3 of the constant in `done_q == 4'b1110` of the encoder's block sequence enable, which matters only for a round whose last block is band 0 after a capture band-order error. The locked bench has no such case, so no test was added; the matching else branch (`rtl/bfp_encoder.sv:371`) is the one uncovered branch. The TAP's Capture-DR survivor of release 1.0 remains. The mutant figures depend on the proof time limit, as before (93.3% to 96.7% seen on release 1.1).
-- The stubs' current density (4.9 and 5.3 mA per um in release 1.1) meets the kit's TopMetal2 rule of 16 mA per um, which the process specification gives for 11 years at 105 C; it gives no rule at 125 C, so the stubs are not checked there (*gnss_rre integration notes*, section Power taps).
-- The views under `views/` and `runs/signoff.csv` are release 1.1's until release 2.0 is signed off, and `signoff/pending` lists both.
+- The stubs' current density (3.44 mA per um at the workload and 3.49 in the BIST run in `r11`) meets the kit's TopMetal2 rule of 16 mA per um, which the process specification gives for 11 years at 105 C; it gives no rule at 125 C, so the stubs are not checked there (*gnss_rre integration notes*, section Power taps).
+- The views under `views/` and `runs/signoff.csv` are release 1.1's until release 2.0 is signed off, and `signoff/pending` lists both. The release needs a whole run of its own commit in a clean checkout (RV-18): about 2 hours for the stages (`r10`) and 2 hours 13 minutes for the rest (`r11`).
 
 Open from release 1.1, unchanged by release 2.0's work so far: hold repair at global route sweeps the failing endpoints once, the merged mode is kinder than `capture` on the scan inputs whose chain head sits on `apb_pclk`, the hand-off constraints come as one file per mode and corner, and the own checks of the final netlist read the flow's netlist, which has the same logic as the hand-off netlist without its antenna diodes.
