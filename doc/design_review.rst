@@ -255,12 +255,12 @@ Release 1.1 was read as a chip team takes it, from its release run and its hand-
      - The release run was not one run. The stages of release 1.1 were built by ``make eco`` in a clone of dae337c and then found up to date by content in the clean checkout of 483ce12, so the time the README gives is the sum of two runs in two checkouts.
      - minor
      - The release run of release 2.0 is one ``make signoff`` in a clean checkout of the release commit with an empty ``build/`` link, and the README gives its time.
-     - the release run of release 2.0, not run yet
+     - the release run of release 2.0, not run yet; ``r11`` (133 minutes on ``r10``'s stages) and ``r10`` (about 2 hours for the stages) give the parts
    * - RV-19
      - The clock tree is repaired after routing, not built. The port subtrees on the west edge reach the clock mean only through the ECO round's re-tap (the replay start register 0.58 ns late in ``r4``), because every tree net within 700 um of them comes 0.2 ns or more late. Hold ended at +0.007 ns, under the second round's own 0.05 ns margin, with 2.8 to 3.0 ns of insertion delay and 0.8 to 0.9 ns of skew over the registers on ``r1`` and ``r2``.
      - blocks sign-off
      - The tree is built at its stage for the gated design, with every port subtree balanced there, and the ECO round's re-tap stays as a guard that should move nothing. Insertion delay, skew over all registers and port skew per clock are reported at the tree stage, on the routed layout before any ECO round, and at sign-off.
-     - ``make clock-figures`` at the tree stage of ``r10`` (*Third gated pass, run r10*: 3.39 ns mean insertion, 1.26 ns skew, functional ports within 0.24 ns), and sign-off's reading of ``r10``'s routed layout before any ECO round; the whole run, not run yet
+     - ``make clock-figures`` at the tree stage of ``r10`` (*Third gated pass, run r10*: 3.39 ns mean insertion, 1.26 ns skew, functional ports within 0.24 ns), and sign-off's reading of ``r10``'s routed layout before any ECO round (port skew met in every mode, 0.376 ns in the functional ones), and the whole run ``r11`` on those stages (*First whole run of the gated layout, run r11*), whose re-tap still moved the DAC port subtree (0.373 ns late on the extraction against its 0.25 ns) and whose sign-off read 2.55 ns latency, 1.71 ns skew and 0.419 ns port skew
    * - RV-20
      - The current in the supply stubs is not stated. The largest stub carries 25.4 mA in the BIST run and 23.6 mA at the workload through 4.8 um of TopMetal2, and the integration notes give no current density against the kit's rule.
      - minor
@@ -285,12 +285,12 @@ The power recovery of release 2.0 (*gnss_rre specification*, section Clock gatin
      - With the stubs drawn at the grid stage but the main views step unchanged, the abstract writer places release 1.0's squares again (south ``VDD`` at 509.36 um on the inner strap behind ``VSS``), and ``signoff/gnss_rre.toml`` still feeds the IR run at those squares, while release 1.1's stubs stand at 490.08 and 480.08 um. The abstract is then neither reachable nor a drop-in, and the tap ECO's ``[frozen]`` configuration cannot sign off a regated netlist.
      - blocks integration
      - The grid stage draws release 1.1's ten stubs (``flow/gnss_rre/taps.tcl``), release 1.1's views step and stub abstract check become the main flow's, sign-off's feed points are the stub ends, and neither the tap ECO nor its configuration is run.
-     - ``scripts/compare_supply.py`` on the gated floorplan against release 1.1's layout (all 1,551 TopMetal2, 9,154 TopVia2 and 10 pin shapes equal), the floorplan check on ``r10``'s placed database (pins and stubs as in release 1.1), and ``make abstract-compare`` (pin by pin against release 1.1's abstract, failing on a copy with one pin moved) on the next full run's abstract, not run yet
+     - ``scripts/compare_supply.py`` on the gated floorplan against release 1.1's layout (all 1,551 TopMetal2, 9,154 TopVia2 and 10 pin shapes equal), the floorplan check on ``r10``'s placed database (pins and stubs as in release 1.1), and ``make abstract-compare`` (pin by pin against release 1.1's abstract, failing on a copy with one pin moved) on ``r11``'s abstract, 6 of 6
    * - DR-24
      - Port registers of the buffer manager (record output data, valid and last, the ``rec_axis_tready`` and replay skid registers) load at word rate and were candidates. Once gated, the tree stage's port leaf step skips them, and their spreads on the tree builder's leaves were 0.707, 0.866 and 0.522 ns at the slow corner in ``r2``, against the 0.5 ns port skew limit. The tree stage alone also left the replay start register 0.58 ns late in ``r4``.
      - blocks sign-off
      - Every port register keeps its feedback mux. The ECO round's re-tap of late port subtrees stays as a guard until a tree-stage run shows every port within the limit on extraction.
-     - the port leaf step of ``r7``, which left the record FIFO behind its gates and so moved it back to the free clock, the port spread of ``r10``'s tree stage, and port skew at sign-off of the next full run, not run yet
+     - the port leaf step of ``r7``, which left the record FIFO behind its gates and so moved it back to the free clock, the port spread of ``r10``'s tree stage, and port skew at sign-off of ``r11`` (0.153 ns on ``clk_sample``, 0.419 ns on ``apb_pclk``)
    * - DR-25
      - Removing about 2,600 feedback muxes takes 25,000 to 47,000 um2 of cells, and the gates add back about 31 um2 each, so the floorplan check's 52 +- 0.5 points (51.94% today) fails on release 2.0, while the outline is fixed for the drop-in.
      - blocks sign-off
