@@ -318,7 +318,7 @@ The currents are those of the workload's window (concurrent full-rate record and
 Current density
 ---------------
 
-The stubs are 4.8 um wide, so the largest tap current of release 1.1 is 4.9 mA per um of width at the workload's power (23.6 mA) and 5.3 mA per um in the BIST run (25.4 mA). The kit's technology LEF gives TopMetal2 an average DC current density of 16 mA per um (``DCCURRENTDENSITY AVERAGE 16``) and states no temperature. The kit's *SG13G2 Process Specification* (Rev. 1.2, section 2.15 Maximum Current Densities, and its note A.v) gives the same 16 mA per um (JMAXM7, average) as the density for under 0.01% failures in 11 years at 105 C, and 10 mA per via for TopVia2. It gives no figure at 125 C for this process; the 125 C figure in its note belongs to a radiation-hard variant of the process. Both stub figures meet the 105 C rule with a factor of three. They are typical-corner currents at 25 C. The stubs have not been checked at 125 C, since the specification has no rule there: a chip team that signs off electromigration at 125 C needs a derated rule from the foundry and its own currents. The specification ships as a PDF; its text was read with a short Python reader of the file's compressed streams, which is not part of the repository.
+The stubs are 4.8 um wide, so the largest tap current of release 1.1 is 4.9 mA per um of width at the workload's power (23.6 mA) and 5.3 mA per um in the BIST run (25.4 mA). The kit's technology LEF gives TopMetal2 an average DC current density of 16 mA per um (``DCCURRENTDENSITY AVERAGE 16``) and states no temperature. The kit's *SG13G2 Process Specification* (Rev. 1.2, section 2.15 Maximum Current Densities, and its note A.v) gives the same 16 mA per um (JMAXM7, average) as the density for under 0.01% failures in 11 years at 105 C, and 10 mA per via for TopVia2. It gives no figure at 125 C for this process; the 125 C figure in its note belongs to a radiation-hard variant of the process. Both stub figures meet the 105 C rule with a factor of three. Release 2.0's layout draws less: run ``r11``, which is not a release run, reads 16.53 mA on its largest stub at the workload and 16.75 mA in the BIST run, 3.44 and 3.49 mA per um. They are typical-corner currents at 25 C. The stubs have not been checked at 125 C, since the specification has no rule there: a chip team that signs off electromigration at 125 C needs a derated rule from the foundry and its own currents. The specification ships as a PDF; its text was read with a short Python reader of the file's compressed streams, which is not part of the repository.
 
 Release 1.0 drew each tap as a 4.8 um square on the rail's own strap nearest the edge, so half of them lay behind the other rail's strap, which a TopMetal2 line cannot cross. Where the chip's TopMetal2 lines meet the block's, lines wider than 5 um need 5 um of spacing where they run side by side for more than 50 um (the kit's TM2.bR). The stubs and the block's straps are 4.8 um wide.
 
