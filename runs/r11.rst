@@ -116,9 +116,36 @@ Every own check passed but the scan check:
 
 The largest tap current is 16.53 mA at the workload (VSS, north edge) and 16.75 mA in the BIST run, 3.44 and 3.49 mA per um of the 4.8 um stubs, against the process specification's 16 mA per um for TopMetal2.
 
+Run r11b: the ECO rounds again with grouped clock-slew buffers
+-------------------------------------------------------------
+
+Run ``r11b`` is ``make eco FLOW_CORES=4`` in a clean clone of 93fd0f9 on a copy of ``r10``'s build folder, then ``signoff run signoff/gnss_rre.toml --only parasitics,slack,clocks,electrical -j 4`` with the constraints of ed87d46, in 88 minutes. The thread count differs from ``r11``'s, so its route differs too.
+
+The first round gave 33 clock-slew buffers, each on late pins within 60 um of one another, 38 buffers on overloaded nets, 23 port buffers, 7 resized cells and 59 hold buffers, and re-tapped the same DAC port subtree as ``r11``. The second round gave no clock-slew buffer, 2 overload buffers, 2 resized cells and 5 hold buffers. Sign-off's four groups then passed: ``slack`` 105 of 105, ``clocks`` 55 of 55 and ``electrical`` 46 of 46.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``r11b``
+   * - setup, slow and fast corner, ``func``, ``bist``, ``jtag``
+     - +0.096 and +2.415 ns
+   * - setup, ``shift`` and ``capture``
+     - +0.275 and +1.717 ns
+   * - hold, slow and fast corner, every mode
+     - +0.063 and +0.055 ns
+   * - port skew, functional modes, slow corner
+     - ``clk_sample`` 0.154 ns, ``apb_pclk`` 0.238 ns, ``jtag_tck`` 0.041 ns
+   * - port skew, every mode
+     - 0.487 ns (``shift`` and ``capture``, limit 1.2 ns)
+   * - clock latency and skew
+     - 2.55 ns and 1.71 ns
+   * - clock-pin slew, typical corner
+     - 119.7 ps
+
 What ``r11`` leaves open
 ------------------------
 
 * The stitch share (3.74%). The ordering alone reaches 3.82% on the tree-stage estimate at best (4.18% before); the gated branches lie interleaved in the placement, so the chains keep crossing them (1,883 lockups). A placement that keeps each branch together is being tried.
-* The clock-pin slew step's grouping (8bb4a33) and the constraints' gate enables (ebf2fcd) are not yet in a whole run.
+* The clock-pin slew step's grouping (8bb4a33) and the constraints' gate enables (ebf2fcd) passed sign-off's slack, clocks and electrical groups in ``r11b``, but have not been in a whole run.
 * The views are ``r11``'s and are not committed: the release's views come from the run of the release's own code.
