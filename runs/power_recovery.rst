@@ -375,7 +375,7 @@ Every candidate of the plan that the estimate counts was gated, together with th
 Power of the gated layout
 -------------------------
 
-Sign-off's power check on the routed layout of run ``r10``, before any ECO round (*Third gated pass, run r10*), against release 1.1's sign-off, both over the workload's window at the typical corner with extracted parasitics:
+Sign-off's power check on the routed layout of run ``r10``, before any ECO round (*Third gated pass, run r10*), and after both ECO rounds in the whole run ``r11``, against release 1.1's sign-off, both over the workload's window at the typical corner with extracted parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -383,20 +383,26 @@ Sign-off's power check on the routed layout of run ``r10``, before any ECO round
    * - group
      - release 1.1 (mW)
      - ``r10`` (mW)
+     - ``r11`` (mW)
    * - clock network
      - 40.23
      - 24.92
+     - 25.26
    * - sequential
      - 34.86
+     - 21.68
      - 21.68
    * - combinational
      - 18.89
      - 16.98
+     - 16.99
    * - macros
+     - 18.34
      - 18.34
      - 18.34
    * - total
      - 112.31
      - 81.92
+     - 82.26
 
-The measured 30.4 mW of saving exceeds the estimate's 25.5 mW (86.82 mW with ``sg13g2_buf_4`` leaves), because the collars' read registers, the encoder's word and the buffer manager's write data were gated too. The estimate ahead of routing read 79.7 mW on ``r10``'s tree stage, 2.7% below sign-off. The ECO rounds still to come add repair cells, so the figure of the signed-off layout is to be read again.
+The measured 30.4 mW of saving exceeds the estimate's 25.5 mW (86.82 mW with ``sg13g2_buf_4`` leaves), because the collars' read registers, the encoder's word and the buffer manager's write data were gated too. The estimate ahead of routing read 79.7 mW on ``r10``'s tree stage, 2.7% below sign-off. The ECO rounds of run ``r11`` on the same stages (*First whole run of the gated layout, run r11*) added 0.34 mW, all of it in the clock network: the split clock roots and the clock-slew buffers. The BIST run of ``r11`` draws 76.63 mW, 0.931 times the workload's power.
