@@ -328,6 +328,354 @@ proc scan::place_lockup {latch flop net} {
   $latch setLocation [expr {round(min(max($origin, $low), $high))}] [[$flop getBBox] yMin]
 }
 
+# the tie of a lockup goes on top of the flop it feeds, or a flop beside it with a tied reset lends its own
+proc scan::place_beside {latch flop net neighbour tie_master name} {
+  place_lockup $latch $flop $net
+  set reset [nearby_tie [list $flop $neighbour] $tie_master]
+  if {$reset eq "NULL"} {
+    set tie [odb::dbInst_create [ord::get_db_block] $tie_master $name]
+    place_at $tie $flop
+    set reset [new_net [string map {scan_tiehi_ scan_tiehi_net_} $name]]
+    [$tie findITerm L_HI] connect $reset
+  }
+  return $reset
+}
+
+# Occupied spans of every placement row, from the placed cells, the macros' halos and the
+# blockages. A span names its cell where detailed placement may move that cell along the row.
+proc scan::collect_rows {} {
+  variable rows
+  variable rows_at
+  variable spans
+  variable row_base
+  variable row_height
+  set block [ord::get_db_block]
+  set rows {}
+  set rows_at [dict create]
+  set spans [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows_at [$box yMin] [llength $rows]
+    dict set spans [llength $rows] {}
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set row_base [tcl::mathfunc::min {*}[dict keys $rows_at]]
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set owner ""
+    if {[$inst getPlacementStatus] eq "PLACED" && [$box getDY] == $row_height} {
+      set owner $inst
+    }
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+      take [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+        [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}] ""
+    } else {
+      take [$box xMin] [$box yMin] [$box xMax] [$box yMax] $owner
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    take [$box xMin] [$box yMin] [$box xMax] [$box yMax] ""
+  }
+  dict for {index list} $spans {
+    dict set spans $index [lsort -integer -index 0 $list]
+  }
+}
+
+proc scan::take {x0 y0 x1 y1 owner} {
+  variable rows
+  variable rows_at
+  variable spans
+  variable row_base
+  variable row_height
+  set first [expr {max(0, ($y0 - $row_base) / $row_height)}]
+  set last [expr {($y1 - 1 - $row_base) / $row_height}]
+  for {set k $first} {$k <= $last} {incr k} {
+    set y [expr {$row_base + $k * $row_height}]
+    if {![dict exists $rows_at $y]} {
+      continue
+    }
+    foreach index [dict get $rows_at $y] {
+      lassign [lindex $rows $index] row_x0 row_y row_x1
+      if {$x0 < $row_x1 && $x1 > $row_x0} {
+        dict lappend spans $index [list $x0 $x1 $owner]
+      }
+    }
+  }
+}
+
+# free intervals of a row that overlap low to high
+proc scan::gaps {index low high} {
+  variable rows
+  variable spans
+  lassign [lindex $rows $index] row_x0 row_y row_x1
+  set free {}
+  set from $row_x0
+  foreach span [dict get $spans $index] {
+    lassign $span x0 x1
+    if {$x0 > $from && $x0 > $low && $from < $high} {
+      lappend free [list $from $x0]
+    }
+    set from [expr {max($from, $x1)}]
+    if {$from >= $high} {
+      break
+    }
+  }
+  if {$row_x1 > $from && $from < $high} {
+    lappend free [list $from $row_x1]
+  }
+  return $free
+}
+
+# The cells of a row that must move aside for a cell of width at x, those west of its middle to
+# the west and the others to the east, as the total shift and a list of cells and new x. Nothing
+# is returned where a fixed span or the row's end is in the way or a cell would move over limit.
+proc scan::push {index x width limit} {
+  variable rows
+  variable spans
+  lassign [lindex $rows $index] row_x0 row_y row_x1
+  if {$x < $row_x0 || $x + $width > $row_x1} {
+    return {}
+  }
+  set middle [expr {$x + $width / 2.0}]
+  set west {}
+  set east {}
+  foreach span [dict get $spans $index] {
+    lassign $span x0 x1
+    if {$x0 + $x1 < 2 * $middle} {
+      lappend west $span
+    } else {
+      lappend east $span
+    }
+  }
+  set total 0
+  set moves {}
+  set edge $x
+  foreach span [lreverse $west] {
+    lassign $span x0 x1 owner
+    if {$x1 <= $edge} {
+      break
+    }
+    set shift [expr {$x1 - $edge}]
+    if {$owner eq "" || $shift > $limit || $x0 - $shift < $row_x0} {
+      return {}
+    }
+    set edge [expr {$x0 - $shift}]
+    lappend moves $owner $edge
+    incr total $shift
+  }
+  set edge [expr {$x + $width}]
+  foreach span $east {
+    lassign $span x0 x1 owner
+    if {$x0 >= $edge} {
+      break
+    }
+    set shift [expr {$edge - $x0}]
+    if {$owner eq "" || $shift > $limit || $x1 + $shift > $row_x1} {
+      return {}
+    }
+    lappend moves $owner $edge
+    set edge [expr {$x1 + $shift}]
+    incr total $shift
+  }
+  return [list $total $moves]
+}
+
+# The cheapest site for a cell within rows of centre_y and x from low to high, counting the wire
+# of its pins and the shift of the cells it moves aside at shift_worth. Each pin is given by its
+# master offsets, the boxes its wire may end on and the x it would sit at best.
+proc scan::spot {centre_y rows_around low high width pins limit shift_worth} {
+  variable rows
+  variable rows_at
+  variable row_base
+  variable row_height
+  set best {}
+  set central [expr {int(($centre_y - $row_base) / $row_height)}]
+  for {set k [expr {$central - $rows_around}]} {$k <= $central + $rows_around} {incr k} {
+    set y [expr {$row_base + $k * $row_height}]
+    if {![dict exists $rows_at $y]} {
+      continue
+    }
+    foreach index [dict get $rows_at $y] {
+      lassign [lindex $rows $index] row_x0 row_y row_x1 orient site
+      set placed {}
+      set wishes {}
+      foreach pin $pins {
+        lassign $pin dx dy boxes wish
+        if {$orient in {MX R180}} {
+          set dy [expr {$row_height - $dy}]
+        }
+        lappend placed [list $dx [expr {$y + $dy}] $boxes]
+        lappend wishes [expr {$wish - $dx}]
+      }
+      set middle [expr {([lindex $wishes 0] + [lindex $wishes end]) / 2}]
+      set candidates [list {*}$wishes $middle]
+      foreach free [gaps $index $low $high] {
+        lassign $free x0 x1
+        if {$x1 - $x0 < $width} {
+          continue
+        }
+        foreach wish [list $x0 [expr {$x1 - $width}] {*}$wishes] {
+          lappend candidates [expr {min(max($wish, $x0), $x1 - $width)}]
+        }
+      }
+      foreach x $candidates {
+        set x [expr {$row_x0 + int(round(($x - $row_x0) / double($site))) * $site}]
+        set plan [push $index $x $width $limit]
+        if {![llength $plan]} {
+          continue
+        }
+        set cost [expr {$shift_worth * [lindex $plan 0]}]
+        foreach pin $placed {
+          lassign $pin dx pin_y boxes
+          set cost [expr {$cost + [box_distance $boxes [expr {$x + $dx}] $pin_y]}]
+        }
+        if {![llength $best] || $cost < [lindex $best 0]} {
+          set best [list $cost $index $x $y $orient [lindex $plan 1]]
+        }
+      }
+    }
+  }
+  return $best
+}
+
+proc scan::box_distance {boxes x y} {
+  set best -1
+  foreach box $boxes {
+    lassign $box x0 x1 y0 y1
+    set gap [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+    if {$best < 0 || $gap < $best} {
+      set best $gap
+    }
+  }
+  return $best
+}
+
+# Boxes of the spanning tree's edges over a net's pins: a new pin inside one joins the tree at no
+# cost, the way the Steiner estimate of the stitch share reads it.
+proc scan::tree_boxes {points} {
+  if {[llength $points] == 1} {
+    lassign [lindex $points 0] x y
+    return [list [list $x $x $y $y]]
+  }
+  set nearest [dict create]
+  lassign [lindex $points 0] x y
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points $i] xi yi
+    dict set nearest $i [list [expr {abs($xi - $x) + abs($yi - $y)}] 0]
+  }
+  set boxes {}
+  while {[dict size $nearest]} {
+    set node -1
+    dict for {i entry} $nearest {
+      if {$node < 0 || [lindex $entry 0] < $length} {
+        set node $i
+        set length [lindex $entry 0]
+      }
+    }
+    set parent [lindex [dict get $nearest $node] 1]
+    dict unset nearest $node
+    lassign [lindex $points $node] x y
+    lassign [lindex $points $parent] xp yp
+    lappend boxes [list [expr {min($x, $xp)}] [expr {max($x, $xp)}] [expr {min($y, $yp)}] [expr {max($y, $yp)}]]
+    dict for {i entry} $nearest {
+      lassign [lindex $points $i] xi yi
+      set gap [expr {abs($xi - $x) + abs($yi - $y)}]
+      if {$gap < [lindex $entry 0]} {
+        dict set nearest $i [list $gap $node]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc scan::pin_offset {master pin} {
+  set box [[$master findMTerm $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# moves the cells of a plan, then places the new cells side by side from x
+proc scan::occupy {index moves insts x y orient} {
+  variable spans
+  set moved [dict create {*}$moves]
+  set list {}
+  foreach span [dict get $spans $index] {
+    lassign $span x0 x1 owner
+    if {$owner ne "" && [dict exists $moved $owner]} {
+      set to [dict get $moved $owner]
+      $owner setLocation $to $y
+      set span [list $to [expr {$to + $x1 - $x0}] $owner]
+    }
+    lappend list $span
+  }
+  foreach inst $insts {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set width [[$inst getMaster] getWidth]
+    lappend list [list $x [expr {$x + $width}] $inst]
+    incr x $width
+  }
+  dict set spans $index [lsort -integer -index 0 $list]
+}
+
+# A lockup built at the tree stage goes with its tie abutting east of it, at the site nearest the
+# link in the row of the flop it feeds or one near it, and the cells there move aside by up to
+# 12 um, each um of shift counted as half a um of wire. Detailed placement then leaves the pair
+# where the link wants it. It sets every cell to its row's orientation, so the latch is never
+# mirrored. The wire is judged from the latch input to the tree of the net before it, plus the
+# output to the scan input.
+proc scan::place_in_gap {latch flop net neighbour tie_master name} {
+  variable row_height
+  set block [ord::get_db_block]
+  set tie [odb::dbInst_create $block $tie_master $name]
+  set reset [new_net [string map {scan_tiehi_ scan_tiehi_net_} $name]]
+  [$tie findITerm L_HI] connect $reset
+
+  lassign [centre [[$flop findITerm SCD] getBBox] 1] target_x target_y
+  set points {}
+  foreach iterm [$net getITerms] {
+    lappend points [centre [$iterm getBBox] 1]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend points [centre [$bterm getBBox] 1]
+  }
+  set boxes [tree_boxes $points]
+  set tap_x $target_x
+  set tap_gap -1
+  foreach box $boxes {
+    lassign $box x0 x1 y0 y1
+    set x [expr {min(max($target_x, $x0), $x1)}]
+    set gap [expr {abs($x - $target_x) + max($y0 - $target_y, 0, $target_y - $y1)}]
+    if {$tap_gap < 0 || $gap < $tap_gap} {
+      set tap_x $x
+      set tap_gap $gap
+    }
+  }
+
+  set master [$latch getMaster]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {10 * $row_height}]
+  set target [list [list $target_x $target_x $target_y $target_y]]
+  set best [spot $target_y 3 [expr {min($tap_x, $target_x) - $reach}] [expr {max($tap_x, $target_x) + $reach}] \
+    [expr {[$master getWidth] + [$tie_master getWidth]}] \
+    [list [list {*}[pin_offset $master D] $boxes $tap_x] [list {*}[pin_offset $master Q] $target $target_x]] \
+    [expr {12 * $dbu}] 0.5]
+  if {![llength $best]} {
+    place_lockup $latch $flop $net
+    place_at $tie $flop
+    return $reset
+  }
+  lassign $best cost index x y orient moves
+  occupy $index $moves [list $latch $tie] $x $y $orient
+  return $reset
+}
+
 proc scan::port_net {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -362,7 +710,7 @@ proc scan::find_master {name} {
 
 # flop records and port positions out to scan_order.py, and a line for each chain back: chain,
 # estimated wire, distance between cells, planned lockups and the flops' record indices
-proc scan::order {records partners chain_count lockup_worth end_clock exchange} {
+proc scan::order {records partners chain_count lockup_worth lockup_master end_clock exchange} {
   variable order_script
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -384,9 +732,10 @@ proc scan::order {records partners chain_count lockup_worth end_clock exchange} 
     }
   }
   close $out
+  set span [expr {([lindex [pin_offset $lockup_master Q] 0] - [lindex [pin_offset $lockup_master D] 0]) / double($dbu)}]
   set jobs [expr {[info exists ::env(NUM_CORES)] ? min(4, $::env(NUM_CORES)) : 4}]
   set orders [split [string trim [exec python3 $order_script $exchange --chains $chain_count \
-    --lockup-worth $lockup_worth --end-clock $end_clock --jobs $jobs]] "\n"]
+    --lockup-worth $lockup_worth --lockup-span $span --end-clock $end_clock --jobs $jobs]] "\n"]
   if {[llength $orders] != $chain_count || [llength [lsort -unique [concat {*}[lmap line $orders {lrange $line 4 end}]]]] != [llength $records]} {
     error "scan: the ordering did not return every flop in exactly one of $chain_count chains"
   }
@@ -485,7 +834,7 @@ proc scan::collect_leaves {records fanout} {
 # Each chain runs from its scan_in port through its flops to the test_mode gate on its scan_out
 # port, with a lockup latch wherever clock or gate branch changes. The latch goes to the flop it
 # feeds, so its input joins the output net of the flop before where that net passes nearest.
-proc scan::link {orders records lockup_master tie_master gate_master end_clock lockup_clock} {
+proc scan::link {orders records lockup_master tie_master gate_master end_clock lockup_clock lockup_place} {
   set block [ord::get_db_block]
   set scan_enable [port_net scan_en]
   set test_mode [port_net test_mode]
@@ -510,17 +859,10 @@ proc scan::link {orders records lockup_master tie_master gate_master end_clock l
         if {[lindex $previous 6]} {
           error "scan: a lockup would follow the synchronizer first stage [[lindex $previous 0] getName]"
         }
-        # the latch shares the tie of a flop beside it that has no reset, else it gets its own
         set name scan_lockup_${chain}_$lockups
         set latch [odb::dbInst_create $block $lockup_master $name]
-        place_lockup $latch $inst $previous_net
-        set reset [nearby_tie [list $inst [lindex $previous 0]] $tie_master]
-        if {$reset eq "NULL"} {
-          set tie [odb::dbInst_create $block $tie_master scan_tiehi_${chain}_$lockups]
-          place_at $tie $inst
-          set reset [new_net scan_tiehi_net_${chain}_$lockups]
-          [$tie findITerm L_HI] connect $reset
-        }
+        set reset [{*}$lockup_place $latch $inst $previous_net [lindex $previous 0] $tie_master \
+          scan_tiehi_${chain}_$lockups]
         [$latch findITerm RESET_B] connect $reset
         set ::scan::lockup_branch [lindex $previous 4]
         [$latch findITerm GATE_N] connect [{*}$lockup_clock $previous $latch]
@@ -590,10 +932,10 @@ proc scan::lockup_count {chains} {
 # of end_clock, the clock that the scan_out port delays are counted from.
 proc scan::stitch {chain_count lockup_master_name gate_master_name tie_master_name lockup_worth end_clock json} {
   set records [flops]
-  set orders [order $records [second_stages $records] $chain_count $lockup_worth $end_clock \
-    [file rootname $json]_flops.txt]
+  set orders [order $records [second_stages $records] $chain_count $lockup_worth [find_master $lockup_master_name] \
+    $end_clock [file rootname $json]_flops.txt]
   set chains [link $orders $records [find_master $lockup_master_name] [find_master $tie_master_name] \
-    [find_master $gate_master_name] $end_clock scan::own_clock]
+    [find_master $gate_master_name] $end_clock scan::own_clock scan::place_beside]
   write_chains $json $chains
   utl::info FLW 903 "Stitched [llength $records] flops into $chain_count chains with [lockup_count $chains] lockup latches."
 }
@@ -652,10 +994,11 @@ proc scan::restitch {chain_count lockup_master_name gate_master_name tie_master_
   set before $::scan::unstitched
   set records [flops]
   collect_leaves $records $fanout
-  set orders [order $records [second_stages $records] $chain_count $lockup_worth $end_clock \
-    [file rootname $json]_flops.txt]
+  collect_rows
+  set orders [order $records [second_stages $records] $chain_count $lockup_worth [find_master $lockup_master_name] \
+    $end_clock [file rootname $json]_flops.txt]
   set chains [link $orders $records [find_master $lockup_master_name] [find_master $tie_master_name] \
-    [find_master $gate_master_name] $end_clock scan::leaf_clock]
+    [find_master $gate_master_name] $end_clock scan::leaf_clock scan::place_in_gap]
   write_chains $json $chains
   utl::info FLW 906 "Restitched [llength $records] flops into $chain_count chains with [lockup_count $chains] lockup latches, $before before."
 }

@@ -95,12 +95,15 @@ def net_shape(points):
     return boxes, (hpwl(points) / tree if tree > 0 else 1.0)
 
 
-def link_cost(source, target, lockup_worth):
+def link_cost(source, target, lockup_worth, lockup_span=0.0):
     """Wire that the target's scan input adds to the source's output net, plus the lockup if one is needed.
 
     A scan input that lands on the tree of the net costs little, so the successor is best taken
-    near a load that the source already drives."""
+    near a load that the source already drives. A lockup bridges lockup_span from its input on
+    the west to its output on the east, so its input is sought that far west of the scan input."""
     x, y = target.scan_in
+    if source.key != target.key:
+        x -= lockup_span
     best = UNREACHABLE
     for x0, x1, y0, y1 in source.boxes:
         dx = x0 - x if x < x0 else (x - x1 if x > x1 else 0.0)
@@ -296,7 +299,7 @@ class Path:
 
 def order_strip(job):
     """Head flops, then a path from the scan_in port to the scan_out port, as flop indices."""
-    units, scan_in, scan_out, lockup_worth, end_clock, kicks, seed = job
+    units, scan_in, scan_out, lockup_worth, lockup_span, end_clock, kicks, seed = job
     heads = sorted((u for u in units if u.edge == "fall"), key=lambda u: -u.y)
     body = [u for u in units if u.edge != "fall"]
 
@@ -329,13 +332,13 @@ def order_strip(job):
     count = len(nodes)
     cost = [[UNREACHABLE] * count for _ in range(count)]
     for i in range(1, count - 1):
-        cost[0][i] = distance(scan_in, nodes[i].scan_in) if start is None else link_cost(start, nodes[i], lockup_worth)
+        cost[0][i] = distance(scan_in, nodes[i].scan_in) if start is None else link_cost(start, nodes[i], lockup_worth, lockup_span)
         if nodes[i] in ends:
             cost[i][count - 1] = distance(nodes[i].output, scan_out)
         row = cost[i]
         for j in range(1, count - 1):
             if j != i:
-                row[j] = link_cost(nodes[i], nodes[j], lockup_worth)
+                row[j] = link_cost(nodes[i], nodes[j], lockup_worth, lockup_span)
 
     path = Path(list(range(count)), cost, NEIGHBOURS)
     path.settle(range(count), True)
@@ -359,6 +362,8 @@ def main():
     parser.add_argument("flops", help="flop records written by scan::stitch")
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--lockup-worth", type=float, required=True, help="um of stitch wire a lockup latch is worth")
+    parser.add_argument("--lockup-span", type=float, default=0.0,
+                        help="um from a lockup latch's input east to its output")
     parser.add_argument("--end-clock", required=True, help="clock port of the flop that drives scan_out")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--kicks", type=int, default=6000, help="perturbations tried on each strip")
@@ -393,7 +398,7 @@ def main():
             else:
                 deferred.append(unit)
         pending[0:0] = deferred
-        jobs.append((strip, ports[("in", chain)], ports[("out", chain)], args.lockup_worth, args.end_clock,
+        jobs.append((strip, ports[("in", chain)], ports[("out", chain)], args.lockup_worth, args.lockup_span, args.end_clock,
                      args.kicks, args.seed + chain))
 
     with ProcessPoolExecutor(max_workers=args.jobs) as pool:
