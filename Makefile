@@ -14,7 +14,7 @@ test: ci
 ci: cases-check bench mutants coverage flow-ci early floorplan-check own-check-cases
 
 # the own checks fail on their bad inputs
-own-check-cases: scan-shift-cases scan-capture-cases checks-cases views-cases views-abstract-cases \
+own-check-cases: scan-shift-cases scan-order-cases scan-capture-cases checks-cases views-cases views-abstract-cases \
   views-abstract-taps-cases abstract-compare-cases tap-currents-cases sdc-check-cases power-groups-cases
 
 cases:

@@ -5,7 +5,7 @@ CHAINS ?= build/gnss_rre/scan_chains.json
 SCAN_CASES := tests/cases/scan
 SCAN_WORK := build/scanshift
 
-.PHONY: scan-shift scan-shift-cases
+.PHONY: scan-shift scan-shift-cases scan-order-cases
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) --chains $(CHAINS) --work $(SCAN_WORK)/final
@@ -69,3 +69,7 @@ scan-capture-cases:
 		if [ $$status -ne $$expected ]; then echo "$$name: exit $$status, expected $$expected"; exit 1; fi; \
 		echo "$$name: exit $$status as expected"; \
 	done
+
+# link costs and chain balance of the stitch's ordering step
+scan-order-cases:
+	$(PYTHON) tests/cases/scan_order/run.py build/scan_order_cases
