@@ -332,7 +332,8 @@ def order_strip(job):
     count = len(nodes)
     cost = [[UNREACHABLE] * count for _ in range(count)]
     for i in range(1, count - 1):
-        cost[0][i] = distance(scan_in, nodes[i].scan_in) if start is None else link_cost(start, nodes[i], lockup_worth, lockup_span)
+        cost[0][i] = (distance(scan_in, nodes[i].scan_in) if start is None
+                      else link_cost(start, nodes[i], lockup_worth, lockup_span))
         if nodes[i] in ends:
             cost[i][count - 1] = distance(nodes[i].output, scan_out)
         row = cost[i]
@@ -398,8 +399,8 @@ def main():
             else:
                 deferred.append(unit)
         pending[0:0] = deferred
-        jobs.append((strip, ports[("in", chain)], ports[("out", chain)], args.lockup_worth, args.lockup_span, args.end_clock,
-                     args.kicks, args.seed + chain))
+        jobs.append((strip, ports[("in", chain)], ports[("out", chain)], args.lockup_worth, args.lockup_span,
+                     args.end_clock, args.kicks, args.seed + chain))
 
     with ProcessPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(order_strip, jobs))
