@@ -69,6 +69,7 @@ export POST_PDN_TCL = $(BLOCK_DIR)/taps.tcl
 # placement
 export PLACE_DENSITY ?= 0.50
 export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/branch_rings.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/check_placement.tcl
 

@@ -1,6 +1,17 @@
 source $::env(GNSS_RRE_ROOT)/flow/lib/scan.tcl
 source $::env(GNSS_RRE_ROOT)/flow/lib/port_registers.tcl
 
+# the gated branches' rings from before global placement come apart ahead of the stitch
+set rings {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match scan_branch_* [$net getName]]} {
+    lappend rings $net
+  }
+}
+foreach net $rings {
+  odb::dbNet_destroy $net
+}
+
 # capture registers beside their pins, ahead of the stitch that orders by placement
 port_registers::place_beside_pins {cap_*}
 

@@ -89,7 +89,7 @@ Release 2.0 is not signed off, and release 1.1 stays the signed-off release. Ope
 - Three misses of `r10` before the ECO rounds come from this release's changes: a clock gate's enable path misses setup by 0.232 ns, 19 lockup latches clocked from the nearest leaf of another branch see up to 594 ps of clock slew, and the roots of the collars' gated read clocks drive 16 sinks against the fanout limit of 8.
 - The tree's skew over the `clk_sample` registers read 1.31 ns at the slow corner at `r8`'s tree stage, against 0.8 to 0.9 ns in release 1.1, because the tree builder hung the 142 gates from its macro level in clusters of up to 4 over up to 1569 um. Clusters of 8 within 200 um (`r9`, kept from then on) read 1.11 ns; the gated subtrees still reach their registers up to 0.6 ns after the mean.
 - The routed layout's port skew before any ECO round, and whether the ECO round's re-tap of late port subtrees moves nothing (RV-19, DR-24), are not known until a routed run.
-- The chains cross the gates' branches 1,866 times, against 647 lockup latches in release 1.1. A lockup after a gated branch whose leaves are full takes the nearest leaf of the same clock with room, whose arrival differs from the branch's by the tree's skew; sign-off's `shift` mode times those hops for hold. The stitch wire share reads 4.12% on `r8`'s tree stage (release 1.1: 2.99% there, 2.68% routed), so release 2.0 is expected to miss the 3% target: the lockups' own wire is the cause, no ordering tried reached 3%, and fewer tie cells, a placement that keeps each gated branch together or strips aligned to the fixed scan ports are the fixes not yet run (`runs/r8.rst`, section Scan stitch).
+- The chains cross the gates' branches 1,866 times, against 647 lockup latches in release 1.1. A lockup after a gated branch whose leaves are full takes the nearest leaf of the same clock with room, whose arrival differs from the branch's by the tree's skew; sign-off's `shift` mode times those hops for hold. The stitch wire share reads 4.12% on `r8`'s tree stage (release 1.1: 2.99% there, 2.68% routed), so release 2.0 is expected to miss the 3% target: the lockups' own wire is the cause, no ordering tried reached 3%, and fewer tie cells or strips aligned to the fixed scan ports are the fixes not yet run (`runs/r8.rst`, section Scan stitch). Global placement now holds each gated branch together through a ring of its scan pins, which took `r10`'s netlist at the tree stage from 1,883 to 1,268 lockups and from 4.24% to 3.58% (*Gated branches held together in global placement*). No full run has been made with it.
 - One new mutant survives: bit 3 of the constant in `done_q == 4'b1110` of the encoder's block sequence enable, which matters only for a round whose last block is band 0 after a capture band-order error. The locked bench has no such case, so no test was added; the matching else branch (`rtl/bfp_encoder.sv:371`) is the one uncovered branch. The TAP's Capture-DR survivor of release 1.0 remains. The mutant figures depend on the proof time limit, as before (93.3% to 96.7% seen on release 1.1).
 - The current density of the stubs is checked against the technology LEF's figure for TopMetal2 (16 mA per um) only; the process specification's rule at 125 C was not read (*gnss_rre integration notes*, section Power taps).
 - The views under `views/` and `runs/signoff.csv` are release 1.1's until release 2.0 is signed off, and `signoff/pending` lists both.
