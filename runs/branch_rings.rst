@@ -48,8 +48,17 @@ Each trial ran the flow's own stages from global placement (``make place FLOW_CO
      - 3,592,482
      - -3.119
      - -24.456
+   * - ring, and one RESET_B tie over the branch's flops without a reset
+     - 1,108
+     - 79,333
+     - 49%
+     - 3,627,916
+     - -0.606
+     - -18.232
 
 The placement misses come from a few ``u_resampler`` multiplier paths (``coef_q`` and ``tap_i_q`` into ``high_q_q`` and ``high_i_q``), whose registers are pulled towards their branches and away from the multiplier. Their worst paths carry nets of 0.15 to 0.25 pF with 1.5 to 2.3 ns of slew, and they meet after the repair that follows the tree. A swap of flip-flops between nearby sites after global placement was also tried on ``r10``'s global placement, trading 5 um of wire for each pair of neighbours of different branches that it separated. It moved 227 flip-flops and left 1,917 lockups, because the bit-sliced structure makes every such swap cost far more wire. It was not kept.
+
+The shared RESET_B tie, a third net over 3,890 of the 5,486 gated flip-flops, with each flip-flop given its own tie back before the stitch, took the lockups further down and placed with better timing than the ring alone. Its tree stage stopped in the restitch, though, with ``scan: no leaf net of apb_pclk has room for scan_lockup_9_103``: the new order needed more lockups after ``apb_pclk`` flip-flops than that tree's leaves had room for under the fanout limit of 8 (104 sinks at the tree, 112 after it). The restitch has no fallback when every leaf of a clock is full, so the change was not kept. The same stop can come with any placement whose order needs more lockups after one clock than its leaves can take, and it is open.
 
 Tree stage
 ----------
