@@ -15,7 +15,8 @@ ci: cases-check bench mutants coverage flow-ci early floorplan-check own-check-c
 
 # the own checks fail on their bad inputs
 own-check-cases: scan-shift-cases scan-capture-cases checks-cases views-cases views-abstract-cases \
-  views-abstract-taps-cases abstract-compare-cases tap-currents-cases sdc-check-cases power-groups-cases
+  views-abstract-taps-cases abstract-compare-cases tap-currents-cases sdc-check-cases power-groups-cases \
+  flow-inputs-cases
 
 cases:
 	$(PYTHON) model/gen_cases.py --taps $(TAPS)

@@ -17,7 +17,7 @@ ORFS_MAKE = python3 $(CURDIR)/scripts/flow_inputs.py $(FLOW_WORK)/inputs.json &&
   NUM_CORES=$(FLOW_CORES) TAPS=$(TAPS) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
 ORFS = $(ORFS_MAKE) FLOW_VARIANT=$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place place-timing cts route final flow-ci flow-clean eco eco-round eco-handoff
+.PHONY: synth floorplan place place-timing cts route final flow-ci flow-clean flow-inputs-cases eco eco-round eco-handoff
 
 synth:
 	$(ORFS) synth
@@ -61,6 +61,10 @@ final: route
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_HANDOFF)/final.gds
 	cp $(FLOW_RESULTS)/6_final.v $(FLOW_HANDOFF)/final.v
 	cp $(FLOW_RESULTS)/scan_chains.json $(FLOW_HANDOFF)/scan_chains.json
+
+# the stage key removes built stages whose hook scripts or configuration changed
+flow-inputs-cases:
+	python3 tests/cases/flow_inputs/run.py build/checks-cases/flow_inputs
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/*/ihp-sg13g2/gnss_rre/$(FLOW_VARIANT)
