@@ -79,7 +79,7 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 | `make eco` | two ECO rounds on the routed layout, each on sign-off's extraction of the layout before it: clock fanout, port subtree taps and delays, port buffers, slew, setup and hold repair and an incremental route, in the variants `FLOW_VARIANT_eco` and `FLOW_VARIANT_eco2`; the second round's layout becomes the hand-off. The rounds are redone only when their inputs' content changes; `make eco-round` runs one round on existing parasitics (`ECO_PARASITICS`) |
 | `make views` | the hand-off set of the routed layout under `build/gnss_rre/views/`, from an extraction of its own: abstract with the supply stubs and its stub check, a timing model per corner, plain SDC per mode and corner, netlist with its antenna diodes, GDS and SPEF with a fixed date, chain and BIST definitions; `make views-notes` writes the integration notes' model check table, `make views-commit` copies the small views into `views/`, and `make views-release` writes the release notes' file table with SHA-256 |
 
-`build/` may be a link to a cache folder. Every stage rebuilds from the committed files, and a stage is redone when the content of its inputs changes, not their dates. The flow's make rules do not name the hook scripts that the stages source, so `scripts/flow_inputs.py` also keeps one key over every file that a stage reads and removes the built stages when it changes (`make flow-inputs-cases`); the ECO rounds keep a key of their own. Until d2a3b1f a changed hook script alone left the built stages in place.
+`build/` may be a link to a cache folder. Every stage rebuilds from the committed files, and a stage is redone when the content of its inputs changes, not their dates. The flow's make rules do not name the hook scripts that the stages source, so `scripts/flow_inputs.py` also keeps one key over every file that a stage reads and removes the built stages when it changes (`make flow-inputs-cases`); the ECO rounds keep a key of their own. Before 1465cb6 a changed hook script alone left the built stages in place.
 
 ## Open items
 
