@@ -109,3 +109,30 @@ The ring's placement was taken through the tree stage (``make cts FLOW_CORES=4``
      - -3.96
 
 The repair after the tree clears the placement misses. The stitch share still misses 3%. About 600 to 700 lockups would be needed with links of today's length, and the ring leaves 1,268. A stronger pull than two scan pins per flip-flop can give is not available inside global placement, and the decoder's bit slices pull the other way. Routing, the ECO rounds and sign-off were not run on this placement. The ``scan_en`` path into the gates is repaired only after the tree, and its 0.96 ns loss there has not been followed to the routed layout.
+
+With the lockups placed at the tree stage
+-----------------------------------------
+
+The tree stage was run once more on the ring's placed database (``3_place.odb`` of the ring trial above), with the lockup placement of 4cf346c, which puts each lockup at the best site for its link with an abutting tie of its own and prices a crossing from the latch's input: ``do-4_1_cts do-4_cts`` at 8 threads in a worktree of c3a09e1 (branch ``combo``, merged into main as c3a09e1), 22 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``r10``
+     - ring
+     - ring and placed lockups
+   * - lockups after the restitch
+     - 1,883
+     - 1,268
+     - 1,196
+   * - stitch share at the tree stage, ``check_scan.py --estimate hpwl``
+     - 4.24%
+     - 3.58%
+     - 3.30% (scan-only 0.72%, added 2.58%)
+   * - setup at the stage's end, flow constraints
+     - 0.00
+     - 0.00
+     - 0.00
+
+The routed share has come out 0.90 times the tree-stage estimate in release 1.1 (2.99% to 2.68%) and in ``r10`` (4.24% to 3.83%), which would put this placement at about 2.97%, with no margin to the 3% target. Run ``r12`` is ``make signoff`` from an empty build folder on c3a09e1, to read the routed figure.
