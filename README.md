@@ -85,7 +85,7 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 
 Release 2.0 is not signed off, and release 1.1 stays the signed-off release. Open for release 2.0:
 
-- The stitch wire share misses the 3% target: 3.74% of routed signal wire in `r11` (release 1.1: 2.68%). The chains cross the gates' branches 1,883 times, against 647 lockup latches in release 1.1, because each gated branch's flip-flops lie interleaved with other branches' in the placement. The plain links are as long as in release 1.1; the lockups' input, output and tie nets are the difference. Orderings alone reach 3.73 to 3.82% on the tree-stage estimate, against 4.18% with `r11`'s flow. Since c3a09e1 global placement holds each gated branch together through a ring of its scan pins, and the tree stage places each lockup at its link with a tie of its own: on `r10`'s netlist the tree stage then has 1,196 lockups and a share of 3.30% by the estimate (`runs/branch_rings.rst`), which at the 0.90 ratio of the routed figure seen so far would route at about 2.97%, with no margin. Run `r12`, `make signoff` from an empty build folder on c3a09e1, was started to read it and had not reached routing when this was written; until a routed share under 3% is read, release 2.0 cannot pass its own scan check (`runs/r11.rst`, section Own checks; `runs/r8.rst`, section Scan stitch).
+- The stitch wire share misses the 3% target: 3.74% of routed signal wire in `r11` (release 1.1: 2.68%). The chains cross the gates' branches 1,883 times, against 647 lockup latches in release 1.1, because each gated branch's flip-flops lie interleaved with other branches' in the placement. The plain links are as long as in release 1.1; the lockups' input, output and tie nets are the difference. Orderings alone reach 3.73 to 3.82% on the tree-stage estimate, against 4.18% with `r11`'s flow. Since c3a09e1 global placement holds each gated branch together through a ring of its scan pins, and the tree stage places each lockup at its link with a tie of its own: on `r10`'s netlist the tree stage then has 1,196 lockups and a share of 3.30% by the estimate (`runs/branch_rings.rst`), which at the 0.90 ratio of the routed figure seen so far would route at about 2.97%, with no margin. Run `r12`, `make signoff` from an empty build folder on c3a09e1, reads 1,206 lockups and 3.31% at its tree stage (`runs/r12.rst`) and had not reached the routed layout when this was written; until a routed share under 3% is read, release 2.0 cannot pass its own scan check (`runs/r11.rst`, section Own checks; `runs/r8.rst`, section Scan stitch).
 - `r11`'s sign-off failed on hold in `shift` and `capture` (-0.071 ns on three register-file gate enables driven from the APB bridge) and on clock-pin slew (153.3 ps, 6 pins). The constraints of ebf2fcd cut the gate enables' hold for the reasons that already cut it for registers, and read +0.063 ns on `r11`'s layout. With them and the grouped clock-slew buffers of 8bb4a33, run `r11b` (the ECO rounds again on `r10`'s stages, at 4 threads) passed sign-off's slack, clocks and electrical groups: setup +0.096 ns, hold +0.055 ns, clock-pin slew 119.7 ps. Neither change has been in a whole run yet.
 - The ECO round's re-tap moved one port subtree in `r11`: the DAC port registers, 0.373 ns after the clock's mean on the extraction, against the re-tap's 0.25 ns and sign-off's 0.5 ns. The tree stage's wire estimate for that subtree fell short (RV-19).
 - The tree's skew over the `clk_sample` registers reads 1.26 ns at the slow corner at `r10`'s tree stage, against 0.8 to 0.9 ns in release 1.1: the gated subtrees reach their registers up to 0.6 ns after the mean.
