@@ -10,7 +10,7 @@ The picture is the routed design of release 1.1 (3056.16 x 2037.42 um, drawn by 
 
 Release 1.1 is the signed-off release (commit 483ce12, `doc/release.rst`, `runs/release_1_1.rst`). It stays buildable from its own commit: in a clean checkout of 483ce12 with an empty `build/`, `make signoff` builds release 1.0's layout through its timing ECO, the tap ECO and release 1.1's views, and runs both configurations and every own check, as that commit's README gives (207 minutes for the stages and ECO rounds and 85 minutes for the rest in its release run).
 
-Release 2.0 is under way on this branch and is not signed off. It gates the clocks of idle register groups and builds the clock tree for the gates, to bring the workload's power from 112.3 mW to at most 95.0 mW, as a drop-in for release 1.1's abstract (*gnss_rre specification*, section Clock gating). Its power was measured on release 1.1's layout before the RTL changed (`runs/power_recovery.rst`), the RTL gates 142 groups over 5,486 of the 8,424 flip-flops, the grid stage draws release 1.1's ten supply stubs, and the main flow's views and sign-off configuration are release 1.1's stub forms. The figures below come from run `r11` (`runs/r11.rst`): `make signoff` from 7b6cb87 on the stages of run `r10` (`runs/r10.rst`, which gives the tree stage's figures), through both ECO rounds, the views, the whole sign-off run beside the BIST run and every own check, in 133 minutes. Sign-off read `SIGNOFF FAIL` there, on hold in `shift` and `capture` and on clock-pin slew, which ebf2fcd and 8bb4a33 address, and the scan check failed on the stitch share. It was not a release run: its stages came from another clone (RV-18).
+Release 2.0 is under way on this branch and is not signed off. It gates the clocks of idle register groups and builds the clock tree for the gates, to bring the workload's power from 112.3 mW to at most 95.0 mW, as a drop-in for release 1.1's abstract (*gnss_rre specification*, section Clock gating). Its power was measured on release 1.1's layout before the RTL changed (`runs/power_recovery.rst`), the RTL gates 142 groups over 5,486 of the 8,424 flip-flops, the grid stage draws release 1.1's ten supply stubs, and the main flow's views and sign-off configuration are release 1.1's stub forms. The figures below come from run `r11` (`runs/r11.rst`): `make signoff` from 7b6cb87 on the stages of run `r10` (`runs/r10.rst`, which gives the tree stage's figures), through both ECO rounds, the views, the whole sign-off run beside the BIST run and every own check, in 133 minutes. Sign-off read `SIGNOFF FAIL` there, on hold in `shift` and `capture` and on clock-pin slew, which ebf2fcd and 8bb4a33 address, and the scan check failed on the stitch share. It was not a release run: its stages came from another clone (RV-18). Since c3a09e1 the flow also holds each gated branch together in global placement and places the lockups at the tree stage, to bring the stitch share under 3%; run `r12` (`runs/r12.rst`) is the first full run of that flow, and its figures so far reach the tree stage.
 
 | target | specification | release 1.1 | release 2.0, run `r11` |
 |---|---|---|---|
