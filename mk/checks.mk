@@ -127,6 +127,7 @@ checks-cases: $(PLACED) floorplan-release-cases
 		> build/checks-cases/bist_power.log
 	grep -q "FAIL  BIST draws 1.300 times" build/checks-cases/bist_power.log
 	$(PYTHON) tests/cases/scan_trace/run.py build/checks-cases/scan_trace
+	$(PYTHON) tests/cases/scan_leaf/run.py build/checks-cases/scan_leaf
 	$(PYTHON) tests/cases/floorplan_row_end/long_row.py $(PLACED) build/checks-cases/long_row.odb
 	! $(PYTHON) scripts/check_floorplan.py build/checks-cases/long_row.odb > build/checks-cases/floorplan.log
 	grep -q "^FAIL  rows end 1.80 um (NW.b1) beyond their n-well short of the keep-out: ROW_401" build/checks-cases/floorplan.log

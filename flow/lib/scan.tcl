@@ -775,9 +775,79 @@ proc scan::leaf_clock {record latch} {
     }
     set best [nearest_leaf $candidates $latch]
     if {$best eq "NULL"} {
-      error "scan: no leaf net of [lindex $own 0] has room for [$latch getName]"
+      set best [new_leaf $own $latch]
     }
     set lockup_branch [dict get $::scan::leaf_branch $best]
+  }
+  return $best
+}
+
+# Where every leaf of the clock and edge is full, the lockup gets a leaf of its own: a buffer
+# beside it on the nearest net further up the same tree that still has room, its own branch's
+# first. The tree stays within the fanout limit, and the short leaf keeps the latch's clock slew
+# low where a far leaf would not. Later lockups nearby take the new leaf while it has room.
+proc scan::new_leaf {own latch} {
+  variable trunks
+  variable leaves
+  variable leaf_branch
+  variable row_height
+  set source [nearest_trunk [expr {[dict exists $trunks $own] ? [dict get $trunks $own] : {}}] $latch]
+  if {$source eq "NULL"} {
+    set candidates {}
+    dict for {trunk_key nets} $trunks {
+      if {[lindex $trunk_key 0] eq [lindex $own 0] && [lindex $trunk_key 2] eq [lindex $own 2]} {
+        lappend candidates {*}$nets
+      }
+    }
+    set source [nearest_trunk $candidates $latch]
+  }
+  if {$source eq "NULL"} {
+    error "scan: no net of the [lindex $own 0] tree has room for [$latch getName]"
+  }
+
+  set block [ord::get_db_block]
+  set master [find_master sg13g2_buf_4]
+  set name [string map {scan_lockup_ scan_leaf_} [$latch getName]]
+  set boxes [tree_boxes [lmap iterm [$source getITerms] {centre [$iterm getBBox] 1}]]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $source
+  set leaf [new_net [string map {scan_leaf_ scan_leaf_net_} $name]]
+  [$buffer findITerm X] connect $leaf
+
+  # beside the latch, between it and the tree it taps
+  lassign [centre [[$latch findITerm GATE_N] getBBox] 1] gate_x gate_y
+  set reach [expr {10 * $row_height}]
+  set best [spot $gate_y 2 [expr {$gate_x - $reach}] [expr {$gate_x + $reach}] [$master getWidth] \
+    [list [list {*}[pin_offset $master A] $boxes $gate_x] \
+      [list {*}[pin_offset $master X] [list [list $gate_x $gate_x $gate_y $gate_y]] $gate_x]] \
+    [expr {12 * [$block getDbUnitsPerMicron]}] 0.5]
+  if {[llength $best]} {
+    lassign $best cost index x y orient moves
+    occupy $index $moves [list $buffer] $x $y $orient
+  } else {
+    place_at $buffer $latch
+  }
+
+  set leaf_key [clock_of [$buffer findITerm A]]
+  dict lappend leaves $leaf_key $leaf
+  dict set leaf_branch $leaf [lindex $leaf_key 1]
+  utl::info FLW 907 "Lockup [$latch getName] clocked from a new leaf on [$source getName]."
+  return $leaf
+}
+
+proc scan::nearest_trunk {nets latch} {
+  lassign [centre [[$latch findITerm GATE_N] getBBox] 1] x y
+  set best NULL
+  set best_distance 0
+  foreach candidate $nets {
+    if {![leaf_room $candidate]} {
+      continue
+    }
+    set distance [box_distance [tree_boxes [lmap iterm [$candidate getITerms] {centre [$iterm getBBox] 1}]] $x $y]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
   }
   return $best
 }
@@ -813,20 +883,41 @@ proc scan::leaf_room {net} {
   return [expr {$loads < $max_fanout}]
 }
 
-# leaf nets of every clock, branch and edge, from the flops' clock pins
+# leaf nets of every clock, branch and edge, from the flops' clock pins, and the tree's nets above them
 proc scan::collect_leaves {records fanout} {
   variable leaves
+  variable trunks
   variable max_fanout
   variable leaf_branch
   set max_fanout $fanout
   set leaf_branch [dict create]
   set leaves [dict create]
+  set trunks [dict create]
   set seen [dict create]
   foreach record $records {
     set net [[[lindex $record 0] findITerm CLK] getNet]
     if {![dict exists $seen $net]} {
       dict set seen $net 1
       dict lappend leaves [list {*}[key $record] [lindex $record 5]] $net
+    }
+  }
+  foreach net [dict keys $seen] {
+    while {[set source [driver $net]] ne "NULL"} {
+      set inst [$source getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_slgcp_* $master]} {
+        set input [$inst findITerm CLK]
+      } elseif {[regexp {^sg13g2_(buf|clkbuf|inv)_} $master]} {
+        set input [$inst findITerm A]
+      } else {
+        break
+      }
+      set net [$input getNet]
+      if {$net eq "NULL" || [dict exists $seen $net]} {
+        break
+      }
+      dict set seen $net 1
+      dict lappend trunks [clock_of $input] $net
     }
   }
 }
