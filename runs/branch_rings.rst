@@ -41,7 +41,7 @@ Each trial ran the flow's own stages from global placement (``make place FLOW_CO
      - 3,603,635
      - -1.457
      - -19.576
-   * - ring (committed)
+   * - ring
      - 1,289
      - 86,971
      - 44%
@@ -55,15 +55,28 @@ Each trial ran the flow's own stages from global placement (``make place FLOW_CO
      - 3,627,916
      - -0.606
      - -18.232
+   * - ring and shared RESET_B tie (committed)
+     - 1,066
+     - 79,605
+     - 47%
+     - 3,607,702
+     - -0.270
+     - -1.006
 
-The placement misses come from a few ``u_resampler`` multiplier paths (``coef_q`` and ``tap_i_q`` into ``high_q_q`` and ``high_i_q``), whose registers are pulled towards their branches and away from the multiplier. Their worst paths carry nets of 0.15 to 0.25 pF with 1.5 to 2.3 ns of slew, and they meet after the repair that follows the tree. A swap of flip-flops between nearby sites after global placement was also tried on ``r10``'s global placement, trading 5 um of wire for each pair of neighbours of different branches that it separated. It moved 227 flip-flops and left 1,917 lockups, because the bit-sliced structure makes every such swap cost far more wire. It was not kept.
+The ring's placement misses come from a few ``u_resampler`` multiplier paths (``coef_q`` and ``tap_i_q`` into ``high_q_q`` and ``high_i_q``), whose registers are pulled towards their branches and away from the multiplier. Their worst paths carry nets of 0.15 to 0.25 pF with 1.5 to 2.3 ns of slew, and they meet after the repair that follows the tree. A swap of flip-flops between nearby sites after global placement was also tried on ``r10``'s global placement, trading 5 um of wire for each pair of neighbours of different branches that it separated. It moved 227 flip-flops and left 1,917 lockups, because the bit-sliced structure makes every such swap cost far more wire. It was not kept.
 
-The shared RESET_B tie, a third net over 3,890 of the 5,486 gated flip-flops, with each flip-flop given its own tie back before the stitch, took the lockups further down and placed with better timing than the ring alone. Its tree stage stopped in the restitch, though, with ``scan: no leaf net of apb_pclk has room for scan_lockup_9_103``: the new order needed more lockups after ``apb_pclk`` flip-flops than that tree's leaves had room for under the fanout limit of 8 (104 sinks at the tree, 112 after it). The restitch has no fallback when every leaf of a clock is full, so the change was not kept. The same stop can come with any placement whose order needs more lockups after one clock than its leaves can take, and it is open.
+The committed trial ran the stages from global placement to the placement timing report as ORFS steps (``do-3_3_place_gp`` to ``do-3_place``, then ``place_timing.tcl``, ``NUM_CORES=6``) on a copy of ``r10``'s stages up to pin placement, in 9 minutes. Its worst placement paths end on ``u_resampler.band_active`` (-0.270 ns) and two ``u_buffers`` registers (-0.106 and -0.071 ns), and the multiplier paths meet.
+
+The shared RESET_B tie is a third net over the 3,890 of the 5,486 gated flip-flops that have no reset. ``branch_rings.tcl`` keeps the tie cell of the branch's first such flip-flop and moves the others' RESET_B pins onto its net, and ``stitch.tcl`` gives each of them a tie of its own again, on top of the flip-flop, before the stitch. It took the lockups further down and placed with better timing than the ring alone. The first trial (row above the committed one, from a script that was not kept) stopped in the restitch with ``scan: no leaf net of apb_pclk has room for scan_lockup_9_103``. Its order needed more lockups after ``apb_pclk`` flip-flops than that tree's leaves had room for under the fanout limit of 8 (104 sinks at the tree, 112 after it).
+
+The restitch now gives such a lockup a leaf of its own. An ``sg13g2_buf_4`` is placed beside the latch on the nearest net further up the same tree that is still under the fanout limit, the branch's own nets first, and later lockups nearby take the new leaf while it has room. The leaf is short, so the latch sees a low clock slew, where the nearest leaf with room could lie 400 to 800 um away. On ``r10``'s tree stage restitched at a fanout limit of 4, to force the case, 167 lockups got new leaves, no net of theirs carried more than 4 loads, and every chain in the database equalled its definition. ``tests/cases/scan_leaf`` holds the case. The committed trial, run with the fix in place, needed no new leaf (no ``FLW-0907``), so the fix has not yet been exercised on a full placement.
+
+The two trials of the shared tie differ by 42 lockups and 0.34 ns of WNS. The first trial's script was not kept, so the difference cannot be traced to a line, and the run-to-run spread of global placement on such a change is not known.
 
 Tree stage
 ----------
 
-The ring's placement was taken through the tree stage (``make cts FLOW_CORES=4``, 22:51). The share is ``scripts/check_scan.py ... 4_cts.odb --estimate hpwl``, and insertion and skew come from ``make clock-figures`` at the slow corner over all registers.
+The ring's placement was taken through the tree stage (``make cts FLOW_CORES=4``, 22:51), and so was the placement of the ring and shared RESET_B tie, with the tree-stage lockups placed at their links beside a tie of their own and with the fallback leaf above (``do-4_1_cts do-4_cts``, ``NUM_CORES=4``, 19:45). The share is ``scripts/check_scan.py ... 4_cts.odb --estimate hpwl``, and insertion and skew come from ``make clock-figures`` at the slow corner over all registers.
 
 .. list-table::
    :header-rows: 1
@@ -71,41 +84,56 @@ The ring's placement was taken through the tree stage (``make cts FLOW_CORES=4``
    * - figure
      - ``r10``
      - ring
+     - ring and RESET_B tie
    * - lockups after the restitch (``FLW-0906``)
      - 1,883
      - 1,268
+     - 1,049
    * - stitch share (scan-only + added)
      - 4.24% (0.83 + 3.40)
      - 3.58% (0.65 + 2.94)
+     - 3.19% (0.64 + 2.55)
    * - signal wire (um)
      - 3,642,692
      - 3,627,962
+     - 3,631,583
    * - clock nets' wire (um)
      - 553,566 in 3,226 nets
      - 401,004 in 2,619 nets
+     - 378,299 in 2,576 nets
    * - ``clk_sample`` insertion mean and skew (ns)
      - 3.389, 1.259
      - 3.150, 1.091
+     - 3.294, 1.227
    * - ``apb_pclk`` insertion mean and skew (ns)
      - 1.238, 0.570
      - 1.079, 0.416
+     - 1.041, 0.342
    * - ``jtag_tck`` insertion mean and skew (ns)
      - 1.750, 0.148
      - 1.933, 0.403
+     - 1.711, 0.253
    * - repair after the tree
      - 614 buffers in 613 nets
      - 445 buffers in 425 nets
+     - 523 buffers in 509 nets
    * - hold endpoints repaired
      - 495
      - 351
+     - 292
    * - design area (um2)
      - 3,218,582
      - 3,182,786
+     - 3,171,539
    * - setup at the stage's end, flow constraints
+     - 0.00
      - 0.00
      - 0.00
    * - ``scan_en`` to a clock gate's enable, ``4_cts_final.rpt``
      - -3.00
      - -3.96
+     - -5.43
 
 The repair after the tree clears the placement misses. The stitch share still misses 3%. About 600 to 700 lockups would be needed with links of today's length, and the ring leaves 1,268. A stronger pull than two scan pins per flip-flop can give is not available inside global placement, and the decoder's bit slices pull the other way. Routing, the ECO rounds and sign-off were not run on this placement. The ``scan_en`` path into the gates is repaired only after the tree, and its 0.96 ns loss there has not been followed to the routed layout.
+
+With the shared RESET_B tie the restitch leaves 1,049 lockups, and the share falls to 3.19%, still over 3%. Routed shares have read about 0.9 times the tree-stage estimate so far, so this would route near 2.9%, too close to the limit to count on. The ``scan_en`` path into ``u_resampler.gen_band[0].gen_section[1].u_section_gate`` reads -5.43 ns in ``4_cts_final.rpt``, through a chain of ``sg13g2_buf_1`` fanout buffers with up to 1.76 ns of slew, 1.47 ns worse than the ring's worst. It is repaired only after the tree, as before, and has not been followed further.

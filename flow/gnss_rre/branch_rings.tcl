@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 set branches 0
 set flops 0
 set removed 0
+set shared 0
 foreach gate [$block getInsts] {
   if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
     continue
@@ -39,6 +40,29 @@ foreach gate [$block getInsts] {
     odb::dbInst_destroy [[scan::driver $net] getInst]
     odb::dbNet_destroy $net
     incr removed
+  }
+
+  # The branch's flops without a reset also share one RESET_B tie, a third pull towards the
+  # branch. The stitch gives each of them a tie of its own again, since a lockup borrows a
+  # neighbour's tie and detailed placement wants one beside every flop.
+  set reset NULL
+  foreach inst $members {
+    set iterm [$inst findITerm RESET_B]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![scan::tied $net] || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    if {$reset eq "NULL"} {
+      set reset $net
+      $reset rename scan_reset_branch_$branches
+      incr shared
+      continue
+    }
+    $iterm disconnect
+    odb::dbInst_destroy [[scan::driver $net] getInst]
+    odb::dbNet_destroy $net
+    $iterm connect $reset
+    incr shared
   }
 
   # nearest-neighbour tour
@@ -75,4 +99,4 @@ foreach gate [$block getInsts] {
   incr branches
   incr flops $count
 }
-utl::info FLW 911 "Ringed the scan pins of $flops flops in $branches gated branches, $removed ties removed."
+utl::info FLW 911 "Ringed the scan pins of $flops flops in $branches gated branches, $removed ties removed, $shared resets on a shared tie."

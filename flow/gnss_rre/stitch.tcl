@@ -12,6 +12,27 @@ foreach net $rings {
   odb::dbNet_destroy $net
 }
 
+# every flop on a branch's shared reset tie gets a tie of its own again, on top of the flop
+set block [ord::get_db_block]
+set untied 0
+foreach net [$block getNets] {
+  if {![string match scan_reset_branch_* [$net getName]]} {
+    continue
+  }
+  set tie_master [[[scan::driver $net] getInst] getMaster]
+  set tie_pin [[[scan::driver $net] getMTerm] getName]
+  foreach iterm [lrange [lmap load [$net getITerms] {if {[$load isInputSignal]} {set load} else continue}] 1 end] {
+    set flop [$iterm getInst]
+    $iterm disconnect
+    set tie [odb::dbInst_create $block $tie_master scan_reset_tie_$untied]
+    set tie_net [scan::new_net scan_reset_tie_net_$untied]
+    [$tie findITerm $tie_pin] connect $tie_net
+    $iterm connect $tie_net
+    scan::place_at $tie $flop
+    incr untied
+  }
+}
+
 # capture registers beside their pins, ahead of the stitch that orders by placement
 port_registers::place_beside_pins {cap_*}
 
