@@ -330,7 +330,7 @@ TAP
 Scan
 ----
 
-Full scan uses 12 chains with their ports on the north edge. Flip-flops become ``sg13g2_sdfrbpq_1`` before the grid is built. Repair may later give a flip-flop another drive strength, so the project scripts recognize a scan flip-flop by its function (a clock, a scan input and a scan enable) and not by its cell name. A project script stitches the chains after global placement and orders them again once the clock tree is built, because detailed placement and the tree move the flip-flops. Through global placement the scan pins of each gated branch's flip-flops form a ring of two-pin nets in place of their ties, so that the placer keeps the branch together and the chains cross fewer branches. The branch's flip-flops without a reset also share one RESET_B tie there. The rings are removed before the stitch, and each of those flip-flops gets a tie of its own again. Each chain is a U through one vertical strip of the die that holds one twelfth of the flip-flops, so chains balance to one flop without long detours across the macro field. The chain runs from its ``scan_in`` port down the strip and back up to its ``scan_out`` port, and the order, not a fixed line through the strip, decides which flip-flops lie on the way down and which on the way up. The order is chosen for the least wire that the links add, and a flop's successor is preferably one that already sits near the net its output drives. Each lockup latch is valued at 20 um of wire in this choice. The search is seeded and runs a fixed number of steps, so the same placement always gives the same chains. A chain whose strip lies under the keep-out has its ports on the north edge just west of it. Stitching must add under 3% to the routed wirelength, counted as the whole length of the nets that only scan uses plus what the scan loads add to functional nets. The scan enable tree is measured beside it and not counted.
+Full scan uses 12 chains with their ports on the north edge. Flip-flops become ``sg13g2_sdfrbpq_1`` before the grid is built. Repair may later give a flip-flop another drive strength, so the project scripts recognize a scan flip-flop by its function (a clock, a scan input and a scan enable) and not by its cell name. A project script stitches the chains after global placement and orders them again once the clock tree is built, because detailed placement and the tree move the flip-flops. Through global placement the scan pins of each gated branch's flip-flops form a ring of two-pin nets in place of their ties, so that the placer keeps the branch together and the chains cross fewer branches. The branch's flip-flops without a reset also share one RESET_B tie there. The rings are removed before the stitch, and each of those flip-flops gets a tie of its own again. Each chain is a U through one vertical strip of the die that holds one twelfth of the flip-flops, so chains balance to one flop without long detours across the macro field. The chain runs from its ``scan_in`` port down the strip and back up to its ``scan_out`` port, and the order, not a fixed line through the strip, decides which flip-flops lie on the way down and which on the way up. The order is chosen for the least wire that the links add, and a flop's successor is preferably one that already sits near the net its output drives. Each lockup latch is valued at 20 um of wire in this choice at the first stitch, and at 15 um once the tree is built, where it abuts a tie of its own at its link. The search is seeded and runs a fixed number of steps, so the same placement always gives the same chains. A chain whose strip lies under the keep-out has its ports on the north edge just west of it. Stitching must add under 3% to the routed wirelength, counted as the whole length of the nets that only scan uses plus what the scan loads add to functional nets. The scan enable tree is measured beside it and not counted.
 
 A lockup latch (``sg13g2_dllrq_1``) is placed wherever consecutive cells belong to different clock domains or to different clock-gate branches. The TAP's falling-edge flip-flops are stitched at the head of their chain, since one inside a rising-edge run would add no shift stage, and the chain definition gives each cell's edge. ``scan_out`` is gated by ``test_mode``. Synchronizers are ``sync_2ff`` wrappers. Each first stage is followed in its chain by its own second stage, so it feeds nothing but that flop. Every chain ends on a ``clk_sample`` flip-flop, because the scan ports count from the mean arrival of that clock and the ``apb_pclk`` and ``jtag_tck`` trees arrive about 2 ns earlier.
 

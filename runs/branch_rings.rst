@@ -85,47 +85,59 @@ The ring's placement was taken through the tree stage (``make cts FLOW_CORES=4``
      - ``r10``
      - ring
      - ring and RESET_B tie
+     - same, lockups at 15 um
    * - lockups after the restitch (``FLW-0906``)
      - 1,883
      - 1,268
      - 1,049
+     - 1,187
    * - stitch share (scan-only + added)
      - 4.24% (0.83 + 3.40)
      - 3.58% (0.65 + 2.94)
      - 3.19% (0.64 + 2.55)
+     - 3.15% (0.67 + 2.48)
    * - signal wire (um)
      - 3,642,692
      - 3,627,962
      - 3,631,583
+     - 3,630,418
    * - clock nets' wire (um)
      - 553,566 in 3,226 nets
      - 401,004 in 2,619 nets
      - 378,299 in 2,576 nets
+     - 383,364 in 2,576 nets
    * - ``clk_sample`` insertion mean and skew (ns)
      - 3.389, 1.259
      - 3.150, 1.091
      - 3.294, 1.227
+     - 3.294, 1.221
    * - ``apb_pclk`` insertion mean and skew (ns)
      - 1.238, 0.570
      - 1.079, 0.416
      - 1.041, 0.342
+     - 1.042, 0.338
    * - ``jtag_tck`` insertion mean and skew (ns)
      - 1.750, 0.148
      - 1.933, 0.403
+     - 1.711, 0.253
      - 1.711, 0.253
    * - repair after the tree
      - 614 buffers in 613 nets
      - 445 buffers in 425 nets
      - 523 buffers in 509 nets
+     - 518 buffers in 505 nets
    * - hold endpoints repaired
      - 495
      - 351
      - 292
+     - 276
    * - design area (um2)
      - 3,218,582
      - 3,182,786
      - 3,171,539
+     - 3,171,539
    * - setup at the stage's end, flow constraints
+     - 0.00
      - 0.00
      - 0.00
      - 0.00
@@ -133,7 +145,60 @@ The ring's placement was taken through the tree stage (``make cts FLOW_CORES=4``
      - -3.00
      - -3.96
      - -5.43
+     - -5.43
 
 The repair after the tree clears the placement misses. The stitch share still misses 3%. About 600 to 700 lockups would be needed with links of today's length, and the ring leaves 1,268. A stronger pull than two scan pins per flip-flop can give is not available inside global placement, and the decoder's bit slices pull the other way. Routing, the ECO rounds and sign-off were not run on this placement. The ``scan_en`` path into the gates is repaired only after the tree, and its 0.96 ns loss there has not been followed to the routed layout.
 
 With the shared RESET_B tie the restitch leaves 1,049 lockups, and the share falls to 3.19%, still over 3%. Routed shares have read about 0.9 times the tree-stage estimate so far, so this would route near 2.9%, too close to the limit to count on. The ``scan_en`` path into ``u_resampler.gen_band[0].gen_section[1].u_section_gate`` reads -5.43 ns in ``4_cts_final.rpt``, through a chain of ``sg13g2_buf_1`` fanout buffers with up to 1.76 ns of slew, 1.47 ns worse than the ring's worst. It is repaired only after the tree, as before, and has not been followed further.
+
+The restitch valued each lockup at 20 um, as the first stitch does, although a lockup placed at its link with its own tie costs less wire there (on the ring's tree stage with the lockups at their links, its tie took 3.8 um and its output net 9.1 um on average). That tree stage was restitched again outside the flow at several values (``scan::restitch`` on ``4_cts.odb``, then ``check_scan.py --estimate hpwl``, without the legalization and repair that follow in the flow), and so was the tree stage of the ring and shared RESET_B tie.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - lockup value, search steps per strip
+     - lockups
+     - share (scan-only + added)
+   * - ring, lockups at their links
+     - 20 um, 6,000
+     - 1,205
+     - 3.27% (0.70 + 2.57)
+   * - ring, lockups at their links
+     - 30 um, 6,000
+     - 1,020
+     - 3.35% (0.64 + 2.71)
+   * - ring, lockups at their links
+     - 15 um, 6,000
+     - 1,330
+     - 3.19% (0.72 + 2.47)
+   * - ring, lockups at their links
+     - 13 um, 6,000
+     - 1,419
+     - 3.21% (0.76 + 2.45)
+   * - ring, lockups at their links
+     - 10 um, 6,000
+     - 1,536
+     - 3.20% (0.78 + 2.42)
+   * - ring, lockups at their links
+     - 20 um, 20,000
+     - 1,166
+     - 3.24% (0.68 + 2.57)
+   * - ring and RESET_B tie
+     - 20 um, 6,000
+     - 1,086
+     - 3.18% (0.63 + 2.54)
+   * - ring and RESET_B tie
+     - 15 um, 6,000
+     - 1,204
+     - 3.15% (0.67 + 2.48)
+   * - ring and RESET_B tie
+     - 15 um, 20,000
+     - 1,185
+     - 3.12% (0.67 + 2.45)
+   * - ring and RESET_B tie
+     - 15 um, 60,000
+     - 1,174
+     - 3.10% (0.66 + 2.44)
+
+Values from 10 to 15 um give the lowest shares, and 15 um the fewest lockups among them, so the restitch now values a lockup at 15 um. The ordering searches 20,000 steps per strip instead of 6,000 at both stitches. On the exchange file of the committed placement's first stitch, run outside the flow, the ordering alone went from 1,086 to 1,057 lockups and from 129,713 to 128,535 um of estimated wire with lockups at 20 um. The flow's tree stage with both changes (last column of the tree stage table, 18:58) reads 3.15%, 0.04% under the stage with the old values, at 138 more lockups. The share still misses 3%. Routing, the ECO rounds and sign-off were not run on either tree stage.

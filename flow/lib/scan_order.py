@@ -367,7 +367,7 @@ def main():
                         help="um from a lockup latch's input east to its output")
     parser.add_argument("--end-clock", required=True, help="clock port of the flop that drives scan_out")
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--kicks", type=int, default=6000, help="perturbations tried on each strip")
+    parser.add_argument("--kicks", type=int, default=20000, help="perturbations tried on each strip")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
