@@ -43,8 +43,8 @@ foreach gate [$block getInsts] {
   }
 
   # The branch's flops without a reset also share one RESET_B tie, a third pull towards the
-  # branch. The stitch gives each of them a tie of its own again, since a lockup borrows a
-  # neighbour's tie and detailed placement wants one beside every flop.
+  # branch. The stitch gives each of them a tie of its own again, because a tie over the whole
+  # branch breaks the fanout limit of 8 and the first stitch lends a flop's tie to its lockup.
   set reset NULL
   foreach inst $members {
     set iterm [$inst findITerm RESET_B]
