@@ -176,6 +176,9 @@ The tree stage was run once more on the ring's placed database (``3_place.odb`` 
 
 The routed share has come out 0.90 times the tree-stage estimate in release 1.1 (2.99% to 2.68%) and in ``r10`` (4.24% to 3.83%), which would put this placement at about 2.97%, with no margin to the 3% target. Run ``r12`` is ``make signoff`` from an empty build folder on c3a09e1, to read the routed figure.
 
+With a shared reset tie and a lockup valued at 15 um
+----------------------------------------------------
+
 With the shared RESET_B tie the restitch leaves 1,049 lockups, and the share falls to 3.19%, still over 3%. Routed shares have read about 0.9 times the tree-stage estimate so far, so this would route near 2.9%, too close to the limit to count on. The ``scan_en`` path into ``u_resampler.gen_band[0].gen_section[1].u_section_gate`` reads -5.43 ns in ``4_cts_final.rpt``, through a chain of ``sg13g2_buf_1`` fanout buffers with up to 1.76 ns of slew, 1.47 ns worse than the ring's worst. It is repaired only after the tree, as before, and has not been followed further.
 
 The restitch valued each lockup at 20 um, as the first stitch does, although a lockup placed at its link with its own tie costs less wire there (on the ring's tree stage with the lockups at their links, its tie took 3.8 um and its output net 9.1 um on average). That tree stage was restitched again outside the flow at several values (``scan::restitch`` on ``4_cts.odb``, then ``check_scan.py --estimate hpwl``, without the legalization and repair that follow in the flow), and so was the tree stage of the ring and shared RESET_B tie.
