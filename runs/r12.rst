@@ -1,7 +1,7 @@
 Branch rings in a full run, run r12
 ===================================
 
-Run ``r12`` is ``make signoff`` in a clean clone of c3a09e1 with ``build/`` an empty folder, at 8 threads. The commit holds global placement's branch rings and the tree stage's placed lockups (*Gated branches held together in global placement*), the grouped clock-slew buffers of the ECO round, the gate-enable hold exceptions of ``shift`` and ``capture``, and the stage key of ``scripts/flow_inputs.py``. It started at 03:18 and was still running when this record was written; the sections below give what it had reached.
+Run ``r12`` is ``make signoff`` in a clean clone of c3a09e1 with ``build/`` an empty folder, at 8 threads. The commit holds global placement's branch rings and the tree stage's placed lockups (*Gated branches held together in global placement*), the grouped clock-slew buffers of the ECO round, the gate-enable hold exceptions of ``shift`` and ``capture``, and the stage key of ``scripts/flow_inputs.py``. It started at 03:18 and was stopped in its detailed route at 05:14; the sections below give what it had reached.
 
 Stages
 ------
@@ -46,3 +46,8 @@ Synthesis ended at 03:20, the floorplan at 03:25, placement at 03:38 and the tre
      - 350; 0.00 ns
 
 The clock figures come from ``make clock-figures FLOW_CORES=2`` on the tree-stage database with placement parasitics. The placement misses are the resampler's multiplier paths, whose registers the rings pull towards their branches; the repair after the tree clears them on the flow's estimate, as in the ring trial. At the 0.90 ratio of the routed share to this estimate seen so far, the routed share would be about 2.98%.
+
+Global and detailed route
+-------------------------
+
+The global-route stage ended at 04:35 after 34 minutes: no overflow on any layer (6,153,105 um), and its repair inserted 63 hold buffers and ended at setup +0.30 ns and hold +0.02 ns on its estimates (RSZ-0064: not every hold check within the margin). The detailed route's first pass ended with no violations and 4,927,044 um of wire, against 5,222,333 um in ``r10``; one net then broke an antenna rule, and the antenna repair's routes were still running at 05:14, when the session's run stopped for the landing. No routed database, stitch share, ECO round or sign-off figure exists for ``r12``.

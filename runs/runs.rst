@@ -240,11 +240,11 @@ Each row is one run of the flow on the full design at ``TAPS`` = 4, at the slow 
    * - ``r12``
      - c3a09e1, from empty
      - 3056.16 x 2037.42
-     - tree stage read, global route running: 1,206 lockups, stitch share 3.31% estimated
+     - stopped in detailed route (first pass clean, 4,927,044 um); 1,206 lockups, stitch share 3.31% estimated at the tree stage
+     - +0.30 at global route
      - 0.00 at the tree stage
-     - 0.00 at the tree stage
-     - repaired, 350 buffers
-     - -
+     - +0.02 at global route
+     - 0
      - -
      - -
      - *Branch rings in a full run, run r12*

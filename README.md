@@ -10,7 +10,7 @@ The picture is the routed design of release 1.1 (3056.16 x 2037.42 um, drawn by 
 
 Release 1.1 is the signed-off release (commit 483ce12, `doc/release.rst`, `runs/release_1_1.rst`). It stays buildable from its own commit: in a clean checkout of 483ce12 with an empty `build/`, `make signoff` builds release 1.0's layout through its timing ECO, the tap ECO and release 1.1's views, and runs both configurations and every own check, as that commit's README gives (207 minutes for the stages and ECO rounds and 85 minutes for the rest in its release run).
 
-Release 2.0 is under way on this branch and is not signed off. It gates the clocks of idle register groups and builds the clock tree for the gates, to bring the workload's power from 112.3 mW to at most 95.0 mW, as a drop-in for release 1.1's abstract (*gnss_rre specification*, section Clock gating). Its power was measured on release 1.1's layout before the RTL changed (`runs/power_recovery.rst`), the RTL gates 142 groups over 5,486 of the 8,424 flip-flops, the grid stage draws release 1.1's ten supply stubs, and the main flow's views and sign-off configuration are release 1.1's stub forms. The figures below come from run `r11` (`runs/r11.rst`): `make signoff` from 7b6cb87 on the stages of run `r10` (`runs/r10.rst`, which gives the tree stage's figures), through both ECO rounds, the views, the whole sign-off run beside the BIST run and every own check, in 133 minutes. Sign-off read `SIGNOFF FAIL` there, on hold in `shift` and `capture` and on clock-pin slew, which ebf2fcd and 8bb4a33 address, and the scan check failed on the stitch share. It was not a release run: its stages came from another clone (RV-18). Since c3a09e1 the flow also holds each gated branch together in global placement and places the lockups at the tree stage, to bring the stitch share under 3%; run `r12` (`runs/r12.rst`) is the first full run of that flow, and its figures so far reach the tree stage. e809aff strengthens the same changes, and no full run has been made of it.
+Release 2.0 is under way on this branch and is not signed off. It gates the clocks of idle register groups and builds the clock tree for the gates, to bring the workload's power from 112.3 mW to at most 95.0 mW, as a drop-in for release 1.1's abstract (*gnss_rre specification*, section Clock gating). Its power was measured on release 1.1's layout before the RTL changed (`runs/power_recovery.rst`), the RTL gates 142 groups over 5,486 of the 8,424 flip-flops, the grid stage draws release 1.1's ten supply stubs, and the main flow's views and sign-off configuration are release 1.1's stub forms. The figures below come from run `r11` (`runs/r11.rst`): `make signoff` from 7b6cb87 on the stages of run `r10` (`runs/r10.rst`, which gives the tree stage's figures), through both ECO rounds, the views, the whole sign-off run beside the BIST run and every own check, in 133 minutes. Sign-off read `SIGNOFF FAIL` there, on hold in `shift` and `capture` and on clock-pin slew, which ebf2fcd and 8bb4a33 address, and the scan check failed on the stitch share. It was not a release run: its stages came from another clone (RV-18). Since c3a09e1 the flow also holds each gated branch together in global placement and places the lockups at the tree stage, to bring the stitch share under 3%; run `r12` (`runs/r12.rst`) is the first full run of that flow, and was stopped in its detailed route. e809aff strengthens the same changes, and no full run has been made of it.
 
 | target | specification | release 1.1 | release 2.0, run `r11` |
 |---|---|---|---|
@@ -85,7 +85,7 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 
 Release 2.0 is not signed off, and release 1.1 stays the signed-off release. Open for release 2.0:
 
-- The stitch wire share misses the 3% target: 3.74% of routed signal wire in `r11` (release 1.1: 2.68%). The chains cross the gates' branches 1,883 times, against 647 lockup latches in release 1.1, because each gated branch's flip-flops lie interleaved with other branches' in the placement. The plain links are as long as in release 1.1; the lockups' input, output and tie nets are the difference. Orderings alone reach 3.73 to 3.82% on the tree-stage estimate, against 4.18% with `r11`'s flow. Since c3a09e1 global placement holds each gated branch together through a ring of its scan pins, and the tree stage places each lockup at its link with a tie of its own: on `r10`'s netlist the tree stage then has 1,196 lockups and a share of 3.30% by the estimate (`runs/branch_rings.rst`), which at the 0.90 ratio of the routed figure seen so far would route at about 2.97%, with no margin. Run `r12`, `make signoff` from an empty build folder on c3a09e1, reads 1,206 lockups and 3.31% at its tree stage (`runs/r12.rst`) and had not reached the routed layout when this was written. Since e809aff the gated flip-flops without a reset also share one reset tie per branch through global placement, a lockup is valued at 15 um with 20,000 ordering steps per strip, and a lockup whose clock has no leaf with room gets a leaf buffer of its own: trials on `r10`'s netlist then read 1,049 to 1,187 lockups and 3.15 to 3.19% at the tree stage, with setup at placement -0.270 ns instead of -3.19 ns (`runs/branch_rings.rst`), about 2.84% routed at the same ratio; no full run has been made of this commit; until a routed share under 3% is read, release 2.0 cannot pass its own scan check (`runs/r11.rst`, section Own checks; `runs/r8.rst`, section Scan stitch).
+- The stitch wire share misses the 3% target: 3.74% of routed signal wire in `r11` (release 1.1: 2.68%). The chains cross the gates' branches 1,883 times, against 647 lockup latches in release 1.1, because each gated branch's flip-flops lie interleaved with other branches' in the placement. The plain links are as long as in release 1.1; the lockups' input, output and tie nets are the difference. Orderings alone reach 3.73 to 3.82% on the tree-stage estimate, against 4.18% with `r11`'s flow. Since c3a09e1 global placement holds each gated branch together through a ring of its scan pins, and the tree stage places each lockup at its link with a tie of its own: on `r10`'s netlist the tree stage then has 1,196 lockups and a share of 3.30% by the estimate (`runs/branch_rings.rst`), which at the 0.90 ratio of the routed figure seen so far would route at about 2.97%, with no margin. Run `r12`, `make signoff` from an empty build folder on c3a09e1, reads 1,206 lockups and 3.31% at its tree stage (`runs/r12.rst`), routed globally with no overflow and was stopped in its detailed route, so it gives no routed share. Since e809aff the gated flip-flops without a reset also share one reset tie per branch through global placement, a lockup is valued at 15 um with 20,000 ordering steps per strip, and a lockup whose clock has no leaf with room gets a leaf buffer of its own: trials on `r10`'s netlist then read 1,049 to 1,187 lockups and 3.15 to 3.19% at the tree stage, with setup at placement -0.270 ns instead of -3.19 ns (`runs/branch_rings.rst`), about 2.84% routed at the same ratio; no full run has been made of this commit; until a routed share under 3% is read, release 2.0 cannot pass its own scan check (`runs/r11.rst`, section Own checks; `runs/r8.rst`, section Scan stitch).
 - `r11`'s sign-off failed on hold in `shift` and `capture` (-0.071 ns on three register-file gate enables driven from the APB bridge) and on clock-pin slew (153.3 ps, 6 pins). The constraints of ebf2fcd cut the gate enables' hold for the reasons that already cut it for registers, and read +0.063 ns on `r11`'s layout. With them and the grouped clock-slew buffers of 8bb4a33, run `r11b` (the ECO rounds again on `r10`'s stages, at 4 threads) passed sign-off's slack, clocks and electrical groups: setup +0.096 ns, hold +0.055 ns, clock-pin slew 119.7 ps. Neither change has been in a whole run yet.
 - The ECO round's re-tap moved one port subtree in `r11`: the DAC port registers, 0.373 ns after the clock's mean on the extraction, against the re-tap's 0.25 ns and sign-off's 0.5 ns. The tree stage's wire estimate for that subtree fell short (RV-19).
 - The tree's skew over the `clk_sample` registers reads 1.26 ns at the slow corner at `r10`'s tree stage, against 0.8 to 0.9 ns in release 1.1: the gated subtrees reach their registers up to 0.6 ns after the mean.
