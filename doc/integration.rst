@@ -483,7 +483,7 @@ A run from the TAP takes these steps, with ``clk_sample`` running throughout:
 #. Load MBIST_STATUS and capture and shift its 153 bits until ``done`` is 1. ``refused`` at 1 means that the start was refused.
 #. Capture once more and read the fail flags and addresses from that capture.
 
-The busy, done and refused bits are never older than 4 TCK periods. The fail flags and addresses are copied into the TCK domain only while BIST is not running, so they may be stale while ``busy`` is 1 and are current in the first capture after ``done``.
+The busy, done and refused bits are never older than 4 TCK periods while TCK runs. Their synchronizers advance only on TCK edges, and the capture of a DR scan from Run-Test/Idle is the third edge, so a tester that stops TCK in Run-Test/Idle while it waits sees a change made during the stop in its next scan. A stop in Select-DR-Scan or Capture-DR shows the change only one scan later (*gnss_rre interface*, section JTAG). The fail flags and addresses are copied into the TCK domain only while BIST is not running, so they may be stale while ``busy`` is 1 and are current in the first capture after ``done``.
 
 Swapping release 1.1 for release 2.0
 ====================================

@@ -752,7 +752,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0101
    * - [18+9m +: 9]
      - first failing address of macro m
 
-Capture-DR takes the status from a copy in the TCK domain. The busy, done and refused bits are never older than 4 TCK periods. The fail flags and addresses are copied only while BIST is not running, so they may be stale while busy is 1. Software polls until done is 1 and reads the fail fields from a later capture, which is then current.
+Capture-DR takes the status from a copy in the TCK domain. Busy, done and refused reach it through two-stage synchronizers, which advance only on rising edges of ``jtag_tck``. Counted from a change of these bits, a Capture-DR at the first or second rising edge shows the old value and one at the fourth or a later edge shows the new value. One at the third edge shows the new value unless the change came within a setup time of the first edge. The count is in edges, so it holds while TCK is stopped, and with TCK running the bits are never older than 4 TCK periods. The fail flags and addresses are copied only while BIST is not running, so they may be stale while busy is 1. Software polls until done is 1 and reads the fail fields from a later capture, which is then current.
 
 Resets
 ======

@@ -43,12 +43,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, chain wiring and the scan_out gating are added by the flow after global placement"
 
-# corner cases that the locked bench never drives: a band order error ahead of rounds that end on band 0
+# corner cases that the locked bench never drives: a band order error ahead of rounds that end on band 0,
+# and BIST status changes made while TCK is stopped ahead of a TAP capture
 [[extra_bench]]
 top = "gnss_rre_corner_tb"
 files = ["tb/gnss_rre_corner_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=band_order"]
+plusargs = ["+test=band_order", "+test=tap_status"]
 
 [[allow]]
 what = "unread_input"

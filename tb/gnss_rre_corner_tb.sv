@@ -1,6 +1,8 @@
 module gnss_rre_corner_tb;
 
+  localparam logic [31:0] IDCODE = 32'h10E5A0C3;
   localparam real APB_PERIOD = 20.0;
+  localparam real TCK_PERIOD = 50.0;
   localparam real DRIVE_DELAY = 1.0;
   localparam int BLOCK_SAMPLES = 20;
 
@@ -8,11 +10,18 @@ module gnss_rre_corner_tb;
   localparam logic [11:0] REC_CTRL = 12'h004;
   localparam logic [11:0] REC_STATUS = 12'h008;
   localparam logic [11:0] REC_LAST_COUNT = 12'h010;
+  localparam logic [11:0] BIST_CTRL = 12'h200;
+  localparam logic [11:0] BIST_STATUS = 12'h204;
+  localparam logic [11:0] BIST_FAIL = 12'h208;
+  localparam logic [11:0] BIST_ADDR = 12'h240;
 
   localparam logic [31:0] REC_STATUS_EMPTY = 32'h8;
   localparam logic [31:0] REC_STATUS_ORDER = 32'h4;
 
-  // clocks, jtag_tck stays at 0
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+
+  // clocks, jtag_tck only moves inside a TAP step so that it can be held at 0
   real sample_period = 8.4268;
   logic clk_sample = 1'b0;
   logic apb_pclk = 1'b0;
@@ -200,7 +209,153 @@ module gnss_rre_corner_tb;
       fail($sformatf("%s: %03h reads %08h, expected %08h under mask %08h", what, address, data, expected, mask));
   endtask
 
-  // resets
+  // jtag driver
+  typedef enum logic [3:0] {
+    TLR, RTI, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TLR;
+
+  function automatic tap_state_t tap_next(input tap_state_t state, input bit tms);
+    case (state)
+      TLR: return tms ? TLR : RTI;
+      RTI: return tms ? SELECT_DR : RTI;
+      SELECT_DR: return tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR: return tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: return tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: return tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR: return tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: return tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR: return tms ? SELECT_DR : RTI;
+      SELECT_IR: return tms ? TLR : CAPTURE_IR;
+      CAPTURE_IR: return tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: return tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: return tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR: return tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: return tms ? UPDATE_IR : SHIFT_IR;
+      default: return tms ? SELECT_DR : RTI;
+    endcase
+  endfunction
+
+  // one TCK period from low to low: tms and tdi set after the falling edge, tdo taken before the rise
+  task automatic tck_step(input bit tms, input bit tdi, output bit tdo);
+    #(DRIVE_DELAY);
+    jtag_tms = tms;
+    jtag_tdi = tdi;
+    #(TCK_PERIOD / 2.0 - DRIVE_DELAY);
+    tdo = jtag_tdo;
+    if (jtag_tdo_en !== (tap_state == SHIFT_DR || tap_state == SHIFT_IR))
+      fail($sformatf("jtag_tdo_en is %b in TAP state %s", jtag_tdo_en, tap_state.name()));
+    jtag_tck = 1'b1;
+    tap_state = tap_next(tap_state, tms);
+    #(TCK_PERIOD / 2.0);
+    jtag_tck = 1'b0;
+  endtask
+
+  task automatic tap_expect_state(input tap_state_t state, input string what);
+    if (tap_state != state)
+      fail($sformatf("bench TAP model in %s %s, expected %s", tap_state.name(), what, state.name()));
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] code);
+    logic [3:0] captured;
+    bit tdo;
+    tap_expect_state(RTI, "before an IR scan");
+    tck_step(1'b1, 1'b0, tdo);
+    tck_step(1'b1, 1'b0, tdo);
+    tck_step(1'b0, 1'b0, tdo);
+    tck_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      tck_step(i == 3, code[i], tdo);
+      captured[i] = tdo;
+    end
+    tck_step(1'b1, 1'b0, tdo);
+    tck_step(1'b0, 1'b0, tdo);
+    if (captured !== 4'b0101)
+      fail($sformatf("Capture-IR shifted out %b, expected 0101", captured));
+  endtask
+
+  // Run-Test/Idle to Shift-DR: the capture is taken at the third rising edge
+  task automatic tap_capture();
+    bit tdo;
+    tap_expect_state(RTI, "before a DR scan");
+    tck_step(1'b1, 1'b0, tdo);
+    tck_step(1'b0, 1'b0, tdo);
+    tck_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_shift(input int length, input logic [255:0] tdi_bits, output logic [255:0] tdo_bits);
+    bit tdo;
+    tap_expect_state(SHIFT_DR, "before a shift");
+    tdo_bits = '0;
+    for (int i = 0; i < length; i++) begin
+      tck_step(i == length - 1, tdi_bits[i], tdo);
+      tdo_bits[i] = tdo;
+    end
+    tck_step(1'b1, 1'b0, tdo);
+    tck_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_check_idcode(input string when);
+    logic [255:0] tdo_bits;
+    logic [255:0] pattern = {8{32'h5C3A_9E17}};
+    tap_capture();
+    tap_shift(40, pattern, tdo_bits);
+    if (tdo_bits[31:0] !== IDCODE)
+      fail($sformatf("IDCODE %s: read %08h, expected %08h", when, tdo_bits[31:0], IDCODE));
+    if (tdo_bits[39:32] !== pattern[7:0])
+      fail($sformatf("IDCODE %s: bits 32 to 39 are %02h, expected the TDI bits %02h", when, tdo_bits[39:32], pattern[7:0]));
+  endtask
+
+  typedef struct {
+    logic busy;
+    logic done;
+    logic refused;
+    logic [14:0] fail;
+    logic [134:0] addresses;
+  } tap_status_t;
+
+  task automatic tap_shift_status(output tap_status_t status);
+    logic [255:0] tdo_bits;
+    logic [255:0] pattern = {8{32'hA7E1_3B6D}};
+    tap_shift(160, pattern, tdo_bits);
+    status.busy = tdo_bits[0];
+    status.done = tdo_bits[1];
+    status.refused = tdo_bits[2];
+    status.fail = tdo_bits[17:3];
+    status.addresses = tdo_bits[152:18];
+    if (tdo_bits[159:153] !== pattern[6:0])
+      fail($sformatf("MBIST_STATUS: bits 153 to 159 are %02h, expected the TDI bits %02h (register not 153 bits long)", tdo_bits[159:153], pattern[6:0]));
+  endtask
+
+  task automatic tap_scan_status(output tap_status_t status);
+    tap_capture();
+    tap_shift_status(status);
+  endtask
+
+  task automatic check_flags(input tap_status_t status, input logic [2:0] expected, input string what);
+    if ({status.refused, status.done, status.busy} !== expected)
+      fail($sformatf("%s: MBIST_STATUS busy %b done %b refused %b, expected %b %b %b", what,
+                     status.busy, status.done, status.refused, expected[0], expected[1], expected[2]));
+  endtask
+
+  task automatic bist_wait(input logic [31:0] mask, input logic [31:0] expected, input int limit_ns, input int poll_ns, input string what);
+    logic [31:0] status;
+    realtime start = $realtime;
+    forever begin
+      reg_read(BIST_STATUS, status);
+      if ((status & mask) == expected)
+        break;
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("%s: BIST_STATUS %08h after %0d ns", what, status, limit_ns));
+        break;
+      end
+      #(poll_ns);
+    end
+  endtask
+
+  // resets, the TAP reset released with TCK stopped
   task automatic begin_test();
     #(2.0);
     rst_sample_n = 1'b0;
@@ -210,6 +365,7 @@ module gnss_rre_corner_tb;
     jtag_trst_n = 1'b1;
     apb_presetn = 1'b1;
     rst_sample_n = 1'b1;
+    tap_state = TLR;
     #(300.0);
     monitors_on = 1'b1;
   endtask
@@ -453,6 +609,54 @@ module gnss_rre_corner_tb;
     reg_check(REC_STATUS, 32'hF, REC_STATUS_EMPTY, "REC_STATUS after the second recording");
   endtask
 
+  // The flags reach the TAP through synchronizers that only move on TCK edges, so each change is made
+  // with TCK held at 0 and the capture that follows comes at the third rising edge after it.
+  task automatic test_tap_status();
+    tap_status_t status;
+    bit tdo;
+    begin_test();
+    tck_step(1'b0, 1'b0, tdo);
+    tap_check_idcode("after jtag_trst_n");
+    tap_instruction(IR_MBIST_STATUS);
+    tap_scan_status(status);
+    check_flags(status, 3'b000, "after reset");
+    if (status.fail !== 15'd0 || status.addresses !== '0)
+      fail("MBIST_STATUS fail fields not clear after reset");
+
+    // start with TCK stopped in Shift-DR, after the capture
+    tap_capture();
+    reg_write(BIST_CTRL, 32'd1);
+    bist_wait(32'h1, 32'h1, 2000, 50, "accepted start");
+    sample_cycles(20);
+    tap_shift_status(status);
+    check_flags(status, 3'b000, "captured before the start, shifted after it");
+
+    // refused start with TCK stopped in Run-Test/Idle
+    reg_write(BIST_CTRL, 32'd1);
+    bist_wait(32'h7, 32'h5, 2000, 50, "start during the run");
+    sample_cycles(20);
+    tap_scan_status(status);
+    check_flags(status, 3'b101, "refused start made with TCK stopped in Run-Test/Idle");
+
+    // end of the run with TCK stopped in Run-Test/Idle
+    bist_wait(32'h3, 32'h2, 400000, 2000, "end of the run");
+    sample_cycles(20);
+    tap_scan_status(status);
+    check_flags(status, 3'b110, "run ended with TCK stopped in Run-Test/Idle");
+
+    // fail fields from a later capture
+    tap_scan_status(status);
+    check_flags(status, 3'b110, "second capture after the run");
+    if (status.fail !== 15'd0 || status.addresses !== '0)
+      fail($sformatf("MBIST_STATUS after the run: fail flags %04h, addresses %035h, expected 0", status.fail, status.addresses));
+    reg_check(BIST_STATUS, 32'hF, 32'hE, "BIST_STATUS after the run");
+    reg_check(BIST_FAIL, 32'h7FFF, 32'd0, "BIST_FAIL after the run");
+    for (int m = 0; m < 15; m++)
+      reg_check(BIST_ADDR + 12'(4 * m), 32'h1FF, 32'd0, $sformatf("BIST_ADDR_%0d after the run", m));
+    tap_instruction(IR_IDCODE);
+    tap_check_idcode("after the run");
+  endtask
+
   // run
   initial begin
     real limit_ns = 1.0e6;
@@ -468,6 +672,7 @@ module gnss_rre_corner_tb;
     join_none
     case (test_name)
       "band_order": test_band_order();
+      "tap_status": test_tap_status();
       default: fail({"unknown test ", test_name});
     endcase
     if (errors == 0)
