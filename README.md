@@ -38,7 +38,7 @@ Release 2.0 is under way on this branch and is not signed off. It gates the cloc
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
-| `tb/` | the self-checking top-level testbench and its pending list |
+| `tb/` | the self-checking top-level testbench and its pending list, and the corner bench that sign-off runs beside it for coverage and mutants |
 | `model/` | the bit-exact Python reference model, the case generator, and the Murphi models of bank ownership (`model/ownership/`) |
 | `tests/cases/` | cases written by the model and the bench case generator (generated, do not edit), and the own checks' bad inputs |
 | `constraints/` | one SDC per mode (`func`, `bist`, `jtag`, `shift`, `capture`) and the shared port and clock definitions |
@@ -89,7 +89,7 @@ Release 2.0 is not signed off, and release 1.1 stays the signed-off release. Ope
 - `r11`'s sign-off failed on hold in `shift` and `capture` (-0.071 ns on three register-file gate enables driven from the APB bridge) and on clock-pin slew (153.3 ps, 6 pins). The constraints of ebf2fcd cut the gate enables' hold for the reasons that already cut it for registers, and read +0.063 ns on `r11`'s layout. With them and the grouped clock-slew buffers of 8bb4a33, run `r11b` (the ECO rounds again on `r10`'s stages, at 4 threads) passed sign-off's slack, clocks and electrical groups: setup +0.096 ns, hold +0.055 ns, clock-pin slew 119.7 ps. Neither change has been in a whole run yet.
 - The ECO round's re-tap moved one port subtree in `r11`: the DAC port registers, 0.373 ns after the clock's mean on the extraction, against the re-tap's 0.25 ns and sign-off's 0.5 ns. The tree stage's wire estimate for that subtree fell short (RV-19).
 - The tree's skew over the `clk_sample` registers reads 1.26 ns at the slow corner at `r10`'s tree stage, against 0.8 to 0.9 ns in release 1.1: the gated subtrees reach their registers up to 0.6 ns after the mean.
-- One new mutant survives: bit 3 of the constant in `done_q == 4'b1110` of the encoder's block sequence enable, which matters only for a round whose last block is band 0 after a capture band-order error. The locked bench has no such case, so no test was added; the matching else branch (`rtl/bfp_encoder.sv:371`) is the one uncovered branch. The TAP's Capture-DR survivor of release 1.0 remains. The mutant figures depend on the proof time limit, as before (93.3% to 96.7% seen on release 1.1).
+- The two mutant survivors of `r11` are caught by the corner bench (`tb/gnss_rre_corner_tb.sv`), which sign-off runs beside the locked bench for coverage and mutants but not at a release. `test=band_order` reaches bit 3 of the constant in `done_q == 4'b1110` of the encoder's block sequence enable, which matters only for rounds that end on band 0 after a capture band-order error. `test=tap_status` reaches the TAP's Capture-DR survivor of release 1.0, which loads the shared DR one TCK edge early and shows only when the BIST status changes while TCK is stopped. The interface now gives the flags' capture point in TCK edges, since its bound of 4 TCK periods also admitted the early load. On c26d63f, `signoff run --only mutants` read 30 of 30 and 20 of 20 with both benches, against 93.3% and 100% by the locked bench alone, which is what binds at a release, and coverage read 100% of lines and branches, against 99.9% of branches by the locked bench alone (`rtl/bfp_encoder.sv:371`, else). The mutant figures depend on the proof time limit, as before (93.3% to 96.7% seen on release 1.1).
 - The stubs' current density (3.44 mA per um at the workload and 3.49 in the BIST run in `r11`) meets the kit's TopMetal2 rule of 16 mA per um, which the process specification gives for 11 years at 105 C; it gives no rule at 125 C, so the stubs are not checked there (*gnss_rre integration notes*, section Power taps).
 - The views under `views/` and `runs/signoff.csv` are release 1.1's until release 2.0 is signed off, and `signoff/pending` lists both. The release needs a whole run of its own commit in a clean checkout (RV-18): about 2 hours for the stages (`r10`) and 2 hours 13 minutes for the rest (`r11`).
 
