@@ -38,7 +38,7 @@ Release 2.0 is under way on this branch and is not signed off. It gates the cloc
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
-| `tb/` | the self-checking top-level testbench and its pending list, and the corner bench that sign-off runs beside it for coverage and mutants |
+| `tb/` | the locked self-checking top-level testbench, and the corner bench that sign-off runs beside it for coverage and mutants |
 | `model/` | the bit-exact Python reference model, the case generator, and the Murphi models of bank ownership (`model/ownership/`) |
 | `tests/cases/` | cases written by the model and the bench case generator (generated, do not edit), and the own checks' bad inputs |
 | `constraints/` | one SDC per mode (`func`, `bist`, `jtag`, `shift`, `capture`) and the shared port and clock definitions |
