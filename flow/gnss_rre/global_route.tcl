@@ -67,10 +67,23 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
 # Metal5 is the only horizontal signal layer over the macro towers below TopMetal1, and in r8 the
-# gated subtrees' clock nets over tower A left 2 gcells one track over there. The stage's last
-# incremental route, after its power recovery step, stops on any overflow (GRT-0116), so Metal5
-# keeps less headroom.
+# gated subtrees' clock nets over tower A left 2 gcells one track over there, so Metal5 keeps less
+# headroom.
 set_global_routing_layer_adjustment Metal5 0.10
+
+# The stage's last incremental route, after its power recovery step, stops on any overflow
+# (GRT-0116). In r13 that was one Metal5 gcell at tower A's east edge, 22 tracks on 21, left by the
+# stage's full route after 30 extra iterations. The detailed router clears such overflow, so every
+# incremental route of the stage allows it, as the full route does.
+if {[info commands ::stage_global_route] eq ""} {
+  rename ::global_route ::stage_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::stage_global_route {*}$args
+  }
+}
 
 # Repair on a global route of its own, ahead of the stage's route, so that hold can be repaired
 # on other wire figures than setup (the stage's own repair is skipped, SKIP_INCREMENTAL_REPAIR).
