@@ -68,12 +68,13 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
 # Metal5 is the only horizontal signal layer over the macro towers below TopMetal1, and in r8 the
 # gated subtrees' clock nets over tower A left 2 gcells one track over there, so Metal5 keeps less
-# headroom.
-set_global_routing_layer_adjustment Metal5 0.10
+# headroom. At 0.10 the stage's full route in r13 still left one gcell at tower A's east edge at
+# 22 tracks on 21, and the antenna repair after it then dropped the whole global route (EST-0005),
+# so any overflow left at that point stops the stage.
+set_global_routing_layer_adjustment Metal5 0.05
 
 # The stage's last incremental route, after its power recovery step, stops on any overflow
-# (GRT-0116). In r13 that was one Metal5 gcell at tower A's east edge, 22 tracks on 21, left by the
-# stage's full route after 30 extra iterations. The detailed router clears such overflow, so every
+# (GRT-0116), on the same gcell in r13. The detailed router clears such overflow, so every
 # incremental route of the stage allows it, as the full route does.
 if {[info commands ::stage_global_route] eq ""} {
   rename ::global_route ::stage_global_route
