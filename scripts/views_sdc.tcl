@@ -223,12 +223,35 @@ namespace eval ::views_sdc {
     return $found
   }
 
+  # clock gates' enable pins by the gate's master, held equal to the constraints' own search; a search for one
+  # clock is written so only where that clock reaches every gate, since the plain query cannot ask for the clock
+  proc plain_gate_enable_pins {real args} {
+    variable queries
+    set found [$real {*}$args]
+    if {![llength $found]} {
+      return $found
+    }
+    set masters [lsort -unique [lmap pin $found { get_property [get_cells -of_objects $pin] ref_name }]]
+    set filter [join [lmap master $masters { string cat "ref_name == " $master }] " || "]
+    set plain [get_pins -of_objects [get_cells -filter $filter *] -filter "lib_pin_name == GATE"]
+    set names [lsort [lmap pin $found { get_full_name $pin }]]
+    if {$names ne [lsort [lmap pin $plain { get_full_name $pin }]]} {
+      fail "gate_enable_pins $args: [llength $names] of the [llength $plain] GATE pins of $masters, which no plain query selects"
+    }
+    dict set queries $found "\[get_pins -of_objects \[get_cells -filter {$filter} *\] -filter {lib_pin_name == GATE}\]"
+    return $found
+  }
+
   proc sourced {real args} {
     set command_line [linsert $args 0 $real]
     set result [uplevel 1 $command_line]
     if {[info procs ::scan_data_pins] ne "" && [info procs ::views_sdc::real_scan_data_pins] eq ""} {
       rename ::scan_data_pins ::views_sdc::real_scan_data_pins
       proc ::scan_data_pins {} { ::views_sdc::plain_scan_data_pins ::views_sdc::real_scan_data_pins }
+    }
+    if {[info procs ::gate_enable_pins] ne "" && [info procs ::views_sdc::real_gate_enable_pins] eq ""} {
+      rename ::gate_enable_pins ::views_sdc::real_gate_enable_pins
+      proc ::gate_enable_pins {args} { ::views_sdc::plain_gate_enable_pins ::views_sdc::real_gate_enable_pins {*}$args }
     }
     return $result
   }

@@ -5,9 +5,9 @@
 # the port budgets of the typ corner's mean clock arrival, so the chip reads the file of the corner it
 # analyses. Each budget counts from the register nearest the mean arrival of its clock's registers at
 # this corner, listed with its offset from that mean in ps:
-#   clk_sample u_mbist.start_tap_ack$_DFF_PN0_/CLK -0.002
-#   apb_pclk u_bridge.reg_wdata[20]$_DFFE_PP_/CLK +7.362
-#   jtag_tck u_tap.status_copy_q[71]$_DFFE_PN0P_/CLK -19.569
+#   clk_sample u_resampler.fir_i[8]$_DFF_P_/CLK +0.006
+#   apb_pclk scan_lockup_8_99/GATE_N +3.661
+#   jtag_tck scan_lockup_10_0/GATE_N -70.630
 
 # the units of every value below, those of the cells' Liberty
 set_units -time ns -capacitance pF
@@ -39,35 +39,35 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # capture and dac, west
-set_input_delay -clock clk_sample -reference_pin [get_pins {u_mbist.start_tap_ack$_DFF_PN0_/CLK}] -max 3.4 [get_ports {cap_valid cap_band[*] cap_i[*] cap_q[*] replay_start}]
-set_input_delay -clock clk_sample -reference_pin [get_pins {u_mbist.start_tap_ack$_DFF_PN0_/CLK}] -min 0.0 [get_ports {cap_valid cap_band[*] cap_i[*] cap_q[*] replay_start}]
-set_output_delay -clock clk_sample -reference_pin [get_pins {u_mbist.start_tap_ack$_DFF_PN0_/CLK}] -max 3.8 [get_ports {dac_valid dac_band[*] dac_i[*] dac_q[*]}]
-set_output_delay -clock clk_sample -reference_pin [get_pins {u_mbist.start_tap_ack$_DFF_PN0_/CLK}] -min 0.0 [get_ports {dac_valid dac_band[*] dac_i[*] dac_q[*]}]
+set_input_delay -clock clk_sample -reference_pin [get_pins {u_resampler.fir_i[8]$_DFF_P_/CLK}] -max 3.4 [get_ports {cap_valid cap_band[*] cap_i[*] cap_q[*] replay_start}]
+set_input_delay -clock clk_sample -reference_pin [get_pins {u_resampler.fir_i[8]$_DFF_P_/CLK}] -min 0.0 [get_ports {cap_valid cap_band[*] cap_i[*] cap_q[*] replay_start}]
+set_output_delay -clock clk_sample -reference_pin [get_pins {u_resampler.fir_i[8]$_DFF_P_/CLK}] -max 3.8 [get_ports {dac_valid dac_band[*] dac_i[*] dac_q[*]}]
+set_output_delay -clock clk_sample -reference_pin [get_pins {u_resampler.fir_i[8]$_DFF_P_/CLK}] -min 0.0 [get_ports {dac_valid dac_band[*] dac_i[*] dac_q[*]}]
 
 # host streams, east
-set_input_delay -clock clk_sample -reference_pin [get_pins {u_mbist.start_tap_ack$_DFF_PN0_/CLK}] -max 4.4 [get_ports {rec_axis_tready rpl_axis_tlast rpl_axis_tvalid rpl_axis_tdata[*] rpl_axis_tdest[*]}]
-set_input_delay -clock clk_sample -reference_pin [get_pins {u_mbist.start_tap_ack$_DFF_PN0_/CLK}] -min 0.0 [get_ports {rec_axis_tready rpl_axis_tlast rpl_axis_tvalid rpl_axis_tdata[*] rpl_axis_tdest[*]}]
-set_output_delay -clock clk_sample -reference_pin [get_pins {u_mbist.start_tap_ack$_DFF_PN0_/CLK}] -max 4.4 [get_ports {rec_axis_tlast rec_axis_tvalid rec_axis_tdata[*] rpl_axis_tready}]
-set_output_delay -clock clk_sample -reference_pin [get_pins {u_mbist.start_tap_ack$_DFF_PN0_/CLK}] -min 0.0 [get_ports {rec_axis_tlast rec_axis_tvalid rec_axis_tdata[*] rpl_axis_tready}]
+set_input_delay -clock clk_sample -reference_pin [get_pins {u_resampler.fir_i[8]$_DFF_P_/CLK}] -max 4.4 [get_ports {rec_axis_tready rpl_axis_tlast rpl_axis_tvalid rpl_axis_tdata[*] rpl_axis_tdest[*]}]
+set_input_delay -clock clk_sample -reference_pin [get_pins {u_resampler.fir_i[8]$_DFF_P_/CLK}] -min 0.0 [get_ports {rec_axis_tready rpl_axis_tlast rpl_axis_tvalid rpl_axis_tdata[*] rpl_axis_tdest[*]}]
+set_output_delay -clock clk_sample -reference_pin [get_pins {u_resampler.fir_i[8]$_DFF_P_/CLK}] -max 4.4 [get_ports {rec_axis_tlast rec_axis_tvalid rec_axis_tdata[*] rpl_axis_tready}]
+set_output_delay -clock clk_sample -reference_pin [get_pins {u_resampler.fir_i[8]$_DFF_P_/CLK}] -min 0.0 [get_ports {rec_axis_tlast rec_axis_tvalid rec_axis_tdata[*] rpl_axis_tready}]
 
 # apb, north
-set_input_delay -clock apb_pclk -reference_pin [get_pins {u_bridge.reg_wdata[20]$_DFFE_PP_/CLK}] -max 8.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock apb_pclk -reference_pin [get_pins {u_bridge.reg_wdata[20]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_output_delay -clock apb_pclk -reference_pin [get_pins {u_bridge.reg_wdata[20]$_DFFE_PP_/CLK}] -max 8.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_output_delay -clock apb_pclk -reference_pin [get_pins {u_bridge.reg_wdata[20]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay -clock apb_pclk -reference_pin [get_pins {scan_lockup_8_99/GATE_N}] -max 8.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock apb_pclk -reference_pin [get_pins {scan_lockup_8_99/GATE_N}] -min 0.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay -clock apb_pclk -reference_pin [get_pins {scan_lockup_8_99/GATE_N}] -max 8.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay -clock apb_pclk -reference_pin [get_pins {scan_lockup_8_99/GATE_N}] -min 0.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # jtag, north; tdo leaves on the falling edge and is taken on the next rising one
-set_input_delay -clock jtag_tck -reference_pin [get_pins {u_tap.status_copy_q[71]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports {jtag_tms jtag_tdi jtag_trst_n}]
-set_input_delay -clock jtag_tck -reference_pin [get_pins {u_tap.status_copy_q[71]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {jtag_tms jtag_tdi jtag_trst_n}]
-set_output_delay -clock jtag_tck -reference_pin [get_pins {u_tap.status_copy_q[71]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports {jtag_tdo jtag_tdo_en}]
-set_output_delay -clock jtag_tck -reference_pin [get_pins {u_tap.status_copy_q[71]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {jtag_tdo jtag_tdo_en}]
+set_input_delay -clock jtag_tck -reference_pin [get_pins {scan_lockup_10_0/GATE_N}] -max 16.0 [get_ports {jtag_tms jtag_tdi jtag_trst_n}]
+set_input_delay -clock jtag_tck -reference_pin [get_pins {scan_lockup_10_0/GATE_N}] -min 0.0 [get_ports {jtag_tms jtag_tdi jtag_trst_n}]
+set_output_delay -clock jtag_tck -reference_pin [get_pins {scan_lockup_10_0/GATE_N}] -max 16.0 [get_ports {jtag_tdo jtag_tdo_en}]
+set_output_delay -clock jtag_tck -reference_pin [get_pins {scan_lockup_10_0/GATE_N}] -min 0.0 [get_ports {jtag_tdo jtag_tdo_en}]
 
 # scan, north; scan_in changes after the falling edge of the shift clock, so a falling-edge
 # flop at the head of a chain takes it as a whole shift stage
-set_input_delay -clock clk_sample -reference_pin [get_pins {u_mbist.start_tap_ack$_DFF_PN0_/CLK}] -clock_fall -max 16.0 [get_ports {scan_in[*]}]
-set_input_delay -clock clk_sample -reference_pin [get_pins {u_mbist.start_tap_ack$_DFF_PN0_/CLK}] -clock_fall -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk_sample -reference_pin [get_pins {u_mbist.start_tap_ack$_DFF_PN0_/CLK}] -max 16.0 [get_ports {scan_out[*]}]
-set_output_delay -clock clk_sample -reference_pin [get_pins {u_mbist.start_tap_ack$_DFF_PN0_/CLK}] -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk_sample -reference_pin [get_pins {u_resampler.fir_i[8]$_DFF_P_/CLK}] -clock_fall -max 16.0 [get_ports {scan_in[*]}]
+set_input_delay -clock clk_sample -reference_pin [get_pins {u_resampler.fir_i[8]$_DFF_P_/CLK}] -clock_fall -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk_sample -reference_pin [get_pins {u_resampler.fir_i[8]$_DFF_P_/CLK}] -max 16.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk_sample -reference_pin [get_pins {u_resampler.fir_i[8]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[*]}]
 
 # both resets are asserted asynchronously and released through a reset_sync of each domain they reach, so only their wire delay is bounded
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_sample_n apb_presetn}]
@@ -99,3 +99,7 @@ set_max_delay 8.0 -from [get_cells {u_mbist.bist_select_q$_DFFE_PN0P_}] -to [get
 # check is void; make scan-shift flushes every chain of the final netlist with the functional logic toggling. Setup and the
 # ports' hold stay timed.
 set_false_path -hold -from [all_registers] -to [get_pins -of_objects [get_cells -filter {ref_name == sg13g2_sdfrbpq_1} *] -filter {lib_pin_name == D}]
+
+# Each clock gate passes its clock whenever its test enable, scan_en, is high, whatever its enable does, so the enable's
+# hold check is void in shift as well; in capture it stays timed within each clock.
+set_false_path -hold -to [get_pins -of_objects [get_cells -filter {ref_name == sg13g2_slgcp_1} *] -filter {lib_pin_name == GATE}]

@@ -91,6 +91,6 @@ Release 2.0 is not signed off, and release 1.1 stays the signed-off release. Ope
 - The tree's skew over the `clk_sample` registers reads 1.26 ns at the slow corner at `r10`'s tree stage, against 0.8 to 0.9 ns in release 1.1: the gated subtrees reach their registers up to 0.6 ns after the mean.
 - The two mutant survivors of `r11` are caught by the corner bench (`tb/gnss_rre_corner_tb.sv`), which sign-off runs beside the locked bench for coverage and mutants but not at a release. `test=band_order` reaches bit 3 of the constant in `done_q == 4'b1110` of the encoder's block sequence enable, which matters only for rounds that end on band 0 after a capture band-order error. `test=tap_status` reaches the TAP's Capture-DR survivor of release 1.0, which loads the shared DR one TCK edge early and shows only when the BIST status changes while TCK is stopped. The interface now gives the flags' capture point in TCK edges, since its bound of 4 TCK periods also admitted the early load. On c26d63f, `signoff run --only mutants` read 30 of 30 and 20 of 20 with both benches, against 93.3% and 100% by the locked bench alone, which is what binds at a release, and coverage read 100% of lines and branches, against 99.9% of branches by the locked bench alone (`rtl/bfp_encoder.sv:371`, else). The mutant figures depend on the proof time limit, as before (93.3% to 96.7% seen on release 1.1).
 - The stubs' current density (3.44 mA per um at the workload and 3.49 in the BIST run in `r11`) meets the kit's TopMetal2 rule of 16 mA per um, which the process specification gives for 11 years at 105 C; it gives no rule at 125 C, so the stubs are not checked there (*gnss_rre integration notes*, section Power taps).
-- The views under `views/` and `runs/signoff.csv` are release 1.1's until release 2.0 is signed off, and `signoff/pending` lists both. The release needs a whole run of its own commit in a clean checkout (RV-18): about 2 hours for the stages (`r10`) and 2 hours 13 minutes for the rest (`r11`).
+- The views under `views/` and `runs/signoff.csv` are release 2.0's, from run `r13` (`runs/r13.rst`), and `signoff/pending` is empty. The release needs a whole run of its own commit in a clean checkout (RV-18), which has not been made yet.
 
 Open from release 1.1, unchanged by release 2.0's work so far: hold repair at global route sweeps the failing endpoints once, the merged mode is kinder than `capture` on the scan inputs whose chain head sits on `apb_pclk`, the hand-off constraints come as one file per mode and corner, and the own checks of the final netlist read the flow's netlist, which has the same logic as the hand-off netlist without its antenna diodes.
