@@ -375,7 +375,7 @@ Every candidate of the plan that the estimate counts was gated, together with th
 Power of the gated layout
 -------------------------
 
-Sign-off's power check on the routed layout of run ``r10``, before any ECO round (*Third gated pass, run r10*), and after both ECO rounds in the whole run ``r11``, against release 1.1's sign-off, both over the workload's window at the typical corner with extracted parasitics:
+Sign-off's power check on the routed layout of run ``r10``, before any ECO round (*Third gated pass, run r10*), after both ECO rounds in the whole run ``r11``, and after both ECO rounds in the whole run ``r13`` (*The stitch changes of e809aff in a full run, run r13*), against release 1.1's sign-off, all over the workload's window at the typical corner with extracted parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -384,25 +384,33 @@ Sign-off's power check on the routed layout of run ``r10``, before any ECO round
      - release 1.1 (mW)
      - ``r10`` (mW)
      - ``r11`` (mW)
+     - ``r13`` (mW)
    * - clock network
      - 40.23
      - 24.92
      - 25.26
+     - 22.41
    * - sequential
      - 34.86
      - 21.68
      - 21.68
+     - 21.54
    * - combinational
      - 18.89
      - 16.98
      - 16.99
+     - 17.03
    * - macros
      - 18.34
      - 18.34
      - 18.34
+     - 18.33
    * - total
      - 112.31
      - 81.92
      - 82.26
+     - 79.32
 
 The measured 30.4 mW of saving exceeds the estimate's 25.5 mW (86.82 mW with ``sg13g2_buf_4`` leaves), because the collars' read registers, the encoder's word and the buffer manager's write data were gated too. The estimate ahead of routing read 79.7 mW on ``r10``'s tree stage, 2.7% below sign-off. The ECO rounds of run ``r11`` on the same stages (*First whole run of the gated layout, run r11*) added 0.34 mW, all of it in the clock network: the split clock roots and the clock-slew buffers. The BIST run of ``r11`` draws 76.63 mW, 0.931 times the workload's power.
+
+Run ``r13`` has the same gated RTL as ``r11``, with the stitch of e809aff and the tree stage's lockups at their links. Its clock network draws 2.85 mW less than ``r11``'s; that difference was not taken apart by net or cell. Its detailed route laid 4,945,361 um of wire, against 5,222,333 um in ``r10``. Its BIST run draws 75.43 mW, 0.951 times the workload's power. The goal of at most 95.0 mW is met with 15.7 mW to spare.
