@@ -226,20 +226,20 @@ Clocks and the PLL keep-out
    * - ``clk_sample``
      - 118.668 MHz (8.4268 ns)
      - 0.25 ns
-     - 2.32, 1.55, 1.11
-     - 101 to 121
+     - 2.59, 1.69, 1.18
+     - 91 to 108
    * - ``apb_pclk``
      - 50 MHz (20 ns)
      - 0.6 ns
-     - 1.02, 0.65, 0.44
-     - 111 to 134
+     - 0.97, 0.61, 0.41
+     - 105 to 127
    * - ``jtag_tck``
      - 20 MHz (50 ns)
      - 1.5 ns
-     - 1.09, 0.71, 0.49
-     - 139 to 169
+     - 1.27, 0.82, 0.56
+     - 128 to 156
 
-The mean arrival is the clock's insertion delay from its pin to the block's registers, as sign-off of the released layout measured it with the extraction of each corner, and it is the same in every mode. The load is the clock pin's capacitance in the timing models of the fast and slow corners. Hold uncertainty is 0.05 ns on every clock. The block is timed at these frequencies, so none of the clocks may run faster.
+The mean arrival is the clock's insertion delay from its pin to the block's registers, as sign-off of release 2.0's layout measured it with the extraction of each corner (run ``r13``), and it is the same in every mode. Release 1.1's were 2.32, 1.55 and 1.11 ns on ``clk_sample``, 1.02, 0.65 and 0.44 ns on ``apb_pclk`` and 1.09, 0.71 and 0.49 ns on ``jtag_tck``. The load is the clock pin's capacitance in the timing models of the fast and slow corners. Hold uncertainty is 0.05 ns on every clock. The block is timed at these frequencies, so none of the clocks may run faster.
 
 ``clk_sample`` is four times the band rate and must run for record, replay and BIST. ``apb_pclk`` must run for register access and ``jtag_tck`` for the TAP, and the sample and APB domains need their clocks running to leave reset. The three clocks are asynchronous to each other in the functional modes, and the block needs no phase or frequency relation between them. Every crossing inside the block is a handshake or a qualified copy, bounded to 8.0 ns. In ``shift`` and ``capture`` the tester drives one 25 MHz waveform (40 ns, edges at 0 and 20 ns) onto all three clock ports, timed with 1.2 ns of setup uncertainty.
 
@@ -318,7 +318,7 @@ The currents are those of the workload's window (concurrent full-rate record and
 Current density
 ---------------
 
-The stubs are 4.8 um wide, so the largest tap current of release 1.1 is 4.9 mA per um of width at the workload's power (23.6 mA) and 5.3 mA per um in the BIST run (25.4 mA). The kit's technology LEF gives TopMetal2 an average DC current density of 16 mA per um (``DCCURRENTDENSITY AVERAGE 16``) and states no temperature. The kit's *SG13G2 Process Specification* (Rev. 1.2, section 2.15 Maximum Current Densities, and its note A.v) gives the same 16 mA per um (JMAXM7, average) as the density for under 0.01% failures in 11 years at 105 C, and 10 mA per via for TopVia2. It gives no figure at 125 C for this process; the 125 C figure in its note belongs to a radiation-hard variant of the process. Both stub figures meet the 105 C rule with a factor of three. Release 2.0's layout draws less: run ``r11``, which is not a release run, reads 16.53 mA on its largest stub at the workload and 16.75 mA in the BIST run, 3.44 and 3.49 mA per um. They are typical-corner currents at 25 C. The stubs have not been checked at 125 C, since the specification has no rule there: a chip team that signs off electromigration at 125 C needs a derated rule from the foundry and its own currents. The specification ships as a PDF; its text was read with a short Python reader of the file's compressed streams, which is not part of the repository.
+The stubs are 4.8 um wide, so the largest tap current of release 1.1 is 4.9 mA per um of width at the workload's power (23.6 mA) and 5.3 mA per um in the BIST run (25.4 mA). The kit's technology LEF gives TopMetal2 an average DC current density of 16 mA per um (``DCCURRENTDENSITY AVERAGE 16``) and states no temperature. The kit's *SG13G2 Process Specification* (Rev. 1.2, section 2.15 Maximum Current Densities, and its note A.v) gives the same 16 mA per um (JMAXM7, average) as the density for under 0.01% failures in 11 years at 105 C, and 10 mA per via for TopVia2. It gives no figure at 125 C for this process; the 125 C figure in its note belongs to a radiation-hard variant of the process. Both stub figures meet the 105 C rule with a factor of three. Release 2.0 draws less: on its layout (run ``r13``, ``scripts/tap_currents.py`` on the sign-off reports of the workload and of the BIST run) the largest stub carries 16.09 mA at the workload (``VSS`` at (570.08, 2035.02) um) and 16.47 mA in the BIST run (``VSS`` at (1830.08, 2035.02) um), 3.35 and 3.43 mA per um. They are typical-corner currents at 25 C. The stubs have not been checked at 125 C, since the specification has no rule there: a chip team that signs off electromigration at 125 C needs a derated rule from the foundry and its own currents. The specification ships as a PDF; its text was read with a short Python reader of the file's compressed streams, which is not part of the repository.
 
 Release 1.0 drew each tap as a 4.8 um square on the rail's own strap nearest the edge, so half of them lay behind the other rail's strap, which a TopMetal2 line cannot cross. Where the chip's TopMetal2 lines meet the block's, lines wider than 5 um need 5 um of spacing where they run side by side for more than 50 um (the kit's TM2.bR). The stubs and the block's straps are 4.8 um wide.
 
@@ -503,7 +503,7 @@ The BIST definition, the JTAG instructions, the register map and every port's ti
 Hand-off views
 ==============
 
-``make views-taps`` writes the hand-off set of release 1.1 to ``build/gnss_rre_taps/views/`` from the tap ECO's layout in ``build/gnss_rre_taps/`` and an extraction of its own (``build/signoff/taps-views-parasitics/``). ``make views`` still writes release 1.0's set from ``build/gnss_rre/``, as its release built it.
+``make views`` writes the hand-off set of release 2.0 to ``build/gnss_rre/views/`` from the layout after the timing ECO rounds in ``build/gnss_rre/`` and an extraction of its own (``build/signoff/views-parasitics/``). Release 1.1's set is built by ``make signoff`` in a checkout of its release commit, 483ce12.
 
 .. list-table::
    :header-rows: 1
@@ -513,7 +513,7 @@ Hand-off views
      - written by
    * - ``gnss_rre.lef``
      - abstract of the final database, with the ten supply stubs as ``VDD`` and ``VSS`` pins
-     - ``eco/views_lef.tcl``
+     - ``flow/lib/views_lef.tcl``
    * - ``gnss_rre_slow.lib``, ``gnss_rre_typ.lib``, ``gnss_rre_fast.lib``
      - timing models at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C
      - ``flow/lib/views_liberty.tcl``
@@ -522,7 +522,7 @@ Hand-off views
      - ``scripts/fixed_date.py``
    * - ``gnss_rre.v``
      - final netlist with scan stitched and the antenna diodes that the extraction names, without fill
-     - ``eco/views_netlist.tcl``
+     - ``flow/lib/views_netlist.tcl``
    * - ``gnss_rre.gds``
      - final layout, with fixed time stamps
      - ``scripts/fixed_date.py``
@@ -540,7 +540,7 @@ The ``IDCODE`` parameter is set to the chip's value before synthesis, since the 
 
 The GDS and SPEF writers stamp the time of writing into their files, so two builds of one layout differ there and nowhere else. The hand-off copies carry the fixed date 2026-12-27 00:00:00 instead, and the checksums in the release notes are those of the copies, which a rebuild of the same layout gives again.
 
-The small text views of release 1.1 (the abstract, the three timing models, the 15 mode constraints, and the chain and BIST definitions) are kept in the repository under ``views/``. ``make views-taps-commit`` copies them there from a build, and sign-off's rebuilt check in ``signoff/gnss_rre_taps.toml`` compares the committed set with the one that ``make signoff`` builds. ``make views-taps-release`` lists every hand-off file with its size and SHA-256 for the release notes. Release 1.0's views are those of its release commit.
+The small text views of release 2.0 (the abstract, the three timing models, the 15 mode constraints, and the chain and BIST definitions) are kept in the repository under ``views/``. ``make views-commit`` copies them there from a build, and sign-off's rebuilt check in ``signoff/gnss_rre.toml`` compares the committed set with the one that ``make signoff`` builds. ``make views-release`` lists every hand-off file with its size and SHA-256 for the release notes. Release 1.1's abstract stays under ``views/release_1_1/`` as the reference of ``make abstract-compare``; release 1.0's and release 1.1's other views are those of their release commits.
 
 Abstract
 --------
@@ -549,7 +549,7 @@ The abstract starts from OpenROAD's ``write_abstract_lef`` of the final database
 
 The macro's ``SIZE`` is the whole die (3056.16 x 2037.42 um) and still covers the keep-out, so the outline is drawn in the ``OBS`` section on the kit's overlap layer, ``OVERLAP``, as two rectangles: the die south of the keep-out, and the die west of it above that. A placer takes the union of the overlap rectangles as the block's footprint and checks overlaps against it instead of the ``SIZE`` rectangle, which then serves only as the bounding box. Other instances, the PLL among them, can therefore be placed in the notch. A tool that ignores the overlap layer treats the whole ``SIZE`` rectangle as occupied.
 
-``VDD`` and ``VSS`` are pins of five TopMetal2 stubs each, the database's own supply pins, whose shapes are listed under Power taps. Each stub is a port of its own. The rest of the grid is obstruction, and the TopMetal2 obstructions leave every stub open with the layer's spacing of 2.0 um around it, apart from the stub's own strap, which abuts it. Between each die edge and its outermost strap no obstruction remains beside the stubs, so the chip's line can reach each stub from the edge. Release 1.0's abstract had these taps instead, which ``eco/views_lef.tcl`` no longer writes:
+``VDD`` and ``VSS`` are pins of five TopMetal2 stubs each, the database's own supply pins, whose shapes are listed under Power taps. Each stub is a port of its own. The rest of the grid is obstruction, and the TopMetal2 obstructions leave every stub open with the layer's spacing of 2.0 um around it, apart from the stub's own strap, which abuts it. Between each die edge and its outermost strap no obstruction remains beside the stubs, so the chip's line can reach each stub from the edge. Release 1.0's abstract had these taps instead, which ``flow/lib/views_lef.tcl`` no longer writes:
 
 .. list-table::
    :header-rows: 1
@@ -599,7 +599,7 @@ The block's figures count from the edge at the clock port, as the model's arcs d
 
 ``scripts/check_liberty.py`` compares every arc on its own, for each port and data edge. The tolerance is 2% of the clock period or 20 ps, whichever is larger, which is 0.169 ns for ``clk_sample``, 0.400 ns for ``apb_pclk`` and 1.000 ns for ``jtag_tck``. The check fails if an arc differs by more, if either side has an arc that the other lacks, if a port that the mode holds constant has an arc, if a port belongs to no group, or if a file cannot be read to its end. A figure that rests on an SRAM whose view at that corner is the typical one is marked as an estimate. In the released layout every SRAM master has a view of its own at each corner (the fast one at -55 C), no port path passes through an SRAM, and the block contains no abstract, so no figure is an estimate.
 
-On the released layout every arc of the three models is within 3 ps of the block's own figure (852 arcs at each corner, ``make views`` of the release run). The largest differences are on clock-to-output, where the model's table is interpolated over the load. The table gives, for each port group and corner, the largest model value and the largest block value of the group, and the largest difference between a model arc and the block's figure for the same arc.
+On release 2.0's layout every arc of the three models is within 3 ps of the block's own figure (852 arcs at each corner, ``make views`` of run ``r13``). The largest differences are on clock-to-output, where the model's table is interpolated over the load. The table gives, for each port group and corner, the largest model value and the largest block value of the group, and the largest difference between a model arc and the block's figure for the same arc.
 
 .. include:: generated/model_check.rst
 
@@ -614,48 +614,48 @@ Mode constraints
 
 Each mode has one plain SDC file for each corner, ``MODE_CORNER.sdc``, for timing the block flat at the chip or on its own. A file holds the clocks, their uncertainty and propagation, the case analysis of the mode, the drivers and loads, the 5% derates, the port delays and every exception with its reason as a comment, with every object named or found by a standard query (``get_ports``, ``get_pins``, ``get_cells``, ``all_registers``). It sources no file and defines no procedure. ``set_units`` and on-chip-variation analysis are stated, since sign-off times every mode that way.
 
-Every port budget counts from the mean clock arrival at the block's registers of its clock. The block's own constraints find that register at run time with the sign-off tool's helper. In the hand-off files it is resolved to the register nearest the mean at that corner, named by ``-reference_pin`` on each ``set_input_delay`` and ``set_output_delay``, and the header of each file lists the three registers with their offsets from the mean. The register differs between corners (for ``clk_sample`` in the released layout ``u_decoder.pick_block_q[20]`` at the slow corner, ``u_mbist.start_tap_ack`` at the typical one and ``u_regfile.phase_init[20]`` at the fast one), and one register for all corners moved port paths by up to 8.9 ps, so the chip's STA reads the file of the corner it analyses (for example ``func_slow.sdc`` in the scenario of the ``func`` mode at the slow corner) with that corner's Liberty and ``gnss_rre_CORNER.spef``. In OpenSTA this is a ``read_sdc`` in the session of that corner.
+Every port budget counts from the mean clock arrival at the block's registers of its clock. The block's own constraints find that register at run time with the sign-off tool's helper. In the hand-off files it is resolved to the register nearest the mean at that corner, named by ``-reference_pin`` on each ``set_input_delay`` and ``set_output_delay``, and the header of each file lists the three registers with their offsets from the mean. The register differs between corners (for ``clk_sample`` in release 2.0's layout ``u_decoder.gen_band[2].gen_block[0].data_q[100]`` at the slow corner, ``u_resampler.fir_i[8]`` at the typical one and ``u_decoder.gen_band[1].gen_block[1].data_q[115]`` at the fast one), and one register for all corners moved port paths by up to 8.9 ps in release 1.1, so the chip's STA reads the file of the corner it analyses (for example ``func_slow.sdc`` in the scenario of the ``func`` mode at the slow corner) with that corner's Liberty and ``gnss_rre_CORNER.spef``. In OpenSTA this is a ``read_sdc`` in the session of that corner.
 
-``make sdc-check`` reads each of the 15 files in an OpenSTA session of its own with that corner's Liberty (standard cells and the three SRAM masters), the hand-off netlist ``gnss_rre.v`` and sign-off's extraction of that corner, and nothing else. The session stops if the file sources anything outside the views folder, names the sign-off tool's helper or defines a procedure, and a text check first refuses every command that is no plain SDC. The worst setup and hold slack of each mode and corner must equal sign-off's within 2 ps. On the released layout all 15 pairs are equal to sign-off's to the picosecond, with no warning from the extraction. The netlist must carry the antenna diodes for this: with the flow's final netlist, which leaves them out, the extraction's 5,025 diode pins find no instance and hold moves by up to 8.1 ps. ``make sdc-check-cases`` runs the text check on release 1.0's mode constraints, which source the helper, and it fails on every file.
+``make sdc-check`` reads each of the 15 files in an OpenSTA session of its own with that corner's Liberty (standard cells and the three SRAM masters), the hand-off netlist ``gnss_rre.v`` and sign-off's extraction of that corner, and nothing else. The session stops if the file sources anything outside the views folder, names the sign-off tool's helper or defines a procedure, and a text check first refuses every command that is no plain SDC. The worst setup and hold slack of each mode and corner must equal sign-off's within 2 ps. On release 2.0's layout (run ``r13``) all 15 pairs are equal to sign-off's to the picosecond, with no warning from the extraction. The netlist must carry the antenna diodes for this: on release 1.1's layout, with the flow's final netlist, which leaves them out, the extraction's 5,025 diode pins found no instance and hold moved by up to 8.1 ps. The enables of the 142 clock gates, which ``shift`` and ``capture`` cut for hold, are found by a query on the gate cell's ``GATE`` pins, which the writer uses only where it finds the same pins as the constraints' own search. ``make sdc-check-cases`` runs the text check on release 1.0's mode constraints, which source the helper, and it fails on every file.
 
 Checks on the layout
 ====================
 
-The released layout is that of run r6: release 1.0's layout (the flow stages of run r4 and the two ECO rounds of run r5) with the tap ECO (*Tap access ECO, run r6*). From a clean checkout of the release commit, ``make signoff`` ran the tap ECO, built the hand-off views, ran the whole ``signoff run`` of release 1.0's and of release 1.1's configuration with the BIST power run beside them and then the project's own checks, and ``signoff run signoff/gnss_rre_taps.toml --release`` ran beside it. Every verdict is SIGNOFF PASS (*gnss_rre releases*, section Release 1.1). The ECO changes no cell and no signal wire, so every figure below but those of the supply is release 1.0's, measured again.
+Release 2.0's layout is that of run ``r13``: the gated RTL with the flow stages of 013d889 to the tree stage and of 67a96cc from global route, and both timing ECO rounds (*The stitch changes of e809aff in a full run, run r13*). Its whole ``signoff run`` passed every group of the layout, timing, function and power, and its own checks passed on that layout; the figures below are that run's. The release verdicts are in *gnss_rre releases*, section Release 2.0.
 
 .. list-table::
    :header-rows: 1
 
    * - area
-     - result on the released layout
+     - result on release 2.0's layout
    * - function
-     - bench (16 items), coverage (100% of lines and branches), mutants (96.7% of 30, 100% of 20 in control logic; 93.3% and 95% in run r6, since two proofs end at their time limit) and equivalence pass. Record and replay move 1.0 sample per cycle, and the replay latency is 11 cycles in every run
+     - bench (16 items), coverage (100% of lines and branches with the corner bench, 100% and 99.9% by the locked bench alone), mutants (30 of 30 and 20 of 20 in control logic with the corner bench, 93.3% and 100% by the locked bench alone) and equivalence (8,424 registers, 134 outputs, 4,280 macro inputs) pass. Record and replay move 1.0 sample per cycle, and the replay latency is 11 cycles in every run
    * - routed netlist in simulation
      - 22 of 22 items pass, with BIST on all 15 macros and IDCODE and BYPASS read back
    * - setup and hold
-     - met in every mode and corner: setup by +0.243 ns at the slow corner, hold by +0.007 ns at the fast corner (``u_decoder.first_mantissa_q[2]``)
+     - met in every mode and corner: setup by +0.258 ns at the slow corner, hold by +0.052 ns at the fast corner (``u_decoder.gen_band[1].gen_block[1].data_q[248]``)
    * - electrical
      - no slew, capacitance or fanout miss, and every port has a buffer
    * - clocks
-     - every port register within 0.5 ns of its clock's register mean; the latest is ``u_rotator.dac_i[5]``, 0.314 ns after the ``clk_sample`` mean of 2.316 ns at the slow corner
+     - every port register within its limit of its clock's register mean; the latest in the functional modes is ``u_buffers.port_open_q[6]``, 0.112 ns after the ``clk_sample`` mean of 2.589 ns at the slow corner; clock-pin slew at most 99.7 ps
    * - crossings
      - every crossing matches its listed scheme
    * - DRC
      - no marker from the 862 rules of the kit's deck in the whole run, and the GDS holds every shape and cell of the database
    * - LVS, routing, antenna
-     - LVS clean (284,407 instances, 68,637 nets, 314 ports), no router violation, antenna clean
+     - LVS clean (278,244 instances, 65,780 nets, 314 ports), no router violation, antenna clean
    * - power and IR
-     - 112.3 mW over the workload's window, static IR drop 0.69% per rail from the stub ends against 1.6%. The BIST run draws 111.1 mW, 0.989 times the workload's, with 0.69% of drop
+     - 79.3 mW over the workload's window (release 1.1: 112.3 mW), static IR drop 0.62% on ``VSS`` and 0.56% on ``VDD`` from the stub ends against 1.6%. The BIST run draws 75.4 mW, 0.951 times the workload's, with 0.53% and 0.50% of drop
    * - scan
-     - chains balance (700 to 701) and trace in the database, the stitch adds 2.68% to the routed signal wire against 3%, ``make scan-shift`` flushes all 12 chains and ``make scan-capture`` compares 24,267 captured bits with no mismatch
+     - chains balance (702 each) and trace in the database, the stitch adds 2.93% to the routed signal wire against 3%, ``make scan-shift`` flushes all 12 chains and ``make scan-capture`` compares 24,824 captured bits with no mismatch, 4,558 flops behind a closed gate among them
    * - other own checks
-     - TopMetal2 spacing passes (61 lines of 4.80 um), the four-state reset check passes, utilization 51.94% by the plan on the floorplan database
-   * - supply taps
-     - ten stubs, each touching its die edge and its own strap with the layer's spacing to every other net, one feed point each (abstract check, 17 of 17); the taps of each rail carry its whole current (``make tap-currents``)
+     - TopMetal2 spacing passes (61 lines of 4.80 um), the four-state reset check passes; utilization 51.36% by the plan on the floorplan database, 52.97% at placement and 55.87% on the final layout
+   * - supply taps and abstract
+     - the ten stubs of release 1.1 (floorplan check); the abstract equals release 1.1's in outline, notch, every pin and both supplies (``make abstract-compare``, 6 of 6); the taps of each rail carry its whole current (``make tap-currents``)
    * - hand-off constraints
      - each of the 15 plain SDC files gives sign-off's worst setup and hold slack of its mode and corner in OpenSTA, with no difference (``make sdc-check``)
 
-Worst slack in ns by sign-off of the released layout (extraction at each corner, 5% derates, propagated clocks), the same as release 1.0's in every mode and corner:
+Worst slack in ns by sign-off of release 2.0's layout (extraction at each corner, 5% derates, propagated clocks):
 
 .. list-table::
    :header-rows: 1
@@ -667,42 +667,35 @@ Worst slack in ns by sign-off of the released layout (extraction at each corner,
      - hold slow
      - hold typical
      - hold fast
-   * - ``func``, ``jtag``
-     - +0.243
-     - +1.948
-     - +2.602
-     - +0.204
-     - +0.104
-     - +0.007
-   * - ``bist``
-     - +0.243
-     - +1.948
-     - +2.602
-     - +0.204
-     - +0.122
-     - +0.007
+   * - ``func``, ``bist``, ``jtag``
+     - +0.258
+     - +1.779
+     - +2.471
+     - +0.168
+     - +0.103
+     - +0.052
    * - ``shift``
-     - +0.831
-     - +1.496
-     - +1.872
-     - +0.204
-     - +0.104
-     - +0.050
+     - +0.462
+     - +1.150
+     - +1.722
+     - +0.168
+     - +0.103
+     - +0.052
    * - ``capture``
-     - +0.831
-     - +1.496
-     - +1.872
-     - +0.204
-     - +0.104
-     - +0.007
+     - +0.462
+     - +1.150
+     - +1.722
+     - +0.168
+     - +0.103
+     - +0.052
 
-The hold margin of 0.007 ns at the fast corner is small: the ECO round's repair held that endpoint above zero but under its own 0.05 ns margin. The chip's clock to ``clk_sample`` adds no hold risk to it, since the path lies inside the block on one clock.
+Release 1.1's hold margin of 0.007 ns at the fast corner is now 0.052 ns, the ECO rounds' own margin of 0.05 ns.
 
-The following were not run or not checked on the released layout:
+The following were not run or not checked on release 2.0's layout:
 
 * DRC and LVS inside the three SRAM masters, which are the kit's and were read as black boxes, and metal density.
 * The router's own checker skips some LEF58_ENCLOSURE rules, and nets with a non-default rule were held to the LEF's spacing instead of that rule's.
-* The crossing search in ``shift``, and the shift mode's hold exception on the scan flops' data pins, which ``make scan-shift`` stands in for.
+* The crossing search in ``shift``, and the shift mode's two hold exceptions inside one clock, on the scan flops' data pins and on the clock gates' enables, for which ``make scan-shift`` stands in: with ``scan_en`` high every gate passes its clock whatever its enable does, and the flush of all 12 chains of the final netlist, gated flip-flops among them, shows that.
 * Equivalence and the RTL comparison with ``test_mode`` or ``scan_en`` at 1. Neither compares ``scan_out``.
 * Glitch power, since the activity comes from a run without cell delays, and any dynamic IR drop.
 * Extraction corners other than nominal. The kit's extraction rules are nominal only, and sign-off takes the slow and fast capacitance as 1.12 and 0.88 times it.
