@@ -260,12 +260,12 @@ Release 1.1 was read as a chip team takes it, from its release run and its hand-
      - The clock tree is repaired after routing, not built. The port subtrees on the west edge reach the clock mean only through the ECO round's re-tap (the replay start register 0.58 ns late in ``r4``), because every tree net within 700 um of them comes 0.2 ns or more late. Hold ended at +0.007 ns, under the second round's own 0.05 ns margin, with 2.8 to 3.0 ns of insertion delay and 0.8 to 0.9 ns of skew over the registers on ``r1`` and ``r2``.
      - blocks sign-off
      - The tree is built at its stage for the gated design, with every port subtree balanced there, and the ECO round's re-tap stays as a guard that should move nothing. Insertion delay, skew over all registers and port skew per clock are reported at the tree stage, on the routed layout before any ECO round, and at sign-off.
-     - ``make clock-figures`` at the tree stage of ``r10`` (*Third gated pass, run r10*: 3.39 ns mean insertion, 1.26 ns skew, functional ports within 0.24 ns), and sign-off's reading of ``r10``'s routed layout before any ECO round (port skew met in every mode, 0.376 ns in the functional ones), and the whole run ``r11`` on those stages (*First whole run of the gated layout, run r11*), whose re-tap still moved the DAC port subtree (0.373 ns late on the extraction against its 0.25 ns) and whose sign-off read 2.55 ns latency, 1.71 ns skew and 0.419 ns port skew
+     - ``make clock-figures`` at the tree stage of ``r10`` (*Third gated pass, run r10*: 3.39 ns mean insertion, 1.26 ns skew, functional ports within 0.24 ns), and sign-off's reading of ``r10``'s routed layout before any ECO round (port skew met in every mode, 0.376 ns in the functional ones), the whole run ``r11`` on those stages (*First whole run of the gated layout, run r11*), whose re-tap still moved the DAC port subtree (0.373 ns late on the extraction against its 0.25 ns) and whose sign-off read 2.55 ns latency, 1.71 ns skew and 0.419 ns port skew, and the whole run ``r13`` (*The stitch changes of e809aff in a full run, run r13*): 3.248 ns mean insertion and 1.230 ns skew at the tree stage, every functional port interface before the register mean on the routed layout before any ECO round (worst offset 0.167 ns), a re-tap that moved nothing in either round, and port skew at sign-off of 0.112, 0.064 and 0.175 ns on ``clk_sample``, ``apb_pclk`` and ``jtag_tck``. The skew over all ``clk_sample`` registers stays at 1.2 to 1.4 ns, above release 1.1's 0.8 to 0.9 ns, and is open
    * - RV-20
      - The current in the supply stubs is not stated. The largest stub carries 25.4 mA in the BIST run and 23.6 mA at the workload through 4.8 um of TopMetal2, and the integration notes give no current density against the kit's rule.
      - minor
      - The integration notes give each stub's current per um of width against the kit's DC current density for TopMetal2 (16 mA per um for 11 years at 105 C in the process specification, equal to the technology LEF's figure), and say that the specification gives no rule at 125 C.
-     - *gnss_rre integration notes*, section Power taps, from release 1.1's tap currents
+     - *gnss_rre integration notes*, section Power taps, from release 1.1's tap currents and from run ``r13``'s (3.35 mA per um at the workload, 3.43 in the BIST run)
 
 Review of the power recovery
 ============================
@@ -285,14 +285,14 @@ The power recovery of release 2.0 (*gnss_rre specification*, section Clock gatin
      - With the stubs drawn at the grid stage but the main views step unchanged, the abstract writer places release 1.0's squares again (south ``VDD`` at 509.36 um on the inner strap behind ``VSS``), and ``signoff/gnss_rre.toml`` still feeds the IR run at those squares, while release 1.1's stubs stand at 490.08 and 480.08 um. The abstract is then neither reachable nor a drop-in, and the tap ECO's ``[frozen]`` configuration cannot sign off a regated netlist.
      - blocks integration
      - The grid stage draws release 1.1's ten stubs (``flow/gnss_rre/taps.tcl``), release 1.1's views step and stub abstract check become the main flow's, sign-off's feed points are the stub ends, and neither the tap ECO nor its configuration is run.
-     - ``scripts/compare_supply.py`` on the gated floorplan against release 1.1's layout (all 1,551 TopMetal2, 9,154 TopVia2 and 10 pin shapes equal), the floorplan check on ``r10``'s placed database (pins and stubs as in release 1.1), and ``make abstract-compare`` (pin by pin against release 1.1's abstract, failing on a copy with one pin moved) on ``r11``'s abstract, 6 of 6
+     - ``scripts/compare_supply.py`` on the gated floorplan against release 1.1's layout (all 1,551 TopMetal2, 9,154 TopVia2 and 10 pin shapes equal), the floorplan check on ``r10``'s placed database (pins and stubs as in release 1.1), and ``make abstract-compare`` (pin by pin against release 1.1's abstract, failing on a copy with one pin moved) on ``r11``'s and ``r13``'s abstracts, 6 of 6 each; ``r13``'s IR run fed at the stub ends (0.62% and 0.56%)
    * - DR-24
      - Port registers of the buffer manager (record output data, valid and last, the ``rec_axis_tready`` and replay skid registers) load at word rate and were candidates. Once gated, the tree stage's port leaf step skips them, and their spreads on the tree builder's leaves were 0.707, 0.866 and 0.522 ns at the slow corner in ``r2``, against the 0.5 ns port skew limit. The tree stage alone also left the replay start register 0.58 ns late in ``r4``.
      - blocks sign-off
      - Every port register keeps its feedback mux. The ECO round's re-tap of late port subtrees stays as a guard until a tree-stage run shows every port within the limit on extraction.
-     - the port leaf step of ``r7``, which left the record FIFO behind its gates and so moved it back to the free clock, the port spread of ``r10``'s tree stage, and port skew at sign-off of ``r11`` (0.153 ns on ``clk_sample``, 0.419 ns on ``apb_pclk``)
+     - the port leaf step of ``r7``, which left the record FIFO behind its gates and so moved it back to the free clock, the port spread of ``r10``'s tree stage, port skew at sign-off of ``r11`` (0.153 ns on ``clk_sample``, 0.419 ns on ``apb_pclk``), and ``r13``, whose re-tap moved nothing and whose sign-off read 0.112 ns on ``clk_sample`` and 0.064 ns on ``apb_pclk``
    * - DR-25
      - Removing about 2,600 feedback muxes takes 25,000 to 47,000 um2 of cells, and the gates add back about 31 um2 each, so the floorplan check's 52 +- 0.5 points (51.94% today) fails on release 2.0, while the outline is fixed for the drop-in.
      - blocks sign-off
      - The 52% is release 1.0's figure at RTL freeze. Release 2.0's floorplan check holds the die, the keep-out, the macros and the pins to release 1.1's (``scripts/floorplan_release.py``) and reports the utilization that results.
-     - ``make floorplan-check`` on ``r10``'s placed database (35 of 35, utilization reported), and ``make floorplan-release-cases``, which fails on a moved macro, pin or stub
+     - ``make floorplan-check`` on ``r10``'s and ``r13``'s placed databases (35 of 35 each; ``r13``: 52.97% by the plan at placement), and ``make floorplan-release-cases``, which fails on a moved macro, pin or stub
