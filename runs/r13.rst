@@ -316,6 +316,13 @@ On the final layout, in the same ``make signoff`` and, for the hand-off SDC, aft
    * - ``abstract-compare``
      - 6 of 6 against release 1.1's abstract
 
+``make scan-capture-cases`` on the same final netlist afterwards passed: the small netlist's cases failed and stopped as they must, and on the final netlist a definition with two flops swapped and a definition without the clock gates each failed (exit 1). Without the gates the capture of ``clk_sample`` finds the 4,558 gated flops that kept their bit off their clock:
+
+.. code-block:: text
+
+   scan capture: 12 chains, 8424 flops, 3 captures (clk_sample, apb_pclk, jtag_tck), 12 chains failing; 0 load misses, 20266 compared, 0 mismatches, 4558 off their clock, 448 unknown (depend on macro outputs), 0 held by a clock gate; 64667 instances, compile 154 s, simulation 0.5 s (2 runs), total 156 s: FAIL
+   final-final-nogates: exit 1 as expected
+
 The stitch share on the ECO layout (2.93%) is 0.03 points below that of the final layout before the ECO rounds (2.96%), since the rounds' buffers lengthen functional nets and not the chains.
 
 Still open
