@@ -255,7 +255,7 @@ Release 1.1 was read as a chip team takes it, from its release run and its hand-
      - The release run was not one run. The stages of release 1.1 were built by ``make eco`` in a clone of dae337c and then found up to date by content in the clean checkout of 483ce12, so the time the README gives is the sum of two runs in two checkouts.
      - minor
      - The release run of release 2.0 is one ``make signoff`` in a clean checkout of the release commit with an empty ``build/`` link, and the README gives its time.
-     - the release run of release 2.0, not run yet; ``r11`` (133 minutes on ``r10``'s stages) and ``r10`` (about 2 hours for the stages) give the parts
+     - the release run of release 2.0 (*Release 2.0 run*): one ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of 1484942 with ``build/`` an empty link, 262 minutes at 8 threads, SIGNOFF PASS with every own check passing, then ``signoff run signoff/gnss_rre.toml --release`` in the same checkout
    * - RV-19
      - The clock tree is repaired after routing, not built. The port subtrees on the west edge reach the clock mean only through the ECO round's re-tap (the replay start register 0.58 ns late in ``r4``), because every tree net within 700 um of them comes 0.2 ns or more late. Hold ended at +0.007 ns, under the second round's own 0.05 ns margin, with 2.8 to 3.0 ns of insertion delay and 0.8 to 0.9 ns of skew over the registers on ``r1`` and ``r2``.
      - blocks sign-off

@@ -621,7 +621,7 @@ Every port budget counts from the mean clock arrival at the block's registers of
 Checks on the layout
 ====================
 
-Release 2.0's layout is that of run ``r13``: the gated RTL with the flow stages of 013d889 to the tree stage and of 67a96cc from global route, and both timing ECO rounds (*The stitch changes of e809aff in a full run, run r13*). Its whole ``signoff run`` passed every group of the layout, timing, function and power, and its own checks passed on that layout; the figures below are that run's. The release verdicts are in *gnss_rre releases*, section Release 2.0.
+Release 2.0's layout is that of run ``r13``: the gated RTL with the flow stages of 013d889 to the tree stage and of 67a96cc from global route, and both timing ECO rounds (*The stitch changes of e809aff in a full run, run r13*). The release run, one ``make signoff`` in a clean checkout of 1484942 from an empty build folder, rebuilt that layout bit for bit; its whole ``signoff run`` read SIGNOFF PASS and its own checks passed, with every figure below equal to run ``r13``'s (*Release 2.0 run*). The release verdicts are in *gnss_rre releases*, section Release 2.0.
 
 .. list-table::
    :header-rows: 1

@@ -2,6 +2,197 @@
 gnss_rre releases
 =================
 
+Release 2.0
+===========
+
+:version: 2.0
+:release commit: 1484942
+:layout: the release run's own build of 1484942 from an empty build folder, equal to run r13's (*Release 2.0 run*)
+:verdicts: ``make signoff``: SIGNOFF PASS for ``gnss_rre``, every own check passed; ``signoff run signoff/gnss_rre.toml --release``: SIGNOFF PASS
+
+Release 2.0 is release 1.1 with the clocks of its idle register groups gated and a clock tree built for the gates. It draws 79.3 mW over the workload's window against release 1.1's 112.3 mW. Its function, ports, modes, outline and keep-out, macro placement, pin positions and the ten supply stubs are those of release 1.1, and its abstract equals release 1.1's pin by pin, so a chip takes it in place of release 1.1's. *gnss_rre integration notes*, section Swapping release 1.1 for release 2.0, says what a chip team must redo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding on release 1.1
+     - change in release 2.0
+   * - 40.2 mW of the 112.3 mW is the clock network and 34.9 mW the flip-flops, since every flip-flop but the decoder's block registers takes every edge and holds through a feedback mux
+     - 142 clock gates over 5,486 of the 8,424 flip-flops, chosen by the power that each register group saves (*Power by group and by enable on release 1.1*); port registers and macro clocks stay ungated
+   * - the port subtrees reach the clock mean only through the ECO round's re-tap (RV-19)
+     - the tree is built at its stage for the gates with every port subtree balanced there; the re-tap stays as a guard and moved nothing
+   * - the release run was two runs in two checkouts (RV-18)
+     - one ``make signoff`` in a clean checkout of the release commit with an empty ``build/`` link
+   * - the current in the supply stubs is not stated (RV-20)
+     - the integration notes give each rail's largest stub current per um against the kit's TopMetal2 rule
+   * - the grid is fed at the stubs only after a metal ECO
+     - the grid stage draws release 1.1's ten stubs, so no metal ECO follows; the tap ECO and its configuration stay in release 1.1's commit
+
+How it was built
+----------------
+
+The release run built and signed off release 2.0 in one clean checkout of 1484942 with ``build/`` a link to an empty folder, at 8 threads (*Release 2.0 run*, RV-18):
+
+1. ``make signoff SIGNOFF_FLAGS=--record``, with no other variable. It built the stages from the sources to GDS with the supply stubs drawn at the grid stage (139 minutes), both timing ECO rounds (55 minutes) and the hand-off views (14 minutes), ran the whole ``signoff run`` of ``signoff/gnss_rre.toml`` beside the BIST power run (47 minutes) and every own check (7 minutes), and ended with exit status 0 after 262 minutes.
+2. ``signoff run signoff/gnss_rre.toml --release -j 8`` in the same checkout after ``make signoff`` had ended (29 minutes).
+3. ``make views-release`` and ``make views-notes`` from the release run's hand-off folder, which wrote the file table below and the model check table of the integration notes.
+
+Every stage's database, both ECO rounds' layouts and every hand-off file equal those of run r13 bit for bit, which was built in one build folder from three starts before the release commit (*The stitch changes of e809aff in a full run, run r13*).
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - checks
+   * - ``make signoff``, whole run of ``signoff/gnss_rre.toml``
+     - SIGNOFF PASS
+     - 29 passed, the rebuilt check (21 files) among them; not applicable: lock (the clean clone has no locked copy beside it; ``signoff lock`` passes in the project's checkout and in CI), frozen (nothing frozen), levels (no hardened sub-block), faults (none listed), record (written with ``--record``)
+   * - ``make signoff``, own checks
+     - pass
+     - floorplan against release 1.1 (35 of 35), utilization, TopMetal2 spacing, four-state reset, scan check (28 of 28, stitch 2.93%), scan shift (12 chains), scan capture (24,824 bits, no mismatch, 4,558 gated flops held), BIST power 0.951 of the workload's, hand-off constraints (15 of 15 equal to sign-off), tap currents (each rail's taps add up to its 66.1 mA), abstract against release 1.1's (6 of 6)
+   * - ``signoff run signoff/gnss_rre.toml --release``
+     - SIGNOFF PASS
+     - 30 passed, the rebuilt (21 files) and record (23 figures within 2% of ``runs/signoff.csv``) checks among them, coverage and mutants by the locked bench alone (100% of lines, 99.9% of branches, 93.3% of 30 and 100% of 20 mutants), and DRC clean on the 590 rules that a release of over 10,000 cells takes from the kit's deck (the whole run ran 862); not applicable: lock (as above), frozen, levels, faults
+
+The committed views under ``views/`` equal the views that the release run built from the layout: the rebuilt check passed on all 21 files.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 1.1
+     - release 2.0
+   * - record and replay throughput
+     - 1.0 sample per cycle
+     - 1.0
+     - 1.0
+   * - replay start to first DAC sample
+     - at most 18 cycles, identical every run
+     - 11 in every replaying run
+     - 11 in every replaying run
+   * - bench runs
+     - all pass
+     - 16 of 16 items
+     - 16 of 16 items, with the locked bench unchanged
+   * - mutants
+     - 85% of 30 and 70% of 20 in control logic
+     - 96.7% and 100%
+     - 93.3% (28 of 30) and 100% (20 of 20) by the locked bench alone, which binds at a release; 30 of 30 and 20 of 20 with the corner bench
+   * - coverage
+     - 90% of lines and branches
+     - 100% and 100%
+     - 100% and 99.9% by the locked bench alone; 100% and 100% with the corner bench
+   * - gate-level runs
+     - every run on both netlists, BIST of all 15 macros, IDCODE and BYPASS
+     - 22 of 22 items pass
+     - 22 of 22 items pass
+   * - power over the workload's window
+     - at most 95.0 mW (the project's goal)
+     - 112.3 mW
+     - 79.3 mW: clock network 22.4, flip-flops 21.5, combinational 17.0, macros 18.3 mW
+   * - clock
+     - 118.668 MHz (8.4268 ns) on ``clk_sample``
+     - met
+     - met
+   * - setup, every mode and corner
+     - met
+     - +0.243 ns
+     - +0.258 ns (slow corner, ``func``, ``bist``, ``jtag``)
+   * - hold, every mode and corner
+     - met
+     - +0.007 ns
+     - +0.052 ns (fast corner)
+   * - port skew
+     - each port register within 0.5 ns of its clock's register mean (0.6 ns on ``apb_pclk``, 1.5 ns on ``jtag_tck``)
+     - 0.314 ns
+     - 0.112 ns on ``clk_sample``, 0.064 ns on ``apb_pclk``, 0.175 ns on ``jtag_tck`` (slow corner)
+   * - clock insertion delay and skew over the registers, ``clk_sample``, slow corner
+     - (reported, RV-19)
+     - 2.8 to 3.0 ns, 0.8 to 0.9 ns (``r1``, ``r2``)
+     - tree stage 3.248 ns mean, 1.230 ns skew; routed before any ECO round 2.705 ns, 1.427 ns; after the ECO rounds 2.728 ns, 1.375 ns
+   * - clock-pin slew, typical corner
+     - at most 150 ps
+     - met
+     - 99.7 ps
+   * - slew, capacitance, fanout, port buffers
+     - met
+     - met (46 of 46 items)
+     - met (46 of 46 items)
+   * - supply taps
+     - release 1.1's ten stubs
+     - ten stubs, abstract check 17 of 17
+     - the same ten stubs, drawn at the grid stage; abstract equal to release 1.1's (6 of 6)
+   * - static IR drop
+     - 1.6% per rail at the workload's power
+     - 0.69% per rail at 112.3 mW
+     - 0.62% on ``VSS`` and 0.56% on ``VDD`` at 79.3 mW, from the stub ends
+   * - DRC and LVS
+     - clean
+     - clean (862 rules of the kit's deck)
+     - clean (862 rules of the kit's deck)
+   * - hand-off constraints
+     - plain SDC, equal to sign-off's slack within 2 ps
+     - 15 files, every mode and corner equal to sign-off's
+     - 15 files, every mode and corner equal to sign-off's
+   * - die, keep-out, macros, pins and stubs
+     - release 1.1's
+     - 3056.16 x 2037.42 um with the keep-out at the north-east corner
+     - equal to release 1.1's (``make floorplan-check``, ``make abstract-compare``)
+   * - utilization
+     - reported (DR-25)
+     - 51.94% by the plan at RTL freeze
+     - 51.36% by the plan on the floorplan database, 52.97% at placement, 55.87% on the final layout
+   * - scan chains
+     - 12, balanced to one flop, stitching under 3% of routed wire
+     - 700 and 701 flops, 2.68% of routed wire
+     - 702 flops each, 1,190 lockup latches, 2.93% of routed wire
+   * - scan shift and capture of the final netlist
+     - every chain flushes at its length, every captured bit matches, a flop behind a closed gate keeps its value
+     - 12 chains; 24,267 bits compared, no mismatch
+     - 12 chains; 24,824 bits compared, no mismatch, 4,558 flops held by a closed gate
+   * - BIST power
+     - at most 1.25 times the workload's
+     - 0.989 (111.1 mW), IR 0.69%
+     - 0.951 (75.4 mW), IR 0.53% on ``VSS`` and 0.50% on ``VDD``
+   * - supply stub current
+     - stated against the kit's TopMetal2 rule (RV-20)
+     - 4.9 mA per um at the workload, 5.3 in the BIST run
+     - 3.35 mA per um at the workload, 3.43 in the BIST run, against 16 mA per um at 105 C
+   * - cell count (no buffers or ties)
+     - about 32,000 (estimate)
+     - 46,733 at synthesis
+     - 42,537 at synthesis: 4,196 fewer, most of them the removed feedback muxes
+
+Hand-off files
+--------------
+
+``make views`` writes the hand-off set under ``build/gnss_rre/views/``. The small text views are committed under ``views/``, each marked with its generator. The GDS and the SPEF files carry the fixed date 2026-12-27 00:00:00 in place of the time of writing, so the checksums below are those of files that a rebuild of the same layout gives again. The table is written by ``scripts/release_files.py`` (``make views-release``) from the release run's hand-off folder.
+
+.. include:: generated/release_files_2_0.rst
+
+Open items
+----------
+
+None of these is a miss of a sign-off bar.
+
+* The skew over all ``clk_sample`` registers is 1.2 to 1.4 ns at the slow corner, against 0.8 to 0.9 ns in release 1.1: the gated subtrees reach their registers up to 0.8 ns after the mean. Setup and hold are met with it, and the port registers are balanced.
+* Hold repair at global route sweeps the failing endpoints once; the ECO rounds repair the rest (66 and 9 hold buffers).
+* In the flow, the ``scan_en`` net into the clock gates' test enables is a chain of ``sg13g2_buf_1`` fanout buffers that misses setup by up to 5.4 ns at the tree stage before its repair (*Gated branches held together in global placement*); the repair after the tree clears it, and sign-off meets it in every mode, but the cause at placement is not fixed. The flow's merged mode is kinder than ``capture`` on the scan inputs whose chain head sits on ``apb_pclk``, as in release 1.1.
+* At a release the locked bench alone leaves two mutants (mutants 5 and 14 of the draw) and one branch (``rtl/bfp_encoder.sv:371``, else) uncaught; the corner bench catches them and runs in every sign-off, but does not bind at a release. The mutant figures depend on the time limit of the equivalence proofs.
+* The global route needed two fixes on the gated layout (613e2ea, 67a96cc): one Metal5 gcell of overflow stopped the stage twice in run r13.
+* The hand-off constraints are one file per mode and corner, and the own checks of the final netlist read the flow's netlist, which leaves out the antenna diodes, as in release 1.1.
+* The stubs are not checked for current at 125 C, since the kit's process specification gives no TopMetal2 rule there (*gnss_rre integration notes*, section Power taps).
+* Not run on the released layout: DRC and LVS inside the kit's SRAM masters, metal density, glitch power, dynamic IR drop, extraction corners other than nominal (*gnss_rre integration notes*, section Checks on the layout).
+
+
 Release 1.1
 ===========
 

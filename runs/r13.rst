@@ -328,4 +328,4 @@ The stitch share on the ECO layout (2.93%) is 0.03 points below that of the fina
 Still open
 ----------
 
-``r13`` is no release run: its stages came from two commits and three starts in one build folder, and its views were made again after the run. The release run of 1484942 or a later commit, ``make signoff`` in a clean checkout with an empty build folder, is to give release 2.0's figures (RV-18).
+``r13`` is no release run: its stages came from two commits and three starts in one build folder, and its views were made again after the run. The release run of 1484942, ``make signoff`` in a clean checkout with an empty build folder, then rebuilt every stage, both ECO rounds and every hand-off file of ``r13`` bit for bit and signed them off (*Release 2.0 run*, RV-18).

@@ -1,4 +1,4 @@
-.. written by scripts/model_check_table.py from the model checks of run r13
+.. written by scripts/model_check_table.py from the model checks of run release 2.0
 
 ==============  ===============  ==============  ======  ==========  ==========  ===============  ======
 group           check            clock           corner  model (ns)  block (ns)  difference (ns)  result

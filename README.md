@@ -4,34 +4,40 @@
 
 ![routed gnss_rre](doc/figures/final.png)
 
-The picture is the routed design of release 1.1 (3056.16 x 2037.42 um, drawn by `scripts/plot_layout.py`, fill cells left out): the two macro towers in blue with their pin edges in red facing the spines, standard cells in green, and the PLL keep-out at the north-east corner in pink. `doc/figures/tap.png` shows one of its supply stub positions.
+The picture is the routed design of release 2.0 (3056.16 x 2037.42 um, drawn by `scripts/plot_layout.py`, fill cells left out): the two macro towers in blue with their pin edges in red facing the spines, standard cells in green, and the PLL keep-out at the north-east corner in pink. `doc/figures/tap.png` shows one of the supply stub positions, which are release 1.1's.
 
 ## Status
 
-Release 1.1 is the signed-off release (commit 483ce12, `doc/release.rst`, `runs/release_1_1.rst`). It stays buildable from its own commit: in a clean checkout of 483ce12 with an empty `build/`, `make signoff` builds release 1.0's layout through its timing ECO, the tap ECO and release 1.1's views, and runs both configurations and every own check, as that commit's README gives (207 minutes for the stages and ECO rounds and 85 minutes for the rest in its release run).
+Release 2.0 is the signed-off release (commit 1484942, `doc/release.rst`, `runs/release_2_0.rst`). It gates the clocks of idle register groups (142 clock gates over 5,486 of the 8,424 flip-flops) and builds the clock tree for the gates, and draws 79.3 mW over the workload's window against release 1.1's 112.3 mW, as a drop-in for release 1.1: the function, ports, modes, outline and keep-out, macro placement, pin positions and the ten supply stubs are release 1.1's, and `make abstract-compare` holds the abstract to release 1.1's pin by pin. Its release run was one `make signoff` in a clean checkout of 1484942 with `build/` an empty link, at 8 threads: 262 minutes (139 for the stages, 55 for the two timing ECO rounds, 14 for the views, 47 for the whole sign-off run beside the BIST run and 7 for the own checks), ending with SIGNOFF PASS and every own check passing. `signoff run signoff/gnss_rre.toml --release` in the same checkout then read SIGNOFF PASS (29 minutes).
 
-Release 2.0 is under way on this branch and is not signed off. It gates the clocks of idle register groups and builds the clock tree for the gates, to bring the workload's power from 112.3 mW to at most 95.0 mW, as a drop-in for release 1.1's abstract (*gnss_rre specification*, section Clock gating). Its power was measured on release 1.1's layout before the RTL changed (`runs/power_recovery.rst`), the RTL gates 142 groups over 5,486 of the 8,424 flip-flops, the grid stage draws release 1.1's ten supply stubs, and the main flow's views and sign-off configuration are release 1.1's stub forms. The figures below come from run `r11` (`runs/r11.rst`): `make signoff` from 7b6cb87 on the stages of run `r10` (`runs/r10.rst`, which gives the tree stage's figures), through both ECO rounds, the views, the whole sign-off run beside the BIST run and every own check, in 133 minutes. Sign-off read `SIGNOFF FAIL` there, on hold in `shift` and `capture` and on clock-pin slew, which ebf2fcd and 8bb4a33 address, and the scan check failed on the stitch share. It was not a release run: its stages came from another clone (RV-18). Since c3a09e1 the flow also holds each gated branch together in global placement and places the lockups at the tree stage, to bring the stitch share under 3%; run `r12` (`runs/r12.rst`) is the first full run of that flow, and was stopped in its detailed route. e809aff strengthens the same changes, and no full run has been made of it.
+Release 1.1 (commit 483ce12, `runs/release_1_1.rst`) stays buildable from its own commit: in a clean checkout of 483ce12 with an empty `build/`, `make signoff` builds release 1.0's layout through its timing ECO, the tap ECO and release 1.1's views, and runs both configurations and every own check, as that commit's README gives (207 minutes for the stages and ECO rounds and 85 minutes for the rest in its release run). Its tap ECO and `signoff/gnss_rre_taps.toml` are not part of this commit.
 
-| target | specification | release 1.1 | release 2.0, run `r11` |
+The release 2.0 column comes from the release run (`runs/release_2_0.rst`); the tree-stage and pre-ECO clock figures, which the run does not print, from run `r13` (`runs/r13.rst`), whose every stage's database the release run rebuilt bit for bit, including both ECO rounds and every hand-off file.
+
+| target | specification | release 1.1 | release 2.0 |
 |---|---|---|---|
-| record and replay throughput | 1.0 sample per cycle | 1.0 | 1.0 (bench, RTL) |
-| replay start to first DAC sample | at most 18 cycles, identical every run | 11 in every replaying run | 11 (bench, RTL) |
+| record and replay throughput | 1.0 sample per cycle | 1.0 | 1.0 |
+| replay start to first DAC sample | at most 18 cycles, identical every run | 11 in every replaying run | 11 in every replaying run |
 | bench runs | all pass | 16 of 16 items | 16 of 16 items, locked bench unchanged |
-| mutants | 85% of 30 and 70% of 20 in control logic | 96.7% and 100% | 93.3% (28 of 30) and 100% (20 of 20) |
-| coverage | 90% of lines and branches | 100% and 100% | 100% and 99.9% (873 of 874 branches) |
-| power over the workload's window | at most 95.0 mW (the project's goal) | 112.3 mW | 82.3 mW: clock network 25.3, flip-flops 21.7, combinational 17.0, macros 18.3 mW |
-| setup and hold, every mode and corner | met | +0.243 ns, +0.007 ns | setup +0.142 ns; hold +0.046 ns in `func`, `bist` and `jtag`, -0.071 ns in `shift` and `capture` on three gate enables, +0.063 ns with ebf2fcd's constraints on the same layout |
-| scan chains | 12, balanced to one flop, stitching under 3% of routed wire | 700 and 701 flops, 2.68% routed | 702 flops each, 1,883 lockups, 3.74% routed: misses |
-| port skew | each port register within 0.5 ns of its clock's register mean | 0.314 ns | 0.419 ns (`apb_pclk`, limit 0.6), 0.153 ns (`clk_sample`); 0.376 ns before any ECO round |
-| clock insertion delay and skew, `clk_sample`, slow corner | (reported, RV-19) | 2.8 to 3.0 ns, 0.8 to 0.9 ns over the registers (`r1`, `r2`) | tree stage (`r10`): mean 3.39 ns, 2.93 to 4.19 ns, 1.26 ns over the registers; sign-off: 2.55 ns latency and 1.71 ns skew |
-| clock-pin slew, typical corner | at most 150 ps | met | 153.3 ps on a lockup latch, 6 of 10,307 pins over |
-| static IR drop per rail, from the stub ends | 1.6% at the workload's power | 0.69% | 0.56% VDD, 0.68% VSS |
-| BIST power | at most 1.25 times the workload's | 0.989, IR 0.69% | 0.931 (76.6 mW), IR 0.57% VDD and 0.65% VSS |
+| mutants | 85% of 30 and 70% of 20 in control logic | 96.7% and 100% | 93.3% (28 of 30) and 100% (20 of 20) by the locked bench alone; 30 of 30 and 20 of 20 with the corner bench |
+| coverage | 90% of lines and branches | 100% and 100% | 100% and 99.9% by the locked bench alone; 100% and 100% with the corner bench |
+| gate-level runs | BIST of all 15 macros, IDCODE and BYPASS on the final netlist | 22 of 22 items | 22 of 22 items |
+| power over the workload's window | at most 95.0 mW (the project's goal) | 112.3 mW | 79.3 mW: clock network 22.4, flip-flops 21.5, combinational 17.0, macros 18.3 mW |
+| setup and hold, every mode and corner | met | +0.243 ns, +0.007 ns | +0.258 ns (slow), +0.052 ns (fast) |
+| scan chains | 12, balanced to one flop, stitching under 3% of routed wire | 700 and 701 flops, 2.68% routed | 702 flops each, 1,190 lockups, 2.93% routed |
+| port skew, functional modes, slow corner | within 0.5 ns of the register mean (0.6 ns `apb_pclk`, 1.5 ns `jtag_tck`) | 0.314 ns | 0.112 ns `clk_sample`, 0.064 ns `apb_pclk`, 0.175 ns `jtag_tck`; the ECO round's re-tap moved nothing |
+| clock insertion delay and skew over the registers, `clk_sample`, slow corner | (reported, RV-19) | 2.8 to 3.0 ns, 0.8 to 0.9 ns (`r1`, `r2`) | tree stage 3.248 ns mean, 1.230 ns skew; routed before any ECO round 2.705 ns, 1.427 ns; after the ECO rounds 2.728 ns, 1.375 ns |
+| clock-pin slew, typical corner | at most 150 ps | met | 99.7 ps |
+| static IR drop per rail, from the stub ends | 1.6% at the workload's power | 0.69% | 0.62% VSS, 0.56% VDD |
+| BIST power | at most 1.25 times the workload's | 0.989, IR 0.69% | 0.951 (75.4 mW), IR 0.53% VSS and 0.50% VDD |
+| largest supply stub current | stated against the kit's rule (RV-20) | 4.9 mA per um at the workload, 5.3 in the BIST run | 3.35 and 3.43 mA per um, against 16 mA per um at 105 C |
+| DRC, LVS, routing, antenna | clean | clean | clean (862 rules of the kit's deck) |
+| hand-off constraints | plain SDC, equal to sign-off's slack within 2 ps | 15 files, equal | 15 files, equal |
 | die, keep-out, macros, pins and stubs | release 1.1's | fixed at RTL freeze | equal to release 1.1's (`make floorplan-check`, `make abstract-compare`) |
-| utilization (cells and macros over core less keep-out) | 52% at release 1.0's RTL freeze | 51.94% | reported only (DR-25): 53.95% by sign-off's count on the routed layout |
+| utilization (cells and macros over core less keep-out) | reported (DR-25) | 51.94% at RTL freeze | 51.36% on the floorplan database, 52.97% at placement, 55.87% on the final layout |
 | cell count (no buffers or ties) | about 32,000 (estimate) | 46,733 at synthesis | 42,537 at synthesis, 4,196 fewer without the feedback muxes |
 
-`make signoff` runs release 2.0's flow: the stages from the sources to GDS with the stubs drawn at the grid stage, the timing ECO, the views, the whole `signoff run signoff/gnss_rre.toml` beside the BIST power run, and every own check. `r11` is the first run of it to its end on release 2.0, on stages built by `r10`.
+`make signoff` runs release 2.0's flow: the stages from the sources to GDS with the stubs drawn at the grid stage, the timing ECO, the views, the whole `signoff run signoff/gnss_rre.toml` beside the BIST power run, and every own check.
 
 ## Layout of the repository
 
@@ -44,7 +50,7 @@ Release 2.0 is under way on this branch and is not signed off. It gates the cloc
 | `constraints/` | one SDC per mode (`func`, `bist`, `jtag`, `shift`, `capture`) and the shared port and clock definitions |
 | `flow/` | the flow settings by stage and the block's Tcl scripts: floorplan, pins, power grid with its supply stubs, scan flip-flops and stitching, clock tree, routing, final netlist, timing ECO, the hand-off abstract and netlist writers, and release 1.1's floorplan as the floorplan check's reference |
 | `signoff/` | the sign-off configuration of the main flow's layout (`gnss_rre.toml`, with the project's power goal), the crossing schemes, the specification's locked limits, the rebuilt entries of the hand-off views and the pending list of open items; release 1.1's tap ECO configuration stays in its release commit |
-| `views/` | the committed hand-off views of release 1.1 (abstract, a timing model per corner, plain constraints per mode and corner, chain and BIST definitions), generated by `make views` and copied by `make views-commit`, until release 2.0's replace them; `views/release_1_1/` keeps release 1.1's abstract as the reference of `make abstract-compare` |
+| `views/` | the committed hand-off views of release 2.0 (abstract, a timing model per corner, plain constraints per mode and corner, chain and BIST definitions), generated by `make views` and copied by `make views-commit`; `views/release_1_1/` keeps release 1.1's abstract as the reference of `make abstract-compare` |
 | `scripts/` | the project's own checks, the hand-off constraint writer, the tap currents, the power measurements and estimate, and the layout pictures |
 | `doc/` | specification, interface, design review, ownership model, integration notes, release notes |
 | `runs/` | the run table and a record of each run that decided something |
@@ -58,7 +64,7 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 | command | what it does |
 |---|---|
 | `make test` | the test command, run by CI (`.ci/run`): cases against their generators, `signoff` lock, design and bench, mutants, coverage, the flow through global placement with the scan stitch, `signoff --early` on the placed database, the floorplan and scan check, and the own checks and the BIST definition on their bad inputs |
-| `make signoff` | takes no variable: the flow from the sources to GDS with the supply stubs drawn at the grid stage, the timing ECO, the hand-off views of its layout, the whole `signoff run signoff/gnss_rre.toml` beside the BIST power run at half its threads, and the own checks below on that layout (floorplan, utilization, TopMetal2 spacing, reset check, scan check, shift and capture, BIST power, hand-off constraints, tap currents, abstract against release 1.1's); every step runs and the target fails at the end if one failed. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the whole run. It has not been run to its end on release 2.0 |
+| `make signoff` | takes no variable: the flow from the sources to GDS with the supply stubs drawn at the grid stage, the timing ECO, the hand-off views of its layout, the whole `signoff run signoff/gnss_rre.toml` beside the BIST power run at half its threads, and the own checks below on that layout (floorplan, utilization, TopMetal2 spacing, reset check, scan check, shift and capture, BIST power, hand-off constraints, tap currents, abstract against release 1.1's); every step runs and the target fails at the end if one failed. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the whole run. The release run took 262 minutes at 8 threads |
 | `make floorplan-check`, `utilization-freeze`, `utilization` | the placed database against the floorplan rules, the scan chains and release 1.1's floorplan (`flow/gnss_rre/floorplan_1_1.txt`: die, core, keep-out, macros, signal pins, and the supply stubs once the grid draws them); `utilization-freeze` holds the floorplan database's die, keep-out and macros to it. Each reports the utilization by the plan and by sign-off's count, which is no longer held to 52% since release 2.0 keeps release 1.1's die. `make floorplan-reference RELEASE_1_1_BUILD=...` writes the reference from a build of release 1.1 |
 | `make tm2-spacing` | TopMetal2 spacing of lines wider than 5 um on the final database (`DB` names another) |
 | `make reset-xcheck` | four-state Icarus run of the final netlist; no control output unknown in or after reset |
@@ -83,14 +89,13 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 
 ## Open items
 
-Release 2.0 is not signed off, and release 1.1 stays the signed-off release. Open for release 2.0:
+None of these is a miss of a sign-off bar.
 
-- The stitch wire share misses the 3% target: 3.74% of routed signal wire in `r11` (release 1.1: 2.68%). The chains cross the gates' branches 1,883 times, against 647 lockup latches in release 1.1, because each gated branch's flip-flops lie interleaved with other branches' in the placement. The plain links are as long as in release 1.1; the lockups' input, output and tie nets are the difference. Orderings alone reach 3.73 to 3.82% on the tree-stage estimate, against 4.18% with `r11`'s flow. Since c3a09e1 global placement holds each gated branch together through a ring of its scan pins, and the tree stage places each lockup at its link with a tie of its own: on `r10`'s netlist the tree stage then has 1,196 lockups and a share of 3.30% by the estimate (`runs/branch_rings.rst`), which at the 0.90 ratio of the routed figure seen so far would route at about 2.97%, with no margin. Run `r12`, `make signoff` from an empty build folder on c3a09e1, reads 1,206 lockups and 3.31% at its tree stage (`runs/r12.rst`), routed globally with no overflow and was stopped in its detailed route, so it gives no routed share. Since e809aff the gated flip-flops without a reset also share one reset tie per branch through global placement, a lockup is valued at 15 um with 20,000 ordering steps per strip, and a lockup whose clock has no leaf with room gets a leaf buffer of its own: trials on `r10`'s netlist then read 1,049 to 1,187 lockups and 3.15 to 3.19% at the tree stage, with setup at placement -0.270 ns instead of -3.19 ns (`runs/branch_rings.rst`), about 2.84% routed at the same ratio; no full run has been made of this commit; until a routed share under 3% is read, release 2.0 cannot pass its own scan check (`runs/r11.rst`, section Own checks; `runs/r8.rst`, section Scan stitch).
-- `r11`'s sign-off failed on hold in `shift` and `capture` (-0.071 ns on three register-file gate enables driven from the APB bridge) and on clock-pin slew (153.3 ps, 6 pins). The constraints of ebf2fcd cut the gate enables' hold for the reasons that already cut it for registers, and read +0.063 ns on `r11`'s layout. With them and the grouped clock-slew buffers of 8bb4a33, run `r11b` (the ECO rounds again on `r10`'s stages, at 4 threads) passed sign-off's slack, clocks and electrical groups: setup +0.096 ns, hold +0.055 ns, clock-pin slew 119.7 ps. Neither change has been in a whole run yet.
-- The ECO round's re-tap moved one port subtree in `r11`: the DAC port registers, 0.373 ns after the clock's mean on the extraction, against the re-tap's 0.25 ns and sign-off's 0.5 ns. The tree stage's wire estimate for that subtree fell short (RV-19).
-- The tree's skew over the `clk_sample` registers reads 1.26 ns at the slow corner at `r10`'s tree stage, against 0.8 to 0.9 ns in release 1.1: the gated subtrees reach their registers up to 0.6 ns after the mean.
-- The two mutant survivors of `r11` are caught by the corner bench (`tb/gnss_rre_corner_tb.sv`), which sign-off runs beside the locked bench for coverage and mutants but not at a release. `test=band_order` reaches bit 3 of the constant in `done_q == 4'b1110` of the encoder's block sequence enable, which matters only for rounds that end on band 0 after a capture band-order error. `test=tap_status` reaches the TAP's Capture-DR survivor of release 1.0, which loads the shared DR one TCK edge early and shows only when the BIST status changes while TCK is stopped. The interface now gives the flags' capture point in TCK edges, since its bound of 4 TCK periods also admitted the early load. On c26d63f, `signoff run --only mutants` read 30 of 30 and 20 of 20 with both benches, against 93.3% and 100% by the locked bench alone, which is what binds at a release, and coverage read 100% of lines and branches, against 99.9% of branches by the locked bench alone (`rtl/bfp_encoder.sv:371`, else). The mutant figures depend on the proof time limit, as before (93.3% to 96.7% seen on release 1.1).
-- The stubs' current density (3.44 mA per um at the workload and 3.49 in the BIST run in `r11`) meets the kit's TopMetal2 rule of 16 mA per um, which the process specification gives for 11 years at 105 C; it gives no rule at 125 C, so the stubs are not checked there (*gnss_rre integration notes*, section Power taps).
-- The views under `views/` and `runs/signoff.csv` are release 2.0's, from run `r13` (`runs/r13.rst`), and `signoff/pending` is empty. The release needs a whole run of its own commit in a clean checkout (RV-18), which has not been made yet.
+- The skew over all `clk_sample` registers is 1.2 to 1.4 ns at the slow corner (1.375 ns after the ECO rounds), against 0.8 to 0.9 ns in release 1.1: the gated subtrees reach their registers up to 0.8 ns after the mean. Setup and hold are met with it, and the port registers are balanced at the tree stage.
+- In the flow, the `scan_en` net into the clock gates' test enables is a chain of `sg13g2_buf_1` fanout buffers that misses setup by up to 5.4 ns at the tree stage before its repair (`runs/branch_rings.rst`); the repair after the tree clears it and sign-off meets it in every mode, but its cause at placement is not fixed.
+- At a release the locked bench alone leaves two mutants and one branch (`rtl/bfp_encoder.sv:371`, else) uncaught. The corner bench (`tb/gnss_rre_corner_tb.sv`), which sign-off runs beside the locked bench for coverage and mutants, catches them: `test=band_order` reaches bit 3 of the constant in `done_q == 4'b1110` of the encoder's block sequence enable, and `test=tap_status` the TAP's Capture-DR survivor of release 1.0, which loads the shared DR one TCK edge early and shows only when the BIST status changes while TCK is stopped. The mutant figures depend on the proof time limit (93.3% to 96.7% seen on release 1.1).
+- The stitch share is met with 0.07 points to spare (2.93%); the chains cross the gates' branches 1,190 times, against 647 lockups in release 1.1.
+- The global route needed two fixes on the gated layout (613e2ea, 67a96cc): one Metal5 gcell of overflow stopped the stage twice in run `r13`.
+- The stubs are not checked for current at 125 C, since the kit's process specification gives no TopMetal2 rule there (*gnss_rre integration notes*, section Power taps).
 
-Open from release 1.1, unchanged by release 2.0's work so far: hold repair at global route sweeps the failing endpoints once, the merged mode is kinder than `capture` on the scan inputs whose chain head sits on `apb_pclk`, the hand-off constraints come as one file per mode and corner, and the own checks of the final netlist read the flow's netlist, which has the same logic as the hand-off netlist without its antenna diodes.
+Open from release 1.1: hold repair at global route sweeps the failing endpoints once, the merged mode is kinder than `capture` on the scan inputs whose chain head sits on `apb_pclk`, the hand-off constraints come as one file per mode and corner, and the own checks of the final netlist read the flow's netlist, which has the same logic as the hand-off netlist without its antenna diodes.
