@@ -84,3 +84,8 @@ Figures
    bench_record_samples_per_cycle=1 bench_replay_samples_per_cycle=1 bench_replay_latency_cycles=11 replay_latency_spread_cycles=0
 
 ``synth_cells`` counts every cell of the synthesized netlist, buffers and ties included; without them synthesis gives 42,537 cells. Power by group, BIST power, IR drop, slack by mode and corner and the clock figures at sign-off are listed in *The stitch changes of e809aff in a full run, run r13*, sections Sign-off and Own checks, and equal the release run's.
+
+CI on the landed main
+---------------------
+
+CI ran ``.ci/run`` on a clean clone of main at c4e366a, with an empty HOME, and passed in 2,814 s (47 min). The test command is ``make test``. The commits from 1484942 to c4e366a change only docs and run records. So CI tested the release's sources, constraints and flow through global placement with the scan stitch, not a different design.
