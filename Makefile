@@ -75,6 +75,7 @@ include mk/checks.mk
 include mk/views.mk
 include mk/sdc.mk
 include mk/power.mk
+include mk/dac.mk
 
 clean:
 	rm -rf build/*
