@@ -138,14 +138,28 @@ eco-handoff:
 
 # insertion delay and skew over all registers and the port interfaces' spread at both repair corners,
 # on a stage's database (the tree stage unless CLOCK_STAGE names another), on placement parasitics
-# or on the SPEF files of CLOCK_SPEF_DIR
+# or on the SPEF files of CLOCK_SPEF_DIR. Each corner is timed in an openroad session of its own,
+# and the two reports of each kind are then joined.
 CLOCK_STAGE ?= 4_cts
 CLOCK_SPEF_DIR ?=
+CLOCK_CORNERS := slow fast
 CLOCK_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/gnss_rre/$(FLOW_VARIANT)
+CLOCK_REPORT = $(CLOCK_REPORTS)/clock_$(CLOCK_STAGE)
 
 .PHONY: clock-figures
 
 clock-figures:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/clock_figures.tcl RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE) \
-	  CLOCK_DB=$(FLOW_RESULTS)/$(CLOCK_STAGE).odb CLOCK_REPORT=$(CLOCK_REPORTS)/clock_$(CLOCK_STAGE) \
-	  CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR)
+	rm -f $(CLOCK_REPORT)_*registers.txt* $(CLOCK_REPORT)_*ports.txt*
+	for corner in $(CLOCK_CORNERS); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/clock_figures.tcl RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)_$$corner \
+	    CORNERS=$$corner CLOCK_CORNER=$$corner CLOCK_DB=$(FLOW_RESULTS)/$(CLOCK_STAGE).odb \
+	    CLOCK_REPORT=$(CLOCK_REPORT)_$$corner CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) || exit 1; \
+	done
+	head -1 $(CLOCK_REPORT)_slow_registers.txt > $(CLOCK_REPORT)_registers.txt.part
+	for corner in $(CLOCK_CORNERS); do \
+	  tail -n +2 $(CLOCK_REPORT)_$${corner}_registers.txt | grep . >> $(CLOCK_REPORT)_registers.txt.part || exit 1; \
+	  grep . $(CLOCK_REPORT)_$${corner}_ports.txt >> $(CLOCK_REPORT)_ports.txt.part || exit 1; \
+	done
+	mv $(CLOCK_REPORT)_registers.txt.part $(CLOCK_REPORT)_registers.txt
+	mv $(CLOCK_REPORT)_ports.txt.part $(CLOCK_REPORT)_ports.txt
+	cat $(CLOCK_REPORT)_registers.txt $(CLOCK_REPORT)_ports.txt
