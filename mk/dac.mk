@@ -42,3 +42,8 @@ dac-synth: eco-sources
 	$(ORFS_DAC) run RUN_SCRIPT=$(CURDIR)/flow/lib/cell_count.tcl RUN_LOG_NAME_STEM=1_3_cell_count
 	mkdir -p $(DAC_HANDOFF)
 	cp $(DAC_SYNTH_RESULTS)/1_2_yosys.v $(DAC_HANDOFF)/synth.v
+
+.PHONY: dac-cones
+
+dac-cones:
+	$(ORFS_DAC) run RUN_SCRIPT=$(CURDIR)/eco/dac_cones.tcl RUN_LOG_NAME_STEM=1_4_dac_cones
