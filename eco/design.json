@@ -78,7 +78,8 @@
       "+test=apply",
       "+test=format",
       "+test=steps",
-      "+test=coef_map"
+      "+test=coef_map",
+      "+test=dac_format"
     ]
   },
   "spec": "doc/specification.rst",
