@@ -185,7 +185,7 @@ def write_common(folder, generator, taps, coef, config, streams, dac):
     (folder / "config.hex").write_text("\n".join(lines) + "\n")
     for band in range(model.BANDS):
         write_hex(folder / f"replay_b{band}.hex", streams[band], 16, generator)
-    write_hex(folder / "dac.hex", [dac_word(*out) for out in dac], 8, generator)
+    write_hex(folder / "dac.hex", [dac_word(*out) for out in model.dac_format(dac)], 8, generator)
 
 
 def write_counts(folder, generator, values):
@@ -266,7 +266,7 @@ def apply_case(folder, generator, taps, rng, coef):
     for band in range(model.BANDS):
         apply_values += [new_steps[band], new_increments[band]]
     write_hex(folder / "apply.hex", apply_values, 11, generator)
-    write_hex(folder / "apply_dac.hex", [dac_word(*out) for out in candidates], 8, generator)
+    write_hex(folder / "apply_dac.hex", [dac_word(*out) for out in model.dac_format(candidates)], 8, generator)
     write_counts(folder, generator, [0, 0] + [len(s) for s in streams] + [len(dac), APPLY_FIRST_ROUND, APPLY_CANDIDATES])
 
 

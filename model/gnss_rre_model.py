@@ -13,6 +13,7 @@ MIN_TAPS = 4
 MAX_TAPS = 8
 COEF_BITS = 12
 COEF_MACROS = 2
+DAC_BITS = 14
 
 
 def wrap(value, bits):
@@ -225,6 +226,21 @@ def replay(streams, coef, config, taps, rounds, band_enable=0xF, apply=None):
             value = (0, 0) if path is None else path.output()
             outputs.append((band, *value))
     return outputs
+
+
+def dac_format(outputs, offset_binary=False, swap_iq=False):
+    """DAC port codes (band, dac_i, dac_q) of replay outputs under RPL_CTRL.dac_offset_binary and dac_swap_iq.
+
+    The fields act after the band zeroing, so a disabled band leaves as the format's zero.
+    """
+    mask = (1 << DAC_BITS) - 1
+    sign = 1 << (DAC_BITS - 1) if offset_binary else 0
+    codes = []
+    for band, i, q in outputs:
+        if swap_iq:
+            i, q = q, i
+        codes.append((band, (i & mask) ^ sign, (q & mask) ^ sign))
+    return codes
 
 
 def samples_needed(taps, phase, steps, rounds):

@@ -214,6 +214,47 @@ class Replay(unittest.TestCase):
         for a, b in zip(plain, masked):
             self.assertEqual(b, (2, 0, 0) if a[0] == 2 else a)
 
+    def test_disabled_band_formats(self):
+        masked = model.replay(self.streams, self.coef, self.config, self.taps, 40, band_enable=0b1011)
+        for offset_binary in (False, True):
+            zero = 0x2000 if offset_binary else 0
+            for swap_iq in (False, True):
+                codes = model.dac_format(masked, offset_binary, swap_iq)
+                self.assertEqual({code for code in codes if code[0] == 2}, {(2, zero, zero)})
+                self.assertTrue(all(code[1] != zero or code[2] != zero for code in codes if code[0] != 2))
+
+
+class DacFormat(unittest.TestCase):
+    def setUp(self):
+        rng = random.Random(10)
+        self.outputs = [(k % 4, rng.randint(-8192, 8191), rng.randint(-8192, 8191)) for k in range(400)]
+        self.outputs += [(0, -8192, 8191), (1, -1, 0), (2, 0, -1), (3, 8191, -8192)]
+
+    def test_reset_is_twos_complement(self):
+        codes = model.dac_format(self.outputs)
+        self.assertEqual(codes, [(band, i & 0x3FFF, q & 0x3FFF) for band, i, q in self.outputs])
+
+    def test_offset_binary(self):
+        pairs = [(0, 0), (-1, 1), (-8192, 8191), (8191, -8192), (1, -1)]
+        codes = model.dac_format([(0, i, q) for i, q in pairs], offset_binary=True)
+        self.assertEqual([code[1] for code in codes], [0x2000, 0x1FFF, 0x0000, 0x3FFF, 0x2001])
+        self.assertEqual([code[2] for code in codes], [0x2000, 0x2001, 0x3FFF, 0x0000, 0x1FFF])
+        ordered = sorted(self.outputs, key=lambda output: output[1])
+        self.assertEqual([code[1] for code in model.dac_format(ordered, offset_binary=True)],
+                         sorted(code[1] for code in model.dac_format(ordered, offset_binary=True)))
+
+    def test_swap(self):
+        codes = model.dac_format(self.outputs, swap_iq=True)
+        self.assertEqual(codes, [(band, q & 0x3FFF, i & 0x3FFF) for band, i, q in self.outputs])
+
+    def test_fields_commute(self):
+        both = model.dac_format(self.outputs, True, True)
+        swapped_first = model.dac_format([(band, q, i) for band, i, q in self.outputs], offset_binary=True)
+        offset_first = [(band, q, i) for band, i, q in model.dac_format(self.outputs, offset_binary=True)]
+        self.assertEqual(both, swapped_first)
+        self.assertEqual(both, offset_first)
+        self.assertEqual([code[1] ^ 0x2000 for code in both], [code[1] for code in model.dac_format(self.outputs, swap_iq=True)])
+
 
 if __name__ == "__main__":
     unittest.main()
