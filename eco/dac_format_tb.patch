@@ -87,6 +87,15 @@ diff -ru a/tb/gnss_rre_tb.sv b/tb/gnss_rre_tb.sv
      apb_psel = 1'b0;
      apb_penable = 1'b0;
      apb_lock = 1'b0;
+@@ -719,7 +769,7 @@
+   endtask
+ 
+   function automatic string dac_text(input logic [29:0] word);
+-    return $sformatf("band %0d i %0d q %0d", word[29:28], $signed(word[27:14]), $signed(word[13:0]));
++    return $sformatf("band %0d i %0d q %0d (%04h %04h)", word[29:28], $signed(word[27:14]), $signed(word[13:0]), word[27:14], word[13:0]);
+   endfunction
+ 
+   function automatic logic [29:0] dac_expected(input int index);
 @@ -729,6 +779,46 @@
      return word;
    endfunction

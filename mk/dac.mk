@@ -21,6 +21,19 @@ dac-mutants: eco-sources
 dac-coverage: eco-sources
 	$(SIGNOFF) run $(DAC_CONFIG) --only coverage -j $(JOBS) --out build/signoff/dac-coverage
 
+# The patched bench on release 2.0's RTL must fail in the format checks alone. Sign-off fails the bench
+# there, so its verdict is inverted and the script then reads which runs failed and why.
+DAC_OLD_CONFIG := signoff/gnss_rre_dac_2_0.toml
+DAC_OLD_OUT := build/signoff/dac-bench-old
+
+.PHONY: dac-bench-old
+
+dac-bench-old: eco-sources
+	mkdir -p build/signoff
+	! $(SIGNOFF) run $(DAC_OLD_CONFIG) --only design,bench -j $(JOBS) --out $(DAC_OLD_OUT) > $(DAC_OLD_OUT).log 2>&1
+	tail -3 $(DAC_OLD_OUT).log
+	$(PYTHON) scripts/dac_bench_old.py $(DAC_OLD_OUT) --design eco/design_2_0.json
+
 # synthesis of the patched copy with the main flow's settings, in a work folder of its own so that
 # it can run beside the rebuild of release 2.0
 DAC_WORK := $(CURDIR)/build/eco/flow
