@@ -15,8 +15,13 @@ eco-sources:
 dac-bench: eco-sources
 	$(SIGNOFF) run $(DAC_CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/dac-bench
 
+# Sign-off draws its mutants over the whole design and seldom reaches the ECO's few lines, so each added
+# line is mutated on its own as well. The bench's jtag run alone must miss every one of them.
 dac-mutants: eco-sources
 	$(SIGNOFF) run $(DAC_CONFIG) --only mutants -j $(JOBS) --out build/signoff/dac-mutants
+	$(PYTHON) scripts/eco_mutants.py -j $(JOBS)
+	! $(PYTHON) scripts/eco_mutants.py -j $(JOBS) --runs test=jtag > build/eco/mutants/jtag_only.log
+	grep -q "^eco-mutants: FAIL  0 of 15 mutants caught$$" build/eco/mutants/jtag_only.log
 
 dac-coverage: eco-sources
 	$(SIGNOFF) run $(DAC_CONFIG) --only coverage -j $(JOBS) --out build/signoff/dac-coverage
