@@ -8,6 +8,8 @@ A cycle is a ``clk_sample`` cycle unless another clock is named. All outputs com
 
 Release 2.0 gates the clocks of idle register groups (*gnss_rre specification*, section Clock gating). Nothing in this document changed with it: every port, every register that APB or the TAP reads or writes, every reset's effect and every cycle count below are those of release 1.1, and the testbench and its cases that check them are the same.
 
+Release 2.1 adds two fields to ``RPL_CTRL`` that set the format of the DAC outputs (section DAC output format). With both fields at their reset value the ports behave as in release 2.0, and the throughput, the replay latency and every other cycle count are unchanged.
+
 Ports
 =====
 
@@ -64,7 +66,7 @@ Ports
      - out
      - 14 each
      - ``clk_sample``
-     - sample, two's complement, 0 after reset
+     - sample, two's complement or offset binary (see DAC output format), 0 after reset
    * - ``rec_axis_tdata``
      - out
      - 64
@@ -242,7 +244,7 @@ The host must send by the following rules, and then no word ever waits for a ban
 * Before the first word of a transfer, the host reads ``RPL_STATUS`` after all its earlier words have been accepted, and starts the transfer only if the band's free-bank count is not 0.
 * Among bands with a free bank, the host serves first the band nearest to underrun, by its own account of each band's consumption (the step sets it).
 * The host sets ``load_enable`` only when no word of an earlier transfer is left to send, since such a word cannot be told from new data.
-* ``band_enable`` and ``load_enable`` share ``RPL_CTRL``. A read-modify-write of ``band_enable`` that reads ``load_enable`` as 1 before a stop or underrun and writes it back afterwards enables loading again, so software writes ``RPL_CTRL`` with ``load_enable`` 0 unless it is starting a transfer.
+* ``band_enable``, ``load_enable`` and the two format fields share ``RPL_CTRL``. A read-modify-write of ``band_enable`` that reads ``load_enable`` as 1 before a stop or underrun and writes it back afterwards enables loading again, so software writes ``RPL_CTRL`` with ``load_enable`` 0 unless it is starting a transfer or the host is still sending. A format change during a run while the host sends writes ``load_enable`` as 1, because a 0 discards the words that follow.
 
 Replay control
 ==============
@@ -267,7 +269,7 @@ Replay is in one of three states, readable in ``RPL_STATUS.state``.
 
 Replay enters armed by itself from idle when ``COEF_CTRL.valid`` is 1, BIST is not running, no BIST start is accepted in that cycle, and every enabled band is ready. A band is ready when its decoder holds two blocks, or at least one block with no further whole block available, and its history holds TAPS samples. The condition is evaluated only in idle, and new data in armed does not disarm. The band enables in force are those latched on entering armed, and a write of ``band_enable`` in armed or running applies from the next arming. With no band enabled, replay arms on the coefficients alone and plays zeros.
 
-In running, ``dac_band`` steps 0, 1, 2, 3, 0, and the first sample after the start is band 0, output 0. A band whose enable is clear outputs ``dac_i`` = ``dac_q`` = 0 in its slot. Before the first sample of a run and after its last sample ``dac_valid`` is 0, and the other DAC outputs are not specified then.
+In running, ``dac_band`` steps 0, 1, 2, 3, 0, and the first sample after the start is band 0, output 0. A band whose enable is clear outputs the zero of the DAC format on ``dac_i`` and ``dac_q`` in its slot (0x0000, or 0x2000 in offset binary). Before the first sample of a run and after its last sample ``dac_valid`` is 0, and the other DAC outputs are not specified then.
 
 Replay start strobes
 --------------------
@@ -305,7 +307,68 @@ Apply
 Replay latency
 --------------
 
-The latency L is the number of cycles from the edge E0 at which the ``replay_start`` input register takes the strobe to the edge E_L after which the DAC output register first presents ``dac_valid`` = 1. It must be at most 18 and the same in every run, including a restart after a stop or underrun.
+The latency L is the number of cycles from the edge E0 at which the ``replay_start`` input register takes the strobe to the edge E_L after which the DAC output register first presents ``dac_valid`` = 1. It must be at most 18 and the same in every run, including a restart after a stop or underrun and a run in another DAC format.
+
+DAC output format
+-----------------
+
+``RPL_CTRL.dac_offset_binary`` and ``RPL_CTRL.dac_swap_iq`` set how each sample leaves on ``dac_i`` and ``dac_q``. The DAC output register applies them in its own cycle, after the zeroing of a disabled band:
+
+#. A sample of a band whose enable is clear becomes I = Q = 0.
+#. With ``dac_swap_iq`` 1, ``dac_i`` carries Q and ``dac_q`` carries I.
+#. With ``dac_offset_binary`` 1, bit 13 of both outputs is inverted, so 0x2000 is zero, 0x0000 is -8192 and 0x3FFF is 8191.
+
+The swap and the inversion commute, and a disabled band leaves as the zero of the format in force.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dac_swap_iq``
+     - ``dac_offset_binary``
+     - ``dac_i``
+     - ``dac_q``
+     - disabled band
+   * - 0
+     - 0
+     - I, two's complement
+     - Q, two's complement
+     - 0x0000
+   * - 0
+     - 1
+     - I, offset binary
+     - Q, offset binary
+     - 0x2000
+   * - 1
+     - 0
+     - Q, two's complement
+     - I, two's complement
+     - 0x0000
+   * - 1
+     - 1
+     - Q, offset binary
+     - I, offset binary
+     - 0x2000
+
+Both fields are 0 after a sample reset, and an APB reset keeps them. With both at 0 the outputs are those of release 2.0. While ``dac_valid`` is 0 the other DAC outputs are not specified (the RTL inverts bit 13 in those cycles too).
+
+Both outputs of one sample are formed with the same field values. A write that changes a field during a run changes the format between two samples, so every sample leaves wholly in the old format or wholly in the new one, and every sample after the first in the new format is in the new format. Writes are not posted, and the first sample in the new format leaves before the write completes. The change is therefore counted from the rising edge of ``apb_pclk`` that begins the write's setup phase. The first sample in the new format is the one that the DAC output register loads at the N-th rising edge of ``clk_sample`` after that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - write
+     - N
+     - latest, ns after the setup edge
+   * - setup phase begins at least 3 ``apb_pclk`` cycles after the previous APB transfer completed
+     - 7 to 9
+     - 75.8
+   * - setup phase begins earlier
+     - 7 to 16
+     - 134.8
+
+The bridge registers the request at the ``apb_pclk`` edge that ends the setup phase, 20 ns after it begins, and 2 or 3 edges of ``clk_sample`` fall in those 20 ns. The request synchronizer presents it at the second ``clk_sample`` edge after that, or at the third if its first stage resolves late. The register file decodes the write at the next edge and loads the fields at the edge after, and the DAC output register uses them at the following edge. N is therefore 7 or 8, and 9 with a late synchronizer. A request also waits in the bridge until the acknowledge of the previous transfer has returned to 0 in the APB domain. That acknowledge passes one synchronizer in each direction and falls at most 80 ns after the previous transfer completed, and 60 ns in the RTL. A write whose setup phase begins earlier than 60 ns after it registers its request up to 80 ns after its setup edge, which 9 or 10 edges of ``clk_sample`` fit in, so N is at most 16.
+
+``test=dac_format`` measures N on the RTL for 24 writes that change one field or both during one run, and it holds each write to the bound of its row. In the bench run of the release 2.1 patches (``make dac-bench``), the nine writes set up 60 ns or more after the previous transfer gave N = 7 or 8 (``FIGURE format_window_min_cycles`` and ``format_window_max_cycles``), the eight set up 40 ns after it gave 7 or 8, and the seven set up 20 ns after it gave 8 to 10 (``format_window_following_max_cycles``). No sample was seen in two formats.
 
 Registers
 =========
@@ -393,6 +456,20 @@ Addresses are byte offsets with bits [1:0] ignored, so every register is 32 bits
      - RW
      - 0
      - host words are loaded, cleared by stop, underrun, BIST start and sample reset
+   * -
+     -
+     - [9]
+     - dac_offset_binary
+     - RW
+     - 0
+     - bit 13 of ``dac_i`` and ``dac_q`` inverted, so a zero sample leaves as 0x2000
+   * -
+     -
+     - [10]
+     - dac_swap_iq
+     - RW
+     - 0
+     - ``dac_i`` carries the Q sample and ``dac_q`` the I sample
    * - 0x024
      - RPL_CMD
      - [0]
@@ -576,7 +653,7 @@ Addresses are byte offsets with bits [1:0] ignored, so every register is 32 bits
      - 0
      - first failing address of macro m, m = 0 to 14
 
-The shadow and initial-phase registers read back as written. The band offsets are b = 0 to 3, and the words at 0x118 + 0x20 b and 0x11C + 0x20 b are unmapped.
+``RPL_CTRL`` reads back bits [3:0], [9] and [10] as written and ``load_enable`` as it stands, and its bits [7:4] and [31:11] read 0. The shadow and initial-phase registers read back as written. The band offsets are b = 0 to 3, and the words at 0x118 + 0x20 b and 0x11C + 0x20 b are unmapped.
 
 APB transfers
 -------------
@@ -658,6 +735,8 @@ Where two requests reach one register or resource in the same cycle, the outcome
      - kept for the next apply or start, the run is unchanged
    * - a write of ``band_enable`` in armed or running
      - applies from the next arming
+   * - a write of ``dac_offset_binary`` or ``dac_swap_iq`` in running
+     - the format changes between two samples (see DAC output format)
    * - a replay word for a band in the cycle its bank is returned
      - order free, the word goes to that bank in that cycle or the next
    * - the host taking a record bank's last word and a round needing a bank

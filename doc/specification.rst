@@ -176,7 +176,7 @@ Both macros are read at one address, the phase of the band in turn, whenever rep
 Carrier rotator
 ---------------
 
-``carrier_rotator`` keeps a 32-bit NCO phase ph per band. Output k uses ph_k, and then ph = ph + inc (mod 2^32). The quarter-wave table is QT[j] = round(8191 * sin(pi/2 * (j + 0.5) / 256)) for j = 0 to 255, 13 bits positive. With q = ph[31:30] and j = ph[29:22], sin is QT[j], QT[255-j], -QT[j] or -QT[255-j] for q = 0, 1, 2 or 3, and cos is the same function of ph + 2^30. The rotated sample is dI = rI*cos - rQ*sin and dQ = rI*sin + rQ*cos at full precision. The outputs are ``dac_i`` = sat14((dI + 1024) >>> 11) and ``dac_q`` = sat14((dQ + 1024) >>> 11), where sat14 clamps to [-8192, 8191]. ``rtl/sine_table.sv`` is generated from the reference model's table generator and committed with it.
+``carrier_rotator`` keeps a 32-bit NCO phase ph per band. Output k uses ph_k, and then ph = ph + inc (mod 2^32). The quarter-wave table is QT[j] = round(8191 * sin(pi/2 * (j + 0.5) / 256)) for j = 0 to 255, 13 bits positive. With q = ph[31:30] and j = ph[29:22], sin is QT[j], QT[255-j], -QT[j] or -QT[255-j] for q = 0, 1, 2 or 3, and cos is the same function of ph + 2^30. The rotated sample is dI = rI*cos - rQ*sin and dQ = rI*sin + rQ*cos at full precision. The outputs are ``dac_i`` = sat14((dI + 1024) >>> 11) and ``dac_q`` = sat14((dQ + 1024) >>> 11), where sat14 clamps to [-8192, 8191], in two's complement ahead of the DAC format (section DAC format ECO). ``rtl/sine_table.sv`` is generated from the reference model's table generator and committed with it.
 
 Replay control
 --------------
@@ -217,6 +217,17 @@ The latency counts clock edges from the edge E0 at which the ``replay_start`` in
      - E12
 
 The chain has 13 register stages, the input register included, so the planned latency is 12 cycles. The RTL merges the FIR multiply's second stage into the adder tree and measures 11 cycles in every testbench run. Retiming for closure and the decoder's transport may add stages up to the limit of 18 given in *gnss_rre interface*, section Replay latency, and the latency must not depend on data or on the host's timing. The latency serves the instrument's time alignment, so it cannot be absorbed by deeper pipelining.
+
+DAC format ECO
+--------------
+
+Release 2.1 is an ECO of release 2.0 that adds ``RPL_CTRL.dac_offset_binary`` (bit 9) and ``RPL_CTRL.dac_swap_iq`` (bit 10). Their effect at the ports and the window of a change during a run are given in *gnss_rre interface*, section DAC output format.
+
+``regfile`` keeps the two fields as two flip-flops on the free clock beside ``band_enable``. They are cleared by the sample reset alone, loaded by the same RPL_CTRL write as ``band_enable`` and ``load_enable``, and read back at bits 9 and 10. They go straight to ``carrier_rotator`` without a pipeline stage, because a format change has no sample to stay aligned with.
+
+In ``carrier_rotator`` the DAC output register keeps its inputs, the saturated sample and the band's latched enable, and the fields act between them and the register. The band zeroing comes first, then a 2:1 multiplexer per output for the swap, then an XOR on bit 13 of each output for the offset, so both outputs of a sample take the same field values in the same cycle. The stage adds no register, so the throughput and the replay latency of 11 cycles are those of release 2.0.
+
+The RTL change is ``eco/dac_format_rtl.patch`` and the testbench change ``eco/dac_format_tb.patch``, since ``rtl/`` and the testbench stay as signed off for release 2.0. ``make eco-sources`` applies both to copies under ``build/eco/``, and ``signoff/gnss_rre_dac.toml`` runs the function checks on those copies (``make dac-bench``, ``dac-mutants``, ``dac-coverage``). ``make dac-bench-old`` runs the patched testbench on release 2.0's RTL and passes only when exactly the format checks fail there.
 
 Buffer ownership
 ================

@@ -63,7 +63,7 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 
 | command | what it does |
 |---|---|
-| `make test` | the test command, run by CI (`.ci/run`): cases against their generators, `signoff` lock, design and bench, mutants, coverage, the flow through global placement with the scan stitch, `signoff --early` on the placed database, the floorplan and scan check, and the own checks and the BIST definition on their bad inputs |
+| `make test` | the test command, run by CI (`.ci/run`): cases against their generators, `signoff` lock, design and bench, mutants, coverage, the same for release 2.1's DAC format ECO with its bench on release 2.0's RTL, the flow through global placement with the scan stitch, `signoff --early` on the placed database, the floorplan and scan check, and the own checks and the BIST definition on their bad inputs |
 | `make signoff` | takes no variable: the flow from the sources to GDS with the supply stubs drawn at the grid stage, the timing ECO, the hand-off views of its layout, the whole `signoff run signoff/gnss_rre.toml` beside the BIST power run at half its threads, and the own checks below on that layout (floorplan, utilization, TopMetal2 spacing, reset check, scan check, shift and capture, BIST power, hand-off constraints, tap currents, abstract against release 1.1's); every step runs and the target fails at the end if one failed. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the whole run. The release run took 262 minutes at 8 threads |
 | `make floorplan-check`, `utilization-freeze`, `utilization` | the placed database against the floorplan rules, the scan chains and release 1.1's floorplan (`flow/gnss_rre/floorplan_1_1.txt`: die, core, keep-out, macros, signal pins, and the supply stubs once the grid draws them); `utilization-freeze` holds the floorplan database's die, keep-out and macros to it. Each reports the utilization by the plan and by sign-off's count, which is no longer held to 52% since release 2.0 keeps release 1.1's die. `make floorplan-reference RELEASE_1_1_BUILD=...` writes the reference from a build of release 1.1 |
 | `make tm2-spacing` | TopMetal2 spacing of lines wider than 5 um on the final database (`DB` names another) |
@@ -73,6 +73,8 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 | `make bist-power` | power and IR drop of the BIST run on the main layout, against the workload's power of the whole run |
 | `make cases` | writes `tests/cases/` from the model (`TAPS=4`) |
 | `make bench`, `mutants`, `coverage` | `signoff run --only` those checks |
+| `make dac-bench`, `dac-mutants`, `dac-coverage` | the same checks of release 2.1's DAC format ECO (`signoff/gnss_rre_dac.toml`) on copies of `rtl/` and `tb/` patched by `eco/dac_format_rtl.patch` and `eco/dac_format_tb.patch` (`make eco-sources`); `dac-mutants` also mutates each line that the RTL patch adds (`scripts/eco_mutants.py`) |
+| `make dac-bench-old` | the patched bench on release 2.0's RTL, which passes only when the format checks fail there and nothing else does |
 | `make model` | the Murphi ownership models, outside CI |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, databases under `build/flow/`, hand-off files under `build/gnss_rre/` |
 | `make abstract-compare`, `abstract-compare-cases` | the built abstract (`ABSTRACT`, by default the one of `make views`) against release 1.1's (`ABSTRACT_REFERENCE`), pin by pin: every pin's direction, use, layers and rectangles, the supply stubs included, the size, the outline and nothing in the notch; the obstructions are not compared. The cases pass it on release 1.1's abstract and fail it on copies with a pin or a stub moved |
