@@ -11,7 +11,7 @@ all: place
 # test command of the repository, also run by CI
 test: ci
 
-ci: cases-check bench mutants coverage flow-ci early floorplan-check own-check-cases
+ci: cases-check bench mutants coverage dac-bench dac-mutants dac-coverage dac-bench-old flow-ci early floorplan-check own-check-cases
 
 # the own checks fail on their bad inputs
 own-check-cases: scan-shift-cases scan-order-cases scan-capture-cases checks-cases views-cases views-abstract-cases \
