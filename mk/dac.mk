@@ -15,11 +15,29 @@ eco-sources:
 dac-bench: eco-sources
 	$(SIGNOFF) run $(DAC_CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/dac-bench
 
+# Sign-off draws its mutants over the whole design and seldom reaches the ECO's few lines, so each added
+# line is mutated on its own as well. The bench's jtag run alone must miss every one of them.
 dac-mutants: eco-sources
 	$(SIGNOFF) run $(DAC_CONFIG) --only mutants -j $(JOBS) --out build/signoff/dac-mutants
+	$(PYTHON) scripts/eco_mutants.py -j $(JOBS)
+	! $(PYTHON) scripts/eco_mutants.py -j $(JOBS) --runs test=jtag > build/eco/mutants/jtag_only.log
+	grep -q "^eco-mutants: FAIL  0 of 15 mutants caught$$" build/eco/mutants/jtag_only.log
 
 dac-coverage: eco-sources
 	$(SIGNOFF) run $(DAC_CONFIG) --only coverage -j $(JOBS) --out build/signoff/dac-coverage
+
+# The patched bench on release 2.0's RTL must fail in the format checks alone. Sign-off fails the bench
+# there, so its verdict is inverted and the script then reads which runs failed and why.
+DAC_OLD_CONFIG := signoff/gnss_rre_dac_2_0.toml
+DAC_OLD_OUT := build/signoff/dac-bench-old
+
+.PHONY: dac-bench-old
+
+dac-bench-old: eco-sources
+	mkdir -p build/signoff
+	! $(SIGNOFF) run $(DAC_OLD_CONFIG) --only design,bench -j $(JOBS) --out $(DAC_OLD_OUT) > $(DAC_OLD_OUT).log 2>&1
+	tail -3 $(DAC_OLD_OUT).log
+	$(PYTHON) scripts/dac_bench_old.py $(DAC_OLD_OUT) --design eco/design_2_0.json
 
 # synthesis of the patched copy with the main flow's settings, in a work folder of its own so that
 # it can run beside the rebuild of release 2.0

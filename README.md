@@ -61,6 +61,7 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, with the databases under `build/flow/` |
 | `make eco`, `make views` | the two timing ECO rounds on the routed layout, and the hand-off views |
 | `make bench`, `mutants`, `coverage` | `signoff run --only` those checks |
+| `make dac-bench`, `dac-mutants`, `dac-coverage`, `dac-bench-old` | the same checks of release 2.1's DAC format ECO on patched copies of `rtl/` and `tb/`, and its bench on release 2.0's RTL, where it must fail |
 
 The repository's folders, the build folder's rules and every command with its variables are described in *gnss_rre flow*.
 
