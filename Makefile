@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/gnss_rre.toml
 JOBS ?= 8
 
-.PHONY: all test ci cases model bench mutants coverage early floorplan-check signoff views clean
+.PHONY: all test ci cases model bench mutants coverage early floorplan-check floorplan-check-final signoff views clean
 
 all: place
 
@@ -45,26 +45,47 @@ early: build/gnss_rre/placed.odb
 floorplan-check: build/gnss_rre/placed.odb
 	$(PYTHON) scripts/check_floorplan.py build/gnss_rre/placed.odb
 
-# the design from its sources to GDS through the timing ECO, the hand-off views of its layout, the whole
-# sign-off beside the BIST power run, and the own checks on the same layout. Every step runs, and the
-# target fails at the end if one did. The BIST run takes half the threads of the whole run, so that
-# the two together stay within the machine's 15 cores.
-OWN_CHECKS := floorplan-check utilization-freeze utilization tm2-spacing reset-xcheck scan-check scan-shift \
-  scan-capture bist-power-compare sdc-check tap-currents abstract-compare
+# the same rules on a final database, the ECO's by default of DB
+floorplan-check-final:
+	$(PYTHON) scripts/check_floorplan.py $(DB)
+
+# Release 2.1: release 2.0's stages and timing ECO rounds, held to release 2.0's digests, beside the
+# synthesis of the patched copy; then the DAC format ECO and its timing round, the hand-off views of
+# its layout, the whole sign-off of gnss_rre-dac beside the BIST power run, and the own checks on
+# the ECO's layout. Release 2.0's own views, sign-off and checks stay in its release commit. Every
+# step after the digest check runs, and the target fails at the end if one did. The BIST run takes
+# half the threads of the whole run, so that the two together stay within the machine's 15 cores.
+DAC_VIEWS_EXTRACTION := build/signoff/dac-views-parasitics
+DAC_CHECK_VARS = CONFIG=$(DAC_CONFIG) SIGNOFF_OUT=build/signoff/gnss_rre_dac DB=$(DAC_HANDOFF)/final.odb \
+  NETLIST=$(DAC_HANDOFF)/final.v CHAINS=$(DAC_HANDOFF)/scan_chains.json FLOW_HANDOFF=$(DAC_HANDOFF) \
+  VIEWS_EXTRACTION=$(DAC_VIEWS_EXTRACTION) VIEWS_WORK=build/dac-views SDC_ODB=$(DAC_HANDOFF)/final.odb \
+  SDC_NETLIST=$(DAC_HANDOFF)/views/gnss_rre.v SDC_PARASITICS=build/signoff/gnss_rre_dac/parasitics \
+  SDC_REPORT=build/signoff/gnss_rre_dac/report.json SDC_VIEWS_DIR=$(DAC_HANDOFF)/views SDC_WORK=build/dac-sdc \
+  SCAN_WORK=build/dac-scanshift CAPTURE_WORK=build/dac-scancapture
+OWN_CHECKS := floorplan-check-final utilization tm2-spacing reset-xcheck scan-check scan-shift scan-capture \
+  bist-power-compare sdc-check tap-currents abstract-compare dac-clock-figures
 SIGNOFF_FLAGS ?=
 
-signoff: eco
+signoff:
+	mkdir -p build
+	{ $(MAKE) --no-print-directory dac-synth dac-cones > build/dac-synth.log 2>&1; echo $$? > build/dac-synth.rc; } & \
+	$(MAKE) --no-print-directory eco; status=$$?; \
+	wait; \
+	tail -3 build/dac-synth.log; \
+	[ $$status = 0 ] && [ "$$(cat build/dac-synth.rc)" = 0 ] || { echo "make signoff: release 2.0 or the patched synthesis failed"; exit 1; }
+	$(MAKE) --no-print-directory release-2-0-digests
+	$(MAKE) --no-print-directory dac-eco dac-timing
 	status=0; \
-	$(MAKE) --no-print-directory views || { echo "make signoff: views failed"; status=1; }; \
+	$(MAKE) --no-print-directory views VIEWS_RUN='"release 2.1"' $(DAC_CHECK_VARS) || { echo "make signoff: views failed"; status=1; }; \
 	mkdir -p build/signoff; rm -f build/signoff/bist-power.rc; \
-	{ $(MAKE) --no-print-directory bist-power-run JOBS=$$(( $(JOBS) / 2 )) > build/signoff/bist-power.log 2>&1; \
+	{ $(MAKE) --no-print-directory bist-power-run $(DAC_CHECK_VARS) JOBS=$$(( $(JOBS) / 2 )) > build/signoff/bist-power.log 2>&1; \
 	  echo $$? > build/signoff/bist-power.rc; } & \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(JOBS) --out build/signoff/gnss_rre || status=1; \
+	$(SIGNOFF) run $(DAC_CONFIG) $(SIGNOFF_FLAGS) -j $(JOBS) --out build/signoff/gnss_rre_dac || status=1; \
 	wait; \
 	tail -3 build/signoff/bist-power.log; \
 	[ "$$(cat build/signoff/bist-power.rc)" = 0 ] || { echo "make signoff: bist-power-run failed"; status=1; }; \
 	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
+		$(MAKE) --no-print-directory $$check $(DAC_CHECK_VARS) || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 

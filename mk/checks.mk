@@ -74,7 +74,8 @@ reset-xcheck:
 bist-power: bist-power-run
 	$(MAKE) --no-print-directory bist-power-compare
 
-BIST_WORKLOAD_REPORT = build/signoff/gnss_rre/report.json
+SIGNOFF_OUT ?= build/signoff/gnss_rre
+BIST_WORKLOAD_REPORT = $(SIGNOFF_OUT)/report.json
 
 bist-power-run:
 	$(SIGNOFF) run $(CONFIG) --only power,ir -D powerrun="test=bist" -D powerfrom=bist_start_ns \
@@ -88,7 +89,7 @@ bist-power-compare:
 .PHONY: tap-currents tap-currents-cases
 
 tap-currents:
-	$(PYTHON) scripts/tap_currents.py build/signoff/gnss_rre --config $(CONFIG)
+	$(PYTHON) scripts/tap_currents.py $(SIGNOFF_OUT) --config $(CONFIG)
 
 tap-currents-cases:
 	mkdir -p build/checks-cases

@@ -65,3 +65,67 @@ dac-synth: eco-sources
 
 dac-cones:
 	$(ORFS_DAC) run RUN_SCRIPT=$(CURDIR)/eco/dac_cones.tcl RUN_LOG_NAME_STEM=1_4_dac_cones
+
+# the functional ECO on release 2.0's final layout, each step's database in a variant of its own
+DAC_START ?= $(FLOW_WORK)/results/ihp-sg13g2/gnss_rre/$(FLOW_VARIANT)_eco2
+DAC_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/gnss_rre/dac_eco
+
+.PHONY: dac-eco
+
+dac-eco:
+	rm -rf $(DAC_ECO_RESULTS)
+	mkdir -p $(DAC_ECO_RESULTS)
+	cp $(DAC_START)/6_final.odb $(DAC_ECO_RESULTS)/6_eco_start.odb
+	cp $(DAC_START)/6_final.sdc $(DAC_ECO_RESULTS)/6_eco_start.sdc
+	$(PYTHON) eco/dac_chains.py export $(DAC_START)/scan_chains.json --out $(DAC_ECO_RESULTS)/chains_start.txt
+	$(ORFS_MAKE) FLOW_VARIANT=dac_eco run RUN_SCRIPT=$(CURDIR)/eco/dac_eco.tcl RUN_LOG_NAME_STEM=6_0_dac_eco \
+	  DAC_CONES=$(DAC_SYNTH_RESULTS)/dac_cones.txt DAC_CHAINS=$(DAC_ECO_RESULTS)/chains_start.txt
+	$(PYTHON) eco/dac_chains.py merge $(DAC_START)/scan_chains.json --stitched $(DAC_ECO_RESULTS)/scan_chains.txt \
+	  --out $(DAC_ECO_RESULTS)/scan_chains.json
+
+# timing round on sign-off's extraction of the ECO's layout, and the layout's final files
+DAC_TIMING_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/gnss_rre/dac_timing
+DAC_PARASITICS = $(CURDIR)/build/signoff/dac-parasitics/parasitics
+DAC_SETUP_MARGIN ?= 0.1
+
+.PHONY: dac-timing dac-handoff
+
+dac-timing:
+	$(SIGNOFF) run $(DAC_CONFIG) --only parasitics -D layout_odb=$(DAC_ECO_RESULTS)/6_1_fill.odb -j $(JOBS) \
+	  --out $(dir $(DAC_PARASITICS))
+	rm -rf $(DAC_TIMING_RESULTS)
+	mkdir -p $(DAC_TIMING_RESULTS)
+	cp $(DAC_ECO_RESULTS)/6_1_fill.odb $(DAC_TIMING_RESULTS)/6_eco_start.odb
+	cp $(DAC_ECO_RESULTS)/6_1_fill.sdc $(DAC_TIMING_RESULTS)/6_eco_start.sdc
+	cp $(DAC_ECO_RESULTS)/scan_chains.json $(DAC_TIMING_RESULTS)/
+	cp $(DAC_SYNTH_RESULTS)/1_2_yosys.v $(DAC_TIMING_RESULTS)/
+	$(ORFS_MAKE) FLOW_VARIANT=dac_timing run RUN_SCRIPT=$(CURDIR)/eco/dac_timing.tcl RUN_LOG_NAME_STEM=6_0_dac_timing \
+	  DAC_PARASITICS=$(DAC_PARASITICS) DAC_SETUP_MARGIN=$(DAC_SETUP_MARGIN)
+	cp $(DAC_TIMING_RESULTS)/6_1_fill.sdc $(DAC_TIMING_RESULTS)/6_final.sdc
+	$(ORFS_MAKE) FLOW_VARIANT=dac_timing do-6_report do-gds
+	$(MAKE) --no-print-directory dac-handoff
+
+dac-handoff:
+	mkdir -p $(DAC_HANDOFF)
+	cp $(DAC_TIMING_RESULTS)/6_final.odb $(DAC_HANDOFF)/final.odb
+	cp $(DAC_TIMING_RESULTS)/6_final.gds $(DAC_HANDOFF)/final.gds
+	cp $(DAC_TIMING_RESULTS)/6_final.v $(DAC_HANDOFF)/final.v
+	cp $(DAC_TIMING_RESULTS)/scan_chains.json $(DAC_HANDOFF)/scan_chains.json
+
+# release 2.0's stage databases, rounds and hand-off netlist as its release run recorded them
+.PHONY: release-2-0-digests dac-clock-figures
+
+release-2-0-digests:
+	cd $(FLOW_WORK) && sha256sum --check --strict $(CURDIR)/eco/release_2_0.sha256
+
+# insertion delay, skew over all registers and port skew per clock on the ECO's final layout, on the
+# views' extraction
+dac-clock-figures:
+	$(MAKE) --no-print-directory clock-figures FLOW_VARIANT=dac_timing CLOCK_STAGE=6_final \
+	  CLOCK_SPEF_DIR=$(CURDIR)/$(DAC_VIEWS_EXTRACTION)/parasitics
+
+# the frozen table's except list, from release 2.0's final layout and the ECO's
+.PHONY: dac-frozen-except
+
+dac-frozen-except:
+	$(PYTHON) eco/frozen_except.py $(DAC_START)/6_final.odb $(DAC_ECO_RESULTS)/6_1_fill.odb | grep -v "^\[WARNING"
