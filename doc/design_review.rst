@@ -296,3 +296,78 @@ The power recovery of release 2.0 (*gnss_rre specification*, section Clock gatin
      - blocks sign-off
      - The 52% is release 1.0's figure at RTL freeze. Release 2.0's floorplan check holds the die, the keep-out, the macros and the pins to release 1.1's (``scripts/floorplan_release.py``) and reports the utilization that results.
      - ``make floorplan-check`` on ``r10``'s and ``r13``'s placed databases (35 of 35 each; ``r13``: 52.97% by the plan at placement), and ``make floorplan-release-cases``, which fails on a moved macro, pin or stub
+
+Review of the DAC format ECO
+============================
+
+The functional ECO of release 2.1 (*gnss_rre specification*, section DAC format ECO) was read against the requirements, the rest of the plan and the figures of release 2.0. The plan was fixed as below before the ECO was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 10 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-26
+     - The two field registers sit next to the same loads, and each chain runs through one strip of about 255 um, so "the chain that passes nearest" is one chain for both. It would hold 704 flops against 702 in the other eleven, two flops apart against the one-flop limit.
+     - blocks sign-off
+     - The registers join two different chains, the nearest and the nearest other one, each between the two chain neighbours that give the shortest detour, since the stitch share has 0.07 points left under 3%.
+     - ``eco/dac_eco.tcl`` on release 2.0's layout (*DAC format ECO, run d1*: chains 3 and 0, detours of 101.1 and 4.9 um); the scan check and the shift simulation on the ECO's final netlist are not yet run
+   * - DR-27
+     - The ECO's start needs release 2.0's stages and both timing rounds (194 minutes), and its own round, views, sign-off beside the BIST run and own checks add about 96 minutes. With release 2.0's own views, sign-off and checks left in ``make signoff`` the run exceeds a 5.5 hour window before the ECO begins.
+     - blocks the release
+     - ``make signoff`` of release 2.1 takes release 2.0 only to its digest check (``make release-2-0-digests``), and the patched copy is synthesized beside that rebuild at 4 threads.
+     - the release run of release 2.1, not yet run; the digest check passes on the release run of release 2.0 and on ``r13`` and fails on a changed digest
+   * - DR-28
+     - The locked register test writes 0xFFFF_FEFF to ``RPL_CTRL``, which sets both new fields until the next write. A DAC check in that window against an unpatched reference fails every sample.
+     - minor
+     - The patched bench's reference applies both fields to every sample, and the patch changes the readback expectations that the fields overturn.
+     - ``make dac-bench`` (12 runs pass on the patched copy) and ``make dac-bench-old``, which passes only when the patched bench fails on release 2.0's RTL in its format checks and readback alone
+   * - DR-29
+     - Writes are not posted. The bridge completes a write 40 to 60 ns after the register file has taken it, so the first sample in the new format leaves before the write completes, and a window counted from completion is negative.
+     - minor
+     - The interface counts the window from the first cycle of the write's setup phase.
+     - ``test=dac_format`` of the patched bench: 24 format changes during one run, first new sample 7 to 10 edges after the setup edge, no sample in two formats (*gnss_rre interface*, section DAC output format)
+   * - DR-30
+     - The section gave the replay latency as 11 cycles while the plan's latency table totals 13, so a number written from the section would disagree with another part of the plan.
+     - minor
+     - The section names release 2.0's measured replay latency and gives no number of its own.
+     - the bench's latency figure, 11 in every run and in each of the four formats (``make dac-bench``)
+
+Review of release 2.0
+=====================
+
+Release 2.0 was read as a chip team takes it, from its release run and its hand-off. Release 2.1 answers the four findings below where its ECO can.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 10 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-21
+     - ``clk_sample`` skew over all registers is 1.375 ns at the slow corner after the ECO rounds (1.427 ns routed before them), against 0.8 to 0.9 ns in release 1.1, because the gated subtrees reach their registers up to 0.8 ns after the mean.
+     - minor
+     - None in release 2.1, whose ECO keeps the tree. The ECO must not make it worse, so its insertion delay, skew over all registers and port skew per clock are reported beside release 2.0's (``make dac-clock-figures``).
+     - ``make dac-clock-figures`` in the release run of release 2.1, not yet run
+   * - RV-22
+     - ``scan_en`` into the 142 gates' test enables is a chain of ``sg13g2_buf_1`` that misses by up to 5.4 ns at the tree stage before its repair.
+     - minor
+     - None in release 2.1, which keeps the placement. It stays open for a later re-layout and is listed with its figure in the README and the release notes.
+     - open
+   * - RV-23
+     - The README had grown to about 17,000 characters with the full command reference and history.
+     - minor
+     - The README keeps its opening, picture, status with each release's commit and build, targets table and main make targets, and the command reference moves to *gnss_rre flow*.
+     - the README at 8,998 characters and *gnss_rre flow*
+   * - RV-24
+     - The clock-figures script loads both corners in one session, and its slow-corner register mean reads 0.14 ns later than sign-off's single-corner figure.
+     - minor
+     - The script runs one session per corner. On release 2.0's final layout its figures are unchanged, and the remaining 0.130 ns over the same flip-flops is the 5% late derate that the script's latest arrival carries. Sign-off's 2.589 ns also counts the lockup latches.
+     - *Clock figures of release 2.0 at one corner per session*, on release 2.0's final layout and sign-off's extraction

@@ -500,6 +500,21 @@ A chip team that takes release 2.0 in place of release 1.1 must redo what depend
 
 The BIST definition, the JTAG instructions, the register map and every port's timing budget are unchanged.
 
+Swapping release 2.0 for release 2.1
+====================================
+
+Release 2.1 is release 2.0 with the two DAC format fields of ``RPL_CTRL`` (offset binary and I/Q swap), made as an ECO on release 2.0's routed layout. The outline, notch, macros, pins and their order, the ten supply stubs, the clock tree and every placed cell of release 2.0 stay where they are, and the frozen check of ``signoff/gnss_rre_dac.toml`` holds the ports, pins, pin order, outline, placement and the supply's TopVia2 and TopMetal2 to release 2.0's final layout. The chip's floorplan, pin assignment, routing to the pins and lines to the stubs therefore stay as they are.
+
+A chip team that takes release 2.1 in place of release 2.0 must redo:
+
+- timing at the chip level with the new timing models or with the new netlist and SPEF, since the DAC output registers' and ``RPL_CTRL``'s read data paths are new logic;
+- the hand-off constraints of each mode and corner, which are written again from the new layout;
+- scan pattern generation and test programs from the new chain definition, in which two chains hold 703 flops and ten hold 702, because the two field registers join two chains;
+- gate-level simulation with the new netlist;
+- the driver software's view of ``RPL_CTRL``, whose bits 9 and 10 now read back and act (*gnss_rre interface*, section Registers).
+
+With both fields at their reset value of 0 the block behaves at its ports as release 2.0. The BIST definition, the JTAG instructions, every port's timing budget, the supply stubs and the power taps are unchanged.
+
 Hand-off views
 ==============
 

@@ -24,18 +24,35 @@ proc dac_report {label} {
 
 dac_report before
 
-# Release 2.0's cells keep their masters and places: the round may only buffer nets and size
-# the cells that the ECO added.
+# Release 2.0's cells keep their places: the round may only buffer and size on the nets that reach
+# a cell of the ECO, whose other cells are release 2.0's registers, which no repair resizes since
+# their larger twins are not used. Untouchable release 2.0 cells stopped the slew repair
+# with RSZ-3006 where a net of theirs was over its slew limit already, on the first trial of the round.
+set ours {^(eco_dac|scan_lockup_dac_|scan_tiehi_dac_|u_regfile\.dac_)}
 set frozen {}
 foreach inst [$block getInsts] {
-  if {![regexp {^(eco_dac|scan_lockup_dac_|scan_tiehi_dac_|u_regfile\.dac_)} [$inst getName]]
-      && ![string match sg13g2_fill* [[$inst getMaster] getName]]} {
+  if {![regexp $ours [$inst getName]]} {
     lappend frozen $inst
   }
 }
-foreach inst $frozen {
-  $inst setDoNotTouch 1
+set frozen_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set reaches 0
+  foreach iterm [$net getITerms] {
+    if {[regexp $ours [[$iterm getInst] getName]]} {
+      set reaches 1
+      break
+    }
+  }
+  if {!$reaches || [$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+    lappend frozen_nets $net
+  }
 }
+utl::info FLW 961 "DAC timing: [expr {[llength [$block getNets]] - [llength $frozen_nets]}] nets open to repair."
 
 remove_fillers
 set before [dac::pin_sets]
@@ -45,17 +62,65 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-repair_design -verbose
-repair_timing -setup -setup_margin $::env(DAC_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(DAC_SETUP_MARGIN) \
-  -max_passes 4 -verbose
-foreach inst $frozen {
-  $inst setDoNotTouch 0
+# The resizer sees no wire on the nets that it makes, since the others carry sign-off's
+# extraction (EST-0027), so on the first trials of the round its slew repair left the copied
+# cones' long nets at up to 2.98 ns against 2.51 ns. The cones span the register file and the DAC
+# output registers, and nets of the cells placed between them ran up to 1.5 mm from a drive of
+# one. Every net that an ECO cell drives over more than DAC_LONG_NET um first gets a strong buffer
+# at its driver.
+proc long_net_buffers {pattern length} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp $pattern [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach other [$net getITerms] {
+        lassign [dac::centre [$other getInst]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+        - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+      if {$span > $length} {
+        lassign [dac::centre $inst] x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
+          -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+          -buffer_name eco_dac_drive -net_name eco_dac_drive_net
+        incr count
+      }
+    }
+  }
+  utl::info FLW 962 "DAC timing: $count nets over $length um got a buffer at their driver."
 }
 
-# new and resized cells are legalized, every other cell locked
-foreach inst $frozen {
-  $inst setPlacementStatus LOCKED
+long_net_buffers {^(eco_dac|u_regfile\.dac_)} $::env(DAC_LONG_NET)
+
+# the moves that take a cell out of a net or swap its pins would reach release 2.0's nets
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(DAC_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(DAC_SETUP_MARGIN) \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_passes 4 -verbose
+dac_report repaired
+foreach net $frozen_nets {
+  $net setDoNotTouch 0
+}
+
+# new and resized cells are legalized, every other cell locked; the resizer leaves its buffers
+# unplaced at their estimated spots
+foreach inst [$block getInsts] {
+  if {[dict exists $start_insts [$inst getName]] && ![regexp $ours [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  } elseif {![string match sg13g2_fill* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus PLACED
+  }
 }
 detailed_placement
 foreach inst [$block getInsts] {

@@ -87,6 +87,8 @@ dac-eco:
 DAC_TIMING_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/gnss_rre/dac_timing
 DAC_PARASITICS = $(CURDIR)/build/signoff/dac-parasitics/parasitics
 DAC_SETUP_MARGIN ?= 0.1
+# an ECO net longer than this many um gets a strong buffer at its driver ahead of the repair
+DAC_LONG_NET ?= 300
 
 .PHONY: dac-timing dac-handoff
 
@@ -100,7 +102,7 @@ dac-timing:
 	cp $(DAC_ECO_RESULTS)/scan_chains.json $(DAC_TIMING_RESULTS)/
 	cp $(DAC_SYNTH_RESULTS)/1_2_yosys.v $(DAC_TIMING_RESULTS)/
 	$(ORFS_MAKE) FLOW_VARIANT=dac_timing run RUN_SCRIPT=$(CURDIR)/eco/dac_timing.tcl RUN_LOG_NAME_STEM=6_0_dac_timing \
-	  DAC_PARASITICS=$(DAC_PARASITICS) DAC_SETUP_MARGIN=$(DAC_SETUP_MARGIN)
+	  DAC_PARASITICS=$(DAC_PARASITICS) DAC_SETUP_MARGIN=$(DAC_SETUP_MARGIN) DAC_LONG_NET=$(DAC_LONG_NET)
 	cp $(DAC_TIMING_RESULTS)/6_1_fill.sdc $(DAC_TIMING_RESULTS)/6_final.sdc
 	$(ORFS_MAKE) FLOW_VARIANT=dac_timing do-6_report do-gds
 	$(MAKE) --no-print-directory dac-handoff
