@@ -24,6 +24,20 @@ proc dac_report {label} {
 
 dac_report before
 
+# A round that finds no miss keeps the layout as it is: the second round of make dac-timing then
+# only confirms the first on the first's extraction.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $cap_misses == 0} {
+  utl::info FLW 963 "DAC timing: setup slack $setup_slack, hold slack $hold_slack, no slew or capacitance miss; the layout is kept."
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit 0
+}
+utl::info FLW 964 "DAC timing: setup slack $setup_slack, hold slack $hold_slack, $slew_misses slew and $cap_misses capacitance misses; repairing."
+
 # Release 2.0's cells keep their places: the round may only buffer and size on the nets that reach
 # a cell of the ECO, whose other cells are release 2.0's registers, which no repair resizes since
 # their larger twins are not used. Untouchable release 2.0 cells stopped the slew repair
@@ -133,14 +147,14 @@ check_placement -verbose
 set rerouted [dac::unroute_changed $before]
 utl::info FLW 960 "DAC timing: $rerouted nets to route again."
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_dac_timing_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_$::env(FLOW_VARIANT)_drc.rpt -verbose 1
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_dac_timing_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_$::env(FLOW_VARIANT)_drc.rpt -verbose 1
   incr rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_dac_timing_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/6_$::env(FLOW_VARIANT)_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 

@@ -83,28 +83,38 @@ dac-eco:
 	$(PYTHON) eco/dac_chains.py merge $(DAC_START)/scan_chains.json --stitched $(DAC_ECO_RESULTS)/scan_chains.txt \
 	  --out $(DAC_ECO_RESULTS)/scan_chains.json
 
-# timing round on sign-off's extraction of the ECO's layout, and the layout's final files
-DAC_TIMING_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/gnss_rre/dac_timing
-DAC_PARASITICS = $(CURDIR)/build/signoff/dac-parasitics/parasitics
+# Timing rounds on sign-off's extraction of the ECO's layout, and the layout's final files. The first
+# round repairs on the extraction of the ECO's routed layout, where the nets that it changes carry no
+# wire until they are routed; the second reads the first's layout on its own extraction and keeps it
+# if nothing misses.
+DAC_TIMING_ROUNDS := dac_timing dac_timing2
+DAC_TIMING_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/gnss_rre/$(lastword $(DAC_TIMING_ROUNDS))
 DAC_SETUP_MARGIN ?= 0.1
 # an ECO net longer than this many um gets a strong buffer at its driver ahead of the repair
 DAC_LONG_NET ?= 300
 
-.PHONY: dac-timing dac-handoff
+.PHONY: dac-timing dac-round dac-handoff
+
+# one round: DAC_ROUND is its flow variant, DAC_ROUND_FROM the folder of the layout that it starts on
+dac-round:
+	$(SIGNOFF) run $(DAC_CONFIG) --only parasitics -D layout_odb=$(DAC_ROUND_FROM)/6_1_fill.odb -j $(JOBS) \
+	  --out build/signoff/$(DAC_ROUND)-parasitics
+	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/gnss_rre/$(DAC_ROUND)
+	mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/gnss_rre/$(DAC_ROUND)
+	cp $(DAC_ROUND_FROM)/6_1_fill.odb $(FLOW_WORK)/results/ihp-sg13g2/gnss_rre/$(DAC_ROUND)/6_eco_start.odb
+	cp $(DAC_ROUND_FROM)/6_1_fill.sdc $(FLOW_WORK)/results/ihp-sg13g2/gnss_rre/$(DAC_ROUND)/6_eco_start.sdc
+	cp $(DAC_ROUND_FROM)/scan_chains.json $(FLOW_WORK)/results/ihp-sg13g2/gnss_rre/$(DAC_ROUND)/
+	cp $(DAC_SYNTH_RESULTS)/1_2_yosys.v $(FLOW_WORK)/results/ihp-sg13g2/gnss_rre/$(DAC_ROUND)/
+	$(ORFS_MAKE) FLOW_VARIANT=$(DAC_ROUND) run RUN_SCRIPT=$(CURDIR)/eco/dac_timing.tcl RUN_LOG_NAME_STEM=6_0_dac_timing \
+	  DAC_PARASITICS=$(CURDIR)/build/signoff/$(DAC_ROUND)-parasitics/parasitics DAC_SETUP_MARGIN=$(DAC_SETUP_MARGIN) \
+	  DAC_LONG_NET=$(DAC_LONG_NET)
 
 dac-timing:
-	$(SIGNOFF) run $(DAC_CONFIG) --only parasitics -D layout_odb=$(DAC_ECO_RESULTS)/6_1_fill.odb -j $(JOBS) \
-	  --out $(dir $(DAC_PARASITICS))
-	rm -rf $(DAC_TIMING_RESULTS)
-	mkdir -p $(DAC_TIMING_RESULTS)
-	cp $(DAC_ECO_RESULTS)/6_1_fill.odb $(DAC_TIMING_RESULTS)/6_eco_start.odb
-	cp $(DAC_ECO_RESULTS)/6_1_fill.sdc $(DAC_TIMING_RESULTS)/6_eco_start.sdc
-	cp $(DAC_ECO_RESULTS)/scan_chains.json $(DAC_TIMING_RESULTS)/
-	cp $(DAC_SYNTH_RESULTS)/1_2_yosys.v $(DAC_TIMING_RESULTS)/
-	$(ORFS_MAKE) FLOW_VARIANT=dac_timing run RUN_SCRIPT=$(CURDIR)/eco/dac_timing.tcl RUN_LOG_NAME_STEM=6_0_dac_timing \
-	  DAC_PARASITICS=$(DAC_PARASITICS) DAC_SETUP_MARGIN=$(DAC_SETUP_MARGIN) DAC_LONG_NET=$(DAC_LONG_NET)
+	$(MAKE) --no-print-directory dac-round DAC_ROUND=dac_timing DAC_ROUND_FROM=$(DAC_ECO_RESULTS)
+	$(MAKE) --no-print-directory dac-round DAC_ROUND=dac_timing2 \
+	  DAC_ROUND_FROM=$(FLOW_WORK)/results/ihp-sg13g2/gnss_rre/dac_timing
 	cp $(DAC_TIMING_RESULTS)/6_1_fill.sdc $(DAC_TIMING_RESULTS)/6_final.sdc
-	$(ORFS_MAKE) FLOW_VARIANT=dac_timing do-6_report do-gds
+	$(ORFS_MAKE) FLOW_VARIANT=$(lastword $(DAC_TIMING_ROUNDS)) do-6_report do-gds
 	$(MAKE) --no-print-directory dac-handoff
 
 dac-handoff:
@@ -123,7 +133,7 @@ release-2-0-digests:
 # insertion delay, skew over all registers and port skew per clock on the ECO's final layout, on the
 # views' extraction
 dac-clock-figures:
-	$(MAKE) --no-print-directory clock-figures FLOW_VARIANT=dac_timing CLOCK_STAGE=6_final \
+	$(MAKE) --no-print-directory clock-figures FLOW_VARIANT=$(lastword $(DAC_TIMING_ROUNDS)) CLOCK_STAGE=6_final \
 	  CLOCK_SPEF_DIR=$(CURDIR)/$(DAC_VIEWS_EXTRACTION)/parasitics
 
 # the frozen table's except list, from release 2.0's final layout and the ECO's
