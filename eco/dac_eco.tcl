@@ -121,8 +121,11 @@ utl::info FLW 953 "DAC ECO: [llength $added] cells added, [llength $removed] cel
 dac::spread $added 40
 write_db [dac::step_db dac_cones]
 
-# the field registers' clock: the nearest leaf of the ungated register tree with fewer than 8
-# sinks; reset: the nearest net of the reset tree that their peers use
+# The field registers' clock: the nearest leaf of the ungated register tree with room for the
+# register and the lockup that may follow it in its chain, within the fanout limit of 8; a leaf
+# with 7 sinks took both in run d2 and drove 9. Reset: the nearest net of the reset tree that their
+# peers use with fewer than 8 loads; the nearest net in d2 took both registers, over the limit, and
+# the timing round's fanout repair left its new buffer at 0.55 pF against 0.30 pF.
 set chains [dac::read_chains $::env(DAC_CHAINS)]
 foreach name $new_roots {
   set flop [$block findInst $name]
@@ -131,7 +134,7 @@ foreach name $new_roots {
   set reset_name [lindex [lsearch -index 0 -inline [dict get $pins $name] RESET_B] 1]
   set peer [lindex [dict get $peers $reset_name] 0]
   set peer_net [[[$block findInst [lindex $peer 0]] findITerm RESET_B] getNet]
-  [$flop findITerm RESET_B] connect [dac::nearest_tree_net $peer_net $flop]
+  [$flop findITerm RESET_B] connect [dac::nearest_tree_net [dac::tree_root $peer_net] $flop 8]
   utl::info FLW 954 "DAC ECO: $name on clock leaf [$leaf getName], reset [[[$flop findITerm RESET_B] getNet] getName]."
 }
 

@@ -155,8 +155,9 @@ proc dac::tree_root {net} {
   }
 }
 
-# the net of a buffer tree with a pin nearest the cell
-proc dac::nearest_tree_net {root inst} {
+# the net of a buffer tree with a pin nearest the cell; with a limit, only a net that drives fewer
+# loads than the limit
+proc dac::nearest_tree_net {root inst {limit 0}} {
   set place [centre $inst]
   set nets [list $root]
   set best $root
@@ -169,7 +170,9 @@ proc dac::nearest_tree_net {root inst} {
         continue
       }
       set gap [distance $place [centre $other]]
-      if {$best_gap < 0 || $gap < $best_gap} {
+      if {$limit > 0 && [loads $net] >= $limit} {
+        # no room on this net
+      } elseif {$best_gap < 0 || $gap < $best_gap} {
         set best_gap $gap
         set best $net
       }
@@ -178,7 +181,15 @@ proc dac::nearest_tree_net {root inst} {
       }
     }
   }
+  if {$limit > 0 && $best_gap < 0} {
+    utl::error FLW 966 "DAC ECO: no net of the tree of [$root getName] with room for [$inst getName]."
+  }
   return $best
+}
+
+# the pins that a net drives
+proc dac::loads {net} {
+  return [expr {[llength [$net getITerms]] - ([driver $net] eq "NULL" ? 0 : 1)}]
 }
 
 # chains as make exports them: one line per cell, chain index, name, kind and clock branch
@@ -220,7 +231,7 @@ proc dac::clock_leaf {flop chains} {
         continue
       }
       dict set seen [$net getName] 1
-      if {[llength [$net getITerms]] - 1 >= 8} {
+      if {[loads $net] >= 7} {
         continue
       }
       set gap [distance $place [centre [[driver $net] getInst]]]
@@ -275,7 +286,12 @@ proc dac::stitch {flop chains used} {
       if {$kind ne "flop"} {
         continue
       }
-      set a [centre [$block findInst [lindex [lindex $cells [expr {$k - 1}]] 0]]]
+      lassign [lindex $cells [expr {$k - 1}]] a_name a_kind a_branch
+      if {$a_kind eq "flop" && $a_branch ne "clk_sample" && \
+          [loads [[[$block findInst $a_name] findITerm CLK] getNet]] >= 8} {
+        continue
+      }
+      set a [centre [$block findInst $a_name]]
       set b [centre [$block findInst $name]]
       set detour [expr {[distance $a $place] + [distance $place $b] - [distance $a $b]}]
       if {![llength $best] || $detour < [lindex $best 0]} {

@@ -86,7 +86,9 @@ proc long_net_buffers {pattern length} {
   set block [ord::get_db_block]
   set count 0
   foreach inst [$block getInsts] {
-    if {![regexp $pattern [$inst getName]]} {
+    # a buffer of an earlier round drives its net already; buffering it again put 30 buffers in
+    # series with the first round's in run d2
+    if {![regexp $pattern [$inst getName]] || [dac::is_buffer $inst]} {
       continue
     }
     foreach iterm [$inst getITerms] {

@@ -68,7 +68,8 @@ dac-cones:
 
 # the functional ECO on release 2.0's final layout, each step's database in a variant of its own
 DAC_START ?= $(FLOW_WORK)/results/ihp-sg13g2/gnss_rre/$(FLOW_VARIANT)_eco2
-DAC_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/gnss_rre/dac_eco
+DAC_ECO_VARIANT ?= dac_eco
+DAC_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/gnss_rre/$(DAC_ECO_VARIANT)
 
 .PHONY: dac-eco
 
@@ -78,7 +79,7 @@ dac-eco:
 	cp $(DAC_START)/6_final.odb $(DAC_ECO_RESULTS)/6_eco_start.odb
 	cp $(DAC_START)/6_final.sdc $(DAC_ECO_RESULTS)/6_eco_start.sdc
 	$(PYTHON) eco/dac_chains.py export $(DAC_START)/scan_chains.json --out $(DAC_ECO_RESULTS)/chains_start.txt
-	$(ORFS_MAKE) FLOW_VARIANT=dac_eco run RUN_SCRIPT=$(CURDIR)/eco/dac_eco.tcl RUN_LOG_NAME_STEM=6_0_dac_eco \
+	$(ORFS_MAKE) FLOW_VARIANT=$(DAC_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/dac_eco.tcl RUN_LOG_NAME_STEM=6_0_dac_eco \
 	  DAC_CONES=$(DAC_SYNTH_RESULTS)/dac_cones.txt DAC_CHAINS=$(DAC_ECO_RESULTS)/chains_start.txt
 	$(PYTHON) eco/dac_chains.py merge $(DAC_START)/scan_chains.json --stitched $(DAC_ECO_RESULTS)/scan_chains.txt \
 	  --out $(DAC_ECO_RESULTS)/scan_chains.json
@@ -141,3 +142,9 @@ dac-clock-figures:
 
 dac-frozen-except:
 	$(PYTHON) eco/frozen_except.py $(DAC_START)/6_final.odb $(DAC_ECO_RESULTS)/6_1_fill.odb | grep -v "^\[WARNING"
+
+# the hand-off views of the ECO's layout into views/, release 1.1's abstract kept under views/release_1_1
+.PHONY: dac-views-commit
+
+dac-views-commit:
+	$(MAKE) --no-print-directory views-commit $(DAC_CHECK_VARS)
