@@ -1,4 +1,5 @@
 import argparse
+import re
 import struct
 import zlib
 
@@ -10,6 +11,7 @@ MACRO = (120, 140, 200)
 MACRO_PIN = (200, 30, 30)
 CELL = (60, 160, 60)
 PORT = (0, 0, 0)
+MARK = (20, 20, 20)
 STRAPS = {"TopMetal1": (230, 150, 0), "TopMetal2": (150, 0, 200)}
 
 
@@ -32,6 +34,7 @@ def main():
     parser.add_argument("picture")
     parser.add_argument("--um-per-pixel", type=float, default=5.0)
     parser.add_argument("--straps", action="store_true", help="draw the TopMetal1 and TopMetal2 supply straps")
+    parser.add_argument("--mark", help="draw the cells whose names match this regular expression in black, grown by 4 um")
     args = parser.parse_args()
 
     database = odb.dbDatabase.create()
@@ -77,6 +80,14 @@ def main():
         if master.getName().startswith(("sg13g2_fill", "sg13g2_decap")):
             continue
         paint(inst.getBBox(), CELL, alpha=0.35)
+    if args.mark:
+        pattern = re.compile(args.mark)
+        marked = [inst for inst in block.getInsts() if pattern.search(inst.getName())]
+        if not marked:
+            raise SystemExit(f"plot_layout: no cell matches {args.mark}")
+        for inst in marked:
+            paint(inst.getBBox(), MARK, grow=4 * dbu)
+        print(f"plot_layout: {len(marked)} cells marked")
 
     # top supply straps
     for net in block.getNets():
