@@ -1,0 +1,201 @@
+DAC format ECO on release 2.0's layout, runs d1 and d2
+======================================================
+
+Run ``d2`` is ``make signoff`` at 8 threads in the project's checkout, with ``build/`` a link to an empty folder on a new machine, started at 03:48 from b7709ce. 3906f20, committed while release 2.0's stages ran, changed only the timing rounds' script and target, which the run read when it reached them at 07:16, so from the rounds on the run is 3906f20's. It is the first run of release 2.1's whole flow: release 2.0's stages and timing ECO rounds, their digest check, the patched synthesis beside them, the DAC format ECO, its two timing rounds, the views, the whole sign-off of ``gnss_rre-dac`` beside the BIST power run, and the own checks. It is not a release run: the committed views were release 2.0's while it ran, so its ``rebuilt`` check compared release 2.0's views with release 2.1's. Run ``d1`` was ``make dac-eco`` alone on a copy of release 2.0's layout in an earlier session; ``d2``'s ECO step printed the same figures.
+
+Steps
+-----
+
+Times are those of the databases' files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - release 2.0's stages, synthesis to final stage
+     - 03:48 to 05:59 (131 min)
+     - beside them, the patched synthesis and the cone extraction in 1 minute at 4 threads
+   * - release 2.0's two timing ECO rounds with their extractions
+     - 05:59 to 06:47 (48 min)
+     - 
+   * - digest check (``make release-2-0-digests``)
+     - under 1 min
+     - 13 of 13 files equal to release 2.0's release run: every stage database from ``1_synth.odb`` to ``6_final.odb``, both rounds' layouts, the netlists and the chain file
+   * - DAC format ECO (``make dac-eco``)
+     - 06:52 to 07:16 (24 min)
+     - as below
+   * - first timing round with its extraction
+     - 07:16 to 07:39 (23 min)
+     - 
+   * - second timing round with its extraction, final report and GDS
+     - 07:39 to 08:00 (21 min)
+     - 
+   * - hand-off views
+     - 08:00 to 08:10 (10 min)
+     - 
+   * - whole sign-off and BIST power run, side by side
+     - 08:10 to 08:50 (40 min; the BIST run ended at 08:19)
+     - SIGNOFF FAIL on ``electrical``, ``rebuilt`` and ``record``, 29 passed; BIST run 75.50 mW
+   * - own checks
+     - 08:50 to 08:56 (6 min)
+     - every one passed; ``make signoff`` ended with exit status 2 from the sign-off verdict after 308 minutes (03:48 to 08:56)
+
+Synthesis of the patched copy
+-----------------------------
+
+``make dac-synth`` synthesizes the patched copy of ``rtl/`` with the main flow's settings at 4 threads: 42,826 cells counted without buffers and ties (34,400 logic and 8,426 flip-flops), against release 2.0's 42,537 (34,113 and 8,424), so 289 more. ``make dac-cones`` finds the fan-in cones of 32 changed registers in it (the 28 DAC output registers, the two field registers and the read data bits of ``RPL_CTRL``): 224 cells without the synthesis fanout buffers, 93 leaf nets.
+
+The ECO
+-------
+
+``eco/dac_eco.tcl`` on release 2.0's final layout:
+
+- 226 cells of the copied cones and the two field registers added, 87 cells of the old cones with their placement buffers removed;
+- ``u_regfile.dac_offset_binary`` on clock leaf ``clknet_leaf_117_clk_sample_regs``, in chain 3 between two ``f_rdata`` registers of replay collar 3 (a detour of 101.1 um and two lockups, ``scan_lockup_dac_0`` and ``scan_lockup_dac_1``, with their ties); ``u_regfile.dac_swap_iq`` on ``clknet_leaf_50_clk_sample_regs``, in chain 0 between ``u_rotator.rotated_q_q[10]`` and ``u_rotator.limited_q_q[11]`` (4.9 um, no lockup); both on the reset net ``net21063`` that their peers in ``RPL_CTRL`` use;
+- 4 of 138 leaf inputs moved to a net of their leaf's buffer tree nearer to them;
+- 361 nets routed again; the detailed router left no violation; 12 antenna violations, none after one repair round.
+
+Timing rounds
+-------------
+
+Each round reads sign-off's extraction of the layout before it at the slow and the fast corner with the flow's merged constraints, and may change only the nets that reach a cell of the ECO. The figures are those of the round's own session; the first column of each is on sign-off's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - before: setup, hold, slew and capacitance misses
+     - nets open
+     - changes
+     - after the repair, on the estimate
+     - nets routed again
+   * - first (``dac_timing``)
+     - -6.254 ns (TNS -13.34 ns), +0.048 ns, 27 and 2
+     - 327
+     - 31 buffers at the drivers of nets over 300 um, then 32 buffers in 20 nets and 4 cells resized for slew, fanout and capacitance, and 38 cells sized up for setup (9 endpoints, worst ``u_regfile.reg_rdata[10]``)
+     - -0.34 ns, +0.05 ns
+     - 235, no violation, no antenna violation
+   * - second (``dac_timing2``)
+     - -0.953 ns (TNS -26.17 ns), +0.049 ns, 11 and 1
+     - 382
+     - 30 buffers at the drivers of nets over 300 um, 3 buffers in 2 nets and 1 cell resized, 1 cell sized up for setup (``u_regfile.reg_rdata[12]``)
+     - +0.31 ns, +0.05 ns
+     - 91, no violation, no antenna violation
+
+The first round's setup figure after the repair reads nets without wires, since the nets that it changed lose their extraction. On the second round's extraction, the misses were the slews of the reset net ``net21063`` (3.88 ns at the field registers' ``RESET_B`` against 2.51 ns) and of the buffer ``fanout28124``, which the first round's fanout repair had put on that net, with 0.58 pF on it against 0.30 pF: joining the field registers to the reset net opened one of release 2.0's reset nets to the repair.
+
+Weaknesses seen in the rounds:
+
+- The second round buffered again the 30 nets that the first round's drive buffers drive, since those buffers are ECO cells whose nets are still over 300 um: 30 ``sg13g2_buf_8`` stand in series with the first round's. They cost about one buffer's delay on those nets, which the repair met. ``eco/dac_timing.tcl`` now skips a net that a buffer drives; no round has run with that change yet.
+- The field registers joined the nearest reset tree net of their peers, which then had more loads than its buffer was sized for, and the rounds' fanout repair changed a net of release 2.0's reset tree. This is the second cause of the electrical misses below.
+
+Layout
+------
+
+.. image:: ../doc/figures/dac_eco.png
+
+``doc/figures/dac_eco.png`` is the ECO's final layout drawn by ``scripts/plot_layout.py --mark`` with the cells named by the ECO (cones, drive buffers, field registers, lockups and ties; 291 cells) in black and grown by 4 um. The DAC output registers stand at the west edge beside their ports (x 12 to 81 um, y 956 to 1040 um), and their cones lie next to them; the read data registers of ``RPL_CTRL`` bits 9 and 10 stand at the spine's north end (x about 1,480 um, y 1,826 to 1,913 um), with their cones around them and along the register file's registers in the spine; the field registers stand at x 208 and 951 um, between the two (positions read from the final database).
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   SIGNOFF FAIL gnss_rre-dac (not signed off): 29 passed; failed: electrical, rebuilt, record; not applicable: levels, faults
+   fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_leaf_117_clk_sample_regs/X 9 (at most 8)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout28186/X 547.4 fF (at most 300)
+   fail slew/func/slow_1p08V_125C: 9 pins over; worst ANTENNA_299/A 3.584 ns (at most 2.507), u_regfile.dac_swap_iq$_DFFE_PN0P_/RESET_B 3.584 ns (at most 2.507)
+   fail (rebuilt) views/gnss_rre.lef: differs from build/gnss_rre_dac/views/gnss_rre.lef, and 19 more of release 2.0's views
+   error (record) runs/signoff.csv has no row for gnss_rre-dac: run once with --record, and commit it
+
+The fanout and capacitance items fail in every mode at every corner, the slew items at the slow corner. They have two causes, both in the ECO step:
+
+- ``dac::clock_leaf`` took the nearest leaf with fewer than 8 sinks for ``dac_offset_binary``. The leaf had 7, the register made 8, and the lockup that follows the register in chain 3 is clocked by the register's own clock net, which made 9.
+- Both field registers joined ``net21063``, the nearest net of the reset tree that their peers in ``RPL_CTRL`` use, which took it over the fanout limit. The first round's fanout repair put ``fanout28124`` on it with no wire seen, the second round's put ``fanout28186`` there, and on sign-off's extraction that buffer drives 547 fF and leaves 3.58 ns of slew at the registers' ``RESET_B``.
+
+``eco/dac_eco.tcl`` now takes a clock leaf with room for the register and its lockup (fewer than 7 sinks), skips a place in a chain whose lockup would hang on a full leaf, and puts each field register on the nearest net of its peers' reset tree with fewer than 8 loads. ``make dac-eco DAC_ECO_VARIANT=dac_eco_t`` with that script, on the same start, put ``dac_offset_binary`` on ``clknet_leaf_120_clk_sample_regs`` and the two registers on the reset nets ``net21403`` and ``net21411``, with the same chain places as ``d2``; the timing rounds, views and sign-off were not run on it, so the fix is not yet confirmed by sign-off. ``rebuilt`` and ``record`` wait for a whole run of the fixed ECO, whose views and sign-off figures are then committed.
+
+Every other group passed: ``frozen`` (ports, pins, pin order, outline and placement with the 87 listed removals, TopVia2 and TopMetal2: 0 changes; 326 cells added, 87 removed, 3 resized, 0 moved, 1,177 nets rerouted), ``equiv``, ``bench`` (17 of 17 items, the patched bench with the corner bench), ``coverage`` (100% of lines and branches), ``mutants`` (100% and 100%), ``gatesim`` (24 of 24), ``slack`` (105 of 105), ``clocks``, ``sdc``, ``drc`` (0), ``lvs``, ``antenna``, ``routing`` (0 router violations), ``ir`` (0.62%), ``power`` and ``goals``. The frozen check counts 3 cells of release 2.0 resized in place by the rounds; which three was not read from the report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (release run)
+     - ``d2``
+   * - setup slack, slow corner, ``func``, ``bist`` and ``jtag``
+     - +0.258 ns
+     - +0.297 ns
+   * - setup slack, slow corner, ``shift`` and ``capture``
+     - 
+     - +0.346 ns
+   * - setup slack, typical and fast corners, every mode
+     - 
+     - +1.231 ns (typical) and +1.654 ns (fast), the worst over the modes
+   * - hold slack, fast corner, every mode
+     - +0.052 ns
+     - +0.048 ns (typical +0.098 ns, slow +0.169 ns)
+   * - power over the workload's window
+     - 79.32 mW
+     - 79.49 mW: clock network 22.44, flip-flops 21.58, combinational 17.14, macros 18.33 mW
+   * - ``clk_sample`` arrival and skew over every sink, sign-off, slow corner
+     - 2.589 ns, 1.391 ns
+     - 2.595 ns, 1.396 ns
+   * - ``clk_sample`` registers, ``make clock-figures`` with the 5% late derate, slow corner: mean, earliest to latest, skew
+     - 2.728 ns, 2.175 to 3.550 ns, 1.375 ns (7,998 registers)
+     - 2.733 ns, 2.178 to 3.556 ns, 1.378 ns (8,000 registers)
+   * - same, fast corner
+     - 
+     - 1.240 ns, 0.978 to 1.816 ns, 0.838 ns
+   * - ``apb_pclk`` and ``jtag_tck`` skew, slow corner
+     - 
+     - 0.374 ns and 0.413 ns
+   * - port registers' offset from the ``clk_sample`` mean, slow corner: capture, replay start, DAC, record
+     - 
+     - 0.104, 0.065, 0.040 and 0.090 ns (spreads 0.009, 0.000, 0.011 and 0.178 ns)
+   * - scan chains
+     - 702 flops each, stitch 2.93% of routed wire
+     - 703 in chains 0 and 3, 702 in the other ten; 2.90% (scan-only 0.77%, added 2.14%); shift and capture pass on the final netlist
+   * - utilization by the plan
+     - 55.87%
+     - 55.93%
+   * - BIST power over the workload's
+     - 0.951
+     - 0.950 (75.50 mW)
+   * - tap currents, VDD and VSS
+     - 66.09 and 66.10 mA
+     - 66.25 and 66.24 mA, each 0.0% from its rail
+
+Release 2.0's column comes from *Release 2.0 run* and *Clock figures of release 2.0 at one corner per session*; an empty cell is a figure that those records do not give. The ECO left the tree as it was and added two registers and two lockups to it, so RV-21's figures moved by 5 ps or less.
+
+The own checks on ``d2``'s layout: ``floorplan-check-final`` (35 passed), utilization, TopMetal2 spacing (0 violations), the reset check (PASS), the scan check (28 passed), scan shift (12 chains, 0 failing), scan capture (8,426 flops, 0 mismatches), BIST power, the hand-off SDC check (15 of 15 within 0.002 ns), tap currents, the abstract against release 1.1's (6 passed) and ``make dac-clock-figures``.
+
+What failed on the way
+----------------------
+Run ``d1`` was ``make dac-eco`` at 8 threads on a copy of release 2.0's final layout (33 minutes). It added 226 cells and the two format registers, removed 87 cells of the old cones, put ``dac_offset_binary`` on ``clknet_leaf_117`` in chain 3 (a detour of 101.1 um with the lockups ``scan_lockup_dac_0`` and ``scan_lockup_dac_1`` and their ties) and ``dac_swap_iq`` on ``clknet_leaf_50`` in chain 0 (4.9 um, no lockup), and routed 361 nets again with no violation left by the detailed router and 12 antenna violations before the repair, none after. On sign-off's extraction of that layout, with the flow's merged constraints at the slow corner, setup read -6.25 ns (TNS -13.34 ns), hold +0.05 ns, and slews reached 4.22 ns on the copied cones' nets: the copied cells keep the drive strengths of the patched synthesis, mostly ``_1`` cells, and the cells between the register file and the DAC output registers sat on nets of up to 1.5 mm.
+
+The timing round on that layout took five trials, each started by hand from ``d1``'s layout, with the script of the time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - 1
+     - release 2.0's cells ``dont_touch``
+     - the slew repair stopped with RSZ-3006 where a net of such a cell was already over its slew limit
+   * - 2
+     - ``dont_touch`` on release 2.0's nets instead of its cells
+     - ODB-0372 on ``VSS`` (supply nets marked ``dont_touch``), and once those were left out, ODB-0372 on a cone net that a repair move reached through a pin swap
+   * - 3
+     - power and ground left open, no pin swap, gate cloning or buffer removal
+     - setup -0.25 ns after the repair on the estimate, then DPL-0033: the resizer's buffers were not placed, so the detailed placer could not legalize them
+   * - 4
+     - resizer buffers set ``PLACED`` ahead of the detailed placer
+     - the repair left the long cone nets at up to 2.98 ns of slew against 2.51 ns: the resizer sees no wire on the nets that it makes (EST-0027), since the others carry sign-off's extraction
+   * - 5
+     - every ECO net longer than 300 um gets an ``sg13g2_buf_8`` at its driver ahead of the repair
+     - 31 nets buffered, 32 buffers added and 4 cells resized, setup -0.34 ns on the estimate with no wire on the changed nets, 235 nets to route again; the session ended during its detailed route

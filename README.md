@@ -10,7 +10,7 @@ The picture is the routed design of release 2.0 (3056.16 x 2037.42 um, drawn by 
 
 Release 2.0 is the signed-off release (commit 1484942, *gnss_rre releases*, section Release 2.0, and *Release 2.0 run*). It gates the clocks of idle register groups (142 clock gates over 5,486 of the 8,424 flip-flops) and builds the clock tree for the gates, and draws 79.3 mW over the workload's window against release 1.1's 112.3 mW, as a drop-in for release 1.1: the function, ports, modes, outline and keep-out, macro placement, pin positions and the ten supply stubs are release 1.1's, and `make abstract-compare` holds the abstract to release 1.1's pin by pin.
 
-Release 2.1, a functional ECO on release 2.0's routed database that adds two DAC format fields to `RPL_CTRL`, is in preparation. It has no release run yet.
+Release 2.1, a functional ECO on release 2.0's routed database that adds two DAC format fields to `RPL_CTRL`, is in preparation and has no release run yet. Its first whole run, `d2` (*DAC format ECO on release 2.0's layout, runs d1 and d2*), rebuilt release 2.0 to its digests, met setup and hold in every mode and corner (+0.297 ns slow, +0.048 ns fast) at 79.49 mW with 326 cells added and 87 removed, and failed sign-off on one clock leaf's fanout (9 against 8) and one reset net's slew, both from the ECO step, which is fixed and awaits a whole run. `views/` holds release 2.0's hand-off views until a release 2.1 layout passes, and `signoff/pending` lists the three open items of `gnss_rre-dac`.
 
 Each release is built with `make signoff` in a clean checkout of its commit with `build/` an empty folder or link.
 
@@ -57,9 +57,10 @@ The sign-off command `signoff` is required: it is the project's sign-off, and on
 | command | what it does |
 |---|---|
 | `make test` | the test command, run by CI (`.ci/run`) |
-| `make signoff` | release 2.0's flow with no variable: the stages from the sources to GDS with the stubs drawn at the grid stage, the timing ECO, the views, the whole `signoff run signoff/gnss_rre.toml` beside the BIST power run, and every own check |
+| `make signoff` | release 2.1's flow with no variable: release 2.0's stages and timing ECO rounds held to release 2.0's digests, beside the synthesis of the patched copy; the DAC format ECO and its two timing rounds, the views, the whole `signoff run signoff/gnss_rre_dac.toml` beside the BIST power run, and every own check on the ECO's layout |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, with the databases under `build/flow/` |
 | `make eco`, `make views` | the two timing ECO rounds on the routed layout, and the hand-off views |
+| `make dac-eco`, `make dac-timing` | the DAC format ECO on release 2.0's final layout, and its timing rounds with the final files under `build/gnss_rre_dac/` |
 | `make bench`, `mutants`, `coverage` | `signoff run --only` those checks |
 | `make dac-bench`, `dac-mutants`, `dac-coverage`, `dac-bench-old` | the same checks of release 2.1's DAC format ECO on patched copies of `rtl/` and `tb/`, and its bench on release 2.0's RTL, where it must fail |
 
@@ -69,6 +70,7 @@ The repository's folders, the build folder's rules and every command with its va
 
 None of these is a miss of a sign-off bar. Those left from release 1.1 are listed in *gnss_rre releases*, section Release 2.0, Open items.
 
+- Release 2.1's timing rounds may size a release 2.0 cell in place where its net reaches an ECO cell (3 in run `d2`); the frozen placement holds, and sign-off's timing meets it. In `d2` the second round also buffered the nets of the first round's drive buffers again (30 `sg13g2_buf_8` in series); the rounds now skip a net that a buffer drives, which a whole run has still to show.
 - The skew over all `clk_sample` registers is 1.2 to 1.4 ns at the slow corner (1.375 ns after the ECO rounds), against 0.8 to 0.9 ns in release 1.1: the gated subtrees reach their registers up to 0.8 ns after the mean. Setup and hold are met with it, and the port registers are balanced at the tree stage.
 - In the flow, the `scan_en` net into the clock gates' test enables is a chain of `sg13g2_buf_1` fanout buffers that misses setup by up to 5.4 ns at the tree stage before its repair (*Gated branches held together in global placement*); the repair after the tree clears it and sign-off meets it in every mode, but its cause at placement is not fixed.
 - At a release the locked bench alone leaves two mutants and one branch uncaught, which the corner bench catches (*gnss_rre flow*, section Test and sign-off). The mutant figures depend on the proof time limit (93.3% to 96.7% seen on release 1.1).
