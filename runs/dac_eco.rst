@@ -115,7 +115,7 @@ The fanout and capacitance items fail in every mode at every corner, the slew it
 - ``dac::clock_leaf`` took the nearest leaf with fewer than 8 sinks for ``dac_offset_binary``. The leaf had 7, the register made 8, and the lockup that follows the register in chain 3 is clocked by the register's own clock net, which made 9.
 - Both field registers joined ``net21063``, the nearest net of the reset tree that their peers in ``RPL_CTRL`` use, which took it over the fanout limit. The first round's fanout repair put ``fanout28124`` on it with no wire seen, the second round's put ``fanout28186`` there, and on sign-off's extraction that buffer drives 547 fF and leaves 3.58 ns of slew at the registers' ``RESET_B``.
 
-``eco/dac_eco.tcl`` now takes a clock leaf with room for the register and its lockup (fewer than 7 sinks), skips a place in a chain whose lockup would hang on a full leaf, and puts each field register on the nearest net of its peers' reset tree with fewer than 8 loads. ``make dac-eco DAC_ECO_VARIANT=dac_eco_t`` with that script, on the same start, put ``dac_offset_binary`` on ``clknet_leaf_120_clk_sample_regs`` and the two registers on the reset nets ``net21403`` and ``net21411``, with the same chain places as ``d2``; the timing rounds, views and sign-off were not run on it, so the fix is not yet confirmed by sign-off. ``rebuilt`` and ``record`` wait for a whole run of the fixed ECO, whose views and sign-off figures are then committed.
+``eco/dac_eco.tcl`` now takes a clock leaf with room for the register and its lockup (fewer than 7 sinks), skips a place in a chain whose lockup would hang on a full leaf, and puts each field register on the nearest net of its peers' reset tree with fewer than 8 loads. ``make dac-eco DAC_ECO_VARIANT=dac_eco_t`` with that script, on the same start, put ``dac_offset_binary`` on ``clknet_leaf_120_clk_sample_regs`` and the two registers on the reset nets ``net21403`` and ``net21411``, with the same chain places as ``d2``, and routed it with no violation and no antenna violation (16 minutes). On that layout the leaf drives 5 sinks and the two reset nets 5 and 8 loads, and ``net21063`` keeps its 8. A first timing round on it (``make dac-round DAC_ROUND=dac_timing_t``) read, on sign-off's extraction and before any repair, setup -6.974 ns, hold +0.050 ns, 26 slew and 2 capacitance misses, all on nets of the copied cones and none on a reset or clock net; after its buffers and repair the estimate read -0.97 ns (TNS -0.97 ns), against -0.34 ns in ``d2``'s first round. It added 31 drive buffers and 31 buffers in 19 nets, resized 4 cells and sized 29 up, and routed 196 nets with no violation and no antenna violation. The second round (``make dac-round DAC_ROUND=dac_timing_t2``) then read on sign-off's extraction of that layout setup +0.060 ns and hold +0.045 ns with the flow's merged constraints, and no slew or capacitance miss, and kept the layout. The views and sign-off were not run on it, so the fix is not yet confirmed by sign-off. ``rebuilt`` and ``record`` wait for a whole run of the fixed ECO, whose views and sign-off figures are then committed.
 
 Every other group passed: ``frozen`` (ports, pins, pin order, outline and placement with the 87 listed removals, TopVia2 and TopMetal2: 0 changes; 326 cells added, 87 removed, 3 resized, 0 moved, 1,177 nets rerouted), ``equiv``, ``bench`` (17 of 17 items, the patched bench with the corner bench), ``coverage`` (100% of lines and branches), ``mutants`` (100% and 100%), ``gatesim`` (24 of 24), ``slack`` (105 of 105), ``clocks``, ``sdc``, ``drc`` (0), ``lvs``, ``antenna``, ``routing`` (0 router violations), ``ir`` (0.62%), ``power`` and ``goals``. The frozen check counts 3 cells of release 2.0 resized in place by the rounds; which three was not read from the report.
 
