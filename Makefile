@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/gnss_rre.toml
 JOBS ?= 8
 
-.PHONY: all test ci cases model bench mutants coverage early floorplan-check floorplan-check-final signoff views clean
+.PHONY: all test ci cases model bench mutants coverage early floorplan-check floorplan-check-final signoff dac-signoff views clean
 
 all: place
 
@@ -75,6 +75,10 @@ signoff:
 	[ $$status = 0 ] && [ "$$(cat build/dac-synth.rc)" = 0 ] || { echo "make signoff: release 2.0 or the patched synthesis failed"; exit 1; }
 	$(MAKE) --no-print-directory release-2-0-digests
 	$(MAKE) --no-print-directory dac-eco dac-timing
+	$(MAKE) --no-print-directory dac-signoff
+
+# the views, sign-off beside the BIST power run, and the own checks, on the ECO's final layout
+dac-signoff:
 	status=0; \
 	$(MAKE) --no-print-directory views VIEWS_RUN='"release 2.1"' $(DAC_CHECK_VARS) || { echo "make signoff: views failed"; status=1; }; \
 	mkdir -p build/signoff; rm -f build/signoff/bist-power.rc; \

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(GNSS_RRE_ROOT)/eco/dac_lib.tcl
+source $::env(GNSS_RRE_ROOT)/flow/lib/geometry.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
 
 # sign-off's parasitics of the ECO's routed layout at both repair corners, then the flow's merged
@@ -24,13 +25,105 @@ proc dac_report {label} {
 
 dac_report before
 
-# A round that finds no miss keeps the layout as it is: the second round of make dac-timing then
-# only confirms the first on the first's extraction.
+# Sign-off fails a pin that is over its limit by any amount, while the timer's violation counts and
+# its list of violators compare with a tolerance. In run d3 the second round counted no miss where
+# sign-off then read u_buffers.g_rpl[2]...u_macro/A_DOUT[53], a net of release 2.0, at 64.012 fF
+# against 64 fF: the first round's wires beside it had raised its capacitance by 0.03 fF. So a
+# miss here is every pin whose slack the limit report prints as negative, on any net.
+proc strict_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_count 500 -digits 6
+  set text [sta::redirect_string_end]
+  set pins {}
+  set rows 0
+  set last {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> name limit value slack]} {
+      incr rows
+      set last $slack
+      if {[string index $slack 0] eq "-"} {
+        lappend pins $name
+      }
+    } elseif {[string trim $line] in {"max slew" "max capacitance"}} {
+      if {[string index $last 0] eq "-"} {
+        error "DAC timing: the limit report ends a section on a miss, so it may list too few"
+      }
+      set last {}
+    } elseif {[string trim $line] ne "" && ![regexp {^Pin\s+Limit\s+\S+\s+Slack$} $line] && ![regexp {^-+$} $line]} {
+      error "DAC timing: unparsed line of the limit report: $line"
+    }
+  }
+  if {$rows == 0 || [string index $last 0] eq "-"} {
+    error "DAC timing: the limit report lists no pin, or ends on a miss"
+  }
+  return [lsort -unique $pins]
+}
+
+# the row just outside a macro's edge that holds the pin, or the pin of a cell
+proc buffer_site {iterm} {
+  set inst [$iterm getInst]
+  lassign [geometry::rect_um [$iterm getBBox]] px0 py0 px1 py1
+  set x [expr {($px0 + $px1) / 2.0}]
+  set y [expr {($py0 + $py1) / 2.0}]
+  if {[[$inst getMaster] isBlock]} {
+    lassign [geometry::rect_um [$inst getBBox]] mx0 my0 mx1 my1
+    set y [expr {$py0 - $my0 < $my1 - $py1 ? $my0 - 3.78 : $my1}]
+  }
+  return [list $x $y]
+}
+
+# A net of release 2.0 that misses gets a buffer named as an ECO cell, so that a later round may
+# size it: beside a macro input, a buffer of its own; on any other net, a strong buffer at the
+# driver that takes all of its loads. The same cure as release 2.0's own timing ECO. Clock nets
+# and nets driven from a port are not changed here, and stay in the miss list.
+proc release_net_buffers {pins ours} {
+  set block [ord::get_db_block]
+  set count 0
+  set done {}
+  foreach name $pins {
+    set slash [string last / $name]
+    if {$slash < 0} {
+      continue
+    }
+    set inst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+    set iterm [$block findITerm $inst/[string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+      error "DAC timing: no pin $name in the layout"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [dict exists $done [$net getName]]} {
+      continue
+    }
+    set driver [dac::driver $net]
+    if {$driver eq "NULL" || [regexp $ours [[$driver getInst] getName]]} {
+      continue
+    }
+    $net setDoNotTouch 0
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+        -location [buffer_site $iterm] \
+        -buffer_name eco_dac_pin -net_name eco_dac_pin_net
+    } else {
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -location [buffer_site $driver] \
+        -buffer_name eco_dac_drive -net_name eco_dac_drive_net
+      dict set done [$net getName] 1
+    }
+    $net setDoNotTouch 1
+    utl::info FLW 966 "DAC timing: release 2.0's net [$net getName] misses at $name; buffered."
+    incr count
+  }
+  return $count
+}
+
+# A round that finds no miss keeps the layout as it is: the later rounds of make dac-timing then
+# only confirm the one before on its extraction.
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set strict [strict_misses]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
-if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $cap_misses == 0} {
+utl::info FLW 965 "DAC timing: [llength $strict] pins over their slew or capacitance limit by any amount: [lrange $strict 0 9]"
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $cap_misses == 0 && [llength $strict] == 0} {
   utl::info FLW 963 "DAC timing: setup slack $setup_slack, hold slack $hold_slack, no slew or capacitance miss; the layout is kept."
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -117,6 +210,8 @@ proc long_net_buffers {pattern length} {
   utl::info FLW 962 "DAC timing: $count nets over $length um got a buffer at their driver."
 }
 
+set release_buffers [release_net_buffers $strict $ours]
+utl::info FLW 967 "DAC timing: $release_buffers nets of release 2.0 over a limit got a buffer."
 long_net_buffers {^(eco_dac|u_regfile\.dac_)} $::env(DAC_LONG_NET)
 
 # the moves that take a cell out of a net or swap its pins would reach release 2.0's nets

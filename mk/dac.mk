@@ -86,15 +86,16 @@ dac-eco:
 
 # Timing rounds on sign-off's extraction of the ECO's layout, and the layout's final files. The first
 # round repairs on the extraction of the ECO's routed layout, where the nets that it changes carry no
-# wire until they are routed; the second reads the first's layout on its own extraction and keeps it
-# if nothing misses.
-DAC_TIMING_ROUNDS := dac_timing dac_timing2
+# wire until they are routed; the second reads the first's layout on its own extraction, repairs what
+# the first left and keeps it if nothing misses; the third does the same on the second's layout.
+# Each round also buffers a net of release 2.0 that the new wires beside it took over a limit.
+DAC_TIMING_ROUNDS := dac_timing dac_timing2 dac_timing3
 DAC_TIMING_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/gnss_rre/$(lastword $(DAC_TIMING_ROUNDS))
 DAC_SETUP_MARGIN ?= 0.1
 # an ECO net longer than this many um gets a strong buffer at its driver ahead of the repair
 DAC_LONG_NET ?= 300
 
-.PHONY: dac-timing dac-round dac-handoff
+.PHONY: dac-timing dac-round dac-final dac-handoff
 
 # one round: DAC_ROUND is its flow variant, DAC_ROUND_FROM the folder of the layout that it starts on
 dac-round:
@@ -114,6 +115,12 @@ dac-timing:
 	$(MAKE) --no-print-directory dac-round DAC_ROUND=dac_timing DAC_ROUND_FROM=$(DAC_ECO_RESULTS)
 	$(MAKE) --no-print-directory dac-round DAC_ROUND=dac_timing2 \
 	  DAC_ROUND_FROM=$(FLOW_WORK)/results/ihp-sg13g2/gnss_rre/dac_timing
+	$(MAKE) --no-print-directory dac-round DAC_ROUND=dac_timing3 \
+	  DAC_ROUND_FROM=$(FLOW_WORK)/results/ihp-sg13g2/gnss_rre/dac_timing2
+	$(MAKE) --no-print-directory dac-final
+
+# the last round's layout gets the final report and GDS, and the hand-off folder
+dac-final:
 	cp $(DAC_TIMING_RESULTS)/6_1_fill.sdc $(DAC_TIMING_RESULTS)/6_final.sdc
 	$(ORFS_MAKE) FLOW_VARIANT=$(lastword $(DAC_TIMING_ROUNDS)) do-6_report do-gds
 	$(MAKE) --no-print-directory dac-handoff
