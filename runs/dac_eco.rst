@@ -1,5 +1,5 @@
-DAC format ECO on release 2.0's layout, runs d1 and d2
-======================================================
+DAC format ECO on release 2.0's layout, runs d1 to d4
+=====================================================
 
 Run ``d2`` is ``make signoff`` at 8 threads in the project's checkout, with ``build/`` a link to an empty folder on a new machine, started at 03:48 from b7709ce. 3906f20, committed while release 2.0's stages ran, changed only the timing rounds' script and target, which the run read when it reached them at 07:16, so from the rounds on the run is 3906f20's. It is the first run of release 2.1's whole flow: release 2.0's stages and timing ECO rounds, their digest check, the patched synthesis beside them, the DAC format ECO, its two timing rounds, the views, the whole sign-off of ``gnss_rre-dac`` beside the BIST power run, and the own checks. It is not a release run: the committed views were release 2.0's while it ran, so its ``rebuilt`` check compared release 2.0's views with release 2.1's. Run ``d1`` was ``make dac-eco`` alone on a copy of release 2.0's layout in an earlier session; ``d2``'s ECO step printed the same figures.
 
@@ -199,3 +199,112 @@ The timing round on that layout took five trials, each started by hand from ``d1
    * - 5
      - every ECO net longer than 300 um gets an ``sg13g2_buf_8`` at its driver ahead of the repair
      - 31 nets buffered, 32 buffers added and 4 cells resized, setup -0.34 ns on the estimate with no wire on the changed nets, 235 nets to route again; the session ended during its detailed route
+
+Run d3
+------
+
+Run ``d3`` is ``make signoff SIGNOFF_FLAGS=--record`` at 8 threads from 28b565c in the project's checkout, started at 14:19, whose build folder still held run ``d2``'s files and those of the trial of 060859e's ECO. Release 2.0's stages and timing rounds found their inputs unchanged by content and were not run again, and the digest check passed on 13 of 13 files. The patched synthesis and the cone extraction printed ``d2``'s figures. The ECO step and both timing rounds ran again with 060859e's scripts and printed the trial's figures above: ``dac_offset_binary`` on ``clknet_leaf_120_clk_sample_regs`` and reset net ``net21403``, ``dac_swap_iq`` on ``clknet_leaf_50_clk_sample_regs`` and ``net21411``, the same chain places as ``d2``, 362 nets routed with no violation and no antenna violation (14:38 to 14:56); the first round read -6.974 ns before its repair and routed 196 nets; the second read setup +0.060 ns, hold +0.045 ns and no slew or capacitance miss, and kept the layout. The views, the sign-off beside the BIST power run (15:29 to 16:12) and the own checks followed; ``make signoff`` ended at 16:20 with exit status 2 from the sign-off verdict.
+
+.. code-block:: text
+
+   SIGNOFF FAIL gnss_rre-dac (not signed off): 29 passed; failed: record; open: electrical, rebuilt; not applicable: levels, faults
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_buffers.g_rpl[2].u_rpl_collar.g_sp512.u_sram.u_macro/A_DOUT[53] 64.01 fF (at most 64)
+   fail pending/*: nothing fails under the pending row gnss_rre-dac:record: remove the row
+
+``d2``'s clock leaf, fanout buffer and reset slew items are gone. ``electrical`` failed on one pin, the data output 53 of replay buffer 2's macro, at 64.01 fF against 64 fF at the slow corner in each of the five modes (57.68 fF typical, 51.4 fF fast). ``record`` failed only because its pending row had nothing left under it: the run wrote its row to ``runs/signoff.csv``. ``rebuilt`` compared release 2.0's committed views, as expected. The run's figures: setup slack +0.060 ns, hold slack +0.045 ns, 79.478 mW, and 75.492 mW in the BIST run.
+
+The net is release 2.0's ``u_buffers.g_rpl[2].u_rpl_collar.dout[53]``, from the macro output to its ``f_rdata`` register and an antenna diode. The ECO changed neither its pins nor its wire (its 63 wire points read the same on release 2.0's final layout and on ``d3``'s), but its extracted capacitance grew with the new wires beside it. Sign-off's extraction read its total 53.793 fF on the layout of release 2.0's first timing round, 53.798 fF after the DAC ECO step and 53.832 fF after the first DAC round; times the slow corner's 1.12 and with its two pins, the last is 64.012 fF. On the ECO step's layout the pin stood 0.025 fF inside its limit, and the slew at ``A_DIN[9]`` of replay buffer 1's macro, also a net of release 2.0, 0.43 ps inside its limit of 0.595 ns.
+
+The second round read the same extraction and counted no miss: the timer's violation counts and its list of violators compare with a tolerance, and the 0.012 fF excess lies inside it, while its own limit report printed the pin's slack as -0.000012 pF. Sign-off fails any excess. A round also left every net of release 2.0 untouched, so it could not have repaired the net had it counted it.
+
+``eco/dac_timing.tcl`` now takes a miss from the slack that the limit report prints for each pin, at up to 500 pins a limit, and fails on a line it cannot read or on a list that ends on a miss. A net of release 2.0 that misses gets a buffer named as an ECO cell, so that a later round may size it: a strong buffer at its driver, in the row outside the macro's edge for a macro output, or a buffer of its own beside a macro input, as release 2.0's own timing ECO does. Clock nets and nets driven from a port are left as they are and stay in the miss count. ``make dac-timing`` runs a third round on the second's layout, which keeps it when nothing misses. The first round is unchanged by this: on its extraction, the limit report lists only pins of ECO nets over their limits (28), and release 2.0's nearest pins inside them by the margins above.
+
+While ``d4`` below was being set up, a dry run ``make -n dac-signoff SIGNOFF_FLAGS=--record`` ran the target's sign-off command after all, since make runs a recipe line that calls make even under ``-n``, and the line also holds the sign-off command. That run signed off ``d3``'s layout again from 16:26 to 17:17 and read the same verdict and figures; the views, the BIST run and the own checks were only printed. Its row in ``runs/signoff.csv`` was overwritten by ``d4``'s.
+
+Run d4
+------
+
+Run ``d4`` took ``d3``'s build folder, with the first round's layout, and ran the rest of the flow with 723d514's round script by hand, one target after another: ``make dac-round DAC_ROUND=dac_timing2`` from the first round's layout (16:25 to 16:38), ``make dac-round DAC_ROUND=dac_timing3`` (17:45 to 17:49), ``make dac-final`` (to 17:54) and ``make dac-signoff SIGNOFF_FLAGS=--record`` (17:54 to 18:58: views, sign-off beside the BIST run, own checks). It is not a whole run. Release 2.0's stages, the ECO step and the first round are ``d3``'s; the first round under 723d514's script would find only ECO pins over their limits, as above, and make the same layout, which the release run will show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - before, on sign-off's extraction
+     - changes
+     - after
+   * - second (``dac_timing2``)
+     - setup +0.060 ns, hold +0.045 ns; the timer's counts 0 slew and 0 capacitance misses, the printed slacks 1 pin over: ``A_DOUT[53]`` of replay buffer 2's macro
+     - one ``sg13g2_buf_8`` (``eco_dac_drive``) at the macro pin, in the row below the macro's edge, takes the net's two loads; 1 cell sized up for setup; 4 nets routed again with no violation and no antenna violation
+     - +0.31 ns, +0.05 ns on the estimate
+   * - third (``dac_timing3``)
+     - setup +0.313 ns, hold +0.045 ns, no pin over a limit
+     - none: the layout is kept
+     - 
+
+.. code-block:: text
+
+   SIGNOFF FAIL gnss_rre-dac (not signed off): 29 passed; failed: electrical, record; open: rebuilt; not applicable: levels, faults
+   fail pending/*: nothing fails under the pending row gnss_rre-dac:electrical: remove the row
+   fail pending/*: nothing fails under the pending row gnss_rre-dac:record: remove the row
+
+Every item of ``electrical`` passed (46 of 47, the 47th being its pending row), and so did every other check but ``rebuilt``, which compared release 2.0's committed views with the new ones (1 of 21 equal). ``make dac-views-commit`` then copied ``d4``'s views into ``views/``, and ``signoff run signoff/gnss_rre_dac.toml --only rebuilt,lock`` read 21 of 21 equal; ``signoff/pending`` is empty. Every own check passed. ``make dac-signoff`` ended with exit status 2 from the sign-off verdict alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (release run)
+     - ``d4``
+   * - setup slack, slow corner: ``func``, ``bist``, ``jtag``; ``shift``, ``capture``
+     - +0.258 ns
+     - +0.313 ns; +0.307 ns
+   * - setup slack, typical and fast corners, worst over the modes
+     - 
+     - +1.258 ns and +1.719 ns
+   * - hold slack, fast, typical and slow corners, worst over the modes
+     - +0.052 ns at the fast corner
+     - +0.045, +0.094 and +0.168 ns
+   * - power over the workload's window
+     - 79.32 mW
+     - 79.48 mW: clock network 22.44, flip-flops 21.58, combinational 17.12 mW
+   * - frozen check
+     - 
+     - ports, pins, pin order, outline, placement (87 listed removals), TopVia2 and TopMetal2: 0 changes; 293 cells added, 87 removed, 3 resized, 0 moved, 1,037 nets rerouted
+   * - ``clk_sample`` registers, ``make dac-clock-figures`` with the 5% late derate, slow corner: mean, earliest to latest, skew
+     - 2.728 ns, 2.175 to 3.550 ns, 1.375 ns (7,998 registers)
+     - 2.733 ns, 2.178 to 3.558 ns, 1.379 ns (8,000 registers)
+   * - same, fast corner
+     - 0.836 ns skew
+     - 1.240 ns, 0.978 to 1.817 ns, 0.839 ns
+   * - ``apb_pclk`` and ``jtag_tck`` skew, slow corner
+     - 
+     - 0.375 ns and 0.412 ns
+   * - port registers' offset from the ``clk_sample`` mean, slow corner: capture, replay start, DAC, record ready
+     - 
+     - 0.104, 0.064, 0.041 and 0.090 ns
+   * - scan chains
+     - 702 flops each, 2.93% of routed wire
+     - 703 in chains 0 and 3, 702 in the others; stitch 2.91% (scan-only 0.77%, added 2.14%); shift 12 chains passing, capture 24,574 bits compared with no mismatch
+   * - utilization by the plan
+     - 55.87%
+     - 55.92%
+   * - BIST power over the workload's
+     - 0.951
+     - 0.950 (75.49 mW)
+   * - tap currents, VDD and VSS
+     - 66.09 and 66.10 mA
+     - 66.23 and 66.23 mA, each 0.0% from its rail
+   * - static IR drop, VSS and VDD
+     - 0.62% and 0.56%
+     - 0.62% and 0.57%
+
+The own checks on ``d4``'s layout: ``floorplan-check-final`` (35 passed), utilization, TopMetal2 spacing (0 violations), the reset check (PASS), the scan check (28 passed), scan shift and capture, BIST power, the hand-off SDC check (15 of 15 within 0.002 ns), tap currents, the abstract against release 1.1's (6 passed) and ``make dac-clock-figures``. RV-21's figures moved by 5 ps or less against release 2.0's.
+
+``doc/figures/dac_eco.png`` is now ``d4``'s final layout, with 262 cells matched by the ECO's name patterns marked.
+
+Weaknesses that stay:
+
+- Nets of release 2.0 stand within a hair of their limits next to the ECO's wires: on ``d3``'s ECO step ``A_DIN[9]`` of replay buffer 1's macro had 0.43 ps of slew left, and ``A_DOUT[53]`` of replay buffer 2's macro 0.025 fF. The rounds now see and buffer such a net once it is over, but a net that the last round's wires take over its limit is seen only by sign-off.
+- ``d4`` is not a whole run: the release run is the first to run the three rounds in one ``make signoff``.
+- The frozen check counts 3 cells of release 2.0 resized in place; which three was not read from its report.

@@ -280,6 +280,28 @@ Each row is one run of the flow on the full design at ``TAPS`` = 4, at the slow 
      - 0
      - 0
      - 1,169,646
-     - *DAC format ECO on release 2.0's layout, runs d1 and d2*
+     - *DAC format ECO on release 2.0's layout, runs d1 to d4*
+   * - ``d3``
+     - 28b565c, on ``d2``'s build folder
+     - 3056.16 x 2037.42
+     - release 2.1's whole run with release 2.0's stages found unchanged and their digests equal: fixed ECO step, two timing rounds, views, whole sign-off (failed on ``electrical`` at one release 2.0 macro output, 64.01 fF against 64 fF, and on ``record``'s stale row) and own checks (all passed)
+     - +0.060
+     - 0.000
+     - +0.045
+     - 0
+     - 0
+     - 1,168,735
+     - *DAC format ECO on release 2.0's layout, runs d1 to d4*
+   * - ``d4``
+     - 723d514, on ``d3``'s build folder from its first timing round
+     - 3056.16 x 2037.42
+     - second and third timing rounds, views, whole sign-off (every check passing but ``rebuilt`` against release 2.0's views and two pending rows with nothing under them) and own checks (all passed); its views are committed
+     - +0.307
+     - 0.000
+     - +0.045
+     - 0
+     - 0
+     - 1,168,760
+     - *DAC format ECO on release 2.0's layout, runs d1 to d4*
 
 The trial clock tree on ``pd`` gave WNS -0.54 ns at the slow corner with 386 hold buffers. The tree that replaced it is described in *Clock tree and route preparation*. Run ``r1`` is the first routed run and the first whole sign-off run (*First full pass, run r1*, and *BIST power against the workload*). Run ``r2`` is the first to go through the timing ECO on the routed database (*Second full pass with the timing ECO, run r2*). The figures of both after routing come from sign-off's own extraction and timing, one mode and corner at a time, and the worst mode is given. Runs ``r3`` and ``r4`` time every estimate on the wire figures fitted to ``r2``'s extraction, so their figures before routing read harsher than those of earlier runs. Run ``r5`` takes ``r4``'s stages unchanged and replaces its ECO round by two rounds, the second on an extraction of the first's layout; its layout is release 1.0. Run ``r6`` is the tap ECO on ``r5``'s layout, which changes TopMetal2, TopVia2 and the supply pins only; its layout is release 1.1. Its power by group, by unit and by enable group, with the saving that gating each group would give, is measured in *Power by group and by enable on release 1.1*. Runs ``r7`` to ``r9`` are the gated RTL of release 2.0, judged at the tree stage; their timing there rests on placement parasitics. Run ``r10`` is the first gated run to a routed layout, and ``r11`` takes its stages through the ECO rounds, the views and the whole sign-off. Run ``r13`` is the first whole run whose sign-off passed every group of the layout, timing, function and power, and whose routed stitch share is under 3%. The clock figures of its final layout, timed one corner per session and set beside sign-off's, are in *Clock figures of release 2.0 at one corner per session*. Run ``d2`` is the first whole run of release 2.1, the DAC format ECO on release 2.0's rebuilt layout.

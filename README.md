@@ -10,7 +10,7 @@ The picture is the routed design of release 2.0 (3056.16 x 2037.42 um, drawn by 
 
 Release 2.0 is the signed-off release (commit 1484942, *gnss_rre releases*, section Release 2.0, and *Release 2.0 run*). It gates the clocks of idle register groups (142 clock gates over 5,486 of the 8,424 flip-flops) and builds the clock tree for the gates, and draws 79.3 mW over the workload's window against release 1.1's 112.3 mW, as a drop-in for release 1.1: the function, ports, modes, outline and keep-out, macro placement, pin positions and the ten supply stubs are release 1.1's, and `make abstract-compare` holds the abstract to release 1.1's pin by pin.
 
-Release 2.1, a functional ECO on release 2.0's routed database that adds two DAC format fields to `RPL_CTRL`, is in preparation and has no release run yet. Its first whole run, `d2` (*DAC format ECO on release 2.0's layout, runs d1 and d2*), rebuilt release 2.0 to its digests, met setup and hold in every mode and corner (+0.297 ns slow, +0.048 ns fast) at 79.49 mW with 326 cells added and 87 removed, and failed sign-off on one clock leaf's fanout (9 against 8) and one reset net's slew, both from the ECO step. With the fixed step, the second timing round read setup +0.060 ns, hold +0.045 ns and no slew or capacitance miss on sign-off's extraction; its sign-off awaits a whole run. `views/` holds release 2.0's hand-off views until a release 2.1 layout passes, and `signoff/pending` lists the three open items of `gnss_rre-dac`.
+Release 2.1, a functional ECO on release 2.0's routed database that adds two DAC format fields to `RPL_CTRL`, is a release candidate without a release run yet (*DAC format ECO on release 2.0's layout, runs d1 to d4*). Run `d3`, a `make signoff` on an earlier build folder, held release 2.0 to its 13 digests and failed sign-off only on one macro output of release 2.0 that the first timing round's new wires beside it had taken to 64.01 fF against 64 fF, which the round's own miss count had let through. With the rounds now taking a miss from each pin's printed slack and buffering such a net, run `d4` (the second and a third round, views, sign-off and own checks on `d3`'s first round) passed every sign-off check but the comparison with release 2.0's views and two stale pending rows, and every own check: setup +0.313 ns (slow, `func`), hold +0.045 ns (fast), 79.48 mW, 293 cells added and 87 removed, `clk_sample` skew 1.379 ns against release 2.0's 1.375 ns. `views/` now holds `d4`'s views and `signoff/pending` is empty; release 2.0 stays the signed-off release until the release run of release 2.1 from one clean checkout passes.
 
 Each release is built with `make signoff` in a clean checkout of its commit with `build/` an empty folder or link.
 
