@@ -10,6 +10,7 @@ eco-sources:
 	mkdir -p build/eco
 	cp -r rtl tb build/eco/
 	patch -s -p1 -d build/eco < eco/dac_format_rtl.patch
+	patch -s -p1 -d build/eco < eco/replay_mask_rtl.patch
 	if [ -f eco/dac_format_tb.patch ]; then patch -s -p1 -d build/eco < eco/dac_format_tb.patch; fi
 
 dac-bench: eco-sources
