@@ -144,7 +144,7 @@ APB
      - 8.0 ns
      - 20 fF
 
-The block keeps 11.4 ns on each side. ``apb_penable`` and ``apb_paddr[1:0]`` are not read, so they have no timing arc. Every transfer completes after 1 to 8 wait states. In the released layout the APB pins lie between x = 1253 and 2138 um.
+The block keeps 11.4 ns on each side. ``apb_penable`` and ``apb_paddr[1:0]`` are not read, so they have no timing arc. Every transfer completes after 1 to 8 wait states at the rated clock frequencies, and more when ``clk_sample`` is slower. In the released layout the APB pins lie between x = 1253 and 2138 um.
 
 JTAG
 ----

@@ -204,9 +204,9 @@ Both streams carry blocks of 20 samples of one band in four 64-bit words. The bl
 Record stream
 =============
 
-Record starts when ``REC_CTRL.enable`` is set and BIST is not running. The encoder starts at the next present band 0 sample and restarts the sequence numbers at 0. While the enable is set every present sample is recorded, and the stream carries rounds of 16 words, the blocks of bands 0, 1, 2 and 3 in that order. ``replay_start`` and replay never affect the record stream.
+Record starts when ``REC_CTRL.enable`` is set and BIST is not running. The encoder starts at the first present band 0 sample after the enable write, unless the final round of the previous recording has not yet left (see below), and restarts the sequence numbers at 0. While the enable is set every present sample is recorded, and the stream carries rounds of 16 words, the blocks of bands 0, 1, 2 and 3 in that order. ``replay_start`` and replay never affect the record stream.
 
-``rec_axis`` is an AXI4-Stream. Words come in banks of 1024, the bank's last word carrying ``rec_axis_tlast``, and the host may take one word per cycle. A bank is free for the encoder again once its last word is taken. If a round finds no bank with room at its first word it is dropped whole, even if a bank becomes free during the round. ``REC_STATUS.overrun`` is set, ``REC_OVERRUN_COUNT`` counts the round, and nothing already written is overwritten. The blocks of a dropped round use up their sequence numbers, so the host sees the gap. Whether a round is dropped when the host takes the last word of a bank within a few cycles of the round's first word is free, and the flag and the count tell which happened.
+``rec_axis`` is an AXI4-Stream. Words come in banks of 1024, the bank's last word carrying ``rec_axis_tlast``, and the host may take one word per cycle. The time from a bank's close to its first word on ``rec_axis`` is free. A bank is free for the encoder again once its last word is taken. If a round finds no bank with room at its first word it is dropped whole, even if a bank becomes free during the round. ``REC_STATUS.overrun`` is set, ``REC_OVERRUN_COUNT`` counts the round, and nothing already written is overwritten. The blocks of a dropped round use up their sequence numbers, so the host sees the gap. Whether a round is dropped when the host takes the last word of a bank within a few cycles of the round's first word is free, and the flag and the count tell which happened.
 
 When the enable is cleared the recording ends on a round boundary:
 
@@ -214,7 +214,7 @@ When the enable is cleared the recording ends on a round boundary:
 * If no round is in progress and the current bank holds rounds, the bank is closed at once in the same way.
 * If the current bank is empty, or the final round was dropped by an overrun, nothing is handed over and ``REC_LAST_COUNT`` keeps its value.
 
-An enable set again before the final round has left starts the new recording at the first band 0 sample after that round, in the other bank.
+An enable set again before the final round has left starts the new recording at the first present band 0 sample that follows both that round and the write, in the other bank.
 
 Every present sample must have the band after the previous present sample's band (modulo 4), and the first present sample after reset is not checked. A mismatch sets ``REC_STATUS.band_order_error``. The sample is filed under ``cap_band`` regardless, and the stream keeps its framing (16 words per round, with correct band and sequence fields), but the exponents and mantissas of the rounds from the error on are not specified until record is enabled again.
 
@@ -228,7 +228,7 @@ Each band has two banks of 512 words. The host writes words on ``rpl_axis`` with
 Loading and flush
 -----------------
 
-While ``RPL_CTRL.load_enable`` is 0 every word is accepted and discarded. The enable is taken with each word at the port, so a word accepted while it is 0 is discarded even if software sets it while the word is still inside the block. A stop, an underrun, an accepted BIST start and a sample reset clear the enable, discard any word held in the input register and the skid buffer, and return every bank to the host empty. Software sets the enable again before the host sends the next transfer.
+While ``RPL_CTRL.load_enable`` is 0 every word is accepted and discarded. The enable is taken with each word at the port, so a word accepted while it is 0 is discarded even if software sets it while the word is still inside the block. A stop, an underrun, an accepted BIST start and a sample reset clear the enable, discard any word held in the input register and the skid buffer, and return every bank to the host empty. ``rpl_axis_tready`` is 0 in the cycle after each flush. Software sets the enable again before the host sends the next transfer.
 
 Head-of-line blocking
 ---------------------
@@ -245,6 +245,7 @@ The host must send by the following rules, and then no word ever waits for a ban
 * Among bands with a free bank, the host serves first the band nearest to underrun, by its own account of each band's consumption (the step sets it).
 * The host sets ``load_enable`` only when no word of an earlier transfer is left to send, since such a word cannot be told from new data.
 * ``band_enable``, ``load_enable`` and the two format fields share ``RPL_CTRL``. A read-modify-write of ``band_enable`` that reads ``load_enable`` as 1 before a stop or underrun and writes it back afterwards enables loading again, so software writes ``RPL_CTRL`` with ``load_enable`` 0 unless it is starting a transfer or the host is still sending. A format change during a run while the host sends writes ``load_enable`` as 1, because a 0 discards the words that follow.
+* After an underrun, software writes ``RPL_CMD.stop`` before it sets ``load_enable`` for the next transfer, because an ``RPL_CTRL`` write with ``load_enable`` 1 that lands after the underrun lets the rest of the old transfer into the banks.
 
 Replay control
 ==============
@@ -267,7 +268,7 @@ Replay is in one of three states, readable in ``RPL_STATUS.state``.
      - 2
      - ``dac_valid`` is 1 in every cycle
 
-Replay enters armed by itself from idle when ``COEF_CTRL.valid`` is 1, BIST is not running, no BIST start is accepted in that cycle, and every enabled band is ready. A band is ready when its decoder holds two blocks, or at least one block with no further whole block available, and its history holds TAPS samples. The condition is evaluated only in idle, and new data in armed does not disarm. The band enables in force are those latched on entering armed, and a write of ``band_enable`` in armed or running applies from the next arming. With no band enabled, replay arms on the coefficients alone and plays zeros.
+Replay enters armed by itself from idle when ``COEF_CTRL.valid`` is 1, BIST is not running, no BIST start is accepted in that cycle, and every enabled band is ready. A band is ready when its decoder holds two blocks, or at least one block with no further whole block available, and its history holds TAPS samples. The time from the last condition to armed is free. The condition is evaluated only in idle, and new data in armed does not disarm. The band enables in force are those latched on entering armed, and a write of ``band_enable`` in armed or running applies from the next arming. With no band enabled, replay arms on the coefficients alone and plays zeros.
 
 In running, ``dac_band`` steps 0, 1, 2, 3, 0, and the first sample after the start is band 0, output 0. A band whose enable is clear outputs the zero of the DAC format on ``dac_i`` and ``dac_q`` in its slot (0x0000, or 0x2000 in offset binary). Before the first sample of a run and after its last sample ``dac_valid`` is 0, and the other DAC outputs are not specified then.
 
@@ -295,14 +296,14 @@ A strobe is taken by the input register at an edge E0, and the state in the cycl
 Stop and underrun
 -----------------
 
-``RPL_CMD.stop`` or an underrun of any enabled band ends the run for all bands after the same whole round, so the last valid sample is a band 3 sample. Replay returns to idle, flushes (see Loading and flush) and keeps its configuration. After a stop, ``dac_valid`` is 0 no later than 24 cycles after the APB write completes, and the number of rounds that come out after the write is free. A stop in idle or armed flushes in the same way and leaves replay in idle. A clear of ``COEF_CTRL.valid`` in armed returns replay to idle without a flush, and it arms again when the bit is set.
+``RPL_CMD.stop`` or an underrun of any enabled band ends the run for all bands after the same whole round, so the last valid sample is a band 3 sample. Replay returns to idle, flushes (see Loading and flush) and keeps its configuration. After a stop, ``dac_valid`` is 0 no later than 24 cycles after the APB write completes, and the number of rounds that come out after the write is free. A stop in idle or armed flushes in the same way and leaves replay in idle. A clear of ``COEF_CTRL.valid`` in armed returns replay to idle without a flush, and it arms again when the bit is set. A clear of ``COEF_CTRL.valid`` while running leaves the run unchanged.
 
 Band b underruns at output k when the advance after its output k-1 needs a sample that the host has not delivered. For the smallest such k among the enabled bands, the last round presented is k-1, and the sticky ``RPL_STATUS.underrun`` is set. A sample counts as delivered when the bank that holds it closed at least 48 cycles before ``dac_valid`` presents the first output of band b whose history holds the sample. A bank closed later than that may or may not be in time. Its close is the edge that accepts its 512th word or its ``tlast`` word.
 
 Apply
 -----
 
-``RPL_CMD.apply`` changes only the steps and the NCO increments. At the start of a slot round R (a band 0 slot) every band's step and increment take their shadow values, so the advance after output R of every band uses the new values and output R+1 is the first to differ. R is the same for all bands and for both quantities, and it starts no later than 8 cycles after the APB write completes. The initial timing and NCO phases are never loaded during a run. In idle and armed apply has no visible effect, since the start takes the shadows.
+``RPL_CMD.apply`` changes only the steps and the NCO increments. At the start of a slot round R (a band 0 slot) every band's step and increment take their shadow values, so the advance after output R of every band uses the new values and output R+1 is the first to differ. R is the same for all bands and for both quantities. It is counted at the replay slot counter, so its band 0 sample leaves the DAC output register no later than 8 + L - 1 cycles after the APB write completes (see Replay latency for L). The initial timing and NCO phases are never loaded during a run. In idle and armed apply has no visible effect, since the start takes the shadows.
 
 Replay latency
 --------------
@@ -539,7 +540,7 @@ Addresses are byte offsets with bits [1:0] ignored, so every register is 32 bits
      - phase
      - RW
      - 0
-     - phase of the next coefficient write
+     - phase of the next coefficient write. A COEF_DATA write leaves COEF_ADDR unchanged
    * -
      -
      - [10:8]
@@ -658,7 +659,7 @@ Addresses are byte offsets with bits [1:0] ignored, so every register is 32 bits
 APB transfers
 -------------
 
-Every access is carried to the sample domain and completes with ``apb_pready`` after 1 to 8 wait states, and the number is free. ``apb_pready`` is 1 only in the access phase that completes a transfer and 0 in every other cycle. A write has taken effect in the sample domain when its transfer completes, so a read that follows sees it.
+Every access outside a sample reset is carried to the sample domain and completes with ``apb_pready`` after 1 to 8 wait states at the rated clock frequencies, and more when ``clk_sample`` is slower. The number of wait states is free. An access that meets the reset may complete without a wait state (see Sample reset alone). ``apb_pready`` is 1 only in the access phase that completes a transfer and 0 in every other cycle. A write has taken effect in the sample domain when its transfer completes, so a read that follows sees it.
 
 .. list-table::
    :header-rows: 1
@@ -751,7 +752,7 @@ Where two requests reach one register or resource in the same cycle, the outcome
 BIST
 ====
 
-A start comes from a write of 1 to ``BIST_CTRL.start`` or from Update-IR with MBIST_START. Both go to one request register in the sample domain, and the first wins. A start is accepted only when BIST is not running, ``REC_CTRL.enable`` is 0, ``REC_STATUS.empty`` is 1 (the last word has left the output stage) and replay is idle. The two record conditions are taken one cycle before the request is judged, so a start judged in the cycle at which the last word leaves is refused. Otherwise it is refused and ``refused`` is set, readable from both sides. An accepted start clears ``done``, ``refused`` and every fail flag and address, sets ``busy`` and flushes the replay input. While BIST runs, record enable writes of 1 fail, replay stays idle, ``rec_axis_tvalid`` and ``rpl_axis_tready`` are 0 and COEF_DATA writes fail. At the end ``busy`` falls and ``done`` rises, every replay bank is with the host and empty (every free-bank count is 2), the record banks are empty and ``COEF_CTRL.valid`` is 0. Until then the free-bank counts keep their values from before the start. A TAP start that waits across a sample reset is judged after the reset ends.
+A start comes from a write of 1 to ``BIST_CTRL.start`` or from Update-IR with MBIST_START. Both go to one request register in the sample domain, and the first wins. A start is accepted only when BIST is not running, ``REC_CTRL.enable`` is 0, ``REC_STATUS.empty`` is 1 (the last word has left the output stage) and replay is idle. The two record conditions are taken one cycle before the request is judged, so a start judged in the cycle at which the last word leaves is refused. Otherwise it is refused and ``refused`` is set, readable from both sides. An accepted start clears ``done``, ``refused`` and every fail flag and address, sets ``busy`` and flushes the replay input. While BIST runs, record enable writes of 1 fail, replay stays idle, ``rec_axis_tvalid`` and ``rpl_axis_tready`` are 0 and COEF_DATA writes fail. At the end ``busy`` falls and ``done`` rises, every replay bank is with the host and empty (every free-bank count is 2), the record banks are empty and ``COEF_CTRL.valid`` is 0. Until then the free-bank counts keep their values from before the start. ``rpl_axis_tready`` is 1 again from the second ``clk_sample`` edge after ``done`` rises. A TAP start that waits across a sample reset is judged after the reset ends.
 
 .. list-table::
    :header-rows: 1
@@ -861,7 +862,7 @@ Assertion is asynchronous and needs no clock, and release needs the domain's clo
 Sample reset alone
 ------------------
 
-Everything in the sample domain returns to its reset value, the configuration registers included. During the reset ``rec_axis_tvalid``, ``rpl_axis_tready`` and ``dac_valid`` are 0, and a word offered on either stream is not taken. A recording or run that the reset cuts is lost, and the macros' contents are not specified afterwards. A BIST run is aborted with ``done`` 0. Every APB transfer that completes while the sample domain is in reset, including one in flight when it starts, completes with ``apb_pslverr`` 1 and read data 0. A transfer whose setup phase starts within three ``apb_pclk`` edges of the release may complete with an error or normally, and later transfers complete normally. A TAP start request that is open across the reset is judged when the sample domain leaves reset. The TAP keeps working, and its status copy takes the reset values.
+Everything in the sample domain returns to its reset value, the configuration registers included. During the reset ``rec_axis_tvalid``, ``rpl_axis_tready`` and ``dac_valid`` are 0, and a word offered on either stream is not taken. A recording or run that the reset cuts is lost, and the macros' contents are not specified afterwards. A BIST run is aborted with ``done`` 0. Every APB transfer that completes while the sample domain is in reset, including one in flight when it starts, completes with ``apb_pslverr`` 1 and read data 0. A transfer whose setup phase starts within three ``apb_pclk`` edges of the release may complete with an error or normally, and later transfers complete normally. A TAP start request that is open across the reset is judged when the sample domain leaves reset, whether or not it was judged before the reset. The TAP keeps working, and its status copy takes the reset values.
 
 In the first cycles after the release ``rpl_axis_tready`` stays 0 until the domain leaves reset, and then the port accepts words and discards them, since ``load_enable`` is 0. A strobe after the release finds replay idle and sets ``strobe_ignored``.
 
