@@ -337,6 +337,26 @@ The functional ECO of release 2.1 (*gnss_rre specification*, section DAC format 
      - The section names release 2.0's measured replay latency and gives no number of its own.
      - the bench's latency figure, 11 in every run and in each of the four formats (``make dac-bench``)
 
+Review of the band enable mend
+==============================
+
+Release 2.1's ECO also carries the mend of the band enables in force (*gnss_rre specification*, section DAC format ECO). It was read against the interface's replay rules and the pipeline between the slot counter and the DAC output register before the patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 10 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-31
+     - With every band enabled, a run in which ``band_enable`` is written to 0 and which is then stopped ends at a round boundary, replay flushes and arms again on the coefficients alone two cycles later, latching 0. The stopped run's samples still between the tag stages and the DAC output register, about seven up to the final band 3 sample, leave with ``dac_valid`` 1 and zero data. The same happens when the write is made in armed.
+     - blocks function
+     - Replay arms only when no valid sample is left in the tag, FIR output, rotate and sum stages. The mask then changes only after the last sample of the run has passed the DAC output register's input, with no register added and no change to latency or throughput.
+     - ``test=mask_after_stop`` of the patched bench, which fails on the DAC format patch alone and passes with the mend, and the mend's mutants in ``make dac-mutants``
+
 Review of release 2.0
 =====================
 

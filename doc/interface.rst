@@ -268,7 +268,7 @@ Replay is in one of three states, readable in ``RPL_STATUS.state``.
      - 2
      - ``dac_valid`` is 1 in every cycle
 
-Replay enters armed by itself from idle when ``COEF_CTRL.valid`` is 1, BIST is not running, no BIST start is accepted in that cycle, and every enabled band is ready. A band is ready when its decoder holds two blocks, or at least one block with no further whole block available, and its history holds TAPS samples. The time from the last condition to armed is free. The condition is evaluated only in idle, and new data in armed does not disarm. The band enables in force are those latched on entering armed, and a write of ``band_enable`` in armed or running applies from the next arming. With no band enabled, replay arms on the coefficients alone and plays zeros.
+Replay enters armed by itself from idle when ``COEF_CTRL.valid`` is 1, BIST is not running, no BIST start is accepted in that cycle, every enabled band is ready, and the run before has presented its last sample on the DAC outputs. Replay is therefore armed at the earliest in the cycle in which that sample is presented. A band is ready when its decoder holds two blocks, or at least one block with no further whole block available, and its history holds TAPS samples. The time from the last condition to armed is free. The condition is evaluated only in idle, and new data in armed does not disarm. The band enables in force are those latched on entering armed, so every sample of a run leaves under that run's enables, and a write of ``band_enable`` in armed or running applies from the next arming. With no band enabled, replay arms on the coefficients alone and plays zeros.
 
 In running, ``dac_band`` steps 0, 1, 2, 3, 0, and the first sample after the start is band 0, output 0. A band whose enable is clear outputs the zero of the DAC format on ``dac_i`` and ``dac_q`` in its slot (0x0000, or 0x2000 in offset binary). Before the first sample of a run and after its last sample ``dac_valid`` is 0, and the other DAC outputs are not specified then.
 

@@ -181,7 +181,7 @@ Carrier rotator
 Replay control
 --------------
 
-Replay has three states (idle, armed and running). It arms by itself once the decoder of every enabled band holds its first blocks, its history is primed and the coefficients are marked valid. ``replay_start`` then starts the run, so the first DAC sample follows the strobe by the same number of cycles in every run. A stop command or an underrun of any band ends the run for all four bands after the same round and flushes the replay buffers. The state rules and the outcome of every strobe are in *gnss_rre interface*, section Replay control.
+Replay has three states (idle, armed and running). It arms by itself once the decoder of every enabled band holds its first blocks, its history is primed, the coefficients are marked valid and the run before has left the DAC pipeline. ``replay_start`` then starts the run, so the first DAC sample follows the strobe by the same number of cycles in every run. A stop command or an underrun of any band ends the run for all four bands after the same round and flushes the replay buffers. The state rules and the outcome of every strobe are in *gnss_rre interface*, section Replay control.
 
 Steps, initial phases and NCO increments are written over APB into shadow registers. The initial timing and NCO phases are loaded only at ``replay_start``. The apply command loads only the steps and the NCO increments, for every band at the start of the next slot round, so every band's code and carrier change on the same output and no phase jumps during a run. A per-band quantity that is updated once per slot (accumulators, phases) may take up to four cycles for its update, and long carries are split into registered sections rather than relaxed by multicycle exceptions.
 
@@ -227,7 +227,9 @@ Release 2.1 is an ECO of release 2.0 that adds ``RPL_CTRL.dac_offset_binary`` (b
 
 In ``carrier_rotator`` the DAC output register keeps its inputs, the saturated sample and the band's latched enable, and the fields act between them and the register. The band zeroing comes first, then a 2:1 multiplexer per output for the swap, then an XOR on bit 13 of each output for the offset, so both outputs of a sample take the same field values in the same cycle. The stage adds no register, so the throughput and the replay latency of 11 cycles are those of release 2.0.
 
-The RTL change is ``eco/dac_format_rtl.patch`` and the testbench change ``eco/dac_format_tb.patch``, since ``rtl/`` and the testbench stay as signed off for release 2.0. ``make eco-sources`` applies both to copies under ``build/eco/``, and ``signoff/gnss_rre_dac.toml`` runs the function checks on those copies (``make dac-bench``, ``dac-mutants``, ``dac-coverage``). ``make dac-bench-old`` runs the patched testbench on release 2.0's RTL and passes only when exactly the format checks fail there.
+Release 2.1 also keeps the band enables in force under every sample of a run. ``resampler`` latches them on entering armed, and ``carrier_rotator`` applies them at the DAC output register, nine stages after the slot counter. Replay therefore arms only when no valid sample is left in the tag stages, the FIR output stage or the rotator's rotate and sum stages, and the enables change only after a run's last sample has passed the DAC output register's input. The rotator reports its two stages to the resampler on one signal (``sample_ahead``). No register is added, and the throughput and the replay latency are unchanged.
+
+The RTL changes are ``eco/dac_format_rtl.patch`` and ``eco/replay_mask_rtl.patch``, and the testbench changes ``eco/dac_format_tb.patch`` and ``eco/replay_mask_tb.patch``, since ``rtl/`` and the testbench stay as signed off for release 2.0. ``make eco-sources`` applies them in that order to copies under ``build/eco/``, and ``signoff/gnss_rre_dac.toml`` runs the function checks on those copies (``make dac-bench``, ``dac-mutants``, ``dac-coverage``). ``make dac-bench-old`` runs the patched testbench on release 2.0's RTL and passes only when exactly the format checks and the band enable checks after a stop fail there.
 
 Buffer ownership
 ================

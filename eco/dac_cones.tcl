@@ -1,11 +1,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 1_synth.odb 1_synth.sdc
 
-# The registers whose next state the format fields change: the DAC outputs, the two fields and
-# the read data bits at their position. Their fan-in back to registers, macros, ports and ties
+# The registers whose next state the patches change: the DAC outputs, the two format fields and
+# the read data bits at their position, and the replay state and band enables in force, which
+# now wait for the DAC pipeline to drain. Their fan-in back to registers, macros, ports and ties
 # is written out for the ECO on the routed database.
 set block [ord::get_db_block]
-set root_pattern {^(u_rotator\.dac_[iq]\[\d+\]|u_regfile\.dac_(offset_binary|swap_iq)|u_regfile\.reg_rdata\[(9|10)\])\$}
+set root_pattern {^(u_rotator\.dac_[iq]\[\d+\]|u_regfile\.dac_(offset_binary|swap_iq)|u_regfile\.reg_rdata\[(9|10)\]|u_resampler\.(replay_state\[[01]\]|band_active\[[0-3]\]))\$}
 
 proc signal_iterms {inst} {
   set iterms {}
@@ -60,7 +61,7 @@ foreach inst [$block getInsts] {
     lappend roots $inst
   }
 }
-set expected 32
+set expected 38
 if {[llength $roots] != $expected} {
   utl::error FLW 940 "DAC cones: [llength $roots] registers match, $expected expected."
 }

@@ -52,7 +52,7 @@ reason = "scan flip-flops, chain wiring and the scan_out gating are added by the
 start = "build/flow/results/ihp-sg13g2/gnss_rre/base_eco2/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["TopVia2", "TopMetal2"]
-reason = "the cells of the old cones of the DAC output registers and of RPL_CTRL's read data bits 9 and 10, with the buffers that placement gave them, which the ECO removes once the copied cones of the patched netlist drive those registers; listed by eco/frozen_except.py from release 2.0's final layout and the ECO's (make dac-frozen-except)"
+reason = "the cells of the old cones of the DAC output registers, of RPL_CTRL's read data bits 9 and 10 and of the replay state and band enable registers, with the buffers that placement gave them, which the ECO removes once the copied cones of the patched netlist drive those registers; listed by eco/frozen_except.py from release 2.0's final layout and the ECO's (make dac-frozen-except)"
 except = [
   "_73089_", "_73090_", "_73091_", "_73092_", "_73093_", "_73094_", "_73095_", "_73096_",
   "_73097_", "_73100_", "_73101_", "_73102_", "_73103_", "_73104_", "_73105_", "_73106_",
