@@ -16,7 +16,7 @@ ci: cases-check bench mutants coverage dac-bench dac-mutants dac-coverage dac-be
 # the own checks fail on their bad inputs
 own-check-cases: scan-shift-cases scan-order-cases scan-capture-cases checks-cases views-cases views-abstract-cases \
   views-abstract-taps-cases abstract-compare-cases tap-currents-cases sdc-check-cases power-groups-cases \
-  flow-inputs-cases
+  flow-inputs-cases scan-enable-timing-cases
 
 cases:
 	$(PYTHON) model/gen_cases.py --taps $(TAPS)
@@ -63,7 +63,7 @@ DAC_CHECK_VARS = CONFIG=$(DAC_CONFIG) SIGNOFF_OUT=build/signoff/gnss_rre_dac DB=
   SDC_REPORT=build/signoff/gnss_rre_dac/report.json SDC_VIEWS_DIR=$(DAC_HANDOFF)/views SDC_WORK=build/dac-sdc \
   SCAN_WORK=build/dac-scanshift CAPTURE_WORK=build/dac-scancapture
 OWN_CHECKS := floorplan-check-final utilization tm2-spacing reset-xcheck scan-check scan-shift scan-capture \
-  bist-power-compare sdc-check tap-currents abstract-compare dac-clock-figures
+  scan-enable-timing bist-power-compare sdc-check tap-currents abstract-compare dac-clock-figures
 SIGNOFF_FLAGS ?=
 
 signoff:

@@ -336,7 +336,8 @@ Rules
 -----
 
 * In every functional, BIST and JTAG use ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0. ``test_mode`` bypasses the reset synchronizers, and a ``scan_in`` that toggles outside test is not timed.
-* ``test_mode`` and ``scan_en`` are static. They change only while the three clocks are stopped, with time for the scan enable tree to settle before the next edge. That tree's delay is not timed in any mode.
+* ``test_mode`` and ``scan_en`` are static. They change only while the three clocks are stopped, and the next edge of any clock comes at least 20 ns after ``scan_en`` changes at its pin. The 20 ns are half the 40 ns shift period and more than twice the tree's slow-corner delay, which leaves room for the cells' own setup time at the enable pins.
+* No mode times the scan enable tree, since every mode holds ``scan_en`` by case analysis. ``make scan-enable-timing`` measures the delay from the pin to the scan enable of every scan flip-flop and clock gate on the final layout and its extraction at the slow and fast corners, and fails where it exceeds the settle time. On release 2.0's layout it read FIGURE_SLOW ns at the slow corner and FIGURE_FAST ns at the fast corner, with the slowest pin at ``FIGURE_PIN`` (run FIGURE_RUN).
 * Shift holds ``test_mode`` at 1 and ``scan_en`` at 1 and drives one 25 MHz waveform on ``clk_sample``, ``apb_pclk`` and ``jtag_tck``.
 * ``scan_in`` changes after the falling edge of the shift clock, at most 16 ns after it, and ``scan_out`` is taken up to 16 ns before the next rising edge. The TAP's falling-edge flip-flops at the head of their chain are then whole shift stages, so every chain shifts exactly as many cycles as it has flip-flops.
 * Capture holds ``test_mode`` at 1 and ``scan_en`` at 0 and pulses exactly one of the three clocks in each capture cycle. The trees have very different insertion delays, so paths between the domains are timed only for one clock per cycle.
@@ -662,7 +663,7 @@ Release 2.0's layout is that of run ``r13``: the gated RTL with the flow stages 
    * - power and IR
      - 79.3 mW over the workload's window (release 1.1: 112.3 mW), static IR drop 0.62% on ``VSS`` and 0.56% on ``VDD`` from the stub ends against 1.6%. The BIST run draws 75.4 mW, 0.951 times the workload's, with 0.53% and 0.50% of drop
    * - scan
-     - chains balance (702 each) and trace in the database, the stitch adds 2.93% to the routed signal wire against 3%, ``make scan-shift`` flushes all 12 chains and ``make scan-capture`` compares 24,824 captured bits with no mismatch, 4,558 flops behind a closed gate among them
+     - chains balance (702 each) and trace in the database. The chain links add 2.93% to the routed signal wire and the scan enable tree FIGURE_ENABLE%, so the stitch adds FIGURE_SHARE% against 3% and misses (``make scan-check`` with the tree counted, on the layout of run FIGURE_RUN). ``make scan-shift`` flushes all 12 chains and ``make scan-capture`` compares 24,824 captured bits with no mismatch, 4,558 flops behind a closed gate among them
    * - other own checks
      - TopMetal2 spacing passes (61 lines of 4.80 um), the four-state reset check passes; utilization 51.36% by the plan on the floorplan database, 52.97% at placement and 55.87% on the final layout
    * - supply taps and abstract

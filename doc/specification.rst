@@ -343,7 +343,7 @@ TAP
 Scan
 ----
 
-Full scan uses 12 chains with their ports on the north edge. Flip-flops become ``sg13g2_sdfrbpq_1`` before the grid is built. Repair may later give a flip-flop another drive strength, so the project scripts recognize a scan flip-flop by its function (a clock, a scan input and a scan enable) and not by its cell name. A project script stitches the chains after global placement and orders them again once the clock tree is built, because detailed placement and the tree move the flip-flops. Through global placement the scan pins of each gated branch's flip-flops form a ring of two-pin nets in place of their ties, so that the placer keeps the branch together and the chains cross fewer branches. The branch's flip-flops without a reset also share one RESET_B tie there. The rings are removed before the stitch, and each of those flip-flops gets a tie of its own again. Each chain is a U through one vertical strip of the die that holds one twelfth of the flip-flops, so chains balance to one flop without long detours across the macro field. The chain runs from its ``scan_in`` port down the strip and back up to its ``scan_out`` port, and the order, not a fixed line through the strip, decides which flip-flops lie on the way down and which on the way up. The order is chosen for the least wire that the links add, and a flop's successor is preferably one that already sits near the net its output drives. Each lockup latch is valued at 20 um of wire in this choice at the first stitch, and at 15 um once the tree is built, where it abuts a tie of its own at its link. The search is seeded and runs a fixed number of steps, so the same placement always gives the same chains. A chain whose strip lies under the keep-out has its ports on the north edge just west of it. Stitching must add under 3% to the routed wirelength, counted as the whole length of the nets that only scan uses plus what the scan loads add to functional nets. The scan enable tree is measured beside it and not counted.
+Full scan uses 12 chains with their ports on the north edge. Flip-flops become ``sg13g2_sdfrbpq_1`` before the grid is built. Repair may later give a flip-flop another drive strength, so the project scripts recognize a scan flip-flop by its function (a clock, a scan input and a scan enable) and not by its cell name. A project script stitches the chains after global placement and orders them again once the clock tree is built, because detailed placement and the tree move the flip-flops. Through global placement the scan pins of each gated branch's flip-flops form a ring of two-pin nets in place of their ties, so that the placer keeps the branch together and the chains cross fewer branches. The branch's flip-flops without a reset also share one RESET_B tie there. The rings are removed before the stitch, and each of those flip-flops gets a tie of its own again. Each chain is a U through one vertical strip of the die that holds one twelfth of the flip-flops, so chains balance to one flop without long detours across the macro field. The chain runs from its ``scan_in`` port down the strip and back up to its ``scan_out`` port, and the order, not a fixed line through the strip, decides which flip-flops lie on the way down and which on the way up. The order is chosen for the least wire that the links add, and a flop's successor is preferably one that already sits near the net its output drives. Each lockup latch is valued at 20 um of wire in this choice at the first stitch, and at 15 um once the tree is built, where it abuts a tie of its own at its link. The search is seeded and runs a fixed number of steps, so the same placement always gives the same chains. A chain whose strip lies under the keep-out has its ports on the north edge just west of it. Stitching must add under 3% to the routed wirelength. The stitch ties every scan flip-flop's scan enable to ``scan_en``, so its share counts the scan enable tree from the port through its buffers beside the chain links, which are the whole length of the nets that only scan uses plus what the scan loads add to functional nets.
 
 A lockup latch (``sg13g2_dllrq_1``) is placed wherever consecutive cells belong to different clock domains or to different clock-gate branches. The TAP's falling-edge flip-flops are stitched at the head of their chain, since one inside a rising-edge run would add no shift stage, and the chain definition gives each cell's edge. ``scan_out`` is gated by ``test_mode``. Synchronizers are ``sync_2ff`` wrappers. Each first stage is followed in its chain by its own second stage, so it feeds nothing but that flop. Every chain ends on a ``clk_sample`` flip-flop, because the scan ports count from the mean arrival of that clock and the ``apb_pclk`` and ``jtag_tck`` trees arrive about 2 ns earlier.
 
@@ -585,4 +585,4 @@ The capture and DAC streams carry no back-pressure, so those paths take or give 
 Sign-off
 ========
 
-``signoff/gnss_rre.toml`` signs off the layout of the main flow, which is release 2.0's. It includes the locked ``signoff/gnss_rre.limits.toml``, feeds the IR drop from the stub ends, and adds the project's own goal of at most 95.0 mW over the workload's window (``power_mw``). Release 1.1 and its tap ECO configuration stay in release 1.1's commit (483ce12), from which ``make signoff`` still builds and signs them off. The workload run prints ``FIGURE record_samples_per_cycle``, ``FIGURE replay_samples_per_cycle`` and ``FIGURE replay_latency_cycles``, and the goals hold them to 1.0, 1.0 and at most 18, identical in every run. Setup and hold must be met in every mode at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners with OCV. BIST must pass on all 15 macros, and IDCODE and BYPASS must read back, in simulation of the routed netlist. Project scripts measure utilization by both definitions, the floorplan, pins and abstract against release 1.1's, scan chain balance and stitch wirelength, the scan capture check, the scan shift simulation, the four-state reset check, TopMetal2 spacing and anything else the command does not. The measured figures, and the run and commit that made each, are kept in ``runs/``. Sizes and budgets above that no run has measured yet are the plan's estimates.
+``signoff/gnss_rre.toml`` signs off the layout of the main flow, which is release 2.0's. It includes the locked ``signoff/gnss_rre.limits.toml``, feeds the IR drop from the stub ends, and adds the project's own goal of at most 95.0 mW over the workload's window (``power_mw``). Release 1.1 and its tap ECO configuration stay in release 1.1's commit (483ce12), from which ``make signoff`` still builds and signs them off. The workload run prints ``FIGURE record_samples_per_cycle``, ``FIGURE replay_samples_per_cycle`` and ``FIGURE replay_latency_cycles``, and the goals hold them to 1.0, 1.0 and at most 18, identical in every run. Setup and hold must be met in every mode at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners with OCV. BIST must pass on all 15 macros, and IDCODE and BYPASS must read back, in simulation of the routed netlist. Project scripts measure utilization by both definitions, the floorplan, pins and abstract against release 1.1's, scan chain balance and stitch wirelength, the scan enable tree's delay against the tester's settle time, the scan capture check, the scan shift simulation, the four-state reset check, TopMetal2 spacing and anything else the command does not. The measured figures, and the run and commit that made each, are kept in ``runs/``. Sizes and budgets above that no run has measured yet are the plan's estimates.

@@ -79,7 +79,7 @@
       "+test=format",
       "+test=steps",
       "+test=coef_map",
-      "+test=dac_format"
+      "+test=dac_format +max_errors=100000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,6 +12,7 @@ eco-sources:
 	patch -s -p1 -d build/eco < eco/dac_format_rtl.patch
 	patch -s -p1 -d build/eco < eco/replay_mask_rtl.patch
 	if [ -f eco/dac_format_tb.patch ]; then patch -s -p1 -d build/eco < eco/dac_format_tb.patch; fi
+	patch -s -p1 -d build/eco < eco/replay_mask_tb.patch
 
 dac-bench: eco-sources
 	$(SIGNOFF) run $(DAC_CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/dac-bench
@@ -22,13 +23,14 @@ dac-mutants: eco-sources
 	$(SIGNOFF) run $(DAC_CONFIG) --only mutants -j $(JOBS) --out build/signoff/dac-mutants
 	$(PYTHON) scripts/eco_mutants.py -j $(JOBS)
 	! $(PYTHON) scripts/eco_mutants.py -j $(JOBS) --runs test=jtag > build/eco/mutants/jtag_only.log
-	grep -q "^eco-mutants: FAIL  0 of 15 mutants caught$$" build/eco/mutants/jtag_only.log
+	grep -q "^eco-mutants: FAIL  0 of 18 mutants caught$$" build/eco/mutants/jtag_only.log
 
 dac-coverage: eco-sources
 	$(SIGNOFF) run $(DAC_CONFIG) --only coverage -j $(JOBS) --out build/signoff/dac-coverage
 
-# The patched bench on release 2.0's RTL must fail in the format checks alone. Sign-off fails the bench
-# there, so its verdict is inverted and the script then reads which runs failed and why.
+# The patched bench on release 2.0's RTL must fail in the format checks and in the arming after a stop
+# alone. Sign-off fails the bench there, so its verdict is inverted and the script then reads which runs
+# failed and why.
 DAC_OLD_CONFIG := signoff/gnss_rre_dac_2_0.toml
 DAC_OLD_OUT := build/signoff/dac-bench-old
 

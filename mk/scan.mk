@@ -73,3 +73,33 @@ scan-capture-cases:
 # link costs and chain balance of the stitch's ordering step
 scan-order-cases:
 	$(PYTHON) tests/cases/scan_order/run.py build/scan_order_cases
+
+# delay from scan_en to every scan enable pin at the slow and fast corners, on the views' extraction of DB,
+# against the tester's settle time
+ENABLE_WORK := build/scan-enable-timing
+ENABLE_CHECK = $(PYTHON) scripts/scan_enable_timing.py $(1) --liberty-slow $(call SDC_LIBERTY,slow) \
+  --liberty-fast $(call SDC_LIBERTY,fast)
+
+.PHONY: scan-enable-timing scan-enable-timing-cases
+
+scan-enable-timing:
+	$(call ENABLE_CHECK,$(DB)) --parasitics $(VIEWS_PARASITICS) --work $(ENABLE_WORK)/final
+
+# On the placed database and the flow's estimates the check must fail against a settle time of 5 ns at
+# the slow corner and pass at the fast one. It must fail with the port cut from its tree, and stop
+# without an extraction.
+scan-enable-timing-cases: $(PLACED)
+	mkdir -p $(ENABLE_WORK)
+	! $(call ENABLE_CHECK,$(PLACED)) --parasitics placement --settle 5 --work $(ENABLE_WORK)/placed \
+	  > $(ENABLE_WORK)/placed.log
+	cat $(ENABLE_WORK)/placed.log
+	grep -q "^FAIL  slow corner: scan enable tree settles within 5 ns: [0-9.]* ns at " $(ENABLE_WORK)/placed.log
+	grep -q "^pass  fast corner: scan enable tree settles within 5 ns: " $(ENABLE_WORK)/placed.log
+	$(PYTHON) tests/cases/scan_enable/cut_port.py $(PLACED) $(ENABLE_WORK)/cut_port.odb
+	! $(call ENABLE_CHECK,$(ENABLE_WORK)/cut_port.odb) --parasitics placement --work $(ENABLE_WORK)/cut_port \
+	  > $(ENABLE_WORK)/cut_port.log
+	grep -q "^FAIL  slow corner: every scan enable pin driven from scan_en: \([0-9]*\) of \1 not reached" \
+	  $(ENABLE_WORK)/cut_port.log
+	$(call ENABLE_CHECK,$(PLACED)) --parasitics $(ENABLE_WORK)/missing --work $(ENABLE_WORK)/missing \
+	  > $(ENABLE_WORK)/missing.log; test $$? -eq 2
+	grep -q "^FAIL  slow corner timed: $(ENABLE_WORK)/missing/slow_1p08V_125C.spef missing$$" $(ENABLE_WORK)/missing.log

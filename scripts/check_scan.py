@@ -268,6 +268,7 @@ def main():
         total += length
         if net.getId() in enable:
             enable_wire += length
+            continue
         if scan_nets.only_scan(net):
             scan_only += length
             scan_only_count += 1
@@ -297,11 +298,14 @@ def main():
     print("steiner estimate: rectilinear minimum spanning tree with a Steiner point at the median of "
           "adjacent edges wherever that shortens it")
     print(f"scan enable: {len(enable)} nets from the port through buffers, {enable_wire:.0f} um "
-          f"({percent(enable_wire):.2f}%), outside the share, which covers the chain links")
-    share = percent(scan_only + added)
+          f"({percent(enable_wire):.2f}%), counted in the share")
+    links = percent(scan_only + added)
+    share = links + percent(enable_wire)
+    print(f"stitch wire share: chain links {links:.2f}% + scan enable tree {percent(enable_wire):.2f}% = {share:.2f}%")
     report.check(total > 0 and share < SHARE_LIMIT_PCT,
                  f"stitch wire share {share:.2f}% under {SHARE_LIMIT_PCT:.0f}%",
-                 f"scan-only {percent(scan_only):.2f}% + added {percent(added):.2f}%, {source}")
+                 f"chain links {links:.2f}% (scan-only {percent(scan_only):.2f}% + added {percent(added):.2f}%) "
+                 f"+ scan enable tree {percent(enable_wire):.2f}%, {source}")
 
     print(f"{report.passed} passed, {report.failed} failed")
     sys.exit(1 if report.failed else 0)

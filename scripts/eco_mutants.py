@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Mutants in the lines that the DAC format ECO adds, each of which the patched bench must catch."""
+"""Mutants in the lines that the release 2.1 RTL patches add, each of which the patched bench must catch."""
 import argparse
 import hashlib
 import json
@@ -10,7 +10,7 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-RTL_PATCH = ROOT / "eco" / "dac_format_rtl.patch"
+RTL_PATCHES = [ROOT / "eco" / "dac_format_rtl.patch", ROOT / "eco" / "replay_mask_rtl.patch"]
 DESIGN = ROOT / "eco" / "design.json"
 CLOCK_GATES = ROOT / "tb" / "scan_cells.v"
 SRAM_CORES = ["RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
@@ -33,6 +33,11 @@ MUTANTS = [
     ("regfile.sv", "dac_swap_iq <= 1'b0", "1'b0", "1'b1", "reset value of dac_swap_iq inverted"),
     ("regfile.sv", "dac_offset_binary <= reg_wdata[9]", "reg_wdata[9]", "1'b1", "write data of dac_offset_binary stuck at 1"),
     ("regfile.sv", "dac_swap_iq <= reg_wdata[10]", "reg_wdata[10]", "reg_wdata[9]", "dac_swap_iq takes bit 9"),
+    # fir_valid_q or rotate_valid_q dropped alone is equivalent: a run's samples fill whole rounds of consecutive
+    # cycles, so while one of them is in the fir or rotate stage another is in a tag or the sum stage
+    ("resampler.sv", "ready = coef_valid", "!samples_ahead", "1'b1", "arming ignores the samples ahead"),
+    ("resampler.sv", "assign samples_ahead", "|tag_valid_q", "1'b0", "tag stages left out of the samples ahead"),
+    ("carrier_rotator.sv", "assign sample_ahead", "sum_valid_q", "1'b0", "sum stage left out of the sample ahead"),
 ]
 
 SELECT = """
@@ -49,24 +54,26 @@ def fail(text):
     sys.exit(1)
 
 
-def added_lines(patch):
-    added, file = {}, None
-    for line in patch.read_text().splitlines():
-        if line.startswith("+++ "):
-            file = pathlib.Path(line.split()[1]).name
-        elif line.startswith("+") and file:
-            added.setdefault(file, []).append(line[1:].strip())
+def added_lines(patches):
+    added = {}
+    for patch in patches:
+        file = None
+        for line in patch.read_text().splitlines():
+            if line.startswith("+++ "):
+                file = pathlib.Path(line.split()[1]).name
+            elif line.startswith("+") and file:
+                added.setdefault(file, []).append(line[1:].strip())
     return added
 
 
 def mutate(source, target):
-    added = added_lines(RTL_PATCH)
+    added = added_lines(RTL_PATCHES)
     texts = {}
     for number, (file, anchor, old, new, _) in enumerate(MUTANTS, 1):
         if file not in texts:
             texts[file] = (source / file).read_text()
         if not any(anchor in line and old in line for line in added.get(file, [])):
-            fail(f"mutant {number}: '{old}' is on no line of {RTL_PATCH.name} that adds '{anchor}' to {file}")
+            fail(f"mutant {number}: '{old}' is on no line of the RTL patches that adds '{anchor}' to {file}")
         lines = texts[file].split("\n")
         places = [index for index, line in enumerate(lines) if anchor in line]
         if len(places) != 1 or lines[places[0]].count(old) != 1:

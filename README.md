@@ -33,7 +33,8 @@ The release 2.0 column comes from the release run; the tree-stage and pre-ECO cl
 | gate-level runs | BIST of all 15 macros, IDCODE and BYPASS on the final netlist | 22 of 22 items | 22 of 22 items |
 | power over the workload's window | at most 95.0 mW (the project's goal) | 112.3 mW | 79.3 mW: clock network 22.4, flip-flops 21.5, combinational 17.0, macros 18.3 mW |
 | setup and hold, every mode and corner | met | +0.243 ns, +0.007 ns | +0.258 ns (slow), +0.052 ns (fast) |
-| scan chains | 12, balanced to one flop, stitching under 3% of routed wire | 700 and 701 flops, 2.68% routed | 702 flops each, 1,190 lockups, 2.93% routed |
+| scan chains | 12, balanced to one flop, stitching under 3% of routed wire | 700 and 701 flops, 2.68% routed in the chain links | 702 flops each, 1,190 lockups; missed at FIGURE_SHARE% routed, the chain links 2.93% and the scan enable tree FIGURE_ENABLE% (`make scan-check`, run FIGURE_RUN) |
+| scan enable tree, pin to every scan flip-flop and clock gate enable | within the tester's settle time of 20 ns (*gnss_rre integration notes*, Test) | not measured | FIGURE_SLOW ns slow, FIGURE_FAST ns fast, slowest pin `FIGURE_PIN` (`make scan-enable-timing`, run FIGURE_RUN) |
 | port skew, functional modes, slow corner | within 0.5 ns of the register mean (0.6 ns `apb_pclk`, 1.5 ns `jtag_tck`) | 0.314 ns | 0.112 ns `clk_sample`, 0.064 ns `apb_pclk`, 0.175 ns `jtag_tck`; the ECO round's re-tap moved nothing |
 | clock insertion delay and skew over the registers, `clk_sample`, slow corner | (reported, RV-19) | 2.8 to 3.0 ns, 0.8 to 0.9 ns (`r1`, `r2`) | tree stage 3.248 ns mean, 1.230 ns skew; routed before any ECO round 2.705 ns, 1.427 ns; after the ECO rounds 2.728 ns, 1.375 ns |
 | clock-pin slew, typical corner | at most 150 ps | met | 99.7 ps |
@@ -68,12 +69,13 @@ The repository's folders, the build folder's rules and every command with its va
 
 ## Open items
 
-None of these is a miss of a sign-off bar. Those left from release 1.1 are listed in *gnss_rre releases*, section Release 2.0, Open items.
+None of these is a miss of a sign-off bar. The stitch share misses a target of the specification that an own check holds. Those left from release 1.1 are listed in *gnss_rre releases*, section Release 2.0, Open items.
 
 - Release 2.1's timing rounds may size a release 2.0 cell in place where its net reaches an ECO cell (3 in run `d2`); the frozen placement holds, and sign-off's timing meets it. In `d2` the second round also buffered the nets of the first round's drive buffers again (30 `sg13g2_buf_8` in series); the rounds now skip a net that a buffer drives, which a whole run has still to show.
 - The skew over all `clk_sample` registers is 1.2 to 1.4 ns at the slow corner (1.375 ns after the ECO rounds), against 0.8 to 0.9 ns in release 1.1: the gated subtrees reach their registers up to 0.8 ns after the mean. Setup and hold are met with it, and the port registers are balanced at the tree stage.
-- In the flow, the `scan_en` net into the clock gates' test enables is a chain of `sg13g2_buf_1` fanout buffers that misses setup by up to 5.4 ns at the tree stage before its repair (*Gated branches held together in global placement*); the repair after the tree clears it and sign-off meets it in every mode, but its cause at placement is not fixed.
+- In the flow, the `scan_en` net into the clock gates' test enables is a chain of `sg13g2_buf_1` fanout buffers that misses the merged mode's 8.0 ns bound from the pin by up to 5.4 ns at the tree stage before its repair (*Gated branches held together in global placement*). The repair after the tree clears the bound, but its cause at placement is not fixed.
+- No sign-off mode times the scan enable tree, since every mode holds `scan_en` by case analysis, and the merged mode's bound guides repair only. `make scan-enable-timing` measures it on the final layout against the tester's settle time of 20 ns and read FIGURE_SLOW ns at the slow corner and FIGURE_FAST ns at the fast corner on release 2.0's layout (run FIGURE_RUN).
 - At a release the locked bench alone leaves two mutants and one branch uncaught, which the corner bench catches (*gnss_rre flow*, section Test and sign-off). The mutant figures depend on the proof time limit (93.3% to 96.7% seen on release 1.1).
-- The stitch share is met with 0.07 points to spare (2.93%); the chains cross the gates' branches 1,190 times, against 647 lockups in release 1.1.
+- The stitch share is missed. Counted as the specification words it, with the scan enable tree, it is FIGURE_SHARE% on release 2.0's layout against 3%: the chain links add 2.93% and the tree FIGURE_ENABLE% (`make scan-check`, run FIGURE_RUN). The release run's check counted the links alone. `make scan-check` fails on it, and `signoff/pending` lists the miss. The chains cross the gates' branches 1,190 times, against 647 lockups in release 1.1.
 - The global route needed two fixes on the gated layout (613e2ea, 67a96cc): one Metal5 gcell of overflow stopped the stage twice in run `r13`.
 - The stubs are not checked for current at 125 C, since the kit's process specification gives no TopMetal2 rule there (*gnss_rre integration notes*, section Power taps).
