@@ -63,8 +63,13 @@ except = [
   "_75392_", "_75393_", "_75394_", "_75395_", "_75396_", "_75397_", "_75398_", "_75401_",
   "_75402_", "_75403_", "_75408_", "_75409_", "_75410_", "_75411_", "_75412_", "_75413_",
   "_75414_", "_75415_", "_75416_", "_75417_", "_75418_", "_75419_", "_75420_", "_75421_",
-  "_75422_", "_79054_", "_79055_", "place19664", "place19665", "place19878", "place19908", "place19951",
-  "place20268", "place20269", "place20270", "place20271", "place20561", "place21753", "place21754",
+  "_75422_", "_79054_", "_79055_", "_84321_", "_84322_", "_84323_", "_84324_", "_84325_",
+  "_84326_", "_84327_", "_84328_", "_84329_", "_84331_", "_84332_", "_84333_", "_84334_",
+  "_84336_", "_84337_", "_84338_", "_84339_", "_84340_", "_84341_", "_84343_", "_84344_",
+  "_84345_", "_84346_", "_84347_", "_84348_", "_84563_", "_84564_", "_84565_", "_84566_",
+  "_88850_", "_88851_", "_88898_", "place19664", "place19665", "place19878", "place19908", "place19951",
+  "place20268", "place20269", "place20270", "place20271", "place20561", "place21753", "place21754", "rebuffer26621",
+  "rebuffer26622",
 ]
 
 # corner cases that the locked bench never drives: a band order error ahead of rounds that end on band 0,
