@@ -72,7 +72,8 @@ proc buffer_site {iterm} {
   return [list $x $y]
 }
 
-# A net of release 2.0 that misses gets a buffer named as an ECO cell, so that a later round may
+# A net of release 2.0 that misses, or a net that the ECO reaches behind a driver that is not the
+# ECO's, gets a buffer named as an ECO cell, so that a later round may
 # size it: beside a macro input, a buffer of its own; on any other net, a strong buffer at the
 # driver that takes all of its loads. The same cure as release 2.0's own timing ECO. Clock nets
 # and nets driven from a port are not changed here, and stay in the miss list.
@@ -91,11 +92,23 @@ proc release_net_buffers {pins ours} {
       error "DAC timing: no pin $name in the layout"
     }
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [dict exists $done [$net getName]]} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $done [$net getName]]} {
       continue
     }
     set driver [dac::driver $net]
     if {$driver eq "NULL" || [regexp $ours [[$driver getInst] getName]]} {
+      continue
+    }
+    # A net open to repair whose driver is not the ECO's, such as a buffer that an earlier round's
+    # resizer named itself, keeps that driver locked in place, and the resizer sees no wire on it
+    # (EST-0027): in run d5 load_slew28161, a buf_1 of the first round, drove 0.37 pF against
+    # 0.30 pF through the second and third rounds. It gets the strong buffer at its driver.
+    if {![$net isDoNotTouch]} {
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -location [buffer_site $driver] \
+        -buffer_name eco_dac_drive -net_name eco_dac_drive_net
+      dict set done [$net getName] 1
+      utl::info FLW 968 "DAC timing: net [$net getName] behind the locked driver [[$driver getInst] getName] misses at $name; buffered."
+      incr count
       continue
     }
     $net setDoNotTouch 0
@@ -211,7 +224,7 @@ proc long_net_buffers {pattern length} {
 }
 
 set release_buffers [release_net_buffers $strict $ours]
-utl::info FLW 967 "DAC timing: $release_buffers nets of release 2.0 over a limit got a buffer."
+utl::info FLW 967 "DAC timing: $release_buffers nets of release 2.0 or behind a locked driver over a limit got a buffer."
 long_net_buffers {^(eco_dac|u_regfile\.dac_)} $::env(DAC_LONG_NET)
 
 # the moves that take a cell out of a net or swap its pins would reach release 2.0's nets
