@@ -315,7 +315,7 @@ The functional ECO of release 2.1 (*gnss_rre specification*, section DAC format 
      - The two field registers sit next to the same loads, and each chain runs through one strip of about 255 um, so "the chain that passes nearest" is one chain for both. It would hold 704 flops against 702 in the other eleven, two flops apart against the one-flop limit.
      - blocks sign-off
      - The registers join two different chains, the nearest and the nearest other one, each between the two chain neighbours that give the shortest detour, since the stitch share has 0.07 points left under 3%.
-     - ``eco/dac_eco.tcl`` on release 2.0's layout, and the scan check and the shift and capture simulations on the final netlist of run ``d2`` (*DAC format ECO on release 2.0's layout, runs d1 to d4*): chains 3 and 0 with 703 flops and ten with 702, detours of 101.1 and 4.9 um, stitch share 2.90%
+     - ``eco/dac_eco.tcl`` on release 2.0's layout, and the scan check and the shift and capture simulations on the final netlist of run ``d2`` (*DAC format ECO on release 2.0's layout, runs d1 to d5*): chains 3 and 0 with 703 flops and ten with 702, detours of 101.1 and 4.9 um, stitch share 2.90%
    * - DR-27
      - The ECO's start needs release 2.0's stages and both timing rounds (194 minutes), and its own round, views, sign-off beside the BIST run and own checks add about 96 minutes. With release 2.0's own views, sign-off and checks left in ``make signoff`` the run exceeds a 5.5 hour window before the ECO begins.
      - blocks the release
@@ -355,7 +355,7 @@ Release 2.1's ECO also carries the mend of the band enables in force (*gnss_rre 
      - With every band enabled, a run in which ``band_enable`` is written to 0 and which is then stopped ends at a round boundary, replay flushes and arms again on the coefficients alone two cycles later, latching 0. The stopped run's samples still between the tag stages and the DAC output register, about seven up to the final band 3 sample, leave with ``dac_valid`` 1 and zero data. The same happens when the write is made in armed.
      - blocks function
      - Replay arms only when no valid sample is left in the tag, FIR output, rotate and sum stages. The mask then changes only after the last sample of the run has passed the DAC output register's input, with no register added and no change to latency or throughput.
-     - ``test=mask_after_stop`` of the patched bench, which fails on the DAC format patch alone and passes with the mend, and the mend's mutants in ``make dac-mutants``
+     - the band enable checks after a stop in ``test=dac_format`` of the patched bench (ten cases, the write in armed and in the run): they pass with the mend, fail on release 2.0's RTL with 60 zeroed samples (``make dac-bench-old``) and catch the mend's condition removed, the tag stages left out of it and the sum stage left out of it (``make dac-mutants``, 18 of 18). Leaving out the FIR output or the rotate stage alone is not among the mutants, since by reasoning it changes no output: a run's samples fill whole rounds of consecutive cycles, so while the run's last sample is in one of those stages the sample before it is in the next stage, up to the sum stage
 
 Review of release 2.0
 =====================

@@ -337,7 +337,7 @@ Rules
 
 * In every functional, BIST and JTAG use ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0. ``test_mode`` bypasses the reset synchronizers, and a ``scan_in`` that toggles outside test is not timed.
 * ``test_mode`` and ``scan_en`` are static. They change only while the three clocks are stopped, and the next edge of any clock comes at least 20 ns after ``scan_en`` changes at its pin. The 20 ns are half the 40 ns shift period and more than twice the tree's slow-corner delay, which leaves room for the cells' own setup time at the enable pins.
-* No mode times the scan enable tree, since every mode holds ``scan_en`` by case analysis. ``make scan-enable-timing`` measures the delay from the pin to the scan enable of every scan flip-flop and clock gate on the final layout and its extraction at the slow and fast corners, and fails where it exceeds the settle time. On release 2.0's layout it read FIGURE_SLOW ns at the slow corner and FIGURE_FAST ns at the fast corner, with the slowest pin at ``FIGURE_PIN`` (run FIGURE_RUN).
+* No mode times the scan enable tree, since every mode holds ``scan_en`` by case analysis. ``make scan-enable-timing`` measures the delay from the pin to the scan enable of every scan flip-flop and clock gate on the final layout and its extraction at the slow and fast corners, and fails where it exceeds the settle time. It read 7.269 ns at the slow corner and 2.554 ns at the fast corner on release 2.1's layout (run d5), and 7.239 ns and 2.542 ns on release 2.0's, the slowest pin each time the test enable of the clock gate ``u_resampler.gen_band[0].gen_section[1].u_section_gate``. The timing models carry no arc from ``scan_en``, so the chip's timing cannot check the tree, and the settle time stands in for it.
 * Shift holds ``test_mode`` at 1 and ``scan_en`` at 1 and drives one 25 MHz waveform on ``clk_sample``, ``apb_pclk`` and ``jtag_tck``.
 * ``scan_in`` changes after the falling edge of the shift clock, at most 16 ns after it, and ``scan_out`` is taken up to 16 ns before the next rising edge. The TAP's falling-edge flip-flops at the head of their chain are then whole shift stages, so every chain shifts exactly as many cycles as it has flip-flops.
 * Capture holds ``test_mode`` at 1 and ``scan_en`` at 0 and pulses exactly one of the three clocks in each capture cycle. The trees have very different insertion delays, so paths between the domains are timed only for one clock per cycle.
@@ -504,17 +504,17 @@ The BIST definition, the JTAG instructions, the register map and every port's ti
 Swapping release 2.0 for release 2.1
 ====================================
 
-Release 2.1 is release 2.0 with the two DAC format fields of ``RPL_CTRL`` (offset binary and I/Q swap), made as an ECO on release 2.0's routed layout. The outline, notch, macros, pins and their order, the ten supply stubs, the clock tree and every placed cell of release 2.0 stay where they are, and the frozen check of ``signoff/gnss_rre_dac.toml`` holds the ports, pins, pin order, outline, placement and the supply's TopVia2 and TopMetal2 to release 2.0's final layout. The chip's floorplan, pin assignment, routing to the pins and lines to the stubs therefore stay as they are.
+Release 2.1 is release 2.0 with the two DAC format fields of ``RPL_CTRL`` (offset binary and I/Q swap) and with replay armed only once the run before has presented its last sample on the DAC outputs, so that a run's last samples keep the band enables of that run. Both are made as one ECO on release 2.0's routed layout. The outline, notch, macros, pins and their order, the ten supply stubs, the clock tree and every placed cell of release 2.0 stay where they are, and the frozen check of ``signoff/gnss_rre_dac.toml`` holds the ports, pins, pin order, outline, placement and the supply's TopVia2 and TopMetal2 to release 2.0's final layout. The chip's floorplan, pin assignment, routing to the pins and lines to the stubs therefore stay as they are.
 
 A chip team that takes release 2.1 in place of release 2.0 must redo:
 
-- timing at the chip level with the new timing models or with the new netlist and SPEF, since the DAC output registers' and ``RPL_CTRL``'s read data paths are new logic;
+- timing at the chip level with the new timing models or with the new netlist and SPEF, since the DAC output registers' and ``RPL_CTRL``'s read data paths and the arming of replay are new logic;
 - the hand-off constraints of each mode and corner, which are written again from the new layout;
 - scan pattern generation and test programs from the new chain definition, in which two chains hold 703 flops and ten hold 702, because the two field registers join two chains;
 - gate-level simulation with the new netlist;
 - the driver software's view of ``RPL_CTRL``, whose bits 9 and 10 now read back and act (*gnss_rre interface*, section Registers).
 
-With both fields at their reset value of 0 the block behaves at its ports as release 2.0. The BIST definition, the JTAG instructions, every port's timing budget, the supply stubs and the power taps are unchanged.
+With both fields at their reset value of 0 the block behaves at its ports as release 2.0, except after a run: release 2.0 could arm in the cycles before the run's last sample left and then send that run's last samples as zeros when the new enables cleared their band; release 2.1 arms when that sample is presented (*gnss_rre interface*, section Replay control). The BIST definition, the JTAG instructions, every port's timing budget, the supply stubs and the power taps are unchanged.
 
 Hand-off views
 ==============
@@ -663,7 +663,7 @@ Release 2.0's layout is that of run ``r13``: the gated RTL with the flow stages 
    * - power and IR
      - 79.3 mW over the workload's window (release 1.1: 112.3 mW), static IR drop 0.62% on ``VSS`` and 0.56% on ``VDD`` from the stub ends against 1.6%. The BIST run draws 75.4 mW, 0.951 times the workload's, with 0.53% and 0.50% of drop
    * - scan
-     - chains balance (702 each) and trace in the database. The chain links add 2.93% to the routed signal wire and the scan enable tree FIGURE_ENABLE%, so the stitch adds FIGURE_SHARE% against 3% and misses (``make scan-check`` with the tree counted, on the layout of run FIGURE_RUN). ``make scan-shift`` flushes all 12 chains and ``make scan-capture`` compares 24,824 captured bits with no mismatch, 4,558 flops behind a closed gate among them
+     - chains balance (702 each) and trace in the database. The chain links add 2.93% to the routed signal wire and the scan enable tree 4.68%, so the stitch adds 7.61% against 3% and misses (``make scan-check`` with the tree counted, on the layout of release 2.0 rebuilt in run d5). ``make scan-shift`` flushes all 12 chains and ``make scan-capture`` compares 24,824 captured bits with no mismatch, 4,558 flops behind a closed gate among them
    * - other own checks
      - TopMetal2 spacing passes (61 lines of 4.80 um), the four-state reset check passes; utilization 51.36% by the plan on the floorplan database, 52.97% at placement and 55.87% on the final layout
    * - supply taps and abstract

@@ -153,7 +153,7 @@ Targets
    * - scan chains
      - 12, balanced to one flop, stitching under 3% of routed wire
      - 700 and 701 flops, 2.68% of routed wire
-     - 702 flops each, 1,190 lockup latches, 2.93% of routed wire in the chain links and FIGURE_SHARE% with the scan enable tree, a miss (see Open items)
+     - 702 flops each, 1,190 lockup latches, 2.93% of routed wire in the chain links and 7.61% with the scan enable tree, a miss (see Open items)
    * - scan shift and capture of the final netlist
      - every chain flushes at its length, every captured bit matches, a flop behind a closed gate keeps its value
      - 12 chains; 24,267 bits compared, no mismatch
@@ -185,8 +185,8 @@ None of these is a miss of a sign-off bar. The stitch share misses a target of t
 
 * The skew over all ``clk_sample`` registers is 1.2 to 1.4 ns at the slow corner, against 0.8 to 0.9 ns in release 1.1: the gated subtrees reach their registers up to 0.8 ns after the mean. Setup and hold are met with it, and the port registers are balanced.
 * Hold repair at global route sweeps the failing endpoints once; the ECO rounds repair the rest (66 and 9 hold buffers).
-* In the flow, the ``scan_en`` net into the clock gates' test enables is a chain of ``sg13g2_buf_1`` fanout buffers that misses the merged mode's 8.0 ns bound from the pin by up to 5.4 ns at the tree stage before its repair (*Gated branches held together in global placement*). The repair after the tree clears the bound, but the cause at placement is not fixed. That bound guides repair and is not part of sign-off. No sign-off mode times the scan enable tree, since every mode holds ``scan_en`` by case analysis. ``make scan-enable-timing`` now measures the tree on the final layout at the slow and fast corners against the tester's settle time of *gnss_rre integration notes* (section Test, Rules), and read FIGURE_SLOW ns and FIGURE_FAST ns on release 2.0's layout (run FIGURE_RUN). The flow's merged mode is kinder than ``capture`` on the scan inputs whose chain head sits on ``apb_pclk``, as in release 1.1.
-* The stitch share misses its 3% once the scan enable tree is counted as the specification words it. The chain links add 2.93% of the routed wire and the tree FIGURE_ENABLE%, FIGURE_SHARE% in all (``make scan-check``, run FIGURE_RUN). The release run's scan check counted the chain links alone.
+* In the flow, the ``scan_en`` net into the clock gates' test enables is a chain of ``sg13g2_buf_1`` fanout buffers that misses the merged mode's 8.0 ns bound from the pin by up to 5.4 ns at the tree stage before its repair (*Gated branches held together in global placement*). The repair after the tree clears the bound, but the cause at placement is not fixed. That bound guides repair and is not part of sign-off. No sign-off mode times the scan enable tree, since every mode holds ``scan_en`` by case analysis. ``make scan-enable-timing`` now measures the tree on the final layout at the slow and fast corners against the tester's settle time of *gnss_rre integration notes* (section Test, Rules), and read 7.239 ns at the slow corner and 2.542 ns at the fast corner on release 2.0's layout, both at the test enable of ``u_resampler.gen_band[0].gen_section[1].u_section_gate`` (run d5, whose rebuild of release 2.0's layout equals the release run's by its 13 digests). The flow's merged mode is kinder than ``capture`` on the scan inputs whose chain head sits on ``apb_pclk``, as in release 1.1.
+* The stitch share misses its 3% once the scan enable tree is counted as the specification words it. The chain links add 2.93% of the routed signal wire and the tree 4.68% (210,935 um in 1,499 nets), 7.61% in all (``make scan-check``, run d5, whose rebuild of release 2.0's layout equals the release run's by its 13 digests). The release run's scan check counted the chain links alone. ``signoff/pending`` lists the miss.
 * At a release the locked bench alone leaves two mutants (mutants 5 and 14 of the draw) and one branch (``rtl/bfp_encoder.sv:371``, else) uncaught; the corner bench catches them and runs in every sign-off, but does not bind at a release. The mutant figures depend on the time limit of the equivalence proofs.
 * The global route needed two fixes on the gated layout (613e2ea, 67a96cc): one Metal5 gcell of overflow stopped the stage twice in run r13.
 * The hand-off constraints are one file per mode and corner, and the own checks of the final netlist read the flow's netlist, which leaves out the antenna diodes, as in release 1.1.
