@@ -314,7 +314,7 @@ The functional ECO of release 2.1 (*gnss_rre specification*, section DAC format 
    * - DR-26
      - The two field registers sit next to the same loads, and each chain runs through one strip of about 255 um, so "the chain that passes nearest" is one chain for both. It would hold 704 flops against 702 in the other eleven, two flops apart against the one-flop limit.
      - blocks sign-off
-     - The registers join two different chains, the nearest and the nearest other one, each between the two chain neighbours that give the shortest detour, since the stitch share has 0.07 points left under 3%.
+     - The registers join two different chains, the nearest and the nearest other one, each between the two chain neighbours that give the shortest detour, since the chain links' share of routed wire had 0.07 points left under 3%.
      - ``eco/dac_eco.tcl`` on release 2.0's layout, and the scan check and the shift and capture simulations on the final netlist of run ``d2`` (*DAC format ECO on release 2.0's layout, runs d1 to d5*): chains 3 and 0 with 703 flops and ten with 702, detours of 101.1 and 4.9 um, stitch share 2.90%
    * - DR-27
      - The ECO's start needs release 2.0's stages and both timing rounds (194 minutes), and its own round, views, sign-off beside the BIST run and own checks add about 96 minutes. With release 2.0's own views, sign-off and checks left in ``make signoff`` the run exceeds a 5.5 hour window before the ECO begins.

@@ -1,4 +1,4 @@
-DAC format ECO on release 2.0's layout, runs d1 to d4
+DAC format ECO on release 2.0's layout, runs d1 to d5
 =====================================================
 
 Run ``d2`` is ``make signoff`` at 8 threads in the project's checkout, with ``build/`` a link to an empty folder on a new machine, started at 03:48 from b7709ce. 3906f20, committed while release 2.0's stages ran, changed only the timing rounds' script and target, which the run read when it reached them at 07:16, so from the rounds on the run is 3906f20's. It is the first run of release 2.1's whole flow: release 2.0's stages and timing ECO rounds, their digest check, the patched synthesis beside them, the DAC format ECO, its two timing rounds, the views, the whole sign-off of ``gnss_rre-dac`` beside the BIST power run, and the own checks. It is not a release run: the committed views were release 2.0's while it ran, so its ``rebuilt`` check compared release 2.0's views with release 2.1's. Run ``d1`` was ``make dac-eco`` alone on a copy of release 2.0's layout in an earlier session; ``d2``'s ECO step printed the same figures.
@@ -308,3 +308,92 @@ Weaknesses that stay:
 - Nets of release 2.0 stand within a hair of their limits next to the ECO's wires: on ``d3``'s ECO step ``A_DIN[9]`` of replay buffer 1's macro had 0.43 ps of slew left, and ``A_DOUT[53]`` of replay buffer 2's macro 0.025 fF. The rounds now see and buffer such a net once it is over, but a net that the last round's wires take over its limit is seen only by sign-off.
 - ``d4`` is not a whole run: the release run is the first to run the three rounds in one ``make signoff``.
 - The frozen check counts 3 cells of release 2.0 resized in place; which three was not read from its report.
+
+Run d5
+------
+
+Run ``d5`` carries release 2.1's second change, the band enable mend (``eco/replay_mask_rtl.patch``): replay arms only once the run before has presented its last sample on the DAC outputs. It took a clean clone of 21716ea with ``build/`` a link to an empty folder, where ``make eco`` rebuilt release 2.0's stages and its first timing ECO round from 06:29 to 10:22 on 2026-12-30; the session's stop ended the second round at 10:46. In the next session the second round ran again by hand on the first round's extraction (``make -f flow.mk eco-round`` with the settings of ``make eco``, 15:55 to 16:15) and its key was written as ``make eco`` writes it. From then on the steps ran one target after another: from a4a68e0 ``make eco`` (inputs unchanged, hand-off only), ``make release-2-0-digests``, ``make dac-synth dac-cones`` and ``make dac-eco`` (16:28 to 17:31); from 795d320, with the frozen table's except list renewed from that ECO step, ``make dac-round`` for the first and second rounds (18:30 to 19:45) and the third round, which was stopped; from ca90fdc the third round again and ``make dac-final`` (20:13 to 20:41), and ``make dac-signoff SIGNOFF_FLAGS=--record`` (20:41 to 23:04). It is not a whole run and not a release run. Two other runs shared the machine, so its times are longer than ``d2``'s.
+
+- Release 2.0's digests: 13 of 13 files equal to its release run.
+- Patched synthesis: 43,076 cells counted without buffers and ties, against 42,826 for the DAC format patch alone and 42,537 for release 2.0. ``make dac-cones``: 38 registers (the 32 before, the two replay state registers and the four band enable registers), 314 cells, 169 leaf nets.
+- ECO step: 316 cells added, 121 cells of the old cones removed (87 before the mend). ``u_regfile.dac_offset_binary`` on ``clknet_leaf_120_clk_sample_regs`` and reset net ``net21403``, in chain 3 (a detour of 173.1 um, one lockup); ``u_regfile.dac_swap_iq`` on ``clknet_leaf_50_clk_sample_regs`` and ``net21411``, in chain 0 (11.0 um, no lockup). 5 of 229 leaf inputs moved to a nearer net of their leaf's tree. 551 nets routed again, no violation left by the detailed router, no antenna violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - before, on sign-off's extraction
+     - changes
+   * - first (``dac_timing``)
+     - setup -6.036 ns, hold +0.051 ns, 29 slew and 3 capacitance misses in the timer's counts, 30 pins by the printed slacks
+     - ``A_DOUT[53]`` of replay buffer 2's macro buffered again as in ``d4``; 35 ECO nets over 300 um buffered at their driver; the resizer's repair; 247 nets routed again
+   * - second (``dac_timing2``)
+     - setup +0.045 ns, hold +0.050 ns, one pin over its limit: ``load_slew28161/X``, an ``sg13g2_buf_1`` that the first round's resizer added, at 0.37 pF against 0.30 pF
+     - the resizer, which sees no wire on the net (EST-0027), left it; 2 nets routed again
+   * - third (``dac_timing3``), 795d320
+     - setup +0.311 ns, hold +0.050 ns, the same pin over
+     - none; stopped during its detailed route, since the layout could not change
+   * - third again, ca90fdc
+     - the same
+     - ``net28160`` behind the locked ``load_slew28161`` gets an ``sg13g2_buf_8`` at its driver; 2 nets routed again; the round's repair left setup +0.31 ns and hold +0.05 ns
+
+.. code-block:: text
+
+   SIGNOFF FAIL gnss_rre-dac (not signed off): 29 passed; failed: rebuilt; not applicable: lock, levels, faults, record
+
+Sign-off ran beside the BIST power run after the views; its last check, the DRC deck, ended 6,305 s after its start. Every check passed but ``rebuilt``, which compared ``d4``'s committed views with ``d5``'s (1 of 21 equal). After ``make dac-views-commit`` (0d66031), ``signoff run signoff/gnss_rre_dac.toml --only rebuilt`` read 21 of 21 equal. The own checks, which ran after sign-off in the same target, all passed but ``make scan-check``, which fails on the stitch share alone, counted with the scan enable tree since a4a68e0, and ``make dac-signoff`` ended with exit status 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (release run; the last two rows from its rebuild in ``d5``)
+     - ``d5``
+   * - setup slack, slow corner: ``func``, ``bist``, ``jtag``; ``shift``, ``capture``
+     - +0.258 ns
+     - +0.312 ns; +0.457 ns
+   * - setup slack, typical and fast corners, worst over the modes
+     - 
+     - +1.175 ns and +1.719 ns
+   * - hold slack, fast, typical and slow corners, worst over the modes
+     - +0.052 ns at the fast corner
+     - +0.050, +0.103 and +0.170 ns
+   * - power over the workload's window
+     - 79.32 mW
+     - 79.48 mW: clock network 22.44, flip-flops 21.57, combinational 17.13, macros 18.33 mW
+   * - frozen check
+     - 
+     - ports, pins, pin order, outline, placement (121 listed removals), TopVia2 and TopMetal2: 0 changes; 391 cells added, 121 removed, 3 resized, 0 moved, 1,310 nets rerouted
+   * - ``clk_sample`` registers, ``make dac-clock-figures`` with the 5% late derate, slow corner: mean, earliest to latest, skew
+     - 2.728 ns, 2.175 to 3.550 ns, 1.375 ns (7,998 registers)
+     - 2.736 ns, 2.180 to 3.559 ns, 1.379 ns (8,000 registers)
+   * - same, fast corner
+     - 0.836 ns skew
+     - 1.241 ns, 0.979 to 1.817 ns, 0.839 ns
+   * - ``apb_pclk`` and ``jtag_tck`` skew, slow corner
+     - 
+     - 0.375 ns and 0.412 ns
+   * - port skew by sign-off, functional modes, slow corner: ``clk_sample``, ``apb_pclk``, ``jtag_tck``
+     - 0.112, 0.064 and 0.175 ns
+     - 0.109, 0.064 and 0.173 ns
+   * - scan chains
+     - 702 flops each
+     - 703 in chains 0 and 3, 702 in the others, 1,191 lockups; shift 12 chains passing, capture 24,574 bits compared with no mismatch
+   * - stitch share, chain links and scan enable tree
+     - 7.61%: 2.93% and 4.68% (1,499 nets, 210,935 um)
+     - 7.51%: 2.90% (scan-only 0.76%, added 2.13%) and 4.62% (1,500 nets, 210,984 um)
+   * - scan enable tree, largest delay to a scan enable pin, slow and fast corners
+     - 7.239 and 2.542 ns
+     - 7.269 and 2.554 ns, both at the test enable of ``u_resampler.gen_band[0].gen_section[1].u_section_gate``; the largest at a scan flip-flop's SCE is 6.149 ns slow and 2.245 ns fast
+   * - utilization by the plan
+     - 55.87%
+     - 55.93%
+   * - BIST power over the workload's
+     - 0.951
+     - 0.950 (75.50 mW)
+   * - tap currents, VDD and VSS; largest stub, workload and BIST run
+     - 66.09 and 66.10 mA
+     - 66.23 and 66.23 mA, each 0.0% from its rail; 16.13 mA and 16.49 mA (VSS, north edge), 3.36 and 3.44 mA per um
+   * - static IR drop, VSS and VDD, workload and BIST run
+     - 0.62% and 0.56%
+     - 0.622% and 0.565%; 0.535% and 0.500%

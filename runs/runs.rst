@@ -229,7 +229,7 @@ Each row is one run of the flow on the full design at ``TAPS`` = 4, at the slow 
    * - ``r11``
      - ``r10``'s stages, ECO rounds to sign-off from 7b6cb87
      - 3056.16 x 2037.42
-     - whole sign-off and own checks: SIGNOFF FAIL (hold in ``shift`` and ``capture``, clock-pin slew), stitch share 3.74%; 82.26 mW
+     - whole sign-off and own checks: SIGNOFF FAIL (hold in ``shift`` and ``capture``, clock-pin slew), chain-link share 3.74%; 82.26 mW
      - +0.142
      - 0.000
      - -0.071 (+0.046 in ``func``)
@@ -240,7 +240,7 @@ Each row is one run of the flow on the full design at ``TAPS`` = 4, at the slow 
    * - ``r12``
      - c3a09e1, from empty
      - 3056.16 x 2037.42
-     - stopped in detailed route (first pass clean, 4,927,044 um); 1,206 lockups, stitch share 3.31% estimated at the tree stage
+     - stopped in detailed route (first pass clean, 4,927,044 um); 1,206 lockups, chain-link share 3.31% estimated at the tree stage
      - +0.30 at global route
      - 0.00 at the tree stage
      - +0.02 at global route
@@ -251,7 +251,7 @@ Each row is one run of the flow on the full design at ``TAPS`` = 4, at the slow 
    * - ``r13``
      - 013d889 to the tree stage, 613e2ea and 67a96cc from global route, from empty
      - 3056.16 x 2037.42
-     - whole sign-off and own checks: every sign-off group passed (record and rebuilt held by their pending rows), stitch share 2.93%, 79.32 mW; hand-off SDC of ``shift`` and ``capture`` not written until 1484942
+     - whole sign-off and own checks: every sign-off group passed (record and rebuilt held by their pending rows), chain-link share 2.93%, 79.32 mW; hand-off SDC of ``shift`` and ``capture`` not written until 1484942
      - +0.258
      - 0.000
      - +0.052
@@ -280,7 +280,7 @@ Each row is one run of the flow on the full design at ``TAPS`` = 4, at the slow 
      - 0
      - 0
      - 1,169,646
-     - *DAC format ECO on release 2.0's layout, runs d1 to d4*
+     - *DAC format ECO on release 2.0's layout, runs d1 to d5*
    * - ``d3``
      - 28b565c, on ``d2``'s build folder
      - 3056.16 x 2037.42
@@ -291,7 +291,7 @@ Each row is one run of the flow on the full design at ``TAPS`` = 4, at the slow 
      - 0
      - 0
      - 1,168,735
-     - *DAC format ECO on release 2.0's layout, runs d1 to d4*
+     - *DAC format ECO on release 2.0's layout, runs d1 to d5*
    * - ``d4``
      - 723d514, on ``d3``'s build folder from its first timing round
      - 3056.16 x 2037.42
@@ -302,6 +302,17 @@ Each row is one run of the flow on the full design at ``TAPS`` = 4, at the slow 
      - 0
      - 0
      - 1,168,760
-     - *DAC format ECO on release 2.0's layout, runs d1 to d4*
+     - *DAC format ECO on release 2.0's layout, runs d1 to d5*
+   * - ``d5``
+     - 21716ea for release 2.0's stages from an empty build folder, a4a68e0 to ca90fdc for the rest, step by step
+     - 3056.16 x 2037.42
+     - release 2.1 with the band enable mend: release 2.0 rebuilt to its digests, ECO step, three timing rounds (the third run again after a fix of the round script), views, whole sign-off (every check passing but ``rebuilt`` against ``d4``'s views) and own checks (all passed but the stitch share of ``make scan-check``, 7.51%)
+     - +0.312
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 1,169,301
+     - *DAC format ECO on release 2.0's layout, runs d1 to d5*
 
-The trial clock tree on ``pd`` gave WNS -0.54 ns at the slow corner with 386 hold buffers. The tree that replaced it is described in *Clock tree and route preparation*. Run ``r1`` is the first routed run and the first whole sign-off run (*First full pass, run r1*, and *BIST power against the workload*). Run ``r2`` is the first to go through the timing ECO on the routed database (*Second full pass with the timing ECO, run r2*). The figures of both after routing come from sign-off's own extraction and timing, one mode and corner at a time, and the worst mode is given. Runs ``r3`` and ``r4`` time every estimate on the wire figures fitted to ``r2``'s extraction, so their figures before routing read harsher than those of earlier runs. Run ``r5`` takes ``r4``'s stages unchanged and replaces its ECO round by two rounds, the second on an extraction of the first's layout; its layout is release 1.0. Run ``r6`` is the tap ECO on ``r5``'s layout, which changes TopMetal2, TopVia2 and the supply pins only; its layout is release 1.1. Its power by group, by unit and by enable group, with the saving that gating each group would give, is measured in *Power by group and by enable on release 1.1*. Runs ``r7`` to ``r9`` are the gated RTL of release 2.0, judged at the tree stage; their timing there rests on placement parasitics. Run ``r10`` is the first gated run to a routed layout, and ``r11`` takes its stages through the ECO rounds, the views and the whole sign-off. Run ``r13`` is the first whole run whose sign-off passed every group of the layout, timing, function and power, and whose routed stitch share is under 3%. The clock figures of its final layout, timed one corner per session and set beside sign-off's, are in *Clock figures of release 2.0 at one corner per session*. Run ``d2`` is the first whole run of release 2.1, the DAC format ECO on release 2.0's rebuilt layout.
+The trial clock tree on ``pd`` gave WNS -0.54 ns at the slow corner with 386 hold buffers. The tree that replaced it is described in *Clock tree and route preparation*. Run ``r1`` is the first routed run and the first whole sign-off run (*First full pass, run r1*, and *BIST power against the workload*). Run ``r2`` is the first to go through the timing ECO on the routed database (*Second full pass with the timing ECO, run r2*). The figures of both after routing come from sign-off's own extraction and timing, one mode and corner at a time, and the worst mode is given. Runs ``r3`` and ``r4`` time every estimate on the wire figures fitted to ``r2``'s extraction, so their figures before routing read harsher than those of earlier runs. Run ``r5`` takes ``r4``'s stages unchanged and replaces its ECO round by two rounds, the second on an extraction of the first's layout; its layout is release 1.0. Run ``r6`` is the tap ECO on ``r5``'s layout, which changes TopMetal2, TopVia2 and the supply pins only; its layout is release 1.1. Its power by group, by unit and by enable group, with the saving that gating each group would give, is measured in *Power by group and by enable on release 1.1*. Runs ``r7`` to ``r9`` are the gated RTL of release 2.0, judged at the tree stage; their timing there rests on placement parasitics. Run ``r10`` is the first gated run to a routed layout, and ``r11`` takes its stages through the ECO rounds, the views and the whole sign-off. Run ``r13`` is the first whole run whose sign-off passed every group of the layout, timing, function and power, and whose routed chain links add under 3% of the wire (2.93%; with the scan enable tree, which the share now counts, 7.61%). The clock figures of its final layout, timed one corner per session and set beside sign-off's, are in *Clock figures of release 2.0 at one corner per session*. Run ``d2`` is the first whole run of release 2.1, the DAC format ECO on release 2.0's rebuilt layout, and ``d5`` the first with the band enable mend in the same ECO.
