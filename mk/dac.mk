@@ -158,3 +158,13 @@ dac-frozen-except:
 
 dac-views-commit:
 	$(MAKE) --no-print-directory views-commit $(DAC_CHECK_VARS)
+
+# the release document's file table and the integration notes' model check table, from the ECO's hand-off
+.PHONY: dac-views-release dac-views-notes
+
+dac-views-release:
+	$(MAKE) --no-print-directory views-release VIEWS_RUN='"release 2.1"' \
+	  VIEWS_RELEASE_TABLE=doc/generated/release_files_2_1.rst $(DAC_CHECK_VARS)
+
+dac-views-notes:
+	$(MAKE) --no-print-directory views-notes VIEWS_RUN='"release 2.1"' $(DAC_CHECK_VARS)
