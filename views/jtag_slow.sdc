@@ -5,9 +5,9 @@
 # the port budgets of the slow corner's mean clock arrival, so the chip reads the file of the corner it
 # analyses. Each budget counts from the register nearest the mean arrival of its clock's registers at
 # this corner, listed with its offset from that mean in ps:
-#   clk_sample scan_lockup_2_80/GATE_N -0.049
-#   apb_pclk scan_lockup_8_89/GATE_N +4.222
-#   jtag_tck scan_lockup_10_0/GATE_N -103.336
+#   clk_sample scan_lockup_2_77/GATE_N -0.044
+#   apb_pclk scan_lockup_8_89/GATE_N +4.223
+#   jtag_tck scan_lockup_10_0/GATE_N -103.341
 
 # the units of every value below, those of the cells' Liberty
 set_units -time ns -capacitance pF
@@ -44,16 +44,16 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # capture and dac, west
-set_input_delay -clock clk_sample -reference_pin [get_pins {scan_lockup_2_80/GATE_N}] -max 3.4 [get_ports {cap_valid cap_band[*] cap_i[*] cap_q[*] replay_start}]
-set_input_delay -clock clk_sample -reference_pin [get_pins {scan_lockup_2_80/GATE_N}] -min 0.0 [get_ports {cap_valid cap_band[*] cap_i[*] cap_q[*] replay_start}]
-set_output_delay -clock clk_sample -reference_pin [get_pins {scan_lockup_2_80/GATE_N}] -max 3.8 [get_ports {dac_valid dac_band[*] dac_i[*] dac_q[*]}]
-set_output_delay -clock clk_sample -reference_pin [get_pins {scan_lockup_2_80/GATE_N}] -min 0.0 [get_ports {dac_valid dac_band[*] dac_i[*] dac_q[*]}]
+set_input_delay -clock clk_sample -reference_pin [get_pins {scan_lockup_2_77/GATE_N}] -max 3.4 [get_ports {cap_valid cap_band[*] cap_i[*] cap_q[*] replay_start}]
+set_input_delay -clock clk_sample -reference_pin [get_pins {scan_lockup_2_77/GATE_N}] -min 0.0 [get_ports {cap_valid cap_band[*] cap_i[*] cap_q[*] replay_start}]
+set_output_delay -clock clk_sample -reference_pin [get_pins {scan_lockup_2_77/GATE_N}] -max 3.8 [get_ports {dac_valid dac_band[*] dac_i[*] dac_q[*]}]
+set_output_delay -clock clk_sample -reference_pin [get_pins {scan_lockup_2_77/GATE_N}] -min 0.0 [get_ports {dac_valid dac_band[*] dac_i[*] dac_q[*]}]
 
 # host streams, east
-set_input_delay -clock clk_sample -reference_pin [get_pins {scan_lockup_2_80/GATE_N}] -max 4.4 [get_ports {rec_axis_tready rpl_axis_tlast rpl_axis_tvalid rpl_axis_tdata[*] rpl_axis_tdest[*]}]
-set_input_delay -clock clk_sample -reference_pin [get_pins {scan_lockup_2_80/GATE_N}] -min 0.0 [get_ports {rec_axis_tready rpl_axis_tlast rpl_axis_tvalid rpl_axis_tdata[*] rpl_axis_tdest[*]}]
-set_output_delay -clock clk_sample -reference_pin [get_pins {scan_lockup_2_80/GATE_N}] -max 4.4 [get_ports {rec_axis_tlast rec_axis_tvalid rec_axis_tdata[*] rpl_axis_tready}]
-set_output_delay -clock clk_sample -reference_pin [get_pins {scan_lockup_2_80/GATE_N}] -min 0.0 [get_ports {rec_axis_tlast rec_axis_tvalid rec_axis_tdata[*] rpl_axis_tready}]
+set_input_delay -clock clk_sample -reference_pin [get_pins {scan_lockup_2_77/GATE_N}] -max 4.4 [get_ports {rec_axis_tready rpl_axis_tlast rpl_axis_tvalid rpl_axis_tdata[*] rpl_axis_tdest[*]}]
+set_input_delay -clock clk_sample -reference_pin [get_pins {scan_lockup_2_77/GATE_N}] -min 0.0 [get_ports {rec_axis_tready rpl_axis_tlast rpl_axis_tvalid rpl_axis_tdata[*] rpl_axis_tdest[*]}]
+set_output_delay -clock clk_sample -reference_pin [get_pins {scan_lockup_2_77/GATE_N}] -max 4.4 [get_ports {rec_axis_tlast rec_axis_tvalid rec_axis_tdata[*] rpl_axis_tready}]
+set_output_delay -clock clk_sample -reference_pin [get_pins {scan_lockup_2_77/GATE_N}] -min 0.0 [get_ports {rec_axis_tlast rec_axis_tvalid rec_axis_tdata[*] rpl_axis_tready}]
 
 # apb, north
 set_input_delay -clock apb_pclk -reference_pin [get_pins {scan_lockup_8_89/GATE_N}] -max 8.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]

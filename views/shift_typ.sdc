@@ -5,9 +5,9 @@
 # the port budgets of the typ corner's mean clock arrival, so the chip reads the file of the corner it
 # analyses. Each budget counts from the register nearest the mean arrival of its clock's registers at
 # this corner, listed with its offset from that mean in ps:
-#   clk_sample u_rotator.gen_band[2].increment_band_q[14]$_DFF_P_/CLK +0.006
+#   clk_sample u_decoder.gen_band[0].gen_block[1].data_q[35]$_DFF_P_/CLK +0.005
 #   apb_pclk scan_lockup_8_99/GATE_N +5.083
-#   jtag_tck scan_lockup_10_0/GATE_N -70.626
+#   jtag_tck scan_lockup_10_0/GATE_N -70.631
 
 # the units of every value below, those of the cells' Liberty
 set_units -time ns -capacitance pF
@@ -39,16 +39,16 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # capture and dac, west
-set_input_delay -clock clk_sample -reference_pin [get_pins {u_rotator.gen_band[2].increment_band_q[14]$_DFF_P_/CLK}] -max 3.4 [get_ports {cap_valid cap_band[*] cap_i[*] cap_q[*] replay_start}]
-set_input_delay -clock clk_sample -reference_pin [get_pins {u_rotator.gen_band[2].increment_band_q[14]$_DFF_P_/CLK}] -min 0.0 [get_ports {cap_valid cap_band[*] cap_i[*] cap_q[*] replay_start}]
-set_output_delay -clock clk_sample -reference_pin [get_pins {u_rotator.gen_band[2].increment_band_q[14]$_DFF_P_/CLK}] -max 3.8 [get_ports {dac_valid dac_band[*] dac_i[*] dac_q[*]}]
-set_output_delay -clock clk_sample -reference_pin [get_pins {u_rotator.gen_band[2].increment_band_q[14]$_DFF_P_/CLK}] -min 0.0 [get_ports {dac_valid dac_band[*] dac_i[*] dac_q[*]}]
+set_input_delay -clock clk_sample -reference_pin [get_pins {u_decoder.gen_band[0].gen_block[1].data_q[35]$_DFF_P_/CLK}] -max 3.4 [get_ports {cap_valid cap_band[*] cap_i[*] cap_q[*] replay_start}]
+set_input_delay -clock clk_sample -reference_pin [get_pins {u_decoder.gen_band[0].gen_block[1].data_q[35]$_DFF_P_/CLK}] -min 0.0 [get_ports {cap_valid cap_band[*] cap_i[*] cap_q[*] replay_start}]
+set_output_delay -clock clk_sample -reference_pin [get_pins {u_decoder.gen_band[0].gen_block[1].data_q[35]$_DFF_P_/CLK}] -max 3.8 [get_ports {dac_valid dac_band[*] dac_i[*] dac_q[*]}]
+set_output_delay -clock clk_sample -reference_pin [get_pins {u_decoder.gen_band[0].gen_block[1].data_q[35]$_DFF_P_/CLK}] -min 0.0 [get_ports {dac_valid dac_band[*] dac_i[*] dac_q[*]}]
 
 # host streams, east
-set_input_delay -clock clk_sample -reference_pin [get_pins {u_rotator.gen_band[2].increment_band_q[14]$_DFF_P_/CLK}] -max 4.4 [get_ports {rec_axis_tready rpl_axis_tlast rpl_axis_tvalid rpl_axis_tdata[*] rpl_axis_tdest[*]}]
-set_input_delay -clock clk_sample -reference_pin [get_pins {u_rotator.gen_band[2].increment_band_q[14]$_DFF_P_/CLK}] -min 0.0 [get_ports {rec_axis_tready rpl_axis_tlast rpl_axis_tvalid rpl_axis_tdata[*] rpl_axis_tdest[*]}]
-set_output_delay -clock clk_sample -reference_pin [get_pins {u_rotator.gen_band[2].increment_band_q[14]$_DFF_P_/CLK}] -max 4.4 [get_ports {rec_axis_tlast rec_axis_tvalid rec_axis_tdata[*] rpl_axis_tready}]
-set_output_delay -clock clk_sample -reference_pin [get_pins {u_rotator.gen_band[2].increment_band_q[14]$_DFF_P_/CLK}] -min 0.0 [get_ports {rec_axis_tlast rec_axis_tvalid rec_axis_tdata[*] rpl_axis_tready}]
+set_input_delay -clock clk_sample -reference_pin [get_pins {u_decoder.gen_band[0].gen_block[1].data_q[35]$_DFF_P_/CLK}] -max 4.4 [get_ports {rec_axis_tready rpl_axis_tlast rpl_axis_tvalid rpl_axis_tdata[*] rpl_axis_tdest[*]}]
+set_input_delay -clock clk_sample -reference_pin [get_pins {u_decoder.gen_band[0].gen_block[1].data_q[35]$_DFF_P_/CLK}] -min 0.0 [get_ports {rec_axis_tready rpl_axis_tlast rpl_axis_tvalid rpl_axis_tdata[*] rpl_axis_tdest[*]}]
+set_output_delay -clock clk_sample -reference_pin [get_pins {u_decoder.gen_band[0].gen_block[1].data_q[35]$_DFF_P_/CLK}] -max 4.4 [get_ports {rec_axis_tlast rec_axis_tvalid rec_axis_tdata[*] rpl_axis_tready}]
+set_output_delay -clock clk_sample -reference_pin [get_pins {u_decoder.gen_band[0].gen_block[1].data_q[35]$_DFF_P_/CLK}] -min 0.0 [get_ports {rec_axis_tlast rec_axis_tvalid rec_axis_tdata[*] rpl_axis_tready}]
 
 # apb, north
 set_input_delay -clock apb_pclk -reference_pin [get_pins {scan_lockup_8_99/GATE_N}] -max 8.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
@@ -64,10 +64,10 @@ set_output_delay -clock jtag_tck -reference_pin [get_pins {scan_lockup_10_0/GATE
 
 # scan, north; scan_in changes after the falling edge of the shift clock, so a falling-edge
 # flop at the head of a chain takes it as a whole shift stage
-set_input_delay -clock clk_sample -reference_pin [get_pins {u_rotator.gen_band[2].increment_band_q[14]$_DFF_P_/CLK}] -clock_fall -max 16.0 [get_ports {scan_in[*]}]
-set_input_delay -clock clk_sample -reference_pin [get_pins {u_rotator.gen_band[2].increment_band_q[14]$_DFF_P_/CLK}] -clock_fall -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk_sample -reference_pin [get_pins {u_rotator.gen_band[2].increment_band_q[14]$_DFF_P_/CLK}] -max 16.0 [get_ports {scan_out[*]}]
-set_output_delay -clock clk_sample -reference_pin [get_pins {u_rotator.gen_band[2].increment_band_q[14]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk_sample -reference_pin [get_pins {u_decoder.gen_band[0].gen_block[1].data_q[35]$_DFF_P_/CLK}] -clock_fall -max 16.0 [get_ports {scan_in[*]}]
+set_input_delay -clock clk_sample -reference_pin [get_pins {u_decoder.gen_band[0].gen_block[1].data_q[35]$_DFF_P_/CLK}] -clock_fall -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk_sample -reference_pin [get_pins {u_decoder.gen_band[0].gen_block[1].data_q[35]$_DFF_P_/CLK}] -max 16.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk_sample -reference_pin [get_pins {u_decoder.gen_band[0].gen_block[1].data_q[35]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[*]}]
 
 # both resets are asserted asynchronously and released through a reset_sync of each domain they reach, so only their wire delay is bounded
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_sample_n apb_presetn}]
