@@ -30,20 +30,20 @@ gnss_rre-dac,bench_replay_latency_cycles,11
 gnss_rre-dac,bench_replay_samples_per_cycle,1
 gnss_rre-dac,bench_workload_end_ns,479856
 gnss_rre-dac,bench_workload_start_ns,344755
-gnss_rre-dac,cell_area_um2,1.16876e+06
+gnss_rre-dac,cell_area_um2,1.16932e+06
 gnss_rre-dac,core_area_um2,6.11675e+06
 gnss_rre-dac,die_area_um2,6.22668e+06
 gnss_rre-dac,excepted_endpoints,28054
 gnss_rre-dac,exceptions,56
-gnss_rre-dac,hold_slack_ns,0.045213
+gnss_rre-dac,hold_slack_ns,0.050034
 gnss_rre-dac,max_delays_ns,8
 gnss_rre-dac,period_ns,8.4268
-gnss_rre-dac,power_mw,79.478
+gnss_rre-dac,power_mw,79.4966
 gnss_rre-dac,replay_latency_spread_cycles,0
-gnss_rre-dac,setup_slack_ns,0.307189
-gnss_rre-dac,synth_cells,53650
-gnss_rre-dac,timed_endpoints,118314
-gnss_rre-dac,wire_length_um,4.99743e+06
+gnss_rre-dac,setup_slack_ns,0.100938
+gnss_rre-dac,synth_cells,54011
+gnss_rre-dac,timed_endpoints,118309
+gnss_rre-dac,wire_length_um,5.012e+06
 gnss_rre-taps,bench_bist_end_ns,479052
 gnss_rre-taps,bench_bist_start_ns,349578
 gnss_rre-taps,bench_record_samples_per_cycle,1
