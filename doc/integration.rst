@@ -337,7 +337,7 @@ Rules
 
 * In every functional, BIST and JTAG use ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0. ``test_mode`` bypasses the reset synchronizers, and a ``scan_in`` that toggles outside test is not timed.
 * ``test_mode`` and ``scan_en`` are static. They change only while the three clocks are stopped, and the next edge of any clock comes at least 20 ns after ``scan_en`` changes at its pin. The 20 ns are half the 40 ns shift period and more than twice the tree's slow-corner delay, which leaves room for the cells' own setup time at the enable pins.
-* No mode times the scan enable tree, since every mode holds ``scan_en`` by case analysis. ``make scan-enable-timing`` measures the delay from the pin to the scan enable of every scan flip-flop and clock gate on the final layout and its extraction at the slow and fast corners, and fails where it exceeds the settle time. It read 7.269 ns at the slow corner and 2.554 ns at the fast corner on release 2.1's layout (run d5), and 7.239 ns and 2.542 ns on release 2.0's, the slowest pin each time the test enable of the clock gate ``u_resampler.gen_band[0].gen_section[1].u_section_gate``. The timing models carry no arc from ``scan_en``, so the chip's timing cannot check the tree, and the settle time stands in for it.
+* No mode times the scan enable tree, since every mode holds ``scan_en`` by case analysis. ``make scan-enable-timing`` measures the delay from the pin to the scan enable of every scan flip-flop and clock gate on the final layout and its extraction at the slow and fast corners, and fails where it exceeds the settle time. It read 7.270 ns at the slow corner and 2.554 ns at the fast corner on release 2.1's layout (its release run), and 7.239 ns and 2.542 ns on release 2.0's (run d5's rebuild of it), the slowest pin each time the test enable of the clock gate ``u_resampler.gen_band[0].gen_section[1].u_section_gate``. The timing models carry no arc from ``scan_en``, so the chip's timing cannot check the tree, and the settle time stands in for it.
 * Shift holds ``test_mode`` at 1 and ``scan_en`` at 1 and drives one 25 MHz waveform on ``clk_sample``, ``apb_pclk`` and ``jtag_tck``.
 * ``scan_in`` changes after the falling edge of the shift clock, at most 16 ns after it, and ``scan_out`` is taken up to 16 ns before the next rising edge. The TAP's falling-edge flip-flops at the head of their chain are then whole shift stages, so every chain shifts exactly as many cycles as it has flip-flops.
 * Capture holds ``test_mode`` at 1 and ``scan_en`` at 0 and pulses exactly one of the three clocks in each capture cycle. The trees have very different insertion delays, so paths between the domains are timed only for one clock per cycle.
@@ -519,7 +519,7 @@ With both fields at their reset value of 0 the block behaves at its ports as rel
 Hand-off views
 ==============
 
-``make views`` writes the hand-off set of release 2.0 to ``build/gnss_rre/views/`` from the layout after the timing ECO rounds in ``build/gnss_rre/`` and an extraction of its own (``build/signoff/views-parasitics/``). Release 1.1's set is built by ``make signoff`` in a checkout of its release commit, 483ce12.
+``make signoff`` writes the hand-off set of release 2.1 to ``build/gnss_rre_dac/views/`` from the ECO's layout after its timing rounds in ``build/gnss_rre_dac/`` and an extraction of its own (``build/signoff/dac-views-parasitics/``); ``make views`` writes release 2.0's set to ``build/gnss_rre/views/`` from release 2.0's layout in the same way (``build/signoff/views-parasitics/``). Release 1.1's set is built by ``make signoff`` in a checkout of its release commit, 483ce12.
 
 .. list-table::
    :header-rows: 1
@@ -556,7 +556,7 @@ The ``IDCODE`` parameter is set to the chip's value before synthesis, since the 
 
 The GDS and SPEF writers stamp the time of writing into their files, so two builds of one layout differ there and nowhere else. The hand-off copies carry the fixed date 2026-12-27 00:00:00 instead, and the checksums in the release notes are those of the copies, which a rebuild of the same layout gives again.
 
-The small text views of release 2.0 (the abstract, the three timing models, the 15 mode constraints, and the chain and BIST definitions) are kept in the repository under ``views/``. ``make views-commit`` copies them there from a build, and sign-off's rebuilt check in ``signoff/gnss_rre.toml`` compares the committed set with the one that ``make signoff`` builds. ``make views-release`` lists every hand-off file with its size and SHA-256 for the release notes. Release 1.1's abstract stays under ``views/release_1_1/`` as the reference of ``make abstract-compare``; release 1.0's and release 1.1's other views are those of their release commits.
+The small text views of release 2.1 (the abstract, the three timing models, the 15 mode constraints, and the chain and BIST definitions) are kept in the repository under ``views/``. ``make dac-views-commit`` copies them there from a build, and sign-off's rebuilt check in ``signoff/gnss_rre_dac.toml`` compares the committed set with the one that ``make signoff`` builds. ``make dac-views-release`` lists every hand-off file with its size and SHA-256 for the release notes. Release 1.1's abstract stays under ``views/release_1_1/`` as the reference of ``make abstract-compare``; release 1.0's, release 1.1's and release 2.0's other views are those of their release commits.
 
 Abstract
 --------
@@ -615,7 +615,7 @@ The block's figures count from the edge at the clock port, as the model's arcs d
 
 ``scripts/check_liberty.py`` compares every arc on its own, for each port and data edge. The tolerance is 2% of the clock period or 20 ps, whichever is larger, which is 0.169 ns for ``clk_sample``, 0.400 ns for ``apb_pclk`` and 1.000 ns for ``jtag_tck``. The check fails if an arc differs by more, if either side has an arc that the other lacks, if a port that the mode holds constant has an arc, if a port belongs to no group, or if a file cannot be read to its end. A figure that rests on an SRAM whose view at that corner is the typical one is marked as an estimate. In the released layout every SRAM master has a view of its own at each corner (the fast one at -55 C), no port path passes through an SRAM, and the block contains no abstract, so no figure is an estimate.
 
-On release 2.0's layout every arc of the three models is within 3 ps of the block's own figure (852 arcs at each corner, ``make views`` of run ``r13``). The largest differences are on clock-to-output, where the model's table is interpolated over the load. The table gives, for each port group and corner, the largest model value and the largest block value of the group, and the largest difference between a model arc and the block's figure for the same arc.
+On release 2.1's layout every arc of the three models is within 3 ps of the block's own figure (852 arcs at each corner, the views of release 2.1's release run). The largest differences are on clock-to-output, where the model's table is interpolated over the load. The table gives, for each port group and corner, the largest model value and the largest block value of the group, and the largest difference between a model arc and the block's figure for the same arc.
 
 .. include:: generated/model_check.rst
 
@@ -636,6 +636,8 @@ Every port budget counts from the mean clock arrival at the block's registers of
 
 Checks on the layout
 ====================
+
+Release 2.1's layout is release 2.0's with the ECO of the DAC format fields and the band enable mend; its sign-off figures and verdicts are in *gnss_rre releases*, section Release 2.1, and *Release 2.1 run*. The ECO moves no cell of release 2.0 and adds 391 cells, so the results below, which are release 2.0's, hold for release 2.1 within the differences listed there (setup +0.101 ns against +0.258 ns, hold +0.050 ns against +0.052 ns, 79.50 mW against 79.32 mW, two chains of 703 flops).
 
 Release 2.0's layout is that of run ``r13``: the gated RTL with the flow stages of 013d889 to the tree stage and of 67a96cc from global route, and both timing ECO rounds (*The stitch changes of e809aff in a full run, run r13*). The release run, one ``make signoff`` in a clean checkout of 1484942 from an empty build folder, rebuilt that layout bit for bit; its whole ``signoff run`` read SIGNOFF PASS and its own checks passed, with every figure below equal to run ``r13``'s (*Release 2.0 run*). The release verdicts are in *gnss_rre releases*, section Release 2.0.
 

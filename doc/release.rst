@@ -2,6 +2,194 @@
 gnss_rre releases
 =================
 
+Release 2.1
+===========
+
+:version: 2.1
+:release commit: 943e5e4, the release run's clone after its views and ``runs/signoff.csv`` row were committed; its flow inputs are those of 0d66031
+:layout: the release run's own build from an empty build folder: release 2.0's stages rebuilt to their 13 digests, then the ECO of release 2.1 and its three timing rounds (*Release 2.1 run*)
+:verdicts: ``make signoff``: SIGNOFF FAIL for ``gnss_rre-dac`` on ``rebuilt`` alone, against run ``d5``'s views committed then, and every own check passed but the stitch share; ``signoff run signoff/gnss_rre_dac.toml --release`` with the run's views: SIGNOFF PASS
+
+Release 2.1 is release 2.0 with two DAC format fields in ``RPL_CTRL`` (``dac_offset_binary``, bit 9, and ``dac_swap_iq``, bit 10) and with replay armed only once the run before has presented its last sample on the DAC outputs. Both are one ECO on release 2.0's routed database: the ports, pins and their order, outline and keep-out, placement of every release 2.0 cell that stays, the clock tree and the supply's TopVia2 and TopMetal2 are release 2.0's, as the frozen check of ``signoff/gnss_rre_dac.toml`` holds. *gnss_rre integration notes*, section Swapping release 2.0 for release 2.1, says what a chip team must redo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding on release 2.0
+     - change in release 2.1
+   * - the DAC outputs carry two's complement samples, I on ``dac_i`` and Q on ``dac_q``, in no other format
+     - ``RPL_CTRL.dac_offset_binary`` gives offset binary and ``RPL_CTRL.dac_swap_iq`` swaps I and Q, both applied at the DAC output register after band zeroing (*gnss_rre interface*, section DAC output format)
+   * - after a stop, replay could arm again while the stopped run's last samples were still in the pipeline, and with the new band enables clear those samples left as zeros
+     - replay arms only when no sample of the run before is in the tag stages, the filter output, the rotate stage or the sum stage, so the mask at the DAC output register changes only after the run's last sample
+   * - no check timed the scan enable tree, and the stitch share left that tree out
+     - ``make scan-enable-timing`` times the tree on the final layout against the tester's settle time of 20 ns, and ``make scan-check`` counts the tree in the stitch share, which is then missed (see Open items)
+
+How it was built
+----------------
+
+The release run built release 2.1 in one clean clone with ``build/`` a link to an empty folder, at 8 threads, over two sessions (*Release 2.1 run*):
+
+1. ``make eco`` from aff8305 built release 2.0's stages, its two timing ECO rounds and its hand-off layout (2026-12-30, 326 minutes with two other runs on the machine).
+2. The clone was brought to 0d66031, which changes none of release 2.0's flow inputs, and ``make signoff SIGNOFF_FLAGS=--record`` ran with no other variable: release 2.0's stages found unchanged by content and equal to release 2.0's 13 digests, the ECO step (60 minutes), three timing rounds (52 minutes; the second and third kept the first's layout), the final files and views (18 minutes), the whole ``signoff run`` of ``signoff/gnss_rre_dac.toml`` beside the BIST power run and the own checks (125 minutes); 259 minutes in all, exit status 2.
+3. ``make dac-views-commit`` copied the run's views into ``views/`` and the run's row of ``runs/signoff.csv`` was committed; then ``signoff run signoff/gnss_rre_dac.toml --release -j 12`` in the same clone.
+4. ``make dac-views-release`` and ``make dac-views-notes`` wrote the file table below and the model check table of the integration notes from the run's hand-off folder.
+
+The layout differs from run ``d5``'s in its first timing round, which buffered ``u_regfile.last_count_q[10]`` in addition; ``d5``'s views were committed when ``make signoff`` ran, so its rebuilt check read 2 of 21 equal.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - checks
+   * - ``make signoff``, whole run of ``signoff/gnss_rre_dac.toml``
+     - SIGNOFF FAIL
+     - 29 passed; failed: rebuilt, against run ``d5``'s committed views (2 of 21 equal); not applicable: lock (the clean clone has no locked copy beside it; ``signoff lock`` passes in the project's checkout and in CI), levels, faults, record (written with ``--record``)
+   * - ``make signoff``, own checks
+     - fail on the stitch share only
+     - floorplan against release 1.1 (35 of 35), utilization, TopMetal2 spacing, four-state reset, scan check (27 of 28: the stitch share 7.51% against 3%), scan shift (12 chains), scan capture (24,574 bits, no mismatch), scan enable timing (7.270 ns slow, 2.554 ns fast, against 20 ns), BIST power 0.950 of the workload's, hand-off constraints (15 of 15 equal to sign-off), tap currents, abstract against release 1.1's (6 of 6), clock figures
+   * - ``signoff run signoff/gnss_rre_dac.toml --release``, after the views were committed
+     - SIGNOFF PASS
+     - 31 passed in 34 minutes, the rebuilt (21 files) and record (26 figures of ``runs/signoff.csv``) checks among them, coverage and mutants by the design's own bench alone (100% of lines, 99.9% of branches, 93.3% of 30 and 95.0% of 20 mutants), and DRC clean on the rules that a release of over 10,000 cells takes from the kit's deck (the whole run ran 862); not applicable: lock (as above), levels, faults
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 2.0
+     - release 2.1
+   * - record and replay throughput
+     - 1.0 sample per cycle
+     - 1.0
+     - 1.0
+   * - replay start to first DAC sample
+     - at most 18 cycles, identical every run
+     - 11 in every replaying run
+     - 11 in every replaying run
+   * - bench runs
+     - all pass
+     - 16 of 16 items, with the locked bench unchanged
+     - 17 of 17 items of the bench with the ECO's patch, which adds the DAC format run and its band enable cases; on release 2.0's RTL that run fails (``make dac-bench-old``)
+   * - mutants
+     - 85% of 30 and 70% of 20 in control logic
+     - 93.3% (28 of 30) and 100% (20 of 20) by the locked bench alone
+     - 93.3% and 95.0% by the design's own bench alone, which binds at a release; 18 of 18 mutants in the patches' lines (``make dac-mutants``)
+   * - coverage
+     - 90% of lines and branches
+     - 100% and 99.9% by the locked bench alone
+     - 100% and 99.9% by the design's own bench alone
+   * - gate-level runs
+     - every run on both netlists, BIST of all 15 macros, IDCODE and BYPASS
+     - 22 of 22 items pass
+     - 24 of 24 items pass
+   * - power over the workload's window
+     - at most 95.0 mW (the project's goal)
+     - 79.3 mW
+     - 79.5 mW: clock network 22.5, flip-flops 21.6, combinational 17.1, macros 18.3 mW
+   * - clock
+     - 118.668 MHz (8.4268 ns) on ``clk_sample``
+     - met
+     - met
+   * - setup, every mode and corner
+     - met
+     - +0.258 ns
+     - +0.101 ns (slow corner, ``func``, ``bist``, ``jtag``)
+   * - hold, every mode and corner
+     - met
+     - +0.052 ns
+     - +0.050 ns (fast corner)
+   * - port skew
+     - each port register within 0.5 ns of its clock's register mean (0.6 ns on ``apb_pclk``, 1.5 ns on ``jtag_tck``)
+     - 0.112, 0.064 and 0.175 ns
+     - 0.108 ns on ``clk_sample``, 0.064 ns on ``apb_pclk``, 0.173 ns on ``jtag_tck`` (slow corner)
+   * - clock insertion delay and skew over the registers, ``clk_sample``, slow corner
+     - (reported, RV-19)
+     - 2.728 ns, 1.375 ns
+     - 2.737 ns, 1.380 ns
+   * - clock-pin slew, typical corner
+     - at most 150 ps
+     - 99.7 ps
+     - 99.7 ps
+   * - slew, capacitance, fanout, port buffers
+     - met
+     - met (46 of 46 items)
+     - met (46 of 46 items)
+   * - static IR drop
+     - 1.6% per rail at the workload's power
+     - 0.62% and 0.56%
+     - 0.62% on ``VSS`` and 0.57% on ``VDD``, from the stub ends
+   * - DRC and LVS
+     - clean
+     - clean (862 rules of the kit's deck)
+     - clean (862 rules of the kit's deck in the whole run)
+   * - hand-off constraints
+     - plain SDC, equal to sign-off's slack within 2 ps
+     - 15 files, equal
+     - 15 files, equal
+   * - die, keep-out, macros, pins and stubs
+     - release 1.1's
+     - equal to release 1.1's
+     - equal to release 1.1's; frozen to release 2.0's final layout (0 changes to ports, pins, pin order, outline, placement, TopVia2, TopMetal2)
+   * - utilization
+     - reported (DR-25)
+     - 55.87% by the plan on the final layout
+     - 55.93% by the plan on the final layout
+   * - scan chains
+     - 12, balanced to one flop, stitching under 3% of routed wire
+     - 702 flops each; 7.61% with the scan enable tree, a miss
+     - 703 flops in chains 0 and 3, 702 in the others, 1,191 lockup latches; 2.89% of routed wire in the chain links and 7.51% with the scan enable tree, a miss (see Open items)
+   * - scan enable tree
+     - settles within the tester's settle time of 20 ns (*gnss_rre integration notes*, section Test)
+     - 7.239 ns slow, 2.542 ns fast
+     - 7.270 ns slow, 2.554 ns fast (``make scan-enable-timing``)
+   * - scan shift and capture of the final netlist
+     - every chain flushes at its length, every captured bit matches
+     - 12 chains; 24,824 bits compared, no mismatch
+     - 12 chains; 24,574 bits compared, no mismatch
+   * - BIST power
+     - at most 1.25 times the workload's
+     - 0.951 (75.4 mW)
+     - 0.950 (75.5 mW), IR 0.54% on ``VSS``
+   * - supply stub current
+     - stated against the kit's TopMetal2 rule (RV-20)
+     - 3.35 and 3.43 mA per um
+     - 3.36 mA per um at the workload, 3.44 in the BIST run, against 16 mA per um at 105 C
+   * - cell count (no buffers or ties)
+     - about 32,000 (estimate)
+     - 42,537 at synthesis
+     - 43,076 at synthesis of the patched copy
+
+Hand-off files
+--------------
+
+``make views`` with the ECO's variables (part of ``make signoff``) writes the hand-off set under ``build/gnss_rre_dac/views/``; the small text views are committed under ``views/``, each marked with its generator. The GDS and SPEF files carry the fixed date 2026-12-27 00:00:00, as in release 2.0. The table is written by ``scripts/release_files.py`` (``make dac-views-release``) from the release run's hand-off folder.
+
+.. include:: generated/release_files_2_1.rst
+
+Open items
+----------
+
+None of these is a miss of a sign-off bar. The stitch share misses a target of the specification that an own check holds.
+
+* The stitch share misses its 3% once the scan enable tree is counted as the specification words it: the chain links add 2.89% of the routed signal wire and the tree 4.62% (210,984 um in 1,500 nets), 7.51% in all (``make scan-check`` in the release run); release 2.0's layout reads 7.61%. The tree alone is over 3%, so no change to the chains can meet the target; ``signoff/pending`` lists the miss, and ``make signoff`` ends with that one own check failing.
+* No sign-off mode times the scan enable tree, since every mode holds ``scan_en`` by case analysis. ``make scan-enable-timing`` times it on the final layout against the tester's settle time (7.270 ns slow, 2.554 ns fast, against 20 ns). The timing models carry no arc from ``scan_en``. In the flow the tree into the clock gates' test enables is a chain of ``sg13g2_buf_1`` (RV-22), as in release 2.0.
+* The skew over all ``clk_sample`` registers is 1.380 ns at the slow corner (RV-21), as in release 2.0.
+* The timing rounds resize 2 cells of release 2.0 in place where their nets reach the ECO; which two has not been read from the frozen check's report. Release 2.0 nets stand close to their limits beside the ECO's wires: the worst slew is ``A_DIN[9]`` of replay buffer 1's macro.
+* The first round buffers ``u_regfile.last_count_q[10]`` with two ``sg13g2_buf_8`` in series, on a slew estimate at an antenna diode before the ECO nets are routed; sign-off finds the routed net within its limits, but one buffer would likely have served.
+* The band enable mend holds arming on four pipeline stages, two of them redundant by reasoning; no mutant is drawn for those two and no proof of the equivalence has been run.
+* ``make signoff`` ran over two sessions from two commits (aff8305 for release 2.0's stages, 0d66031 for the rest); the flow inputs of release 2.0's stages are the same in both, and the 13 digests hold them. A whole ``make signoff`` from the release commit with the committed views has not been run; its rebuilt check is the one that the release bars ran.
+* At a release the design's own bench leaves mutants and one branch uncaught as listed in the release 2.0 notes; the mutant figures depend on the time limit of the equivalence proofs.
+* The layout picture ``doc/figures/dac_eco.png`` is run ``d5``'s layout, which differs from the release run's by the two buffers above.
+* Not run on the released layout: DRC and LVS inside the kit's SRAM masters, metal density, glitch power, dynamic IR drop, extraction corners other than nominal (*gnss_rre integration notes*, section Checks on the layout).
+
+
 Release 2.0
 ===========
 

@@ -314,5 +314,16 @@ Each row is one run of the flow on the full design at ``TAPS`` = 4, at the slow 
      - 0
      - 1,169,301
      - *DAC format ECO on release 2.0's layout, runs d1 to d5*
+   * - release 2.1
+     - aff8305 for release 2.0's stages from an empty build folder, 0d66031 for ``make signoff``
+     - 3056.16 x 2037.42
+     - release run of release 2.1: release 2.0 rebuilt to its digests, ECO step, three timing rounds (the second and third kept the first's layout), views, whole sign-off (every check passing but ``rebuilt`` against ``d5``'s views) and own checks (all passed but the stitch share, 7.51%), then the release bars
+     - +0.101
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 1,169,321
+     - *Release 2.1 run*
 
-The trial clock tree on ``pd`` gave WNS -0.54 ns at the slow corner with 386 hold buffers. The tree that replaced it is described in *Clock tree and route preparation*. Run ``r1`` is the first routed run and the first whole sign-off run (*First full pass, run r1*, and *BIST power against the workload*). Run ``r2`` is the first to go through the timing ECO on the routed database (*Second full pass with the timing ECO, run r2*). The figures of both after routing come from sign-off's own extraction and timing, one mode and corner at a time, and the worst mode is given. Runs ``r3`` and ``r4`` time every estimate on the wire figures fitted to ``r2``'s extraction, so their figures before routing read harsher than those of earlier runs. Run ``r5`` takes ``r4``'s stages unchanged and replaces its ECO round by two rounds, the second on an extraction of the first's layout; its layout is release 1.0. Run ``r6`` is the tap ECO on ``r5``'s layout, which changes TopMetal2, TopVia2 and the supply pins only; its layout is release 1.1. Its power by group, by unit and by enable group, with the saving that gating each group would give, is measured in *Power by group and by enable on release 1.1*. Runs ``r7`` to ``r9`` are the gated RTL of release 2.0, judged at the tree stage; their timing there rests on placement parasitics. Run ``r10`` is the first gated run to a routed layout, and ``r11`` takes its stages through the ECO rounds, the views and the whole sign-off. Run ``r13`` is the first whole run whose sign-off passed every group of the layout, timing, function and power, and whose routed chain links add under 3% of the wire (2.93%; with the scan enable tree, which the share now counts, 7.61%). The clock figures of its final layout, timed one corner per session and set beside sign-off's, are in *Clock figures of release 2.0 at one corner per session*. Run ``d2`` is the first whole run of release 2.1, the DAC format ECO on release 2.0's rebuilt layout, and ``d5`` the first with the band enable mend in the same ECO.
+The trial clock tree on ``pd`` gave WNS -0.54 ns at the slow corner with 386 hold buffers. The tree that replaced it is described in *Clock tree and route preparation*. Run ``r1`` is the first routed run and the first whole sign-off run (*First full pass, run r1*, and *BIST power against the workload*). Run ``r2`` is the first to go through the timing ECO on the routed database (*Second full pass with the timing ECO, run r2*). The figures of both after routing come from sign-off's own extraction and timing, one mode and corner at a time, and the worst mode is given. Runs ``r3`` and ``r4`` time every estimate on the wire figures fitted to ``r2``'s extraction, so their figures before routing read harsher than those of earlier runs. Run ``r5`` takes ``r4``'s stages unchanged and replaces its ECO round by two rounds, the second on an extraction of the first's layout; its layout is release 1.0. Run ``r6`` is the tap ECO on ``r5``'s layout, which changes TopMetal2, TopVia2 and the supply pins only; its layout is release 1.1. Its power by group, by unit and by enable group, with the saving that gating each group would give, is measured in *Power by group and by enable on release 1.1*. Runs ``r7`` to ``r9`` are the gated RTL of release 2.0, judged at the tree stage; their timing there rests on placement parasitics. Run ``r10`` is the first gated run to a routed layout, and ``r11`` takes its stages through the ECO rounds, the views and the whole sign-off. Run ``r13`` is the first whole run whose sign-off passed every group of the layout, timing, function and power, and whose routed chain links add under 3% of the wire (2.93%; with the scan enable tree, which the share now counts, 7.61%). The clock figures of its final layout, timed one corner per session and set beside sign-off's, are in *Clock figures of release 2.0 at one corner per session*. Run ``d2`` is the first whole run of release 2.1, the DAC format ECO on release 2.0's rebuilt layout, and ``d5`` the first with the band enable mend in the same ECO. The release run of release 2.1 is the first ``make signoff`` with the band enable mend.
