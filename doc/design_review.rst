@@ -314,13 +314,13 @@ The functional ECO of release 2.1 (*gnss_rre specification*, section DAC format 
    * - DR-26
      - The two field registers sit next to the same loads, and each chain runs through one strip of about 255 um, so "the chain that passes nearest" is one chain for both. It would hold 704 flops against 702 in the other eleven, two flops apart against the one-flop limit.
      - blocks sign-off
-     - The registers join two different chains, the nearest and the nearest other one, each between the two chain neighbours that give the shortest detour, since the chain links' share of routed wire had 0.07 points left under 3%.
-     - ``eco/dac_eco.tcl`` on release 2.0's layout, and the scan check and the shift and capture simulations on the final netlist of run ``d2`` (*DAC format ECO on release 2.0's layout, runs d1 to d5*): chains 3 and 0 with 703 flops and ten with 702, detours of 101.1 and 4.9 um, stitch share 2.90%
+     - The registers join two different chains, the nearest and the nearest other one, each between the two chain neighbours that give the shortest detour, so that they add as little as possible to the stitch wire, of which the chain links alone were 2.93% of the routed wire on release 2.0's layout.
+     - ``eco/dac_eco.tcl`` on release 2.0's layout, and the scan check and the shift and capture simulations on the final netlist of run ``d2`` (*DAC format ECO on release 2.0's layout, runs d1 to d5*): chains 3 and 0 with 703 flops and ten with 702, detours of 101.1 and 4.9 um, chain links 2.90% of the routed wire. The release run (*Release 2.1 run*) reads 2.89% in the chain links and 7.51% with the scan enable tree, a miss
    * - DR-27
      - The ECO's start needs release 2.0's stages and both timing rounds (194 minutes), and its own round, views, sign-off beside the BIST run and own checks add about 96 minutes. With release 2.0's own views, sign-off and checks left in ``make signoff`` the run exceeds a 5.5 hour window before the ECO begins.
      - blocks the release
      - ``make signoff`` of release 2.1 takes release 2.0 only to its digest check (``make release-2-0-digests``), and the patched copy is synthesized beside that rebuild at 4 threads.
-     - run ``d2``: release 2.0's stages and rounds in 179 minutes, 13 of 13 digests equal, and the whole ``make signoff`` in 308 minutes; the release run of release 2.1 is not yet run. The digest check fails on a changed digest
+     - run ``d2``: release 2.0's stages and rounds in 179 minutes, 13 of 13 digests equal, and the whole ``make signoff`` in 308 minutes. The release run (*Release 2.1 run*) ran ``make eco`` in 326 minutes beside two other runs and then ``make signoff`` in 259 minutes in the same clone, 13 of 13 digests equal. The digest check fails on a changed digest
    * - DR-28
      - The locked register test writes 0xFFFF_FEFF to ``RPL_CTRL``, which sets both new fields until the next write. A DAC check in that window against an unpatched reference fails every sample.
      - minor
@@ -375,7 +375,7 @@ Release 2.0 was read as a chip team takes it, from its release run and its hand-
      - ``clk_sample`` skew over all registers is 1.375 ns at the slow corner after the ECO rounds (1.427 ns routed before them), against 0.8 to 0.9 ns in release 1.1, because the gated subtrees reach their registers up to 0.8 ns after the mean.
      - minor
      - None in release 2.1, whose ECO keeps the tree. The ECO must not make it worse, so its insertion delay, skew over all registers and port skew per clock are reported beside release 2.0's (``make dac-clock-figures``).
-     - ``make dac-clock-figures`` on run ``d2``'s layout: ``clk_sample`` mean 2.733 ns and skew 1.378 ns at the slow corner against release 2.0's 2.728 and 1.375 ns, sign-off 2.595 and 1.396 ns against 2.589 and 1.391 ns; the release run of release 2.1 is not yet run
+     - ``make dac-clock-figures`` on run ``d2``'s layout: ``clk_sample`` mean 2.733 ns and skew 1.378 ns at the slow corner against release 2.0's 2.728 and 1.375 ns, sign-off 2.595 and 1.396 ns against 2.589 and 1.391 ns. On the release run's layout 2.737 ns and 1.380 ns (*Release 2.1 run*)
    * - RV-22
      - ``scan_en`` into the 142 gates' test enables is a chain of ``sg13g2_buf_1`` that misses by up to 5.4 ns at the tree stage before its repair.
      - minor

@@ -2,7 +2,7 @@
 gnss_rre integration notes
 ===========================
 
-``gnss_rre`` is delivered as one hard block of 3056.16 x 2037.42 um for the instrument's chip. Its neighbours are the front end and the DAC interface on the west, the host DMA on the east and the chip's control and test logic on the north. The sample-clock PLL belongs to the chip and sits in a keep-out at the block's north-east corner. The block runs from one 1.2 V supply on ``VDD`` and ``VSS``. Sizes, positions and budgets are derived in *gnss_rre specification*, and every port and register is described in *gnss_rre interface*. Figures measured on a layout name their run. The released layout is that of release 1.1 (*gnss_rre releases*, section Release 1.1): the layout of release 1.0 (run r5) with its supply taps drawn as TopMetal2 stubs to the die edge by a metal-only ECO (run r6), signed off from a clean checkout of the release commit. Figures without a run name come from its sign-off.
+``gnss_rre`` is delivered as one hard block of 3056.16 x 2037.42 um for the instrument's chip. Its neighbours are the front end and the DAC interface on the west, the host DMA on the east and the chip's control and test logic on the north. The sample-clock PLL belongs to the chip and sits in a keep-out at the block's north-east corner. The block runs from one 1.2 V supply on ``VDD`` and ``VSS``. Sizes, positions and budgets are derived in *gnss_rre specification*, and every port and register is described in *gnss_rre interface*. Figures measured on a layout name their run or release. Where a section says the released layout, it means that of release 1.1 (*gnss_rre releases*, section Release 1.1): the layout of release 1.0 (run r5) with its supply taps drawn as TopMetal2 stubs to the die edge by a metal-only ECO (run r6), built and signed off from a clean checkout of the release commit, and figures without a run name come from that sign-off. The changes of release 2.0 and release 2.1 and their figures are given in the sections on swapping releases and on the layout's checks. Neither release 2.0 nor release 2.1 is signed off, because the scan stitch misses its 3% of routed wire once the scan enable tree is counted (section Checks on the layout).
 
 Ports and budgets
 =================
@@ -639,7 +639,7 @@ Checks on the layout
 
 Release 2.1's layout is release 2.0's with the ECO of the DAC format fields and the band enable mend; its sign-off figures and verdicts are in *gnss_rre releases*, section Release 2.1, and *Release 2.1 run*. The ECO moves no cell of release 2.0 and adds 391 cells, so the results below, which are release 2.0's, hold for release 2.1 within the differences listed there (setup +0.101 ns against +0.258 ns, hold +0.050 ns against +0.052 ns, 79.50 mW against 79.32 mW, two chains of 703 flops).
 
-Release 2.0's layout is that of run ``r13``: the gated RTL with the flow stages of 013d889 to the tree stage and of 67a96cc from global route, and both timing ECO rounds (*The stitch changes of e809aff in a full run, run r13*). The release run, one ``make signoff`` in a clean checkout of 1484942 from an empty build folder, rebuilt that layout bit for bit; its whole ``signoff run`` read SIGNOFF PASS and its own checks passed, with every figure below equal to run ``r13``'s (*Release 2.0 run*). The release verdicts are in *gnss_rre releases*, section Release 2.0.
+Release 2.0's layout is that of run ``r13``: the gated RTL with the flow stages of 013d889 to the tree stage and of 67a96cc from global route, and both timing ECO rounds (*The stitch changes of e809aff in a full run, run r13*). The release run, one ``make signoff`` in a clean checkout of 1484942 from an empty build folder, rebuilt that layout bit for bit; its whole ``signoff run`` read SIGNOFF PASS and the own checks of 1484942 passed, with every figure below equal to run ``r13``'s (*Release 2.0 run*). That scan check counted the chain links alone, and the stitch share with the scan enable tree misses, as the table below gives. The release verdicts are in *gnss_rre releases*, section Release 2.0.
 
 .. list-table::
    :header-rows: 1

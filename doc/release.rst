@@ -9,6 +9,7 @@ Release 2.1
 :release commit: 943e5e4, the release run's clone after its views and ``runs/signoff.csv`` row were committed; its flow inputs are those of 0d66031
 :layout: the release run's own build from an empty build folder: release 2.0's stages rebuilt to their 13 digests, then the ECO of release 2.1 and its three timing rounds (*Release 2.1 run*)
 :verdicts: ``make signoff``: SIGNOFF FAIL for ``gnss_rre-dac`` on ``rebuilt`` alone, against run ``d5``'s views committed then, and every own check passed but the stitch share; ``signoff run signoff/gnss_rre_dac.toml --release`` with the run's views: SIGNOFF PASS
+:status: not signed off, because the stitch share misses the specification's 3% (see Open items)
 
 Release 2.1 is release 2.0 with two DAC format fields in ``RPL_CTRL`` (``dac_offset_binary``, bit 9, and ``dac_swap_iq``, bit 10) and with replay armed only once the run before has presented its last sample on the DAC outputs. Both are one ECO on release 2.0's routed database: the ports, pins and their order, outline and keep-out, placement of every release 2.0 cell that stays, the clock tree and the supply's TopVia2 and TopMetal2 are release 2.0's, as the frozen check of ``signoff/gnss_rre_dac.toml`` holds. *gnss_rre integration notes*, section Swapping release 2.0 for release 2.1, says what a chip team must redo.
 
@@ -176,7 +177,7 @@ Hand-off files
 Open items
 ----------
 
-None of these is a miss of a sign-off bar. The stitch share misses a target of the specification that an own check holds.
+The stitch share, the first item, misses a target of the specification that an own check holds, and it keeps release 2.1 from sign-off. No other item misses a sign-off bar.
 
 * The stitch share misses its 3% once the scan enable tree is counted as the specification words it: the chain links add 2.89% of the routed signal wire and the tree 4.62% (210,984 um in 1,500 nets), 7.51% in all (``make scan-check`` in the release run); release 2.0's layout reads 7.61%. The tree alone is over 3%, so no change to the chains can meet the target; ``signoff/pending`` lists the miss, and ``make signoff`` ends with that one own check failing.
 * No sign-off mode times the scan enable tree, since every mode holds ``scan_en`` by case analysis. ``make scan-enable-timing`` times it on the final layout against the tester's settle time (7.270 ns slow, 2.554 ns fast, against 20 ns). The timing models carry no arc from ``scan_en``. In the flow the tree into the clock gates' test enables is a chain of ``sg13g2_buf_1`` (RV-22), as in release 2.0.
@@ -196,7 +197,8 @@ Release 2.0
 :version: 2.0
 :release commit: 1484942
 :layout: the release run's own build of 1484942 from an empty build folder, equal to run r13's (*Release 2.0 run*)
-:verdicts: ``make signoff``: SIGNOFF PASS for ``gnss_rre``, every own check passed; ``signoff run signoff/gnss_rre.toml --release``: SIGNOFF PASS
+:verdicts: ``make signoff``: SIGNOFF PASS for ``gnss_rre``, every own check of 1484942 passed; ``signoff run signoff/gnss_rre.toml --release``: SIGNOFF PASS
+:status: not signed off, because the stitch share with the scan enable tree counted misses the specification's 3% (see Open items)
 
 Release 2.0 is release 1.1 with the clocks of its idle register groups gated and a clock tree built for the gates. It draws 79.3 mW over the workload's window against release 1.1's 112.3 mW. Its function, ports, modes, outline and keep-out, macro placement, pin positions and the ten supply stubs are those of release 1.1, and its abstract equals release 1.1's pin by pin, so a chip takes it in place of release 1.1's. *gnss_rre integration notes*, section Swapping release 1.1 for release 2.0, says what a chip team must redo.
 
@@ -219,7 +221,7 @@ Release 2.0 is release 1.1 with the clocks of its idle register groups gated and
 How it was built
 ----------------
 
-The release run built and signed off release 2.0 in one clean checkout of 1484942 with ``build/`` a link to an empty folder, at 8 threads (*Release 2.0 run*, RV-18):
+The release run built release 2.0 and ran its sign-off in one clean checkout of 1484942 with ``build/`` a link to an empty folder, at 8 threads (*Release 2.0 run*, RV-18):
 
 1. ``make signoff SIGNOFF_FLAGS=--record``, with no other variable. It built the stages from the sources to GDS with the supply stubs drawn at the grid stage (139 minutes), both timing ECO rounds (55 minutes) and the hand-off views (14 minutes), ran the whole ``signoff run`` of ``signoff/gnss_rre.toml`` beside the BIST power run (47 minutes) and every own check (7 minutes), and ended with exit status 0 after 262 minutes.
 2. ``signoff run signoff/gnss_rre.toml --release -j 8`` in the same checkout after ``make signoff`` had ended (29 minutes).
@@ -369,12 +371,12 @@ Hand-off files
 Open items
 ----------
 
-None of these is a miss of a sign-off bar. The stitch share misses a target of the specification that an own check holds.
+The stitch share, the first item, misses a target of the specification that an own check holds, and it keeps release 2.0 from sign-off. No other item misses a sign-off bar.
 
+* The stitch share misses its 3% once the scan enable tree is counted as the specification words it. The chain links add 2.93% of the routed signal wire and the tree 4.68% (210,935 um in 1,499 nets), 7.61% in all (``make scan-check``, run d5, whose rebuild of release 2.0's layout equals the release run's by its 13 digests). The release run's scan check counted the chain links alone. ``signoff/pending`` lists the miss.
 * The skew over all ``clk_sample`` registers is 1.2 to 1.4 ns at the slow corner, against 0.8 to 0.9 ns in release 1.1: the gated subtrees reach their registers up to 0.8 ns after the mean. Setup and hold are met with it, and the port registers are balanced.
 * Hold repair at global route sweeps the failing endpoints once; the ECO rounds repair the rest (66 and 9 hold buffers).
 * In the flow, the ``scan_en`` net into the clock gates' test enables is a chain of ``sg13g2_buf_1`` fanout buffers that misses the merged mode's 8.0 ns bound from the pin by up to 5.4 ns at the tree stage before its repair (*Gated branches held together in global placement*). The repair after the tree clears the bound, but the cause at placement is not fixed. That bound guides repair and is not part of sign-off. No sign-off mode times the scan enable tree, since every mode holds ``scan_en`` by case analysis. ``make scan-enable-timing`` now measures the tree on the final layout at the slow and fast corners against the tester's settle time of *gnss_rre integration notes* (section Test, Rules), and read 7.239 ns at the slow corner and 2.542 ns at the fast corner on release 2.0's layout, both at the test enable of ``u_resampler.gen_band[0].gen_section[1].u_section_gate`` (run d5, whose rebuild of release 2.0's layout equals the release run's by its 13 digests). The flow's merged mode is kinder than ``capture`` on the scan inputs whose chain head sits on ``apb_pclk``, as in release 1.1.
-* The stitch share misses its 3% once the scan enable tree is counted as the specification words it. The chain links add 2.93% of the routed signal wire and the tree 4.68% (210,935 um in 1,499 nets), 7.61% in all (``make scan-check``, run d5, whose rebuild of release 2.0's layout equals the release run's by its 13 digests). The release run's scan check counted the chain links alone. ``signoff/pending`` lists the miss.
 * At a release the locked bench alone leaves two mutants (mutants 5 and 14 of the draw) and one branch (``rtl/bfp_encoder.sv:371``, else) uncaught; the corner bench catches them and runs in every sign-off, but does not bind at a release. The mutant figures depend on the time limit of the equivalence proofs.
 * The global route needed two fixes on the gated layout (613e2ea, 67a96cc): one Metal5 gcell of overflow stopped the stage twice in run r13.
 * The hand-off constraints are one file per mode and corner, and the own checks of the final netlist read the flow's netlist, which leaves out the antenna diodes, as in release 1.1.

@@ -234,7 +234,7 @@ The RTL changes are ``eco/dac_format_rtl.patch`` and ``eco/replay_mask_rtl.patch
 Buffer ownership
 ================
 
-The buffer manager is the one control-heavy unit. Its ownership protocol is model-checked before its RTL is written, and the models, their sizes and what they leave out are described in *Buffer ownership model*. The decisions below came out of the models and bind the RTL, and each counterexample of the models is a case of ``test=replay_control`` or ``test=record_control``.
+The buffer manager is the one control-heavy unit. Its ownership protocol is model-checked before its RTL is written, and the models, their sizes and what they leave out are described in *Bank ownership models*. The decisions below came out of the models and bind the RTL, and each counterexample of the models is a case of ``test=replay_control`` or ``test=record_control``.
 
 Replay banks
 ------------

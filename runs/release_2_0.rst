@@ -1,7 +1,7 @@
 Release 2.0 run
 ===============
 
-The release run signed off release 2.0 from a clean checkout of the release commit 1484942 (*gnss_rre releases*, section Release 2.0): one ``make signoff SIGNOFF_FLAGS=--record``, with no other variable, in a clean clone with ``build/`` a link to an empty folder, at 8 threads, and then ``signoff run signoff/gnss_rre.toml --release -j 8`` in the same checkout (RV-18). Nothing was copied into the build folder, and no stage key was renewed by hand.
+The release run built release 2.0 and ran its sign-off from a clean checkout of the release commit 1484942 (*gnss_rre releases*, section Release 2.0): one ``make signoff SIGNOFF_FLAGS=--record``, with no other variable, in a clean clone with ``build/`` a link to an empty folder, at 8 threads, and then ``signoff run signoff/gnss_rre.toml --release -j 8`` in the same checkout (RV-18). Nothing was copied into the build folder, and no stage key was renewed by hand.
 
 .. list-table::
    :header-rows: 1
@@ -71,6 +71,8 @@ Verdicts
    6 passed, 0 failed
    $ signoff run signoff/gnss_rre.toml --release -j 8
    SIGNOFF PASS gnss_rre: 30 passed; not applicable: lock, frozen, levels, faults
+
+The scan check of 1484942 counted the chain links alone. Counted with the scan enable tree, as ``make scan-check`` does from a4a68e0, the stitch share of this layout is 7.61% against 3% (run ``d5``'s rebuild of it, equal by its 13 digests), so release 2.0 is not signed off (*gnss_rre releases*, section Release 2.0, Open items).
 
 ``lock`` reads not applicable in the release run because its clean clone has no locked copy beside it; ``signoff lock`` in the project's own checkout compares the locked bench, cases and limits (``LOCK PASS``), and CI runs it. ``record`` wrote the run's 21 figures to ``runs/signoff.csv``, which equal those that run ``r13`` wrote there and 1484942 commits, so the file did not change.
 

@@ -1,7 +1,7 @@
 Release 2.1 run
 ===============
 
-The release run built and signed off release 2.1 in one clean clone with ``build/`` a link to an empty folder, at 8 threads (*gnss_rre releases*, section Release 2.1). It ran over two sessions of the machine and two commits whose flow inputs are the same for every stage of release 2.0:
+The release run built release 2.1 and ran its sign-off in one clean clone with ``build/`` a link to an empty folder, at 8 threads (*gnss_rre releases*, section Release 2.1). It ran over two sessions of the machine and two commits whose flow inputs are the same for every stage of release 2.0:
 
 1. On 2026-12-30, from 15:53 to 21:19, ``make eco`` in a clean clone of aff8305 with the empty build folder built release 2.0's stages, both of its timing ECO rounds and its hand-off layout, beside ``make dac-synth dac-cones``. Two other runs shared the machine.
 2. On 2026-12-31 the clone was brought to 0d66031 (``git pull``), which changes against aff8305 the bench patch, the scan checks, the frozen table's except list, the DAC timing round script, the committed views and documents, and none of release 2.0's flow inputs, and ``make signoff SIGNOFF_FLAGS=--record`` ran with no other variable from 03:48. Every flow stage and both release 2.0 ECO rounds found their inputs unchanged by content (``flow_inputs: 0 inputs changed or new``), and ``make release-2-0-digests`` found 13 of 13 files equal to release 2.0's release run.

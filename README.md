@@ -8,7 +8,9 @@ The picture is the routed design of release 2.0 (3056.16 x 2037.42 um, drawn by 
 
 ## Status
 
-Release 2.1 is the signed-off release (commit 943e5e4, *gnss_rre releases*, section Release 2.1, and *Release 2.1 run*). It is one ECO on release 2.0's routed database that adds two DAC format fields to `RPL_CTRL` (offset binary and I/Q swap) and arms replay only once the run before has presented its last sample on the DAC outputs, so that an arming no longer changes the band enables under samples of a stopped run still in flight. Ports, pins, outline, placement of release 2.0's cells and the supply stubs are release 2.0's (frozen check, 0 changes). Its release run's `make signoff` read SIGNOFF FAIL on `rebuilt` alone, against run `d5`'s views that were committed then; with the run's own views committed, `signoff run signoff/gnss_rre_dac.toml --release` read SIGNOFF PASS (31 passed; not applicable: lock, levels, faults). Every own check passes but `make scan-check`, which fails on the stitch share (7.51% against 3%, a listed miss in `signoff/pending`). `views/` holds the release run's views.
+Release 2.1 (commit 943e5e4, *gnss_rre releases*, section Release 2.1, and *Release 2.1 run*) is the current release. It is not signed off, and neither is release 2.0, because the scan stitch misses the specification's 3% of routed wire once the scan enable tree is counted. On release 2.1's layout the stitch adds 7.51%, so `make scan-check` fails, and the miss is listed in `signoff/pending` and under Open items.
+
+Release 2.1 is one ECO on release 2.0's routed database that adds two DAC format fields to `RPL_CTRL` (offset binary and I/Q swap) and arms replay only once the run before has presented its last sample on the DAC outputs, so that an arming no longer changes the band enables under samples of a stopped run still in flight. Ports, pins, outline, placement of release 2.0's cells and the supply stubs are release 2.0's (frozen check, 0 changes). Its release run's `make signoff` read SIGNOFF FAIL on `rebuilt` alone, against run `d5`'s views that were committed then, and every own check passed but the scan check. With the run's own views committed, `signoff run signoff/gnss_rre_dac.toml --release` read SIGNOFF PASS (31 passed; not applicable: lock, levels, faults). `views/` holds the release run's views.
 
 Release 2.0 (commit 1484942, *gnss_rre releases*, section Release 2.0, and *Release 2.0 run*) gates the clocks of idle register groups (142 clock gates over 5,486 of the 8,424 flip-flops) and builds the clock tree for the gates, and draws 79.3 mW over the workload's window against release 1.1's 112.3 mW, as a drop-in for release 1.1: the function, ports, modes, outline and keep-out, macro placement, pin positions and the ten supply stubs are release 1.1's, and `make abstract-compare` holds the abstract to release 1.1's pin by pin.
 
@@ -17,7 +19,7 @@ Each release is built with `make signoff` in a clean checkout of its commit with
 | release | commit | release run |
 |---|---|---|
 | 2.1 | 943e5e4 | one clean clone at 8 threads: `make eco` from aff8305 (326 minutes, release 2.0's stages), then `make signoff SIGNOFF_FLAGS=--record` from 0d66031 (259 minutes), SIGNOFF FAIL only on `rebuilt` against run `d5`'s views and every own check passing but the stitch share; with the run's views committed, `signoff run signoff/gnss_rre_dac.toml --release` read SIGNOFF PASS (31 passed; not applicable: lock, levels, faults) (34 minutes) |
-| 2.0 | 1484942 | one `make signoff` at 8 threads, 262 minutes, SIGNOFF PASS and every own check passing; `signoff run signoff/gnss_rre.toml --release` in the same checkout then read SIGNOFF PASS (29 minutes) |
+| 2.0 | 1484942 | one `make signoff` at 8 threads, 262 minutes, SIGNOFF PASS and every own check of that commit passing, whose scan check counted the chain links alone; `signoff run signoff/gnss_rre.toml --release` in the same checkout then read SIGNOFF PASS (29 minutes) |
 | 1.1 | 483ce12 | `make signoff` builds release 1.0's layout through its timing ECO, the tap ECO and release 1.1's views, and runs both configurations and every own check, as that commit's README gives (207 minutes for the stages and ECO rounds and 85 minutes for the rest, *Release 1.1 run*) |
 
 Release 1.1's tap ECO and `signoff/gnss_rre_taps.toml` are not part of this commit.
@@ -71,14 +73,14 @@ The repository's folders, the build folder's rules and every command with its va
 
 ## Open items
 
-None of these is a miss of a sign-off bar. The stitch share misses a target of the specification that an own check holds. Those left from release 1.1 are listed in *gnss_rre releases*, section Release 2.0, Open items.
+The stitch share, the first item, misses a target of the specification that an own check holds, and it keeps release 2.0 and release 2.1 from sign-off. No other item misses a sign-off bar. Those left from release 1.1 are listed in *gnss_rre releases*, section Release 2.0, Open items.
 
+- The stitch share is missed. Counted as the specification words it, with the scan enable tree that the stitch connects, it is 7.61% on release 2.0's layout against 3% (chain links 2.93%, tree 4.68%) and 7.51% (chain links 2.89%, tree 4.62%) on release 2.1's (its release run). The release runs of releases 1.0 to 2.0 counted the chain links alone, and the share with the tree has not been measured on the layouts of releases 1.0 and 1.1. `make scan-check` fails on it, so `make signoff` ends with that one failure, and `signoff/pending` lists the miss. Neither the chains nor the tree has been changed to bring it under 3%. Release 2.0's chains cross the gates' branches 1,190 times, against 647 lockups in release 1.1.
 - Release 2.1's timing rounds may size a release 2.0 cell in place where its net reaches an ECO cell (3 in runs `d2`, `d4` and `d5`, 2 in the release run; which ones has not been read from the frozen check's report); the frozen placement holds, and sign-off's timing meets it. The rounds skip a net that a buffer drives, and buffer a net over its limit behind a locked driver that is not the ECO's (ca90fdc). In the release run that rule put two `sg13g2_buf_8` in series at `u_regfile.last_count_q[10]`, a release 2.0 register, on a slew estimate at an antenna diode before the ECO nets were routed; sign-off finds the net within its limits, but one buffer would likely have served.
 - The band enable mend holds arming while a sample is in the tag stages, the filter's output stage, the rotate stage or the sum stage. The terms of the filter output and the rotate stage are redundant by reasoning (a run's samples fill whole rounds of consecutive cycles, so while one of them is in either stage another is in a tag or the sum stage); no mutant is drawn for them, since each would survive as equivalent, and no proof of that has been run.
 - The skew over all `clk_sample` registers is 1.2 to 1.4 ns at the slow corner (1.375 ns after the ECO rounds), against 0.8 to 0.9 ns in release 1.1: the gated subtrees reach their registers up to 0.8 ns after the mean. Setup and hold are met with it, and the port registers are balanced at the tree stage.
 - In the flow, the `scan_en` net into the clock gates' test enables is a chain of `sg13g2_buf_1` fanout buffers that misses the merged mode's 8.0 ns bound from the pin by up to 5.4 ns at the tree stage before its repair (*Gated branches held together in global placement*). The repair after the tree clears the bound, but its cause at placement is not fixed.
 - No sign-off mode times the scan enable tree, since every mode holds `scan_en` by case analysis, and the merged mode's bound guides repair only. `make scan-enable-timing`, one of `make signoff`'s own checks, times it on the final layout at the slow and fast corners against the tester's settle time of 20 ns (*gnss_rre integration notes*, section Test): 7.239 ns and 2.542 ns on release 2.0's layout, 7.270 ns and 2.554 ns on release 2.1's (its release run). The timing models carry no arc from `scan_en`, so the chip's timing cannot check it; the settle time stands in.
 - At a release the locked bench alone leaves two mutants and one branch uncaught, which the corner bench catches (*gnss_rre flow*, section Test and sign-off). The mutant figures depend on the proof time limit (93.3% to 96.7% seen on release 1.1).
-- The stitch share is missed. Counted as the specification words it, with the scan enable tree that the stitch connects, it is 7.61% on release 2.0's layout against 3% (chain links 2.93%, tree 4.68%) and 7.51% (chain links 2.89%, tree 4.62%) on release 2.1's (its release run). Release 2.0's release run counted the chain links alone. `make scan-check` fails on it, so `make signoff` ends with that one failure, and `signoff/pending` lists the miss. Neither the chains nor the tree has been changed to bring it under 3%. The chains cross the gates' branches 1,190 times, against 647 lockups in release 1.1.
 - The global route needed two fixes on the gated layout (613e2ea, 67a96cc): one Metal5 gcell of overflow stopped the stage twice in run `r13`.
 - The stubs are not checked for current at 125 C, since the kit's process specification gives no TopMetal2 rule there (*gnss_rre integration notes*, section Power taps).
